@@ -1,0 +1,346 @@
+keila-dnp plan
+==============
+
+keila-dnp is the depth conditioning and normal pyramid unit of an automotive
+SLAM accelerator. It filters time-of-flight depth frames with a 5x5 bilateral
+filter, back-projects them into vertices and computes surface normals at full,
+half and quarter resolution. It is closed on ASAP7 at 1.06 GHz to the
+long-life grade as one flat level, ``keila_dnp``, with eleven SRAM macros.
+What is visible at the ports is specified in the interface specification
+(``doc/interface.rst``); this document is the implementation plan: units,
+schedule, latencies, memories, clocks and resets, floorplan and timing budget.
+
+Rate and schedule
+-----------------
+
+The shared reciprocal and rsqrt unit gives one result per cycle. A base pixel
+needs one reciprocal for the filter's normalization, one rsqrt for its level-0
+normal, a quarter of a level-1 rsqrt and a sixteenth of a level-2 rsqrt, which
+is 2.3125 results. We issue pixels in pairs of columns, the even column
+(pixel A) and the odd one (pixel B), at the start of a schedule period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - period
+     - used on
+     - shared-unit requests of the pair
+   * - 5 cycles
+     - odd level-0 rows, rows 4\ *k*, and rows 4\ *k* + 2 while level-2
+       normals are pending
+     - filter A, filter B, normal A, normal B, and one slot for a level-1
+       normal (odd rows) or a deferred level-2 normal (even rows)
+   * - 4 cycles
+     - rows 4\ *k* + 2 with no level-2 normal pending
+     - filter A, filter B, normal A, normal B
+   * - 6 cycles
+     - every row, when ``FILTER_TAPS`` is 9 to 12
+     - as the 5-cycle period, last slot idle
+
+At 13 taps a pixel's 25 taps take two cycles, so a pair fits four cycles. At 9
+to 12 taps a pixel takes three cycles and the pair six. A pixel's taps never
+share a cycle with the next pixel's.
+
+Each requester reaches the shared unit at a fixed offset from the issue
+cycle *T* of its pair. Offsets are chosen distinct modulo every period in use,
+so two requests can never meet in one cycle while the period stays the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - offset, 13 taps
+     - offset, 9 to 12 taps
+     - residue mod 5 / 4 / 6
+   * - filter normalization, pixel A
+     - *T* + 18
+     - *T* + 18
+     - 3 / 2 / 0
+   * - filter normalization, pixel B
+     - *T* + 19
+     - *T* + 19
+     - 4 / 3 / 1
+   * - level-0 normal, pixel A
+     - *T* + 60
+     - *T* + 62
+     - 0 / 0 / 2
+   * - level-0 normal, pixel B
+     - *T* + 61
+     - *T* + 63
+     - 1 / 1 / 3
+   * - level-1 normal (odd rows)
+     - *T* + 67
+     - *T* + 70
+     - 2 / - / 4
+   * - deferred level-2 normal
+     - entry at slot 2, request 30 (32) cycles later
+     - 
+     - 2 / - / 4
+
+The constants live in ``rtl/dnp_pkg.sv``. The filtered depth of pixel A leaves
+the filter at *T* + 30 and pixel B's at *T* + 31 (request at 18, nine cycles of
+shared unit, three cycles of scaling). The normals pipeline takes 30 cycles
+(32 below 13 taps) from its entry to its rsqrt request, so a level-0 pixel
+enters it as it leaves the filter, a level-1 pixel enters at *T* + 37 (*T* + 38),
+and a deferred level-2 normal enters at slot 2 of a period, the same slot as
+a level-1 entry.
+
+When the period changes between two issued pairs (5 to 4 or back), issue
+pauses for ``switch_gap`` = 50 cycles (53 below 13 taps) after the last pair,
+so the last request of the old schedule has left before the first of the new
+one; no deferred level-2 normal enters during the pause. The slot counter
+restarts with the first issue of the new period.
+
+A pair is issued at slot 0 only when all of the following hold; otherwise the
+whole period is a bubble, so a bubble never moves a request into another slot.
+
+* Its window columns are complete in the window registers.
+* The level-0 tile buffer has room for two pairs, and, on an odd row, the
+  level-1 buffer for one, counting pairs in flight.
+* On a row 4\ *k* + 3, which writes a new level-2 row, no deferred level-2
+  normal of the previous level-2 row is pending.
+* No period switch is pausing issue.
+
+Level-2 normals
+~~~~~~~~~~~~~~~
+
+Level-2 pixels appear on level-0 rows 4\ *k* + 3, where the slot that they would
+need is taken by level-1 normals. Their depths are stored in the level-2 row
+memory, which holds two level-2 rows, and their normals are deferred: they
+enter the normals pipeline one at a time at slot 2 of a 5-cycle (6-cycle)
+period, whenever the slot belongs to level 2 and the level-2 tile buffer has
+room for one pair counting pairs in flight. The slot belongs to level 2 except
+during odd rows and until the last level-1 request of an odd row has reached
+the shared unit (67 or 70 cycles after that row's last issue).
+
+The deferred normals of level-2 row *k* are normally finished during level-0
+row 4\ *k* + 4. Under back-pressure they continue in row 4\ *k* + 6, which then
+keeps the 5-cycle period, and row 4\ *k* + 7 waits until they are done, because
+it overwrites row *k* - 1 in the level-2 row memory. The last level-2 row of a
+frame is served the same way during the next frame's first rows, or in a tail
+of empty periods if no frame follows. The frame counts as ended (for idle, for
+configuration and for the clock-gate enables) only when its last pair is
+written.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+     - job
+   * - ``u_ingress``
+     - ``dnp_ingress``
+     - ``clk_in``, ``clk_core``
+     - asynchronous FIFO (8 x 67 bits, Gray pointers, clear handshake),
+       packet decoder, configuration registers, frame and row counters,
+       row padding and cutting, flush rows, clock-gate enables
+   * - ``u_window``
+     - ``dnp_window``
+     - gated (window)
+     - four filter-row SRAMs, 5x6 window registers, issue schedule
+       (``dnp_schedule``)
+   * - ``u_filter``
+     - ``dnp_bilateral``
+     - gated (window)
+     - taps, range lookup, weights, adder trees, numerator delay line,
+       normalization
+   * - ``u_shared``
+     - ``dnp_recip_rsqrt``
+     - gated (shared)
+     - leading-zero count and shift, seed SRAM, Newton step
+   * - ``u_down``
+     - ``dnp_downsample``
+     - gated (down)
+     - level-row SRAMs, 2x2 averages, up-row depths, deferred level-2 normals
+   * - ``u_normals``
+     - ``dnp_normals``
+     - gated (normals)
+     - back-projection, differences, cross product, squared length, delay
+       line, scaling
+   * - ``u_tiles``
+     - ``dnp_tiles``
+     - gated (tiles) and free
+     - three tile SRAMs and their credit counters (free clock), tile writers
+       (gated clock)
+   * - ``u_drain``
+     - ``dnp_drain``
+     - free
+     - level arbiter, tile reads, two-entry output skid buffer
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+Every unit has a clock and a synchronous active-high reset ``rst`` (the
+synchronized ``rst_core_n``). The names below are those of the top level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``grp_valid``, ``grp_ready``, ``grp_data[63:0]``, ``grp_row[10:0]``,
+       ``grp_index[7:0]``, ``grp_first``
+     - ingress, window
+     - one group of four pixels of input row ``grp_row`` (0 to H + 1, rows H
+       and H + 1 are the bottom flush), group ``grp_index`` (columns
+       4·index to 4·index + 3), padding already applied; ``grp_first`` on
+       the first group of a frame. Exactly (H + 2)·W/4 groups per frame.
+   * - ``cfg_*``
+     - ingress, all
+     - configuration registers: ``cfg_width``, ``cfg_height``, ``cfg_inv_fx``,
+       ``cfg_inv_fy``, ``cfg_cx``, ``cfg_cy``, ``cfg_ws[6]``,
+       ``cfg_range_shift``, ``cfg_rk[32]``
+   * - ``seed_we``, ``seed_addr[7:0]``, ``seed_wdata[31:0]``
+     - ingress, shared
+     - seed-table write, only while idle
+   * - ``issue``, ``issue_row[9:0]``, ``issue_col[9:0]``, ``win_depth``
+     - window, filter, down, tiles
+     - pair issued this cycle (*T*): centre row, column of pixel A (even),
+       and the 5 x 6 window (rows *v* - 2 to *v* + 2, columns *u* - 2 to
+       *u* + 3, zero outside the frame)
+   * - ``sched_slot[2:0]``, ``sched_period[2:0]``, ``l2_grant``
+     - window, down
+     - slot counter and period in force; ``l2_grant`` allows one deferred
+       level-2 normal to enter the normals pipeline this cycle
+   * - ``credit_ok[2:0]``, ``l2_pending``
+     - tiles/down, window
+     - room for a pair's results per level (level 0 at least two places);
+       deferred level-2 normals waiting
+   * - ``frq_valid``, ``frq_x[20:0]``
+     - filter, shared
+     - reciprocal request (the weight sum)
+   * - ``nrq_valid``, ``nrq_x[63:0]``
+     - normals, shared
+     - rsqrt request (the squared length)
+   * - ``res_y[15:0]``, ``res_e[5:0]``
+     - shared, filter and normals
+     - result, nine cycles after its request; each requester takes it at its
+       own fixed time
+   * - ``filt_valid``, ``filt_depth[15:0]``, ``filt_col[9:0]``,
+       ``filt_row[9:0]``
+     - filter, down and normals
+     - filtered level-0 pixel, A at *T* + 30 and B at *T* + 31
+   * - ``nin_*``
+     - down, normals
+     - normals entry: level, column, row, depth, up-row depth, valid
+   * - ``pair_valid``, ``pair_level[1:0]``, ``pair_data[127:0]``
+     - normals, tiles
+     - a finished vertex-normal pair in the output word format
+   * - ``a_idle``, ``b_idle``
+     - window and filter, down/normals/tiles
+     - no work in flight; with the ingress state they make ``dp_idle``
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - contents
+   * - ``u_window.u_row0`` .. ``u_row3``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - four previous input rows, four pixels a word; row *r* in memory *r* mod 4
+   * - ``u_down.u_lvl0_row``
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - previous filtered level-0 row
+   * - ``u_down.u_lvl1_row``
+     - fakeram7_128x64
+     - 16.72 x 21.6
+     - previous level-1 row
+   * - ``u_down.u_lvl2_row``
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - two level-2 rows, two pixels a word, row *k* at 128·(*k* mod 2)
+   * - ``u_shared.u_seed``
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - seed table
+   * - ``u_tiles.u_tile0`` .. ``u_tile2``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - one level each, a ring of 256 pairs in two tile halves
+
+Each macro sits behind a wrapper (``dnp_sram_256x64`` and the like) with the
+macro's ports and a registered read output: data read in cycle *t* is on
+``rdata`` after the edge that ends cycle *t* + 1. The macros have typical-only
+Liberty, so their timing carries a 10% derate and every figure that depends on
+them is an estimate. fakeram7_128x64 ships no behavioural model, so the
+project has its own models of the four macro types in ``tb/models``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+   * - ``clk_core``
+     - 943 ps
+     - core PLL
+   * - ``clk_in``
+     - 1,666 ps
+     - depth front end, asynchronous to ``clk_core``
+   * - both, mode ``shift``
+     - 10,000 ps
+     - tester
+
+Each reset is asserted asynchronously into its own domain by a reset
+synchronizer (asynchronous assertion, two-flop synchronous release), whose
+output drives synchronous resets. Into the other domain, which may keep
+running, a reset passes through a plain two-flop synchronizer, so it asserts
+and releases on that domain's clock edges and never lands inside a setup
+window.
+
+The FIFO is cleared by a handshake, so that neither side ever sees the other's
+pointer jump. On either reset the write side stops and raises a clear request.
+The read side stops reading, clears its pointer and acknowledges. The write side
+then clears its pointer, waits two ``clk_in`` cycles so that the cleared Gray
+pointer has crossed, and drops the request. The read side drops its
+acknowledge, and the write side raises ``s_axis_tready`` once the acknowledge
+is low and neither reset is in effect.
+
+Minimum reset length. ``rst_core_n`` must reach every gated unit: the enable
+logic forces every root-gate enable on while the reset is asserted, the enable
+flop beside the gate takes one edge, the gate's latch opens in the low phase,
+and two gated edges then apply the synchronous resets, which is four
+``clk_core`` cycles after the asynchronous assertion of the reset synchronizer.
+The plain synchronizer into ``clk_in`` needs at least two ``clk_in`` edges
+while the input is stable plus one for metastability, which is three cycles.
+``rst_in_n`` needs three ``clk_in`` cycles for its own synchronizer and three
+``clk_core`` cycles for the crossing. We specify 16 ``clk_core`` and 8
+``clk_in`` cycles, whichever is longer, for both resets, which is twice the
+longest of these needs.
+
+ASAP7 has no scan flop with an asynchronous reset, so only the reset
+synchronizers and the two port handshake registers (``s_axis_tready``,
+``m_axis_tvalid``) are cleared asynchronously and stay off the scan chains.
+
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and
+``scan_en`` is 1 by case analysis. Full scan uses eight chains, chain 7 for
+``clk_in`` and chains 0 to 6 for ``clk_core``.
+
+Clock gating
+~~~~~~~~~~~~
+
+Five root gates (``dnp_clock_gate``, an ICG cell with SE on ``scan_en``) sit
+near the ``clk_core`` pin, one each for the window and filter, the shared
+unit, the normals, the downsampler and the tile writers. The ingress, the
+drain, the tile SRAMs and the enable logic stay on the free clock. The decoder
+computes each enable one cycle ahead and a flop beside the gate registers it.
+An enable rises two cycles before its unit's first access of a frame (for the
+window, the first row write at the start of frame) or of a seed-table write,
+and falls when the frame's last pair is written and the pipeline is idle.
+While ``rst_core_n`` is asserted every enable is forced on.
