@@ -1,0 +1,118 @@
+import argparse
+
+FILTER_REQUEST = 18
+
+
+def constants(taps):
+    if taps == 13:
+        return {"long": 5, "short": 4, "level1": 67}
+    return {"long": 6, "short": 6, "level1": 70}
+
+
+def switch_gap(taps):
+    return constants(taps)["level1"] - FILTER_REQUEST + 1
+
+
+class Schedule:
+    def __init__(self, taps, width, height):
+        self.taps = taps
+        self.width = width
+        self.height = height
+        self.const = constants(taps)
+        self.gap = switch_gap(taps)
+        self.last = None        # cycle of the last issue
+        self.period = None      # period of the last issue
+        self.pending = 0        # deferred level-2 normals not yet entered
+        self.level2_from = 0    # first cycle in which slot 2 belongs to level 2
+        self.switches = 0
+        self.bubbles = 0
+
+    def next_start(self, period):
+        if self.last is None:
+            return 0
+        if period != self.period:
+            self.switches += 1
+            return self.last + self.gap
+        return self.last + self.period
+
+    def serve_level2(self, start, period, even_row):
+        if even_row and period != 4 and self.pending and start + 2 >= self.level2_from:
+            self.pending -= 1
+
+    def row_period(self, row):
+        if self.taps < 13:
+            return self.const["long"]
+        if row % 2 == 1 or row % 4 == 0:
+            return self.const["long"]
+        return self.const["long"] if self.pending else self.const["short"]
+
+    def run_row(self, row):
+        # row 4k+3 overwrites the level-2 row that is still being served
+        if row % 4 == 3:
+            while self.pending:
+                start = self.next_start(self.const["long"])
+                self.serve_level2(start, self.const["long"], True)
+                self.last, self.period = start, self.const["long"]
+                self.bubbles += 1
+
+        period = self.row_period(row)
+        for _ in range(self.width // 2):
+            start = self.next_start(period)
+            self.serve_level2(start, period, row % 2 == 0)
+            self.last, self.period = start, period
+
+        if row % 2 == 1:
+            self.level2_from = self.last + self.const["level1"]
+        if row % 4 == 3:
+            self.pending += self.width // 4
+
+    def run_frame(self):
+        for row in range(self.height):
+            self.run_row(row)
+        return self.last
+
+    def tail(self):
+        # empty periods after the last frame until every level-2 normal has entered
+        cycle = max(self.last + self.period, self.level2_from)
+        while self.pending:
+            self.serve_level2(cycle, self.const["long"], True)
+            cycle += self.const["long"]
+        return cycle
+
+
+def rate(taps, width, height, frames=3):
+    schedule = Schedule(taps, width, height)
+    ends = [schedule.run_frame() for _ in range(frames)]
+    tail = schedule.tail()
+    pixels = (frames - 1) * width * height
+    return {
+        "taps": taps,
+        "periods": sorted({schedule.const["long"], schedule.const["short"]}),
+        "frame_cycles": ends[1] - ends[0],
+        "cycles_per_kilopixel": round(1000 * (ends[-1] - ends[0]) / pixels),
+        "switches": schedule.switches,
+        "bubbles": schedule.bubbles,
+        "tail": tail - ends[-1],
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description="issue schedule and rate per FILTER_TAPS")
+    parser.add_argument("--width", type=int, default=512)
+    parser.add_argument("--height", type=int, default=128)
+    parser.add_argument("--frames", type=int, default=3)
+    args = parser.parse_args()
+
+    print(f"frame {args.width} x {args.height}, {args.frames} back-to-back frames,"
+          f" rate from the end of frame 1 to the end of frame {args.frames}")
+    print(f"{'taps':>4} {'periods':>8} {'gap':>4} {'cycles/frame':>13} {'cycles/kpixel':>14}"
+          f" {'switches':>9} {'tail':>5}")
+    for taps in range(9, 14):
+        result = rate(taps, args.width, args.height, args.frames)
+        periods = "/".join(str(p) for p in result["periods"])
+        print(f"{taps:>4} {periods:>8} {switch_gap(taps):>4} {result['frame_cycles']:>13}"
+              f" {result['cycles_per_kilopixel']:>14} {result['switches']:>9} {result['tail']:>5}")
+
+
+if __name__ == "__main__":
+    main()
