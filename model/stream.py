@@ -163,7 +163,7 @@ class Run:
         self.commands.append(["sink", mode, probability, 0, 0, cycles])
 
     def trigger(self, level, offset, cycles):
-        # offset counts pairs of the next frame to reach the output
+        # tready falls once `offset` more pairs of the level have been taken
         self.commands.append(["trigger", level, offset, cycles])
 
     # model pass
@@ -239,8 +239,7 @@ class Run:
                                           | count << 20 | cycles << 40))
             elif kind == "trigger":
                 _, level, offset, cycles = command
-                count = model.pairs[level] + offset
-                words.append(command_word(SINK, TRIGGER | level << 16 | count << 20 | cycles << 40))
+                words.append(command_word(SINK, TRIGGER | level << 16 | offset << 20 | cycles << 40))
         apply_resets(index)
         if delayed:
             raise ValueError(f"{self.name}: reset window runs past the end of the stream")
