@@ -1,0 +1,184 @@
+Plan review
+===========
+
+The plan was reviewed twice against the requirements before design work, by
+readers who had only the requirements and the plan, each working concrete
+cases through it. Every finding below was shown with a failing case. The fix
+is now in the plan or the interface specification, and the last column names
+the test or run that covers it. Runs named ``test=...`` are runs of the
+top-level testbench (``tb/keila_dnp_tb.sv``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - H is a multiple of 4, so the last level-0 row is 4k+3 and its level-2
+       row has no later even rows to compute its normals in. At 64 x 8 every
+       level-2 normal is lost, the last tile never closes and a following
+       configuration packet deadlocks.
+     - high
+     - The last level-2 row's normals are served in the slot-4 periods that
+       follow (the next frame's first rows, or a tail of empty periods), and
+       the frame ends only after its last pair is written.
+     - ``test=basic`` (single 64 x 8 frame, and a frame followed by a
+       configuration packet)
+   * - 2
+     - The window's clock gate opened two cycles before the first issue, but
+       rows 0 and 1 are written into the row memories before that, with the
+       clock stopped.
+     - high
+     - Each enable rises before its unit's first access, for the window at the
+       start of frame.
+     - ``test=basic`` (rows 0 to 2 exact after idle and after a packet)
+   * - 3
+     - Synchronous resets need clock edges, but the enable flops clear first
+       and the gates stop, so the gated units keep their power-up state.
+     - high
+     - Every root-gate enable is forced on while its domain's reset is
+       asserted, and the minimum reset length covers the enable flop, the
+       latch and two gated edges.
+     - ``test=reset_core`` at the minimum length; sign-off gate-level
+       simulation from random starts
+   * - 4
+     - FAx1 output slew at SS exceeds 90 ps into one copy of its own input,
+       so an adder driving an adder breaks the data slew limit.
+     - high
+     - The grade puts every cell that cannot drive one copy of its own input
+       within 90 ps at SS on the dont-use list.
+     - grade set-up run (cells added), first synthesis (cells by unit), worst
+       data slew after placement
+   * - 5
+     - The last level-1 requests of row 4k+3 reach the shared unit about 23
+       cycles after issue, inside row 4k+4, where slot 4 already serves
+       level-2 normals.
+     - medium
+     - Slot 4 passes to level 2 only when the last level-1 request of the odd
+       row has reached the shared unit.
+     - RTL assertion that no two requests meet in one cycle, active in every
+       run; ``test=gaps`` on widths 64 to 128
+   * - 6
+     - With whole cycles per pixel, 10 to 12 taps still need three cycles a
+       pixel, so a five-cycle pair period cannot hold.
+     - medium
+     - A pixel takes two cycles at 13 taps and three at 9 to 12, with
+       periods to match.
+     - ``test=workload`` (``FIGURE cycles_per_kilopixel``); the rate table of
+       ``model/schedule.py`` for 9 to 13 taps
+   * - 7
+     - With single-pixel bubbles an odd column can take slot 0, and its
+       level-1 request then meets the other pixel's rsqrt.
+     - medium
+     - Pixels are issued in column pairs and a bubble takes the whole period.
+     - ``test=gaps`` with the RTL slot assertion
+   * - 8
+     - A configuration header inside an H = 480 frame waits for idle, the
+       window waits for the rows behind it, and nothing moves.
+     - medium
+     - A header or an SOF inside an open frame ends that frame with invalid
+       rows, and is then taken.
+     - ``test=inframe``
+   * - 9
+     - After a core reset in the middle of a seed packet, a payload beat with
+       TUSER[1] = 1 is taken as a header.
+     - medium
+     - Headers are marked TUSER = 2'b11. After a reset the decoder discards
+       payload beats up to the next header and pixel beats up to the next
+       SOF, and ignores an illegal frame format.
+     - ``test=reset_core``, ``test=reset_in``
+   * - 10
+     - The stage budget of 800 ps was 75 ps too kind at SS with aging and
+       OCV.
+     - medium
+     - Stage figure of 725 ps, trees cut every two levels, multiplies
+       registered before their final adders.
+     - placed timing at SS within 5% of the period (``runs/``)
+   * - 11
+     - SRAM inputs need 50 ps of hold, more than a flop's clock-to-output at
+       FF, so every macro input fails hold.
+     - medium
+     - SRAM clock pins are tapped earlier than their driving registers, and
+       the pin channels leave room for two hold buffers an input.
+     - hold at FF after the clock tree, with the count of hold buffers at macro
+       inputs (``runs/``)
+   * - 12
+     - The kit's dont-use list bans SDFH and ICG cells, and a grade that only
+       tightens cannot lift that.
+     - medium
+     - Scan flops and clock gates are placed only by explicit instantiation
+       (the gate wrapper and the scan swap).
+     - the grade script's failing case on a list that drops a kit entry
+   * - 13
+     - A reader counted 336 ps of clock insertion into the 470 ps output
+       budget and found -63 ps.
+     - not a fault
+     - Port budgets count from the mean clock arrival, so insertion cancels.
+       Each clock's port registers are kept together.
+     - sign-off port-budget and port-skew items
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 14
+     - A 960 x 720 frame with ``m_axis_tready`` low as the last level-2
+       normals start: the tail issues no pixels, so no room check runs and 64
+       pairs are lost; reserving room at the pixels instead hangs, because
+       the open tile half can neither fill nor drain.
+     - high
+     - Level-2 depths need no tile room. Each deferred level-2 normal checks
+       level-2 room, counting pairs in flight, as it enters the pipeline, so
+       the tail lengthens under back-pressure, and row 4k+7 waits until the
+       normals of level-2 row k are done.
+     - ``test=backpressure`` (``m_axis_tready`` low while level-2 normals are
+       pending)
+   * - 15
+     - ``rst_in_n`` falls 10 ps before a ``clk_core`` edge and its
+       asynchronously asserting synchronizer clears some bits of running
+       logic inside their setup window; ``rst_core_n`` likewise drops
+       ``s_axis_tready`` in mid-cycle at a running front end.
+     - high
+     - A reset enters the other domain through a plain two-flop synchronizer
+       (synchronous assertion), and the FIFO is cleared by a request and
+       acknowledge handshake, so neither side sees a pointer jump.
+     - ``test=reset_in`` (assertion swept over the phases of a FIFO transfer,
+       configuration intact); sign-off crossing check
+   * - 16
+     - After power-up the first intrinsics packet is discarded, because the
+       decoder drops configuration beats up to the next TLAST.
+     - medium
+     - The decoder discards payload beats only up to the next header
+       (TUSER = 2'b11) and takes that packet.
+     - ``test=reset_both`` (first packet after reset takes effect)
+   * - 17
+     - Back-to-back 1,024 x 1,024 frames with a fixed five-cycle period need
+       2,501.2 cycles per kilopixel, over the limit of 2,500, and smaller
+       frames are worse.
+     - medium
+     - Rows 4k+2 use a four-cycle period when no level-2 normal is pending,
+       with a pause at each period change, and the last level-2 row's normals
+       overlap the next frame's first rows.
+     - ``test=workload`` (``FIGURE cycles_per_kilopixel``); ``model/schedule.py``
+   * - 18
+     - After a core reset alone the next frame opens with a cleared width and
+       height of zero.
+     - medium
+     - ``rst_core_n`` clears a format-valid flag that a legal frame-format
+       packet sets, and pixel beats are discarded while it is clear.
+     - ``test=reset_core``
