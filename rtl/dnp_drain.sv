@@ -1,0 +1,233 @@
+// Completed-tile queue, tile reads and the output stream.
+module dnp_drain (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         tile_done,
+  input  logic [1:0]   tile_level,
+  input  logic         tile_half,
+  input  logic [6:0]   tile_last,
+  output logic         read_request,
+  output logic [1:0]   read_level,
+  output logic [7:0]   read_address,
+  output logic         read_tile_end,
+  input  logic         read_accept,
+  input  logic [127:0] read_data,
+  output logic [127:0] m_axis_tdata,
+  output logic [1:0]   m_axis_tdest,
+  output logic         m_axis_tlast,
+  output logic         m_axis_tvalid,
+  input  logic         m_axis_tready,
+  input  logic         rst_async
+);
+
+  // ==========================================================================
+  // COMPLETED TILES
+  // ==========================================================================
+
+  // Tiles complete at most one a cycle, so the queue keeps their order and
+  // two levels never tie. Each ring holds two tiles, so six entries suffice.
+  logic [9:0] tile_queue [8];     // {level, half, last index}
+  logic [3:0] queue_put;
+  logic [3:0] queue_take;
+  logic       queue_empty;
+  logic [9:0] queue_head;
+
+  always_ff @(posedge clk) begin
+    if (tile_done) begin
+      tile_queue[queue_put[2:0]] <= {tile_level, tile_half, tile_last};
+    end
+  end
+
+  assign queue_empty = queue_put == queue_take;
+  assign queue_head  = tile_queue[queue_take[2:0]];
+
+  // Tile being read
+  logic       current_valid;
+  logic [1:0] current_level;
+  logic       current_half;
+  logic [6:0] current_last;
+  logic [6:0] current_index;
+  logic       accepted;
+  logic       tile_finished;
+  logic       load_tile;
+
+  assign accepted      = read_request & read_accept;
+  assign tile_finished = accepted & read_tile_end;
+  assign load_tile     = ~queue_empty & (~current_valid | tile_finished);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_put  <= '0;
+      queue_take <= '0;
+    end else begin
+      if (tile_done) begin
+        queue_put <= queue_put + 4'd1;
+      end
+      if (load_tile) begin
+        queue_take <= queue_take + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_valid <= 1'b0;
+      current_index <= '0;
+    end else if (load_tile) begin
+      current_valid <= 1'b1;
+      current_index <= '0;
+    end else if (tile_finished) begin
+      current_valid <= 1'b0;
+    end else if (accepted) begin
+      current_index <= current_index + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_tile) begin
+      {current_level, current_half, current_last} <= queue_head;
+    end
+  end
+
+  // ==========================================================================
+  // TILE READS
+  // ==========================================================================
+
+  // A read is sent only when the output register, the two skid entries and
+  // the reads in flight leave room for its data, because read data cannot
+  // be held back. This keeps m_axis_tready out of the read path.
+  logic [1:0] skid_valid;
+  logic       out_free;
+  logic [1:0] accepted_q;
+  logic [1:0] return_level_q [2];
+  logic [1:0] return_last_q;
+  logic [2:0] occupancy;
+
+  assign occupancy = 3'(m_axis_tvalid) + 3'(skid_valid[0]) + 3'(skid_valid[1])
+                   + 3'(accepted_q[0]) + 3'(accepted_q[1]);
+
+  assign read_request  = current_valid & (occupancy < 3'd3);
+  assign read_level    = current_level;
+  assign read_address  = {current_half, current_index};
+  assign read_tile_end = current_index == current_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepted_q <= '0;
+    end else begin
+      accepted_q <= {accepted_q[0], accepted};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_level_q[0] <= current_level;
+    return_level_q[1] <= return_level_q[0];
+    return_last_q     <= {return_last_q[0], read_tile_end};
+  end
+
+  // ==========================================================================
+  // OUTPUT SKID BUFFER
+  // ==========================================================================
+
+  // Entry 0 is the older one. Read data goes straight to the output register
+  // when both skid entries are empty and the register is free.
+  logic         return_valid;
+  logic [130:0] return_beat;      // {level, last, pair}
+  logic [130:0] skid_beat [2];
+  logic         skid_push;
+  logic         skid_pop;
+
+  assign return_valid = accepted_q[1];
+  assign return_beat  = {return_level_q[1], return_last_q[1], read_data};
+  assign out_free     = ~m_axis_tvalid | m_axis_tready;
+  assign skid_pop     = out_free & skid_valid[0];
+  assign skid_push    = return_valid & ~(out_free & ~skid_valid[0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_valid[0] <= 1'b0;
+      skid_valid[1] <= 1'b0;
+    end else begin
+      case ({skid_push, skid_pop})
+        2'b01: begin
+          skid_valid[0] <= skid_valid[1];
+          skid_valid[1] <= 1'b0;
+        end
+        2'b10: begin
+          if (skid_valid[0]) begin
+            skid_valid[1] <= 1'b1;
+          end else begin
+            skid_valid[0] <= 1'b1;
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case ({skid_push, skid_pop})
+      2'b01: begin
+        skid_beat[0] <= skid_beat[1];
+      end
+      2'b10: begin
+        if (skid_valid[0]) begin
+          skid_beat[1] <= return_beat;
+        end else begin
+          skid_beat[0] <= return_beat;
+        end
+      end
+      2'b11: begin
+        if (skid_valid[1]) begin
+          skid_beat[0] <= skid_beat[1];
+          skid_beat[1] <= return_beat;
+        end else begin
+          skid_beat[0] <= return_beat;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // OUTPUT REGISTERS
+  // m_axis_tvalid is one of the two flops of the block with an asynchronous
+  // clear, so that it falls as soon as the core reset is asserted.
+  always_ff @(posedge clk or posedge rst_async) begin
+    if (rst_async) begin
+      m_axis_tvalid <= 1'b0;
+    end else if (rst) begin
+      m_axis_tvalid <= 1'b0;
+    end else if (out_free) begin
+      m_axis_tvalid <= skid_valid[0] | return_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_free) begin
+      if (skid_valid[0]) begin
+        {m_axis_tdest, m_axis_tlast, m_axis_tdata} <= skid_beat[0];
+      end else if (return_valid) begin
+        {m_axis_tdest, m_axis_tlast, m_axis_tdata} <= return_beat;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // ASSERTIONS
+  // ==========================================================================
+
+  assert property (@(posedge clk) disable iff (rst)
+    (queue_put - queue_take) <= 4'd6);
+
+  assert property (@(posedge clk) disable iff (rst)
+    !skid_push || !skid_valid[1] || skid_pop);
+
+  // A waiting beat stays as it is
+  assert property (@(posedge clk) disable iff (rst)
+    !($past(m_axis_tvalid) && !$past(m_axis_tready))
+    || (m_axis_tvalid && m_axis_tdata == $past(m_axis_tdata)
+        && m_axis_tdest == $past(m_axis_tdest) && m_axis_tlast == $past(m_axis_tlast)));
+
+endmodule

@@ -1,0 +1,274 @@
+// Tile buffers of the three levels, their writers and the place credits.
+module dnp_tiles (
+  input  logic         clk,
+  input  logic         gclk,
+  input  logic         rst,
+  input  logic         issue,
+  input  logic [9:0]   issue_row,
+  input  logic         nin_valid,
+  input  logic [1:0]   nin_level,
+  input  logic         pair_valid,
+  input  logic [1:0]   pair_level,
+  input  logic [127:0] pair_data,
+  input  logic [10:0]  cfg_width,
+  input  logic [10:0]  cfg_height,
+  output logic [2:0]   credit_ok,
+  output logic         tile_done,
+  output logic [1:0]   tile_level,
+  output logic         tile_half,
+  output logic [6:0]   tile_last,
+  input  logic         read_request,
+  input  logic [1:0]   read_level,
+  input  logic [7:0]   read_address,
+  input  logic         read_tile_end,
+  output logic         read_accept,
+  output logic [127:0] read_data,
+  output logic         idle
+);
+
+  // ==========================================================================
+  // TILE WRITERS
+  // ==========================================================================
+
+  logic [2:0]  write_hit;
+  logic [7:0]  write_place [3];   // next place of each ring
+  logic [7:0]  place;             // place of the pair written now
+  logic [9:0]  pair_col;
+  logic [9:0]  pair_row;
+  logic [10:0] level_width;
+  logic [10:0] level_height;
+  logic        frame_end;         // last pair of its level in the frame
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      write_hit[l] = pair_valid & (pair_level == 2'(l));
+    end
+  end
+
+  assign place        = write_place[pair_level];
+  assign pair_col     = pair_data[109:100];
+  assign pair_row     = pair_data[119:110];
+  assign level_width  = cfg_width >> pair_level;
+  assign level_height = cfg_height >> pair_level;
+  assign frame_end    = ({1'b0, pair_col} == level_width - 11'd1)
+                      & ({1'b0, pair_row} == level_height - 11'd1);
+
+  // A tile closed by the frame's last pair sends the writer to the other half
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      for (int l = 0; l < 3; l++) begin
+        write_place[l] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < 3; l++) begin
+        if (write_hit[l]) begin
+          if (frame_end) begin
+            write_place[l] <= {~write_place[l][7], 7'd0};
+          end else begin
+            write_place[l] <= write_place[l] + 8'd1;
+          end
+        end
+      end
+    end
+  end
+
+  assign tile_done  = pair_valid & (frame_end | (place[6:0] == 7'd127));
+  assign tile_level = pair_level;
+  assign tile_half  = place[7];
+  assign tile_last  = place[6:0];
+
+  // ==========================================================================
+  // TILE MEMORIES
+  // ==========================================================================
+
+  // A write takes the cycle and the drain's read waits
+  logic [2:0]   tile_ce;
+  logic [7:0]   tile_addr [3];
+  logic [127:0] tile_rdata [3];
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      tile_ce[l]   = write_hit[l] | (read_request & (read_level == 2'(l)));
+      tile_addr[l] = write_hit[l] ? write_place[l] : read_address;
+    end
+  end
+
+  assign read_accept = read_request & ~write_hit[read_level];
+
+  dnp_sram_256x128 u_tile0 (
+    .clk   (clk),
+    .ce    (tile_ce[0]),
+    .we    (write_hit[0]),
+    .addr  (tile_addr[0]),
+    .wdata (pair_data),
+    .rdata (tile_rdata[0])
+  );
+
+  dnp_sram_256x128 u_tile1 (
+    .clk   (clk),
+    .ce    (tile_ce[1]),
+    .we    (write_hit[1]),
+    .addr  (tile_addr[1]),
+    .wdata (pair_data),
+    .rdata (tile_rdata[1])
+  );
+
+  dnp_sram_256x128 u_tile2 (
+    .clk   (clk),
+    .ce    (tile_ce[2]),
+    .we    (write_hit[2]),
+    .addr  (tile_addr[2]),
+    .wdata (pair_data),
+    .rdata (tile_rdata[2])
+  );
+
+  // Read data, two cycles after the accepted read
+  logic [1:0] read_level_q [2];
+
+  always_ff @(posedge clk) begin
+    read_level_q[0] <= read_level;
+    read_level_q[1] <= read_level_q[0];
+  end
+
+  assign read_data = tile_rdata[read_level_q[1]];
+
+  // ==========================================================================
+  // FRAME ENDS OF THE RESERVATIONS
+  // ==========================================================================
+
+  // Pairs issued in the current row, to find the frame's last issue
+  logic [8:0] row_pairs;
+  logic       row_end;
+  logic       frame_last_issue;
+
+  assign row_end          = row_pairs == 9'(cfg_width[10:1] - 10'd1);
+  assign frame_last_issue = issue & row_end & ({1'b0, issue_row} == cfg_height - 11'd1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_pairs <= '0;
+    end else if (issue) begin
+      row_pairs <= row_end ? 9'd0 : row_pairs + 9'd1;
+    end
+  end
+
+  // Level-2 entries counted in raster order
+  logic       entry2;
+  logic [7:0] entry2_col;
+  logic [7:0] entry2_row;
+  logic       entry2_row_end;
+  logic       frame_last_entry2;
+
+  assign entry2            = nin_valid & (nin_level == 2'd2);
+  assign entry2_row_end    = entry2_col == 8'(cfg_width[10:2] - 9'd1);
+  assign frame_last_entry2 = entry2 & entry2_row_end & (entry2_row == 8'(cfg_height[10:2] - 9'd1));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry2_col <= '0;
+      entry2_row <= '0;
+    end else if (entry2) begin
+      if (entry2_row_end) begin
+        entry2_col <= '0;
+        entry2_row <= frame_last_entry2 ? 8'd0 : entry2_row + 8'd1;
+      end else begin
+        entry2_col <= entry2_col + 8'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // PLACE CREDITS
+  // ==========================================================================
+
+  // Free places count down on each reservation and up on each drain read.
+  // Closing a partial tile also charges the unused places of its half, and
+  // the drain's read of that tile's last pair returns them. No pair of a new
+  // frame is reserved at a level until its last tile of the frame is closed,
+  // so the charge always finds them free.
+  logic [8:0] free_places [3];
+  logic [8:0] in_flight [3];      // reserved, not yet written
+  logic [2:0] frame_block;
+  logic [1:0] reserve [3];
+  logic [7:0] release_count [3];
+  logic [6:0] charge [3];
+  logic [2:0] frame_last;
+  logic [8:0] free_next [3];
+  logic [2:0] block_next;
+
+  assign frame_last = {frame_last_entry2, frame_last_issue, frame_last_issue};
+
+  always_comb begin
+    reserve[0] = issue ? 2'd2 : 2'd0;
+    reserve[1] = 2'(issue & issue_row[0]);
+    reserve[2] = 2'(entry2);
+    for (int l = 0; l < 3; l++) begin
+      if (read_accept && read_level == 2'(l)) begin
+        release_count[l] = read_tile_end ? 8'd128 - 8'(read_address[6:0]) : 8'd1;
+      end else begin
+        release_count[l] = 8'd0;
+      end
+      if (write_hit[l] && frame_end) begin
+        charge[l] = 7'd127 - place[6:0];
+      end else begin
+        charge[l] = 7'd0;
+      end
+      free_next[l] = free_places[l] - 9'(reserve[l]) + 9'(release_count[l]) - 9'(charge[l]);
+      if (frame_last[l] && reserve[l] != 2'd0) begin
+        block_next[l] = 1'b1;
+      end else if (write_hit[l] && frame_end) begin
+        block_next[l] = 1'b0;
+      end else begin
+        block_next[l] = frame_block[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int l = 0; l < 3; l++) begin
+        free_places[l] <= 9'd256;
+        in_flight[l]   <= '0;
+      end
+      frame_block <= '0;
+      credit_ok   <= '0;
+    end else begin
+      for (int l = 0; l < 3; l++) begin
+        free_places[l] <= free_next[l];
+        in_flight[l]   <= in_flight[l] + 9'(reserve[l]) - 9'(write_hit[l]);
+      end
+      frame_block  <= block_next;
+      credit_ok[0] <= ~block_next[0] & (free_next[0] >= 9'd2);
+      credit_ok[1] <= ~block_next[1] & (free_next[1] != 9'd0);
+      credit_ok[2] <= ~block_next[2] & (free_next[2] != 9'd0);
+    end
+  end
+
+  assign idle = (in_flight[0] == 9'd0) & (in_flight[1] == 9'd0) & (in_flight[2] == 9'd0)
+              & (write_place[0][6:0] == 7'd0) & (write_place[1][6:0] == 7'd0)
+              & (write_place[2][6:0] == 7'd0);
+
+  // ==========================================================================
+  // ASSERTIONS
+  // ==========================================================================
+
+  assert property (@(posedge clk) disable iff (rst)
+    !issue || (credit_ok[0] && (!issue_row[0] || credit_ok[1])));
+
+  assert property (@(posedge clk) disable iff (rst)
+    !entry2 || credit_ok[2]);
+
+  logic pair_reserved;
+  logic places_in_range;
+
+  assign pair_reserved   = (pair_level != 2'd3) && (in_flight[pair_level] != 9'd0);
+  assign places_in_range = (free_places[0] <= 9'd256) && (free_places[1] <= 9'd256)
+                        && (free_places[2] <= 9'd256);
+
+  assert property (@(posedge clk) disable iff (rst)
+    !pair_valid || pair_reserved);
+
+  assert property (@(posedge clk) disable iff (rst)
+    places_in_range);
+
+endmodule
