@@ -5,8 +5,12 @@ module dnp_reset_sync (
   output logic rst
 );
 
+  // The output drives synchronous resets and the asynchronous clears of the
+  // two port handshake registers.
+  /* verilator lint_off SYNCASYNCNET */
   logic stage1_q;
   logic stage2_q;
+  /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
