@@ -37,11 +37,19 @@ module dnp_config (
   assign height_legal = (height[1:0] == 2'd0) && (height >= 16'd8) && (height <= 16'd1024);
 
   // REGISTERS
+  // A legal width is a multiple of 16 and a legal height a multiple of 4, so
+  // their low bits are not stored.
+  logic [10:4] width_q;
+  logic [10:2] height_q;
+
+  assign cfg_width = {width_q, 4'd0};
+  assign cfg_height = {height_q, 2'd0};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       format_valid    <= 1'b0;
-      cfg_width       <= '0;
-      cfg_height      <= '0;
+      width_q         <= '0;
+      height_q        <= '0;
       cfg_inv_fx      <= '0;
       cfg_inv_fy      <= '0;
       cfg_cx          <= '0;
@@ -64,8 +72,8 @@ module dnp_config (
         TARGET_FORMAT: begin
           if ((word == 8'd0) && width_legal && height_legal) begin
             format_valid <= 1'b1;
-            cfg_width    <= width[10:0];
-            cfg_height   <= height[10:0];
+            width_q      <= width[10:4];
+            height_q     <= height[10:2];
           end
         end
         TARGET_WEIGHTS: begin
