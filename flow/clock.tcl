@@ -1,0 +1,61 @@
+# ROOT CLOCK GATES
+# Each root gate and its enable flop are locked in a cluster just north of the clk_core pin, so
+# that the enable path from the flop to the gate stays short and the gates sit at the tree's root.
+proc place_root_gates {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+
+    set gates [lsort [lmap inst [$block getInsts] {
+        expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+    }]]
+    if {[llength $gates] == 0} {
+        error "clock: no root clock gates found"
+    }
+
+    # Two rows above the core edge that span the pin, gates in the lower one and flops above.
+    set reach [expr {10 * $dbu}]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] <= $pin_x - $reach && [$box xMax] >= $pin_x + $reach} {
+            lappend rows [list $row [$box yMin]]
+        }
+    }
+    set rows [lsort -integer -index 1 $rows]
+    set gate_row [lindex $rows 2 0]
+    set flop_row [lindex $rows 3 0]
+    set site [[$gate_row getSite] getWidth]
+    set gap [expr {4 * $site}]
+
+    set gate_width 0
+    foreach name $gates {
+        incr gate_width [expr {[[[$block findInst $name] getMaster] getWidth] + $gap}]
+    }
+    set gate_x [expr {$pin_x - $gate_width / 2}]
+    set flop_x $gate_x
+    foreach name $gates {
+        set gate [$block findInst $name]
+        set unit [lindex [split $name ./] 0]
+        set enables [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] ${unit}_en*]
+        if {[llength $enables] == 0} {
+            error "clock: no enable flop found for $name"
+        }
+        set gate_x [root_gate_slot $gate $gate_row $gate_x $site $gap]
+        foreach enable_name $enables {
+            set flop_x [root_gate_slot [$block findInst $enable_name] $flop_row $flop_x $site $gap]
+        }
+    }
+    puts "clock: [llength $gates] root gates locked north of clk_core"
+}
+
+proc root_gate_slot {inst row x site gap} {
+    set origin_x [lindex [$row getOrigin] 0]
+    set x [expr {$origin_x + (($x - $origin_x) / $site) * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [lindex [$row getOrigin] 1]
+    $inst setPlacementStatus LOCKED
+    return [expr {$x + [[$inst getMaster] getWidth] + $gap}]
+}

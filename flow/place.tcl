@@ -1,0 +1,48 @@
+# PLACEMENT STAGE
+set out_dir $::env(FLOW_OUT_DIR)
+set sdc_mode func
+source flow/settings.tcl
+source flow/setup.tcl
+source flow/checks.tcl
+source flow/scan.tcl
+
+read_db $out_dir/2_floorplan.odb
+read_constraints_strictly
+set_routing_layers -signal [join $signal_layers -]
+
+# GLOBAL PLACEMENT
+# The chains are stitched by location once the first placement stands, and the placement is then
+# refined with the scan nets in place.
+global_placement -timing_driven -density $place_density
+scan_stitch
+global_placement -timing_driven -incremental -density $place_density
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+global_connect
+
+# CHECKS
+check_constrained $out_dir
+check_macros
+check_supplies $out_dir
+
+# TIMING
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $out_dir/3_place_wns.txt
+report_tns -digits 1 >> $out_dir/3_place_wns.txt
+report_worst_slack -min -digits 1 >> $out_dir/3_place_wns.txt
+report_check_types -max_slew -max_capacitance -violators > $out_dir/3_place_electrical.txt
+report_checks -path_delay max -group_path_count 20 -digits 1 > $out_dir/3_place_paths.txt
+source flow/unit_timing.tcl
+report_unit_timing $out_dir/3_place_units.txt [expr {0.05 * [get_property [get_clocks clk_core] period]}]
+
+# RESULTS
+write_def $out_dir/3_place.def
+write_verilog -remove_cells {TAPCELL*} $out_dir/3_place.v
+write_db $out_dir/3_place.odb
