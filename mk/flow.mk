@@ -1,0 +1,105 @@
+include tools/tools.mk
+
+GRADE_DIR := build/grade
+SYNTH_DIR := build/synth
+FLOW_DIR := build/flow
+EQUIV_DIR := build/equiv
+STAMP_DIR := build/stamps
+FLOW_FILE_LIST ?= rtl/files.f
+PLACED_PICTURE := doc/images/placed.png
+
+FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/scan.tcl
+CONSTRAINTS := constraints/keila_dnp.sdc
+
+.PHONY: grade synth floorplan place picture equivalence early check-floorplan flow-tests FORCE_STAMP
+.DELETE_ON_ERROR:
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the checksums of its inputs change, and each stage depends on its
+# stamp, so stages rebuild on a change of content and never on a date alone.
+STAMP_grade := flow/grade.tcl flow/grade_targets.tcl $(FLOW_HOME)/platforms/asap7/config.mk
+STAMP_synth := $(FLOW_FILE_LIST) $(shell cat $(FLOW_FILE_LIST) 2>/dev/null) tools/synth.tcl \
+	$(CONSTRAINTS) $(GRADE_DIR)/grade.tcl flow/cell_count.tcl
+STAMP_floorplan := $(SYNTH_DIR)/keila_dnp.v $(FLOW_SCRIPTS) flow/floorplan.tcl flow/power_grid.tcl \
+	flow/clock.tcl $(CONSTRAINTS) $(GRADE_DIR)/grade.tcl
+STAMP_place := $(FLOW_DIR)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/unit_timing.tcl \
+	$(CONSTRAINTS)
+STAMP_picture := $(FLOW_DIR)/3_place.def flow/picture.tcl
+STAMP_equivalence := $(FLOW_DIR)/3_place.v $(FLOW_FILE_LIST) $(shell cat $(FLOW_FILE_LIST) 2>/dev/null) \
+	$(SYNTH_DIR)/keila_dnp.v tools/drop_port.tcl tools/equiv_job.tcl
+
+$(foreach stage,grade synth floorplan place picture equivalence,$(eval $(STAMP_DIR)/$(stage).sha: $(STAMP_$(stage))))
+
+$(STAMP_DIR)/%.sha: FORCE_STAMP
+	@mkdir -p $(@D)
+	@sha256sum $(STAMP_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# GRADE
+$(GRADE_DIR)/grade.tcl: $(STAMP_DIR)/grade.sha
+	tclsh flow/grade.tcl flow/grade_targets.tcl $(GRADE_DIR)
+
+grade: $(GRADE_DIR)/grade.tcl
+
+# SYNTHESIS
+$(SYNTH_DIR)/keila_dnp.v: $(STAMP_DIR)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(FLOW_FILE_LIST),$(SYNTH_DIR))
+	tclsh flow/cell_count.tcl $@ $(SYNTH_DIR)/cells_by_unit.txt
+
+synth: $(SYNTH_DIR)/keila_dnp.v
+
+# FLOORPLAN AND PLACEMENT
+$(FLOW_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
+	@mkdir -p $(FLOW_DIR)
+	FLOW_OUT_DIR=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_DIR)/keila_dnp.v \
+	  $(call place_and_route,flow/floorplan.tcl,$(FLOW_DIR),$(FLOW_DIR)/2_floorplan.log)
+
+$(FLOW_DIR)/3_place.odb: $(STAMP_DIR)/place.sha
+	FLOW_OUT_DIR=$(FLOW_DIR) $(call place_and_route,flow/place.tcl,$(FLOW_DIR),$(FLOW_DIR)/3_place.log)
+	@cat $(FLOW_DIR)/3_place_wns.txt
+	tclsh flow/cell_count.tcl $(FLOW_DIR)/3_place.v $(FLOW_DIR)/3_place_cells.txt
+
+$(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/2_floorplan.v: $(FLOW_DIR)/2_floorplan.odb
+$(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v: $(FLOW_DIR)/3_place.odb
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+place: $(FLOW_DIR)/3_place.odb
+
+# PICTURE
+$(PLACED_PICTURE): $(STAMP_DIR)/picture.sha
+	@mkdir -p $(@D)
+	FLOW_DEF=$(FLOW_DIR)/3_place.def FLOW_PICTURE=$@ \
+	  $(call open_layout_script,flow/picture.tcl,$(FLOW_DIR)/picture.log)
+
+picture: $(PLACED_PICTURE)
+
+# EQUIVALENCE OF THE PLACED NETLIST
+$(EQUIV_DIR)/pass: $(STAMP_DIR)/equivalence.sha
+	$(call prove_equivalent,$(FLOW_FILE_LIST),$(FLOW_DIR)/3_place.v,$(SYNTH_DIR)/stages,$(EQUIV_DIR))
+	@touch $@
+
+equivalence: $(EQUIV_DIR)/pass
+
+# CHECKS
+early: $(FLOW_DIR)/3_place.odb
+	signoff run signoff/keila_dnp.toml --early $(FLOW_DIR)/3_place.def
+
+check-floorplan: $(FLOW_DIR)/3_place.odb
+	FLOW_DEF=$(FLOW_DIR)/3_place.def FLOW_FLOORPLAN_DEF=$(FLOW_DIR)/2_floorplan.def \
+	  $(call open_layout_script,flow/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log)
+	@tail -3 $(FLOW_DIR)/check_floorplan.log
+
+# Each of these runs a check on a deliberately wrong input and passes only if the check fails.
+flow-tests: $(FLOW_DIR)/3_place.odb
+	FLOW_OUT_DIR=$(FLOW_DIR) $(call place_and_route,tests/cases/flow_faults.tcl,$(FLOW_DIR),$(FLOW_DIR)/flow_faults.log)
+	@grep -E "^caught|^FLOW FAULTS" $(FLOW_DIR)/flow_faults.log
+	@if tclsh flow/grade.tcl tests/cases/grade_loose.tcl $(GRADE_DIR)/loose > $(GRADE_DIR)/loose.log 2>&1; \
+	  then echo "grade accepted a loosened grade"; exit 1; \
+	  else grep "GRADE ERROR" $(GRADE_DIR)/loose.log; fi
+	@if FLOW_DEF=$(FLOW_DIR)/3_place.def FLOW_FLOORPLAN_DEF=$(FLOW_DIR)/2_floorplan.def \
+	  FLOW_SETTINGS_CASE=tests/cases/floorplan_wrong_settings.tcl \
+	  $(call open_layout_script,flow/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan_wrong.log); \
+	  then echo "check-floorplan accepted wrong settings"; exit 1; \
+	  else grep "FLOORPLAN FAIL" $(FLOW_DIR)/check_floorplan_wrong.log; fi
+	@echo "flow-tests: every check failed on its wrong input"

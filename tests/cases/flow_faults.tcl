@@ -1,0 +1,55 @@
+# Plants each fault that the flow must stop on into the placed database, one at a time, and
+# expects the flow's own check to raise it.
+set out_dir $::env(FLOW_OUT_DIR)
+set sdc_mode func
+source flow/settings.tcl
+source flow/setup.tcl
+source flow/checks.tcl
+read_db $out_dir/3_place.odb
+set missed 0
+
+proc expect_failure {name script} {
+    if {[catch {uplevel 1 $script} message]} {
+        puts "caught $name: [string range $message 0 160]"
+    } else {
+        puts "MISSED $name"
+        incr ::missed
+    }
+}
+
+# A constraint that matches nothing.
+rename load_constraints load_constraints_plain
+proc load_constraints {} {
+    load_constraints_plain
+    set_false_path -to [get_ports no_such_port]
+}
+expect_failure unmatched_constraint read_constraints_strictly
+rename load_constraints {}
+rename load_constraints_plain load_constraints
+read_constraints_strictly
+
+# An output without its delay.
+unset_output_delay [get_ports {m_axis_tdata[5]}]
+expect_failure unconstrained_endpoint {check_constrained $out_dir}
+read_constraints_strictly
+
+# A macro moved half out of the core.
+set block [ord::get_db_block]
+set macro [$block findInst [get_full_name [get_cells *u_shared*u_seed*u_macro]]]
+lassign [$macro getLocation] x y
+$macro setPlacementStatus PLACED
+$macro setLocation [expr {[[$block getCoreArea] xMax] - 1000}] $y
+expect_failure illegal_macro check_macros
+$macro setLocation $x $y
+$macro setPlacementStatus LOCKED
+
+# A cell whose supply pin is left open.
+set victim [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] u_normals.*] 0]
+[[$block findInst $victim] findITerm VDD] disconnect
+expect_failure unconnected_supply {check_supplies $out_dir}
+
+if {$missed > 0} {
+    puts "FLOW FAULTS: $missed fault(s) passed unnoticed"
+    exit 1
+}
+puts "FLOW FAULTS: every planted fault stopped the flow"
