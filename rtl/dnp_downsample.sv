@@ -32,36 +32,40 @@ module dnp_downsample
   // The level-0 up word is read at T + 27, so that it sits in a register
   // when pixel A leaves the filter at T + 30.
   localparam int LEVEL0_READ = OFF_FILT_OUT - 3;
-  localparam int LEVEL1_EXTRA = off_level1_entry(FILTER_TAPS) - 37;
+  localparam int LEVEL1_READY = OFF_FILT_OUT + 7;   // mean of a pair, from issue
+  localparam int LEVEL1_EXTRA = off_level1_entry(FILTER_TAPS) - LEVEL1_READY;
 
   // ==========================================================================
   // LEVEL-0 ROW MEMORY
   // ==========================================================================
 
-  logic        lvl0_ce;
-  logic        lvl0_we;
-  logic [7:0]  lvl0_addr;
-  logic [63:0] lvl0_rdata;
-  logic [63:0] lvl0_word;
+  logic        level0_ce;
+  logic        level0_we;
+  logic [7:0]  level0_addr;
+  logic [63:0] level0_rdata;
+  logic [63:0] level0_word;
 
   dnp_sram_256x64 u_lvl0_row (
     .clk   (clk),
-    .ce    (lvl0_ce),
-    .we    (lvl0_we),
-    .addr  (lvl0_addr),
-    .wdata (lvl0_word),
-    .rdata (lvl0_rdata)
+    .ce    (level0_ce),
+    .we    (level0_we),
+    .addr  (level0_addr),
+    .wdata (level0_word),
+    .rdata (level0_rdata)
   );
 
   // Issue delay to the up-word read
+  logic                   word_start;
   logic [LEVEL0_READ-1:0] word_start_line;
   logic                   read0_due;
+
+  assign word_start = issue & (issue_col[1:0] == 2'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       word_start_line <= '0;
     end else begin
-      word_start_line <= {word_start_line[LEVEL0_READ-2:0], issue & (issue_col[1:0] == 2'd0)};
+      word_start_line <= {word_start_line[LEVEL0_READ-2:0], word_start};
     end
   end
 
@@ -78,7 +82,7 @@ module dnp_downsample
       read0_put  <= '0;
       read0_take <= '0;
     end else begin
-      if (issue && issue_col[1:0] == 2'd0) begin
+      if (word_start) begin
         read0_put <= read0_put + 3'd1;
       end
       if (read0_due) begin
@@ -88,7 +92,7 @@ module dnp_downsample
   end
 
   always_ff @(posedge clk) begin
-    if (issue && issue_col[1:0] == 2'd0) begin
+    if (word_start) begin
       read0_queue[read0_put[1:0]] <= {issue_row == 10'd0, issue_col[9:2]};
     end
   end
@@ -112,7 +116,7 @@ module dnp_downsample
 
   always_ff @(posedge clk) begin
     if (read0_q[1]) begin
-      up0_word <= lvl0_rdata;
+      up0_word <= level0_rdata;
     end
   end
 
@@ -123,7 +127,7 @@ module dnp_downsample
 
   always_ff @(posedge clk) begin
     if (filt_valid) begin
-      lvl0_word[16*filt_col[1:0] +: 16] <= filt_depth;
+      level0_word[16*filt_col[1:0] +: 16] <= filt_depth;
     end
   end
 
@@ -147,9 +151,9 @@ module dnp_downsample
   end
 
   always_comb begin
-    lvl0_ce   = read0 | write0;
-    lvl0_we   = write0;
-    lvl0_addr = write0 ? write0_addr : read0_head[7:0];
+    level0_ce   = read0 | write0;
+    level0_we   = write0;
+    level0_addr = write0 ? write0_addr : read0_head[7:0];
   end
 
   // Level-0 up depth
@@ -201,10 +205,10 @@ module dnp_downsample
     end
   end
 
-  logic        lvl1_valid;
-  logic [15:0] lvl1_depth;
-  logic [9:0]  lvl1_col;
-  logic [9:0]  lvl1_row;
+  logic        level1_valid;
+  logic [15:0] level1_depth;
+  logic [9:0]  level1_col;
+  logic [9:0]  level1_row;
   logic        mean1_busy;
 
   dnp_depth_mean u_mean1 (
@@ -217,27 +221,27 @@ module dnp_downsample
     .in_depth3 (mean1_in_depth[3]),
     .in_col    (mean1_in_col),
     .in_row    (mean1_in_row),
-    .out_valid (lvl1_valid),
-    .out_depth (lvl1_depth),
-    .out_col   (lvl1_col),
-    .out_row   (lvl1_row),
+    .out_valid (level1_valid),
+    .out_depth (level1_depth),
+    .out_col   (level1_col),
+    .out_row   (level1_row),
     .busy      (mean1_busy)
   );
 
   // LEVEL-1 ROW MEMORY
-  logic        lvl1_ce;
-  logic        lvl1_we;
-  logic [6:0]  lvl1_addr;
-  logic [63:0] lvl1_rdata;
-  logic [63:0] lvl1_word;
+  logic        level1_ce;
+  logic        level1_we;
+  logic [6:0]  level1_addr;
+  logic [63:0] level1_rdata;
+  logic [63:0] level1_word;
 
   dnp_sram_128x64 u_lvl1_row (
     .clk   (clk),
-    .ce    (lvl1_ce),
-    .we    (lvl1_we),
-    .addr  (lvl1_addr),
-    .wdata (lvl1_word),
-    .rdata (lvl1_rdata)
+    .ce    (level1_ce),
+    .we    (level1_we),
+    .addr  (level1_addr),
+    .wdata (level1_word),
+    .rdata (level1_rdata)
   );
 
   // The up word is read on pixel A of the first pair of a word. It is then
@@ -259,7 +263,7 @@ module dnp_downsample
 
   always_ff @(posedge clk) begin
     if (read1_q[1]) begin
-      up1_word <= lvl1_rdata;
+      up1_word <= level1_rdata;
     end
   end
 
@@ -269,8 +273,8 @@ module dnp_downsample
   logic       write1;
 
   always_ff @(posedge clk) begin
-    if (lvl1_valid) begin
-      lvl1_word[16*lvl1_col[1:0] +: 16] <= lvl1_depth;
+    if (level1_valid) begin
+      level1_word[16*level1_col[1:0] +: 16] <= level1_depth;
     end
   end
 
@@ -279,7 +283,7 @@ module dnp_downsample
   always_ff @(posedge clk) begin
     if (rst) begin
       write1_pending <= 1'b0;
-    end else if (lvl1_valid && lvl1_col[1:0] == 2'd3) begin
+    end else if (level1_valid && level1_col[1:0] == 2'd3) begin
       write1_pending <= 1'b1;
     end else if (write1) begin
       write1_pending <= 1'b0;
@@ -287,15 +291,15 @@ module dnp_downsample
   end
 
   always_ff @(posedge clk) begin
-    if (lvl1_valid && lvl1_col[1:0] == 2'd3) begin
-      write1_addr <= lvl1_col[8:2];
+    if (level1_valid && level1_col[1:0] == 2'd3) begin
+      write1_addr <= level1_col[8:2];
     end
   end
 
   always_comb begin
-    lvl1_ce   = read1 | write1;
-    lvl1_we   = write1;
-    lvl1_addr = write1 ? write1_addr : filt_col[9:3];
+    level1_ce   = read1 | write1;
+    level1_we   = write1;
+    level1_addr = write1 ? write1_addr : filt_col[9:3];
   end
 
   // Level-1 entry
@@ -304,23 +308,23 @@ module dnp_downsample
   logic [15:0] entry1_up;
   logic [9:0]  entry1_col;
   logic [9:0]  entry1_row;
-  logic [15:0] lvl1_up;
+  logic [15:0] level1_up;
 
   always_comb begin
-    if (lvl1_row == 10'd0) begin
-      lvl1_up = 16'd0;
+    if (level1_row == 10'd0) begin
+      level1_up = 16'd0;
     end else begin
-      lvl1_up = up1_word[16*lvl1_col[1:0] +: 16];
+      level1_up = up1_word[16*level1_col[1:0] +: 16];
     end
   end
 
   generate
     if (LEVEL1_EXTRA == 0) begin : g_entry1_direct
-      assign entry1_valid = lvl1_valid;
-      assign entry1_depth = lvl1_depth;
-      assign entry1_up    = lvl1_up;
-      assign entry1_col   = lvl1_col;
-      assign entry1_row   = lvl1_row;
+      assign entry1_valid = level1_valid;
+      assign entry1_depth = level1_depth;
+      assign entry1_up    = level1_up;
+      assign entry1_col   = level1_col;
+      assign entry1_row   = level1_row;
     end else begin : g_entry1_delayed
       logic        delay_valid;
       logic [15:0] delay_depth;
@@ -332,15 +336,15 @@ module dnp_downsample
         if (rst) begin
           delay_valid <= 1'b0;
         end else begin
-          delay_valid <= lvl1_valid;
+          delay_valid <= level1_valid;
         end
       end
 
       always_ff @(posedge clk) begin
-        delay_depth <= lvl1_depth;
-        delay_up    <= lvl1_up;
-        delay_col   <= lvl1_col;
-        delay_row   <= lvl1_row;
+        delay_depth <= level1_depth;
+        delay_up    <= level1_up;
+        delay_col   <= level1_col;
+        delay_row   <= level1_row;
       end
 
       assign entry1_valid = delay_valid;
@@ -360,17 +364,17 @@ module dnp_downsample
   logic        mean2_in_valid;
 
   always_ff @(posedge clk) begin
-    if (lvl1_valid && !lvl1_col[0]) begin
-      left1_depth <= lvl1_depth;
+    if (level1_valid && !level1_col[0]) begin
+      left1_depth <= level1_depth;
     end
   end
 
-  assign mean2_in_valid = lvl1_valid & lvl1_col[0] & lvl1_row[0];
+  assign mean2_in_valid = level1_valid & level1_col[0] & level1_row[0];
 
-  logic        lvl2_valid;
-  logic [15:0] lvl2_depth;
-  logic [9:0]  lvl2_col;
-  logic [9:0]  lvl2_row;
+  logic        level2_valid;
+  logic [15:0] level2_depth;
+  logic [9:0]  level2_col;
+  logic [9:0]  level2_row;
   logic        mean2_busy;
 
   dnp_depth_mean u_mean2 (
@@ -378,32 +382,32 @@ module dnp_downsample
     .rst       (rst),
     .in_valid  (mean2_in_valid),
     .in_depth0 (left1_depth),
-    .in_depth1 (lvl1_depth),
-    .in_depth2 (up1_word[32*lvl1_col[1] +: 16]),
-    .in_depth3 (up1_word[32*lvl1_col[1]+16 +: 16]),
-    .in_col    ({1'b0, lvl1_col[9:1]}),
-    .in_row    ({1'b0, lvl1_row[9:1]}),
-    .out_valid (lvl2_valid),
-    .out_depth (lvl2_depth),
-    .out_col   (lvl2_col),
-    .out_row   (lvl2_row),
+    .in_depth1 (level1_depth),
+    .in_depth2 (up1_word[32*level1_col[1] +: 16]),
+    .in_depth3 (up1_word[32*level1_col[1]+16 +: 16]),
+    .in_col    ({1'b0, level1_col[9:1]}),
+    .in_row    ({1'b0, level1_row[9:1]}),
+    .out_valid (level2_valid),
+    .out_depth (level2_depth),
+    .out_col   (level2_col),
+    .out_row   (level2_row),
     .busy      (mean2_busy)
   );
 
   // LEVEL-2 ROW MEMORY
-  logic        lvl2_ce;
-  logic        lvl2_we;
-  logic [7:0]  lvl2_addr;
-  logic [31:0] lvl2_rdata;
-  logic [31:0] lvl2_word;
+  logic        level2_ce;
+  logic        level2_we;
+  logic [7:0]  level2_addr;
+  logic [31:0] level2_rdata;
+  logic [31:0] level2_word;
 
   dnp_sram_256x32 u_lvl2_row (
     .clk   (clk),
-    .ce    (lvl2_ce),
-    .we    (lvl2_we),
-    .addr  (lvl2_addr),
-    .wdata (lvl2_word),
-    .rdata (lvl2_rdata)
+    .ce    (level2_ce),
+    .we    (level2_we),
+    .addr  (level2_addr),
+    .wdata (level2_word),
+    .rdata (level2_rdata)
   );
 
   // Row writes. The two rows alternate between the halves of the memory
@@ -418,8 +422,8 @@ module dnp_downsample
   assign width2_last = 8'(cfg_width[10:2] - 9'd1);
 
   always_ff @(posedge clk) begin
-    if (lvl2_valid) begin
-      lvl2_word[16*lvl2_col[0] +: 16] <= lvl2_depth;
+    if (level2_valid) begin
+      level2_word[16*level2_col[0] +: 16] <= level2_depth;
     end
   end
 
@@ -427,15 +431,15 @@ module dnp_downsample
     if (rst) begin
       write2 <= 1'b0;
     end else begin
-      write2 <= lvl2_valid & lvl2_col[0];
+      write2 <= level2_valid & level2_col[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lvl2_valid && lvl2_col[0]) begin
-      write2_addr    <= lvl2_col[7:1];
-      write2_row_end <= lvl2_col[7:0] == width2_last;
-      write2_row     <= lvl2_row[7:0];
+    if (level2_valid && level2_col[0]) begin
+      write2_addr    <= level2_col[7:1];
+      write2_row_end <= level2_col[7:0] == width2_last;
+      write2_row     <= level2_row[7:0];
     end
   end
 
@@ -517,7 +521,7 @@ module dnp_downsample
 
   always_ff @(posedge clk) begin
     if (read2_q[1] && !read2_phase_q[1]) begin
-      fetch_current <= lvl2_rdata;
+      fetch_current <= level2_rdata;
     end
   end
 
@@ -531,7 +535,7 @@ module dnp_downsample
 
   always_ff @(posedge clk) begin
     if (word_push) begin
-      word_queue[word_put] <= {pending_first ? 32'd0 : lvl2_rdata, fetch_current};
+      word_queue[word_put] <= {pending_first ? 32'd0 : level2_rdata, fetch_current};
     end
   end
 
@@ -573,12 +577,12 @@ module dnp_downsample
   end
 
   always_comb begin
-    lvl2_ce   = write2 | read2;
-    lvl2_we   = write2;
+    level2_ce   = write2 | read2;
+    level2_we   = write2;
     if (write2) begin
-      lvl2_addr = {write_base, write2_addr};
+      level2_addr = {write_base, write2_addr};
     end else begin
-      lvl2_addr = {pending_base ^ fetch_phase, fetch_word[6:0]};
+      level2_addr = {pending_base ^ fetch_phase, fetch_word[6:0]};
     end
   end
 
@@ -639,7 +643,7 @@ module dnp_downsample
     !(filt_valid && filt_col[1:0] == 2'd0 && write0_pending));
 
   assert property (@(posedge clk) disable iff (rst)
-    !(lvl1_valid && lvl1_col[1:0] == 2'd0 && write1_pending));
+    !(level1_valid && level1_col[1:0] == 2'd0 && write1_pending));
 
   // A level-2 row is written only after the normals of the one before
   assert property (@(posedge clk) disable iff (rst)

@@ -195,6 +195,9 @@ module dnp_tiles (
   logic [2:0] frame_last;
   logic [8:0] free_next [3];
   logic [2:0] block_next;
+  logic [7:0] release_q [3];
+  logic [6:0] charge_q [3];
+  logic [2:0] close_q;
 
   assign frame_last = {frame_last_entry2, frame_last_issue, frame_last_issue};
 
@@ -213,13 +216,32 @@ module dnp_tiles (
       end else begin
         charge[l] = 7'd0;
       end
-      free_next[l] = free_places[l] - 9'(reserve[l]) + 9'(release_count[l]) - 9'(charge[l]);
+      free_next[l] = free_places[l] - 9'(reserve[l]) + 9'(release_q[l]) - 9'(charge_q[l]);
       if (frame_last[l] && reserve[l] != 2'd0) begin
         block_next[l] = 1'b1;
-      end else if (write_hit[l] && frame_end) begin
+      end else if (close_q[l]) begin
         block_next[l] = 1'b0;
       end else begin
         block_next[l] = frame_block[l];
+      end
+    end
+  end
+
+  // Releases and charges reach the counters a cycle late, to keep the read
+  // grant out of the counter adders. A frame's block is lifted in the same
+  // cycle as its charge.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int l = 0; l < 3; l++) begin
+        release_q[l] <= '0;
+        charge_q[l]  <= '0;
+      end
+      close_q <= '0;
+    end else begin
+      for (int l = 0; l < 3; l++) begin
+        release_q[l] <= release_count[l];
+        charge_q[l]  <= charge[l];
+        close_q[l]   <= write_hit[l] & frame_end;
       end
     end
   end
