@@ -1,0 +1,22 @@
+# STAGE FILES
+include mk/flow.mk
+include mk/tb.mk
+include tools/sim.mk
+
+SIGNOFF_CONFIG := signoff/keila_dnp.toml
+SIGNOFF_CHECKS_CI := lock,design,bench
+
+.DEFAULT_GOAL := place
+.PHONY: ci signoff-ci signoff-design
+
+# CONTINUOUS INTEGRATION
+# The same command runs on every landing: bench checks through sign-off, the
+# flow through global placement, the placed netlist against the RTL, the
+# constraints before routing and the floorplan targets.
+ci: signoff-ci place equivalence early check-floorplan flow-tests
+
+signoff-ci: grade
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS_CI) --out build/signoff/ci
+
+signoff-design:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff/design

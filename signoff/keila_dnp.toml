@@ -1,0 +1,55 @@
+include = "signoff/keila_dnp.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/keila_dnp.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/keila_dnp.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/keila_dnp.sdc"]
+vars = { SDC_MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_in_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken by a reset synchronizer in its own domain and a plain synchronizer in the other"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.u_fifo.*"]
+reason = "Gray-coded FIFO pointers and the clear request and acknowledge cross through two-flop synchronizers"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
