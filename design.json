@@ -15,6 +15,7 @@
     "rtl/dnp_ingress.sv",
     "rtl/dnp_schedule.sv",
     "rtl/dnp_window.sv",
+    "rtl/dnp_bilateral_tap.sv",
     "rtl/dnp_bilateral.sv",
     "rtl/dnp_recip_rsqrt.sv",
     "rtl/dnp_normals.sv",
