@@ -268,6 +268,32 @@ proc chain_loads {net} {
     return $loads
 }
 
+# A first synchronizer stage takes its D pin, through buffers and inverters, from an input port
+# or from a flop of another clock.
+proc first_stage {inst} {
+    set own [clock_root [$inst findITerm CLK]]
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[regexp {^(SDFH|DFF)} $master]} {
+            return [expr {[clock_root [$source findITerm CLK]] ne $own}]
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            return 0
+        }
+        set net [[$source findITerm A] getNet]
+    }
+    return 0
+}
+
 set on_chain {}
 for {set chain 0} {$chain <= $scan_core_chains} {incr chain} {
     set want [expr {$chain == $scan_core_chains ? "clk_in" : "clk_core"}]
@@ -278,6 +304,7 @@ for {set chain 0} {$chain <= $scan_core_chains} {incr chain} {
     }
     set net [$port getNet]
     set length 0
+    set foreign 0
     set end ""
     set reaches_out 0
     while 1 {
@@ -300,12 +327,15 @@ for {set chain 0} {$chain <= $scan_core_chains} {incr chain} {
         }
         dict set on_chain [$next getName] $chain
         set root [clock_root [$next findITerm CLK]]
-        if {$root ne $want} {
+        if {$root ne $want && [incr foreign] == 1} {
             fault "chain $chain holds [$next getName], clocked by '$root', not $want"
         }
         incr length
         set net [[$next findITerm QN] getNet]
         set end [$next getName]
+    }
+    if {$end ne "" && [first_stage [$block findInst $end]]} {
+        fault "chain $chain ends on $end, the first stage of a synchronizer"
     }
     if {$length == 0} {
         fault "chain $chain is empty"

@@ -48,7 +48,11 @@ proc check_constrained {out_dir} {
         if {$pin eq "" || ![string match *unconstrained* $section]} {
             continue
         }
-        report_checks -to [get_pins $pin] -format end > $report.pin
+        set endpoint [get_pins -quiet $pin]
+        if {[llength $endpoint] == 0} {
+            set endpoint [get_ports -quiet $pin]
+        }
+        report_checks -to $endpoint -format end > $report.pin
         set channel [open $report.pin r]
         set timed [regexp {[0-9] \((MET|VIOLATED)\)} [read $channel]]
         close $channel

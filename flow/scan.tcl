@@ -70,20 +70,23 @@ proc scan_clock_root {iterm} {
     return ""
 }
 
-# A first synchronizer stage is a flop whose D pin is driven, through buffers, by a flop of another clock.
+# A first synchronizer stage is a flop whose D pin is driven, through buffers and inverters, by
+# an input port or by a flop of another clock.
 proc scan_first_stage {inst domain_of} {
     set net [[$inst findITerm D] getNet]
     while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             return 0
         }
         set source [$driver getInst]
-        set source_name [$source getName]
-        if {[dict exists $domain_of $source_name]} {
-            return [expr {[dict get $domain_of $source_name] ne [dict get $domain_of [$inst getName]]}]
+        if {[dict exists $domain_of [$source getName]]} {
+            return [expr {[dict get $domain_of [$source getName]] ne [dict get $domain_of [$inst getName]]}]
         }
-        if {![regexp {^(BUF|HB)} [[$source getMaster] getName]]} {
+        if {![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
             return 0
         }
         set net [[$source findITerm A] getNet]
@@ -117,7 +120,8 @@ proc scan_stitch {} {
     set domain_of {}
     set flops {}
     foreach inst [$block getInsts] {
-        if {![string match SDFH* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(SDFH|DFF)} $master]} {
             continue
         }
         set root [scan_clock_root [$inst findITerm CLK]]
@@ -125,8 +129,10 @@ proc scan_stitch {} {
             error "scan: [$inst getName] has no clock root (found '$root')"
         }
         dict set domain_of [$inst getName] $root
-        lassign [$inst getLocation] x y
-        lappend flops [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $root]
+        if {[string match SDFH* $master]} {
+            lassign [$inst getLocation] x y
+            lappend flops [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $root]
+        }
     }
 
     # CHAINS

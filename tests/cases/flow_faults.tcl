@@ -29,7 +29,7 @@ rename load_constraints_plain load_constraints
 read_constraints_strictly
 
 # An output without its delay.
-unset_output_delay [get_ports {m_axis_tdata[5]}]
+unset_output_delay -clock [get_clocks clk_core] [get_ports {m_axis_tdata[5]}]
 expect_failure unconstrained_endpoint {check_constrained $out_dir}
 read_constraints_strictly
 
