@@ -171,13 +171,10 @@ module dnp_downsample
   // LEVEL 1
   // ==========================================================================
 
-  // Pair and its up pair
+  // Pixel A and its up depth wait for pixel B
   logic [15:0] pair_a_depth;
   logic [15:0] pair_a_up;
   logic        mean1_in_valid;
-  logic [15:0] mean1_in_depth [4];
-  logic [9:0]  mean1_in_col;
-  logic [9:0]  mean1_in_row;
 
   always_ff @(posedge clk) begin
     if (filt_valid && !filt_col[0]) begin
@@ -186,24 +183,7 @@ module dnp_downsample
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      mean1_in_valid <= 1'b0;
-    end else begin
-      mean1_in_valid <= filt_valid & filt_col[0] & filt_row[0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (filt_valid && filt_col[0]) begin
-      mean1_in_depth[0] <= pair_a_depth;
-      mean1_in_depth[1] <= filt_depth;
-      mean1_in_depth[2] <= pair_a_up;
-      mean1_in_depth[3] <= up0_depth;
-      mean1_in_col      <= {1'b0, filt_col[9:1]};
-      mean1_in_row      <= {1'b0, filt_row[9:1]};
-    end
-  end
+  assign mean1_in_valid = filt_valid & filt_col[0] & filt_row[0];
 
   logic        level1_valid;
   logic [15:0] level1_depth;
@@ -215,12 +195,12 @@ module dnp_downsample
     .clk       (clk),
     .rst       (rst),
     .in_valid  (mean1_in_valid),
-    .in_depth0 (mean1_in_depth[0]),
-    .in_depth1 (mean1_in_depth[1]),
-    .in_depth2 (mean1_in_depth[2]),
-    .in_depth3 (mean1_in_depth[3]),
-    .in_col    (mean1_in_col),
-    .in_row    (mean1_in_row),
+    .in_depth0 (pair_a_depth),
+    .in_depth1 (filt_depth),
+    .in_depth2 (pair_a_up),
+    .in_depth3 (up0_depth),
+    .in_col    ({1'b0, filt_col[9:1]}),
+    .in_row    ({1'b0, filt_row[9:1]}),
     .out_valid (level1_valid),
     .out_depth (level1_depth),
     .out_col   (level1_col),
@@ -419,7 +399,10 @@ module dnp_downsample
   logic       write2_row_end;
   logic [7:0] write2_row;
 
-  assign width2_last = 8'(cfg_width[10:2] - 9'd1);
+  // Taken from a register, because the configuration only changes while idle
+  always_ff @(posedge clk) begin
+    width2_last <= 8'(cfg_width[10:2] - 9'd1);
+  end
 
   always_ff @(posedge clk) begin
     if (level2_valid) begin
@@ -503,7 +486,7 @@ module dnp_downsample
           fetch_word <= fetch_word + 8'd1;
         end
       end
-      words_in_flight <= words_in_flight + 2'(read2 & ~fetch_phase) - 2'(word_push);
+      words_in_flight <= words_in_flight + 2'(read2 && !fetch_phase) - 2'(word_push);
     end
   end
 
@@ -614,7 +597,7 @@ module dnp_downsample
   end
 
   assign idle = ~(|word_start_line) & (read0_put == read0_take) & ~(|read0_q)
-              & ~write0_pending & ~mean1_in_valid & ~mean1_busy & ~(|read1_q)
+              & ~write0_pending & ~mean1_busy & ~(|read1_q)
               & ~write1_pending & ~entry1_valid & ~mean2_busy & ~write2
               & ~l2_pending & ~(|read2_q);
 

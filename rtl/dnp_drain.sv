@@ -129,69 +129,58 @@ module dnp_drain (
   // OUTPUT SKID BUFFER
   // ==========================================================================
 
-  // Entry 0 is the older one. Read data goes straight to the output register
-  // when both skid entries are empty and the register is free.
+  // Entry 0 is the older one. Each register's next value is formed twice,
+  // for a free and for a held output register, and out_free picks one at the
+  // end, so that m_axis_tready passes one gate and the select buffers only.
   logic         return_valid;
   logic [130:0] return_beat;      // {level, last, pair}
   logic [130:0] skid_beat [2];
-  logic         skid_push;
-  logic         skid_pop;
+  logic [130:0] out_beat;
 
   assign return_valid = accepted_q[1];
   assign return_beat  = {return_level_q[1], return_last_q[1], read_data};
   assign out_free     = ~m_axis_tvalid | m_axis_tready;
-  assign skid_pop     = out_free & skid_valid[0];
-  assign skid_push    = return_valid & ~(out_free & ~skid_valid[0]);
+
+  // Output register free: it takes entry 0 or the returning beat
+  logic         free_out_valid;
+  logic [1:0]   free_skid_valid;
+  logic [130:0] free_out_beat;
+  logic [130:0] free_skid_beat [2];
+
+  // Output register held: a returning beat goes to the first empty entry
+  logic [1:0]   held_skid_valid;
+  logic [130:0] held_skid_beat [2];
+
+  always_comb begin
+    free_out_valid     = skid_valid[0] | return_valid;
+    free_out_beat      = skid_valid[0] ? skid_beat[0] : return_beat;
+    free_skid_valid[0] = skid_valid[0] & (skid_valid[1] | return_valid);
+    free_skid_valid[1] = skid_valid[0] & skid_valid[1] & return_valid;
+    free_skid_beat[0]  = skid_valid[1] ? skid_beat[1] : return_beat;
+    free_skid_beat[1]  = return_beat;
+
+    held_skid_valid[0] = skid_valid[0] | return_valid;
+    held_skid_valid[1] = skid_valid[1] | (skid_valid[0] & return_valid);
+    held_skid_beat[0]  = skid_valid[0] ? skid_beat[0] : return_beat;
+    held_skid_beat[1]  = (skid_valid[0] & ~skid_valid[1]) ? return_beat : skid_beat[1];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      skid_valid[0] <= 1'b0;
-      skid_valid[1] <= 1'b0;
+      skid_valid <= '0;
     end else begin
-      case ({skid_push, skid_pop})
-        2'b01: begin
-          skid_valid[0] <= skid_valid[1];
-          skid_valid[1] <= 1'b0;
-        end
-        2'b10: begin
-          if (skid_valid[0]) begin
-            skid_valid[1] <= 1'b1;
-          end else begin
-            skid_valid[0] <= 1'b1;
-          end
-        end
-        default: begin
-        end
-      endcase
+      skid_valid <= out_free ? free_skid_valid : held_skid_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    case ({skid_push, skid_pop})
-      2'b01: begin
-        skid_beat[0] <= skid_beat[1];
-      end
-      2'b10: begin
-        if (skid_valid[0]) begin
-          skid_beat[1] <= return_beat;
-        end else begin
-          skid_beat[0] <= return_beat;
-        end
-      end
-      2'b11: begin
-        if (skid_valid[1]) begin
-          skid_beat[0] <= skid_beat[1];
-          skid_beat[1] <= return_beat;
-        end else begin
-          skid_beat[0] <= return_beat;
-        end
-      end
-      default: begin
-      end
-    endcase
+    skid_beat[0] <= out_free ? free_skid_beat[0] : held_skid_beat[0];
+    skid_beat[1] <= out_free ? free_skid_beat[1] : held_skid_beat[1];
+    out_beat     <= out_free ? free_out_beat : out_beat;
   end
 
-  // OUTPUT REGISTERS
+  assign {m_axis_tdest, m_axis_tlast, m_axis_tdata} = out_beat;
+
   // m_axis_tvalid is one of the two flops of the block with an asynchronous
   // clear, so that it falls as soon as the core reset is asserted.
   always_ff @(posedge clk or posedge rst_async) begin
@@ -199,18 +188,8 @@ module dnp_drain (
       m_axis_tvalid <= 1'b0;
     end else if (rst) begin
       m_axis_tvalid <= 1'b0;
-    end else if (out_free) begin
-      m_axis_tvalid <= skid_valid[0] | return_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      if (skid_valid[0]) begin
-        {m_axis_tdest, m_axis_tlast, m_axis_tdata} <= skid_beat[0];
-      end else if (return_valid) begin
-        {m_axis_tdest, m_axis_tlast, m_axis_tdata} <= return_beat;
-      end
+    end else begin
+      m_axis_tvalid <= out_free ? free_out_valid : 1'b1;
     end
   end
 
@@ -221,8 +200,9 @@ module dnp_drain (
   assert property (@(posedge clk) disable iff (rst)
     (queue_put - queue_take) <= 4'd6);
 
+  // Read credits keep the skid entries from overflowing
   assert property (@(posedge clk) disable iff (rst)
-    !skid_push || !skid_valid[1] || skid_pop);
+    !(return_valid && !out_free && skid_valid[1]));
 
   // A waiting beat stays as it is
   assert property (@(posedge clk) disable iff (rst)

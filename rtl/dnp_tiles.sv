@@ -35,9 +35,18 @@ module dnp_tiles (
   logic [7:0]  place;             // place of the pair written now
   logic [9:0]  pair_col;
   logic [9:0]  pair_row;
-  logic [10:0] level_width;
-  logic [10:0] level_height;
+  logic [9:0]  last_col [3];
+  logic [9:0]  last_row [3];
   logic        frame_end;         // last pair of its level in the frame
+
+  // Frame sizes per level, registered because the configuration only
+  // changes while the block is idle
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 3; l++) begin
+      last_col[l] <= 10'((cfg_width >> l) - 11'd1);
+      last_row[l] <= 10'((cfg_height >> l) - 11'd1);
+    end
+  end
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin
@@ -48,10 +57,7 @@ module dnp_tiles (
   assign place        = write_place[pair_level];
   assign pair_col     = pair_data[109:100];
   assign pair_row     = pair_data[119:110];
-  assign level_width  = cfg_width >> pair_level;
-  assign level_height = cfg_height >> pair_level;
-  assign frame_end    = ({1'b0, pair_col} == level_width - 11'd1)
-                      & ({1'b0, pair_row} == level_height - 11'd1);
+  assign frame_end    = (pair_col == last_col[pair_level]) & (pair_row == last_row[pair_level]);
 
   // A tile closed by the frame's last pair sends the writer to the other half
   always_ff @(posedge gclk) begin
@@ -141,8 +147,8 @@ module dnp_tiles (
   logic       row_end;
   logic       frame_last_issue;
 
-  assign row_end          = row_pairs == 9'(cfg_width[10:1] - 10'd1);
-  assign frame_last_issue = issue & row_end & ({1'b0, issue_row} == cfg_height - 11'd1);
+  assign row_end          = row_pairs == last_col[1][8:0];
+  assign frame_last_issue = issue & row_end & (issue_row == last_row[0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -160,8 +166,8 @@ module dnp_tiles (
   logic       frame_last_entry2;
 
   assign entry2            = nin_valid & (nin_level == 2'd2);
-  assign entry2_row_end    = entry2_col == 8'(cfg_width[10:2] - 9'd1);
-  assign frame_last_entry2 = entry2 & entry2_row_end & (entry2_row == 8'(cfg_height[10:2] - 9'd1));
+  assign entry2_row_end    = entry2_col == last_col[2][7:0];
+  assign frame_last_entry2 = entry2 & entry2_row_end & (entry2_row == last_row[2][7:0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
