@@ -124,14 +124,17 @@ module dnp_bilateral #(
   control_t            product_done;
   pixel_t              weight_pixel;
   logic [4:0]          exponent;
-  pixel_t              request_line [0:D_DELAY];
+  logic                request_exists [0:D_DELAY];
+  logic                request_valid [0:D_DELAY];
+  logic [20:0]         request_value [0:D_DELAY];
   logic [4:0]          side_exponent [0:SIDE_DELAY];
   logic [1:0]          side_flags [0:SIDE_DELAY];
   logic                side_exists;
   logic                product_exists;       // numerator of a finished pixel this cycle
   logic [40:0]         numerator16;
   logic [20:0]         n4_next;
-  logic [22:0]         n4_line [0:N4_DELAY];  // exists, valid, n4
+  logic [1:0]          n4_flags [0:N4_DELAY];  // exists, valid
+  logic [20:0]         n4_value [0:N4_DELAY];
 
   logic                operand_exists;
   logic                operand_valid;
@@ -380,22 +383,22 @@ module dnp_bilateral #(
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int stage = 0; stage <= D_DELAY; stage++) begin
-        request_line[stage].exists <= 1'b0;
+        request_exists[stage] <= 1'b0;
       end
     end else begin
-      request_line[0].exists <= weight_pixel.exists;
+      request_exists[0] <= weight_pixel.exists;
       for (int stage = 1; stage <= D_DELAY; stage++) begin
-        request_line[stage].exists <= request_line[stage - 1].exists;
+        request_exists[stage] <= request_exists[stage - 1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    request_line[0].valid <= weight_pixel.valid;
-    request_line[0].value <= weight_pixel.value;
+    request_valid[0] <= weight_pixel.valid;
+    request_value[0] <= weight_pixel.value;
     for (int stage = 1; stage <= D_DELAY; stage++) begin
-      request_line[stage].valid <= request_line[stage - 1].valid;
-      request_line[stage].value <= request_line[stage - 1].value;
+      request_valid[stage] <= request_valid[stage - 1];
+      request_value[stage] <= request_value[stage - 1];
     end
   end
 
@@ -404,8 +407,8 @@ module dnp_bilateral #(
       frq_valid <= 1'b0;
       frq_x <= '0;
     end else begin
-      frq_valid <= request_line[D_DELAY].exists && request_line[D_DELAY].valid;
-      frq_x <= (request_line[D_DELAY].exists && request_line[D_DELAY].valid) ? request_line[D_DELAY].value : '0;
+      frq_valid <= request_exists[D_DELAY] && request_valid[D_DELAY];
+      frq_x <= (request_exists[D_DELAY] && request_valid[D_DELAY]) ? request_value[D_DELAY] : '0;
     end
   end
 
@@ -443,20 +446,20 @@ module dnp_bilateral #(
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int stage = 0; stage <= N4_DELAY; stage++) begin
-        n4_line[stage][22:21] <= 2'b00;
+        n4_flags[stage] <= 2'b00;
       end
     end else begin
-      n4_line[0][22:21] <= side_flags[SIDE_DELAY];
+      n4_flags[0] <= side_flags[SIDE_DELAY];
       for (int stage = 1; stage <= N4_DELAY; stage++) begin
-        n4_line[stage][22:21] <= n4_line[stage - 1][22:21];
+        n4_flags[stage] <= n4_flags[stage - 1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    n4_line[0][20:0] <= n4_next;
+    n4_value[0] <= n4_next;
     for (int stage = 1; stage <= N4_DELAY; stage++) begin
-      n4_line[stage][20:0] <= n4_line[stage - 1][20:0];
+      n4_value[stage] <= n4_value[stage - 1];
     end
   end
 
@@ -465,14 +468,14 @@ module dnp_bilateral #(
       operand_exists <= 1'b0;
       operand_valid <= 1'b0;
     end else begin
-      operand_exists <= n4_line[N4_DELAY][22];
-      operand_valid <= n4_line[N4_DELAY][21];
+      operand_exists <= n4_flags[N4_DELAY][1];
+      operand_valid <= n4_flags[N4_DELAY][0];
     end
   end
 
   always_ff @(posedge clk) begin
-    operand_n4 <= n4_line[N4_DELAY][20:0];
-    operand_n4x3 <= 23'(n4_line[N4_DELAY][20:0]) + {1'b0, n4_line[N4_DELAY][20:0], 1'b0};
+    operand_n4 <= n4_value[N4_DELAY];
+    operand_n4x3 <= 23'(n4_value[N4_DELAY]) + {1'b0, n4_value[N4_DELAY], 1'b0};
   end
 
   // SCALE, FIRST HALF
