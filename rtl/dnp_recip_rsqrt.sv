@@ -1,0 +1,231 @@
+// Shared reciprocal and reciprocal square root, seeded from a table and refined by one Newton step.
+module dnp_recip_rsqrt (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        frq_valid,
+  input  logic [20:0] frq_x,
+  input  logic        nrq_valid,
+  input  logic [63:0] nrq_x,
+  input  logic        seed_we,
+  input  logic [7:0]  seed_addr,
+  input  logic [31:0] seed_wdata,
+  output logic [15:0] res_y,
+  output logic [5:0]  res_e,
+  output logic        idle
+);
+
+  localparam int MAX_ROWS = 18;
+
+  typedef logic [MAX_ROWS-1:0][31:0] rows_t;
+
+  // one level of 3:2 counters over the first count rows, the rest zero
+  function automatic rows_t compress(input rows_t rows, input int count);
+    rows_t result;
+    result = '0;
+    for (int g = 0; g < MAX_ROWS / 3; g++) begin
+      if (3 * g + 2 < count) begin
+        result[2*g] = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+        result[2*g+1] = ((rows[3*g] & rows[3*g+1]) | (rows[3*g] & rows[3*g+2]) | (rows[3*g+1] & rows[3*g+2])) << 1;
+      end else begin
+        result[2*g] = rows[3*g];
+        result[2*g+1] = rows[3*g+1];
+      end
+    end
+    return result;
+  endfunction
+
+  logic [9:1] stage_valid;      // request k edges old
+
+  // REQUEST SELECT
+  logic        request_valid;
+  logic [63:0] request_x;
+
+  assign request_valid = frq_valid | nrq_valid;
+  assign request_x = ({64{frq_valid}} & {43'd0, frq_x}) | ({64{nrq_valid}} & nrq_x);
+
+  // NORMALIZE, COARSE STEPS
+  logic [63:0] shifted_32;
+  logic [63:0] shifted_16;
+  logic        zeros_32;
+  logic        zeros_16;
+  logic [31:0] s1_window;
+  logic [1:0]  s1_zeros;
+  logic        s1_rsqrt;
+
+  assign zeros_32 = ~|request_x[63:32];
+  assign shifted_32 = zeros_32 ? {request_x[31:0], 32'd0} : request_x;
+  assign zeros_16 = ~|shifted_32[63:48];
+  assign shifted_16 = zeros_16 ? {shifted_32[47:0], 16'd0} : shifted_32;
+
+  always_ff @(posedge clk) begin
+    s1_window <= shifted_16[63:32];
+    s1_zeros <= {zeros_32, zeros_16};
+    s1_rsqrt <= nrq_valid;
+  end
+
+  // NORMALIZE, FINE STEPS AND SEED ADDRESS
+  logic [31:0] shifted_8;
+  logic [31:0] shifted_4;
+  logic [31:0] shifted_2;
+  logic [31:0] shifted_1;
+  logic [5:0]  leading_zeros;
+  logic [15:0] mantissa;
+  logic [5:0]  exponent;
+  logic [7:0]  seed_index;
+  logic [15:0] s2_mantissa;
+  logic [5:0]  s2_exponent;
+  logic [7:0]  s2_seed_index;
+  logic        s2_rsqrt;
+
+  assign leading_zeros[5:4] = s1_zeros;
+  assign leading_zeros[3] = ~|s1_window[31:24];
+  assign shifted_8 = leading_zeros[3] ? {s1_window[23:0], 8'd0} : s1_window;
+  assign leading_zeros[2] = ~|shifted_8[31:28];
+  assign shifted_4 = leading_zeros[2] ? {shifted_8[27:0], 4'd0} : shifted_8;
+  assign leading_zeros[1] = ~|shifted_4[31:30];
+  assign shifted_2 = leading_zeros[1] ? {shifted_4[29:0], 2'd0} : shifted_4;
+  assign leading_zeros[0] = ~shifted_2[31];
+  assign shifted_1 = leading_zeros[0] ? {shifted_2[30:0], 1'd0} : shifted_2;
+
+  assign mantissa = shifted_1[31:16];
+  assign exponent = ~leading_zeros;
+  assign seed_index = s1_rsqrt ? {1'b1, exponent[0], mantissa[14:9]} : {1'b0, mantissa[14:8]};
+
+  always_ff @(posedge clk) begin
+    s2_mantissa <= mantissa;
+    s2_exponent <= exponent;
+    s2_seed_index <= seed_index;
+    s2_rsqrt <= s1_rsqrt;
+  end
+
+  // SEED TABLE
+  // Configuration writes take the port only while the unit is idle, so a
+  // write never displaces a read.
+  logic        seed_ce;
+  logic [7:0]  seed_port_addr;
+  logic [31:0] seed_entry;
+  logic [15:0] s3_mantissa;
+  logic [5:0]  s3_exponent;
+  logic        s3_rsqrt;
+  logic [15:0] s4_mantissa;
+  logic [5:0]  s4_exponent;
+  logic        s4_rsqrt;
+
+  assign seed_ce = seed_we | stage_valid[2];
+  assign seed_port_addr = seed_we ? seed_addr : s2_seed_index;
+
+  dnp_sram_256x32 u_seed (
+    .clk   (clk),
+    .ce    (seed_ce),
+    .we    (seed_we),
+    .addr  (seed_port_addr),
+    .wdata (seed_wdata),
+    .rdata (seed_entry)
+  );
+
+  always_ff @(posedge clk) begin
+    s3_mantissa <= s2_mantissa;
+    s3_exponent <= s2_exponent;
+    s3_rsqrt <= s2_rsqrt;
+    s4_mantissa <= s3_mantissa;
+    s4_exponent <= s3_exponent;
+    s4_rsqrt <= s3_rsqrt;
+  end
+
+  // NEWTON PRODUCT, PARTIAL PRODUCTS
+  logic [15:0] seed_y0;
+  logic [15:0] seed_p;
+  rows_t       partial_rows;
+  logic [16:0] newton_base;
+  rows_t       s5_rows;
+  logic [16:0] s5_base;
+  logic [5:0]  s5_exponent;
+  logic        s5_long_shift;
+
+  assign seed_y0 = seed_entry[15:0];
+  assign seed_p = seed_entry[31:16];
+
+  always_comb begin
+    partial_rows = '0;
+    for (int i = 0; i < 16; i++) begin
+      partial_rows[i] = {16'd0, seed_p & {16{s4_mantissa[i]}}} << i;
+    end
+  end
+
+  assign newton_base = s4_rsqrt ? {1'b0, seed_y0} + {2'b0, seed_y0[15:1]} : {seed_y0, 1'b0};
+
+  always_ff @(posedge clk) begin
+    s5_rows <= compress(compress(partial_rows, 16), 11);
+    s5_base <= newton_base;
+    s5_exponent <= s4_exponent;
+    s5_long_shift <= s4_rsqrt & s4_exponent[0];
+  end
+
+  // NEWTON PRODUCT, CARRY-SAVE TREE
+  rows_t       s6_rows;
+  logic [16:0] s6_base;
+  logic [5:0]  s6_exponent;
+  logic        s6_long_shift;
+  rows_t       s7_rows;
+  logic [16:0] s7_base;
+  logic [5:0]  s7_exponent;
+  logic        s7_long_shift;
+
+  always_ff @(posedge clk) begin
+    s6_rows <= compress(compress(s5_rows, 8), 6);
+    s6_base <= s5_base;
+    s6_exponent <= s5_exponent;
+    s6_long_shift <= s5_long_shift;
+    s7_rows <= compress(compress(s6_rows, 4), 3);
+    s7_base <= s6_base;
+    s7_exponent <= s6_exponent;
+    s7_long_shift <= s6_long_shift;
+  end
+
+  // NEWTON PRODUCT, FINAL ADDER
+  logic [31:0] product;
+  logic [17:0] s8_product;
+  logic [16:0] s8_base;
+  logic [5:0]  s8_exponent;
+  logic        s8_long_shift;
+
+  assign product = s7_rows[0] + s7_rows[1];
+
+  always_ff @(posedge clk) begin
+    s8_product <= product[31:14];
+    s8_base <= s7_base;
+    s8_exponent <= s7_exponent;
+    s8_long_shift <= s7_long_shift;
+  end
+
+  // SUBTRACT AND CLAMP
+  logic [17:0] correction;
+  logic [18:0] difference;
+  logic [15:0] clamped;
+
+  assign correction = s8_long_shift ? s8_product : {1'b0, s8_product[17:1]};
+  assign difference = {2'b0, s8_base} - {1'b0, correction};
+  assign clamped = difference[18] ? 16'd0 : (difference[17:16] != 2'd0 ? 16'hffff : difference[15:0]);
+
+  always_ff @(posedge clk) begin
+    res_y <= clamped;
+    res_e <= s8_exponent;
+  end
+
+  // CONTROL
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[8:1], request_valid};
+    end
+  end
+
+  assign idle = ~|stage_valid;
+
+  // REQUEST RULES
+  assert property (@(posedge clk) disable iff (rst) !(frq_valid && nrq_valid));
+  assert property (@(posedge clk) disable iff (rst) !(seed_we && request_valid));
+  assert property (@(posedge clk) disable iff (rst) !(seed_we && stage_valid[2]));
+
+endmodule
