@@ -108,6 +108,7 @@ module dnp_bilateral #(
   logic [15:0]         tap_q [TAPS];
   logic [15:0]         centre_next;
   logic [15:0]         centre_q;
+  logic [7:0]          spatial_q [6];
   logic [9:0]          spatial3_q [6];
   logic [7:0]          spatial [TAPS];
   logic [9:0]          spatial3 [TAPS];
@@ -116,12 +117,12 @@ module dnp_bilateral #(
   logic [31:0]         product_carry [TAPS];
 
   logic [19:0]         weight_part_q;
-  logic [20:0]         weight_acc [2];
+  logic [20:0]         weight_acc [2];    // sum so far, and the same pixel's sum two cycles back
   logic [35:0]         product_part_q;
   logic [36:0]         product_acc [2];
 
-  control_t            weight_done;
-  control_t            product_done;
+  control_t            weight_next;        // control of the part that enters the accumulator next
+  control_t            product_next;
   pixel_t              weight_pixel;
   logic [4:0]          exponent;
   logic                request_exists [0:D_DELAY];
@@ -219,20 +220,22 @@ module dnp_bilateral #(
   end
 
   // SPATIAL WEIGHTS
-  // 3 ws is kept in registers so the kernel product stage starts from flops.
+  // The weights and 3 ws are copied into local registers, so the kernel
+  // product stage starts from flops and not from the configuration block.
   always_ff @(posedge clk) begin
     for (int class_index = 0; class_index < 6; class_index++) begin
+      spatial_q[class_index] <= cfg_ws[8 * class_index +: 8];
       spatial3_q[class_index] <= 10'(cfg_ws[8 * class_index +: 8]) + {1'b0, cfg_ws[8 * class_index +: 8], 1'b0};
     end
   end
 
   always_comb begin
     for (int slot = 0; slot < TAPS; slot++) begin
-      spatial[slot] = cfg_ws[7:0];
+      spatial[slot] = spatial_q[0];
       spatial3[slot] = spatial3_q[0];
       for (int part = 0; part < PARTS; part++) begin
         if (control[4].phase[2:1] == 2'(part) && part * TAPS + slot < 25) begin
-          spatial[slot] = cfg_ws[8 * tap_class(part * TAPS + slot) +: 8];
+          spatial[slot] = spatial_q[tap_class(part * TAPS + slot)];
           spatial3[slot] = spatial3_q[tap_class(part * TAPS + slot)];
         end
       end
@@ -345,31 +348,26 @@ module dnp_bilateral #(
   end
 
   // PART SUMS AND ACCUMULATION
-  // One accumulator per pixel, because the parts of A and B alternate.
-  assign weight_done = control[D_ACC_STAGE - 1];
-  assign product_done = control[N_ACC_STAGE - 1];
+  // The parts of A and B alternate, so the previous part of a pixel is two
+  // cycles back. The second register of each loop is cleared one cycle
+  // ahead of a first part, which leaves only the adder in the stage.
+  assign weight_next = control[D_ACC_STAGE - 2];
+  assign product_next = control[N_ACC_STAGE - 2];
 
   always_ff @(posedge clk) begin
     weight_part_q <= g_weight_tree[D_TREE_STAGES - 1].rows_q[0] + g_weight_tree[D_TREE_STAGES - 1].rows_q[1];
     product_part_q <= g_product_tree[N_TREE_STAGES - 1].rows_q[0] + g_product_tree[N_TREE_STAGES - 1].rows_q[1];
 
-    if (weight_done.phase[2:1] == 2'd0) begin
-      weight_acc[weight_done.phase[0]] <= 21'(weight_part_q);
-    end else begin
-      weight_acc[weight_done.phase[0]] <= weight_acc[weight_done.phase[0]] + 21'(weight_part_q);
-    end
-
-    if (product_done.phase[2:1] == 2'd0) begin
-      product_acc[product_done.phase[0]] <= 37'(product_part_q);
-    end else begin
-      product_acc[product_done.phase[0]] <= product_acc[product_done.phase[0]] + 37'(product_part_q);
-    end
+    weight_acc[0] <= weight_acc[1] + 21'(weight_part_q);
+    weight_acc[1] <= (weight_next.phase[2:1] == 2'd0) ? '0 : weight_acc[0];
+    product_acc[0] <= product_acc[1] + 37'(product_part_q);
+    product_acc[1] <= (product_next.phase[2:1] == 2'd0) ? '0 : product_acc[0];
   end
 
   // WEIGHT SUM OF A FINISHED PIXEL
   always_comb begin
     weight_pixel.exists = control[D_ACC_STAGE].active && control[D_ACC_STAGE].phase[2:1] == 2'(PARTS - 1);
-    weight_pixel.value = weight_acc[control[D_ACC_STAGE].phase[0]];
+    weight_pixel.value = weight_acc[0];
     weight_pixel.valid = weight_pixel.exists && control[D_ACC_STAGE].centre && weight_pixel.value != '0;
     exponent = '0;
     for (int bit_index = 0; bit_index < 21; bit_index++) begin
@@ -439,7 +437,7 @@ module dnp_bilateral #(
 
   assign side_exists = side_flags[SIDE_DELAY][1];
   assign product_exists = control[N_ACC_STAGE].active && control[N_ACC_STAGE].phase[2:1] == 2'(PARTS - 1);
-  assign numerator16 = {product_acc[control[N_ACC_STAGE].phase[0]], 4'b0};
+  assign numerator16 = {product_acc[0], 4'b0};
   assign n4_next = 21'(numerator16 >> side_exponent[SIDE_DELAY]);
 
   // NUMERATOR DELAY LINE
@@ -552,9 +550,6 @@ module dnp_bilateral #(
       ring_read <= '0;
       output_lane <= 1'b0;
       filt_valid <= 1'b0;
-      filt_depth <= '0;
-      filt_col <= '0;
-      filt_row <= '0;
     end else begin
       if (issue) begin
         ring_write <= ring_write + 3'd1;
@@ -565,14 +560,21 @@ module dnp_bilateral #(
         if (output_lane) begin
           ring_read <= ring_read + 3'd1;
         end
-        filt_depth <= scale2_flags[0] ? clamped : 16'd0;
-        filt_row <= pair_ring[ring_read][18:9];
-        filt_col <= {pair_ring[ring_read][8:0], output_lane};
-      end else begin
-        filt_depth <= '0;
-        filt_col <= '0;
-        filt_row <= '0;
       end
+    end
+  end
+
+  // The output fields are loaded every cycle and cleared whenever no pixel
+  // leaves, so they need no reset of their own.
+  always_ff @(posedge clk) begin
+    if (scale2_flags[1]) begin
+      filt_depth <= scale2_flags[0] ? clamped : 16'd0;
+      filt_row <= pair_ring[ring_read][18:9];
+      filt_col <= {pair_ring[ring_read][8:0], output_lane};
+    end else begin
+      filt_depth <= '0;
+      filt_col <= '0;
+      filt_row <= '0;
     end
   end
 

@@ -12,6 +12,7 @@ module dnp_bilateral_tap (
   output logic [31:0]  product_carry
 );
 
+  logic [3:0]  shift_q;             // local copy of the static range shift
   logic [15:0] difference_q;
   logic [15:0] depth_diff_q;
   logic        valid_diff_q;
@@ -60,7 +61,13 @@ module dnp_bilateral_tap (
   end
 
   // RANGE INDEX
-  assign shifted = difference_q >> range_shift;
+  // Each tap keeps its own copy of the shift, so that the four select lines
+  // of the shifter start from a nearby flop with a small fan-out.
+  always_ff @(posedge clk) begin
+    shift_q <= range_shift;
+  end
+
+  assign shifted = difference_q >> shift_q;
 
   always_ff @(posedge clk) begin
     index_q <= (shifted[15:5] != '0) ? 5'd31 : shifted[4:0];

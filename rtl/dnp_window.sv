@@ -34,6 +34,7 @@ module dnp_window #(
   logic [7:0]  read_index;
   logic        read_queued;          // group carries a centre row (input row 2 or later)
   logic        read_last;            // last group of its row
+  logic        read_first;           // first group of a frame
 
   logic        write_valid;
   logic [63:0] write_data;
@@ -109,13 +110,16 @@ module dnp_window #(
     end
   end
 
+  // The input registers load on grp_valid alone, which keeps grp_ready off
+  // their enable path. read_valid decides whether the group is used.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (grp_valid && !read_valid) begin
       read_data <= grp_data;
       read_row <= grp_row;
       read_index <= grp_index;
       read_queued <= grp_row >= 11'd2;
       read_last <= grp_index == last_index;
+      read_first <= grp_first;
     end
     write_data <= read_data;
     write_row <= read_row;
@@ -329,7 +333,7 @@ module dnp_window #(
     if (rst) begin
       open_frames <= 2'd0;
     end else begin
-      open_frames <= open_frames + 2'(accept && grp_first) - 2'(frame_end);
+      open_frames <= open_frames + 2'(read_valid && read_first) - 2'(frame_end);
     end
   end
 
