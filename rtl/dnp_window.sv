@@ -91,7 +91,7 @@ module dnp_window #(
   // row of the previous one is still issuing.
   assign last_index = 8'(cfg_width[10:2] - 9'd1);
   assign queue_room = queue_count < 3'd2;
-  assign grp_ready = !read_valid && (queue_room || grp_row < 11'd2);
+  assign grp_ready = !rst && !read_valid && (queue_room || grp_row < 11'd2);
   assign accept = grp_valid && grp_ready;
 
   // MEMORY PIPELINE
