@@ -1,5 +1,5 @@
-# gatesyn script: gatesyn tools/synth.tcl FILELIST OUTDIR THREADS
-lassign $argv file_list out_dir threads
+# gatesyn script: gatesyn tools/synth.tcl FILELIST OUTDIR THREADS [FILTER_TAPS]
+lassign $argv file_list out_dir threads filter_taps
 set top keila_dnp
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 source build/grade/grade.tcl
@@ -26,7 +26,11 @@ foreach line [split [read $channel] \n] {
     }
 }
 close $channel
-read_rtl -top $top -include [file dirname $file_list] {*}$sources
+set parameters {}
+if {$filter_taps ne ""} {
+    lappend parameters -parameter FILTER_TAPS=$filter_taps
+}
+read_rtl -top $top -include [file dirname $file_list] {*}$parameters {*}$sources
 
 # SETTINGS
 set_thread_count $threads
