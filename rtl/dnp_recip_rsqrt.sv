@@ -36,30 +36,48 @@ module dnp_recip_rsqrt (
 
   logic [9:1] stage_valid;      // request k edges old
 
-  // REQUEST SELECT
-  logic        request_valid;
-  logic [63:0] request_x;
-
-  assign request_valid = frq_valid | nrq_valid;
-  assign request_x = ({64{frq_valid}} & {43'd0, frq_x}) | ({64{nrq_valid}} & nrq_x);
-
   // NORMALIZE, COARSE STEPS
-  logic [63:0] shifted_32;
-  logic [63:0] shifted_16;
-  logic        zeros_32;
-  logic        zeros_16;
+  // Each requester is shifted by whole 16-bit groups on its own and the
+  // valid bits choose at the end, to keep them off the zero detection.
+  logic        request_valid;
+  logic [3:0]  group_zero;
+  logic        rsqrt_zeros_32;
+  logic        rsqrt_zeros_16;
+  logic [31:0] rsqrt_window;
+  logic [20:0] recip_x;
+  logic        recip_zeros_16;
+  logic [31:0] recip_window;
   logic [31:0] s1_window;
   logic [1:0]  s1_zeros;
   logic        s1_rsqrt;
 
-  assign zeros_32 = ~|request_x[63:32];
-  assign shifted_32 = zeros_32 ? {request_x[31:0], 32'd0} : request_x;
-  assign zeros_16 = ~|shifted_32[63:48];
-  assign shifted_16 = zeros_16 ? {shifted_32[47:0], 16'd0} : shifted_32;
+  assign request_valid = frq_valid | nrq_valid;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      group_zero[g] = ~|nrq_x[16*g +: 16];
+    end
+  end
+
+  assign rsqrt_zeros_32 = group_zero[3] & group_zero[2];
+  assign rsqrt_zeros_16 = rsqrt_zeros_32 ? group_zero[1] : group_zero[3];
+
+  always_comb begin
+    case ({rsqrt_zeros_32, rsqrt_zeros_16})
+      2'b00: rsqrt_window = nrq_x[63:32];
+      2'b01: rsqrt_window = nrq_x[47:16];
+      2'b10: rsqrt_window = nrq_x[31:0];
+      default: rsqrt_window = {nrq_x[15:0], 16'd0};
+    endcase
+  end
+
+  assign recip_x = frq_x & {21{frq_valid}};
+  assign recip_zeros_16 = ~|recip_x[20:16];
+  assign recip_window = recip_zeros_16 ? {recip_x[15:0], 16'd0} : {11'd0, recip_x};
 
   always_ff @(posedge clk) begin
-    s1_window <= shifted_16[63:32];
-    s1_zeros <= {zeros_32, zeros_16};
+    s1_window <= ({32{nrq_valid}} & rsqrt_window) | ({32{frq_valid}} & recip_window);
+    s1_zeros <= nrq_valid ? {rsqrt_zeros_32, rsqrt_zeros_16} : {1'b1, recip_zeros_16};
     s1_rsqrt <= nrq_valid;
   end
 
@@ -136,9 +154,9 @@ module dnp_recip_rsqrt (
   logic [15:0] seed_y0;
   logic [15:0] seed_p;
   rows_t       partial_rows;
-  logic [16:0] newton_base;
   rows_t       s5_rows;
-  logic [16:0] s5_base;
+  logic [15:0] s5_y0;
+  logic        s5_rsqrt;
   logic [5:0]  s5_exponent;
   logic        s5_long_shift;
 
@@ -152,16 +170,17 @@ module dnp_recip_rsqrt (
     end
   end
 
-  assign newton_base = s4_rsqrt ? {1'b0, seed_y0} + {2'b0, seed_y0[15:1]} : {seed_y0, 1'b0};
-
   always_ff @(posedge clk) begin
     s5_rows <= compress(compress(partial_rows, 16), 11);
-    s5_base <= newton_base;
+    s5_y0 <= seed_y0;
+    s5_rsqrt <= s4_rsqrt;
     s5_exponent <= s4_exponent;
     s5_long_shift <= s4_rsqrt & s4_exponent[0];
   end
 
   // NEWTON PRODUCT, CARRY-SAVE TREE
+  // 2*y0 for the reciprocal, 1.5*y0 for the rsqrt
+  logic [16:0] newton_base;
   rows_t       s6_rows;
   logic [16:0] s6_base;
   logic [5:0]  s6_exponent;
@@ -171,9 +190,11 @@ module dnp_recip_rsqrt (
   logic [5:0]  s7_exponent;
   logic        s7_long_shift;
 
+  assign newton_base = s5_rsqrt ? {1'b0, s5_y0} + {2'b0, s5_y0[15:1]} : {s5_y0, 1'b0};
+
   always_ff @(posedge clk) begin
     s6_rows <= compress(compress(s5_rows, 8), 6);
-    s6_base <= s5_base;
+    s6_base <= newton_base;
     s6_exponent <= s5_exponent;
     s6_long_shift <= s5_long_shift;
     s7_rows <= compress(compress(s6_rows, 4), 3);
