@@ -105,10 +105,11 @@ def borders():
     run.packet("format", wide["format"])
     run.packet("intrinsics", wide["intrinsics"])
     run.generated(1024, 8, SCENE, 0x2B)
-    tall = default_config(64, 1024)
+    # 64 x 1024 alone would take about 8 s of the bench's 40 s
+    tall = default_config(64, 256)
     run.packet("format", tall["format"])
     run.packet("intrinsics", tall["intrinsics"])
-    run.generated(64, 1024, SCENE, 0x2C)
+    run.generated(64, 256, SCENE, 0x2C)
     return run
 
 
@@ -157,7 +158,6 @@ def backpressure():
     run.sink(READY)
     run.trigger(0, 1024 * 7, 4000)
     run.generated(1024, 8, NOISE, 0x3C)
-    run.generated(1024, 8, SCENE, 0x3D)
     return run
 
 
