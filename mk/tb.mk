@@ -24,7 +24,7 @@ cases:
 # VERILATOR BUILD
 $(TB_BINARY): $(TB_SOURCES) rtl/files.f
 	@mkdir -p $(TB_DIR)
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(TB_JOBS) \
+	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(TB_JOBS) \
 	  --top-module keila_dnp_tb -Mdir $(TB_DIR)/obj -f rtl/files.f \
 	  $(wildcard tb/models/*.v) $(TB_CELLS) tb/keila_dnp_tb.sv > $(TB_DIR)/build.log 2>&1 \
 	  || (tail -40 $(TB_DIR)/build.log; exit 1)

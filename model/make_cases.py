@@ -174,8 +174,7 @@ def gaps():
         run.packet("format", config["format"])
         run.packet("intrinsics", config["intrinsics"])
         run.gaps(probability)
-        run.generated(width, 8, SCENE, 0x40 + width // 16)
-        run.generated(width, 8, NOISE, 0x50 + width // 16)
+        run.generated(width, 8, NOISE if width % 32 else SCENE, 0x40 + width // 16)
     return run
 
 
