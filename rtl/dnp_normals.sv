@@ -133,28 +133,32 @@ module dnp_normals
   end
 
   // PIXEL OFFSETS FROM THE PRINCIPAL POINT
-  entry_t              offset_entry;
+  logic   [1:0]        offset_level;
+  logic   [9:0]        offset_col;
+  logic   [9:0]        offset_row;
   logic   [16:0]       col_scaled;
   logic   [16:0]       row_scaled;
   logic signed [17:0]  offset_u;
   logic signed [17:0]  offset_v;
 
-  assign offset_entry = entry_pipe[S_OFFSET-1];
+  assign offset_level = entry_pipe[S_OFFSET-1].level;
+  assign offset_col = entry_pipe[S_OFFSET-1].col;
+  assign offset_row = entry_pipe[S_OFFSET-1].row;
 
   // The centre term 8*(2^l - 1) lies below the shifted coordinate, so it is ORed in
   always_comb begin
-    case (offset_entry.level)
+    case (offset_level)
       2'd0: begin
-        col_scaled = {3'd0, offset_entry.col, 4'd0};
-        row_scaled = {3'd0, offset_entry.row, 4'd0};
+        col_scaled = {3'd0, offset_col, 4'd0};
+        row_scaled = {3'd0, offset_row, 4'd0};
       end
       2'd1: begin
-        col_scaled = {2'd0, offset_entry.col, 5'd8};
-        row_scaled = {2'd0, offset_entry.row, 5'd8};
+        col_scaled = {2'd0, offset_col, 5'd8};
+        row_scaled = {2'd0, offset_row, 5'd8};
       end
       default: begin
-        col_scaled = {1'd0, offset_entry.col, 6'd24};
-        row_scaled = {1'd0, offset_entry.row, 6'd24};
+        col_scaled = {1'd0, offset_col, 6'd24};
+        row_scaled = {1'd0, offset_row, 6'd24};
       end
     endcase
   end
@@ -198,15 +202,15 @@ module dnp_normals
     end
   end
 
-  logic signed [41:0] project_u;
+  logic signed [29:0] project_u;          // product >> 12
   logic signed [41:0] project_v;
-  logic signed [41:0] project_u_held;
-  logic signed [41:0] project_v_held;
-  logic signed [41:0] project_up;
+  logic signed [29:0] project_u_held;
+  logic signed [29:0] project_v_held;     // product >> 12
+  logic signed [29:0] project_up;
   logic        [29:0] up_step;
 
   always_ff @(posedge clk) begin
-    project_u <= 42'(project_stage3[0][0] + project_stage3[0][1]);
+    project_u <= 30'((project_stage3[0][0] + project_stage3[0][1]) >> 12);
     project_v <= 42'(project_stage3[1][0] + project_stage3[1][1]);
   end
 
@@ -221,16 +225,16 @@ module dnp_normals
 
   always_ff @(posedge clk) begin
     project_u_held <= project_u;
-    project_v_held <= project_v;
-    project_up <= project_v - signed'({12'd0, up_step});
+    project_v_held <= project_v[41:12];
+    project_up <= 30'((project_v - signed'({12'd0, up_step})) >>> 12);
   end
 
   // RAY ANGLES
-  function automatic logic signed [23:0] angle_clamp(input logic signed [41:0] product);
-    if (product[41:35] == '0 || product[41:35] == '1) begin
-      return product[35:12];
+  function automatic logic signed [23:0] angle_clamp(input logic signed [29:0] shifted);
+    if (shifted[29:23] == '0 || shifted[29:23] == '1) begin
+      return shifted[23:0];
     end
-    return product[41] ? 24'sh800000 : 24'sh7fffff;
+    return shifted[29] ? 24'sh800000 : 24'sh7fffff;
   endfunction
 
   logic signed [23:0] angle_u;
@@ -270,23 +274,23 @@ module dnp_normals
     end
   end
 
-  logic signed [39:0] vertex_product [4];
+  logic signed [23:0] vertex_product [4];   // product >> 16
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       vertex_stage1[p] <= compress_twice(vertex_rows[p], VERTEX_ROWS);
       vertex_stage2[p] <= compress_twice(vertex_stage1[p], rows_after(VERTEX_ROWS, 2));
       vertex_stage3[p] <= compress_twice(vertex_stage2[p], rows_after(VERTEX_ROWS, 4));
-      vertex_product[p] <= 40'(vertex_stage3[p][0] + vertex_stage3[p][1]);
+      vertex_product[p] <= 24'((vertex_stage3[p][0] + vertex_stage3[p][1]) >> 16);
     end
   end
 
   // VERTEX COORDINATES
-  function automatic logic signed [17:0] coordinate_clamp(input logic signed [39:0] product);
-    if (product[39:33] == '0 || product[39:33] == '1) begin
-      return product[33:16];
+  function automatic logic signed [17:0] coordinate_clamp(input logic signed [23:0] shifted);
+    if (shifted[23:17] == '0 || shifted[23:17] == '1) begin
+      return shifted[17:0];
     end
-    return product[39] ? 18'sh20000 : 18'sh1ffff;
+    return shifted[23] ? 18'sh20000 : 18'sh1ffff;
   endfunction
 
   logic signed [17:0] vertex_x [S_VERTEX:S_PAIR-1];
@@ -410,7 +414,7 @@ module dnp_normals
   rows_t square_stage2;
   rows_t square_stage3;
   rows_t square_stage4;
-  rows_t square_stage5;
+  logic [1:0][63:0] square_stage5;
 
   always_comb begin
     logic [30:0] magnitude;
@@ -436,7 +440,7 @@ module dnp_normals
     square_stage2 <= compress_twice(square_stage1, rows_after(SQUARE_ROWS, 2));
     square_stage3 <= compress_twice(square_stage2, rows_after(SQUARE_ROWS, 4));
     square_stage4 <= compress_twice(square_stage3, rows_after(SQUARE_ROWS, 6));
-    square_stage5 <= compress(square_stage4, rows_after(SQUARE_ROWS, 8));
+    square_stage5 <= compress(square_stage4, rows_after(SQUARE_ROWS, 8))[1:0];
   end
 
   // RSQRT REQUEST

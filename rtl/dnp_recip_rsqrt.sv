@@ -40,21 +40,21 @@ module dnp_recip_rsqrt (
   // Each requester is shifted by whole 16-bit groups on its own and the
   // valid bits choose at the end, to keep them off the zero detection.
   logic        request_valid;
-  logic [3:0]  group_zero;
+  logic [3:1]  group_zero;
   logic        rsqrt_zeros_32;
   logic        rsqrt_zeros_16;
-  logic [31:0] rsqrt_window;
+  logic [31:1] rsqrt_window;
   logic [20:0] recip_x;
   logic        recip_zeros_16;
-  logic [31:0] recip_window;
-  logic [31:0] s1_window;
+  logic [31:1] recip_window;
+  logic [31:1] s1_window;     // bit 0 never reaches the mantissa
   logic [1:0]  s1_zeros;
   logic        s1_rsqrt;
 
   assign request_valid = frq_valid | nrq_valid;
 
   always_comb begin
-    for (int g = 0; g < 4; g++) begin
+    for (int g = 1; g < 4; g++) begin
       group_zero[g] = ~|nrq_x[16*g +: 16];
     end
   end
@@ -64,28 +64,28 @@ module dnp_recip_rsqrt (
 
   always_comb begin
     case ({rsqrt_zeros_32, rsqrt_zeros_16})
-      2'b00: rsqrt_window = nrq_x[63:32];
-      2'b01: rsqrt_window = nrq_x[47:16];
-      2'b10: rsqrt_window = nrq_x[31:0];
-      default: rsqrt_window = {nrq_x[15:0], 16'd0};
+      2'b00: rsqrt_window = nrq_x[63:33];
+      2'b01: rsqrt_window = nrq_x[47:17];
+      2'b10: rsqrt_window = nrq_x[31:1];
+      default: rsqrt_window = {nrq_x[15:0], 15'd0};
     endcase
   end
 
   assign recip_x = frq_x & {21{frq_valid}};
   assign recip_zeros_16 = ~|recip_x[20:16];
-  assign recip_window = recip_zeros_16 ? {recip_x[15:0], 16'd0} : {11'd0, recip_x};
+  assign recip_window = recip_zeros_16 ? {recip_x[15:0], 15'd0} : {11'd0, recip_x[20:1]};
 
   always_ff @(posedge clk) begin
-    s1_window <= ({32{nrq_valid}} & rsqrt_window) | ({32{frq_valid}} & recip_window);
+    s1_window <= ({31{nrq_valid}} & rsqrt_window) | ({31{frq_valid}} & recip_window);
     s1_zeros <= nrq_valid ? {rsqrt_zeros_32, rsqrt_zeros_16} : {1'b1, recip_zeros_16};
     s1_rsqrt <= nrq_valid;
   end
 
   // NORMALIZE, FINE STEPS AND SEED ADDRESS
-  logic [31:0] shifted_8;
-  logic [31:0] shifted_4;
-  logic [31:0] shifted_2;
-  logic [31:0] shifted_1;
+  logic [31:9] shifted_8;
+  logic [31:13] shifted_4;
+  logic [31:15] shifted_2;
+  logic [31:16] shifted_1;
   logic [5:0]  leading_zeros;
   logic [15:0] mantissa;
   logic [5:0]  exponent;
@@ -97,13 +97,13 @@ module dnp_recip_rsqrt (
 
   assign leading_zeros[5:4] = s1_zeros;
   assign leading_zeros[3] = ~|s1_window[31:24];
-  assign shifted_8 = leading_zeros[3] ? {s1_window[23:0], 8'd0} : s1_window;
+  assign shifted_8 = leading_zeros[3] ? s1_window[23:1] : s1_window[31:9];
   assign leading_zeros[2] = ~|shifted_8[31:28];
-  assign shifted_4 = leading_zeros[2] ? {shifted_8[27:0], 4'd0} : shifted_8;
+  assign shifted_4 = leading_zeros[2] ? shifted_8[27:9] : shifted_8[31:13];
   assign leading_zeros[1] = ~|shifted_4[31:30];
-  assign shifted_2 = leading_zeros[1] ? {shifted_4[29:0], 2'd0} : shifted_4;
+  assign shifted_2 = leading_zeros[1] ? shifted_4[29:13] : shifted_4[31:15];
   assign leading_zeros[0] = ~shifted_2[31];
-  assign shifted_1 = leading_zeros[0] ? {shifted_2[30:0], 1'd0} : shifted_2;
+  assign shifted_1 = leading_zeros[0] ? shifted_2[30:15] : shifted_2[31:16];
 
   assign mantissa = shifted_1[31:16];
   assign exponent = ~leading_zeros;
@@ -185,7 +185,7 @@ module dnp_recip_rsqrt (
   logic [16:0] s6_base;
   logic [5:0]  s6_exponent;
   logic        s6_long_shift;
-  rows_t       s7_rows;
+  logic [1:0][31:0] s7_rows;
   logic [16:0] s7_base;
   logic [5:0]  s7_exponent;
   logic        s7_long_shift;
@@ -197,23 +197,23 @@ module dnp_recip_rsqrt (
     s6_base <= newton_base;
     s6_exponent <= s5_exponent;
     s6_long_shift <= s5_long_shift;
-    s7_rows <= compress(compress(s6_rows, 4), 3);
+    s7_rows <= compress(compress(s6_rows, 4), 3)[1:0];
     s7_base <= s6_base;
     s7_exponent <= s6_exponent;
     s7_long_shift <= s6_long_shift;
   end
 
   // NEWTON PRODUCT, FINAL ADDER
-  logic [31:0] product;
+  logic [17:0] product;
   logic [17:0] s8_product;
   logic [16:0] s8_base;
   logic [5:0]  s8_exponent;
   logic        s8_long_shift;
 
-  assign product = s7_rows[0] + s7_rows[1];
+  assign product = 18'((s7_rows[0] + s7_rows[1]) >> 14);
 
   always_ff @(posedge clk) begin
-    s8_product <= product[31:14];
+    s8_product <= product;
     s8_base <= s7_base;
     s8_exponent <= s7_exponent;
     s8_long_shift <= s7_long_shift;
