@@ -1,0 +1,348 @@
+keila-dnp verification
+======================
+
+keila-dnp is checked at its ports by one self-checking testbench,
+``tb/keila_dnp_tb.sv``, against a bit-exact reference model written from the
+interface specification. The model turns each run's input stream into the
+expected output of every pyramid level. The bench drives the stream, sorts the
+output beats by ``m_axis_tdest`` and compares each level's sequence with the
+model's, while it checks the AXI4-Stream and reset rules in every cycle. The
+RTL is never read for expected values. Where the RTL and the specification
+disagree, the specification is taken as right.
+
+Reference model
+---------------
+
+The model is plain Python with NumPy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``model/dnp.py``
+     - configuration packets and registers, the stream decoder (framing,
+       discard rules, frames ended by SOF or header, resets), bilateral
+       filter, reciprocal and rsqrt, pyramid levels, vertices, normals,
+       output word and tiles
+   * - ``model/seed_table.py``
+     - the seed table of the specification, in exact rational arithmetic
+   * - ``model/schedule.py``
+     - issue schedule and rate for ``FILTER_TAPS`` 9 to 13
+   * - ``model/stream.py``
+     - run builder, synthetic depth generator, command and entry encoding
+   * - ``model/make_cases.py``
+     - the nine runs, written to ``tests/cases``
+   * - ``model/check_model.py``
+     - bounds on the model's own arithmetic against floating point
+
+``make model`` runs the arithmetic check and prints the rate table. The check
+holds the reciprocal and rsqrt within 2\ :sup:`-12` relative error over every
+weight sum and over the range of squared normal lengths, a filtered plane
+within 1 mm, and unit normals within 8 counts of 16,384. It was seen to fail
+(reciprocal error 1.0e-2) with one bit flipped in seed entry 40.
+
+A frame is evaluated when it closes or is ended. Its configuration is the one
+in force at its SOF, because a header waits for idle. Where a reset leaves the
+fate of some input beats open (beats still in the FIFO may be dropped or
+taken), the model marks those pixels unknown and spreads the mark through the
+5x5 window, the 2x2 averages and the normals' left and upper neighbours. A
+pair that depends on an unknown pixel is checked only for its column, row and
+zero bits.
+
+Test cases
+----------
+
+``make cases`` writes four files a run into ``tests/cases``, each opening
+with a line that names the generator. ``RUN_in.hex`` holds the commands of
+the input driver, one 96-bit word a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op (bits 95:88)
+     - command
+     - fields
+   * - 01
+     - beat
+     - bit 66 TLAST, 65:64 TUSER, 63:0 TDATA
+   * - 02
+     - idle
+     - 31:0 ``clk_in`` cycles with TVALID low
+   * - 03
+     - wait
+     - until the entries 20:0, 41:21 and 62:42 of levels 0, 1 and 2 are done
+   * - 04
+     - reset
+     - 1:0 which (1 core, 2 input, 3 both), 2 wait for the release, 31:8 delay
+       in ps, 63:32 length in ps (0 for the minimum); 87:72 are for the model
+   * - 05
+     - sink
+     - 3:0 mode (ready, random, low, trigger), 12:4 probability of TREADY in
+       256ths, 17:16 level, 39:20 pairs, 63:40 cycles
+   * - 06
+     - gaps
+     - 8:0 probability in 256ths that a beat is offered in a cycle
+   * - 07
+     - generated frame
+     - 10:0 width, 21:11 height, 25:22 pattern, 63:32 LFSR seed
+   * - 0F
+     - end
+     -
+
+``RUN_l0.hex`` to ``RUN_l2.hex`` hold the expected entries of each level, one
+136-bit word a line: bits 135:132 kind, 130 last pair of the level in its
+frame, 128 TLAST, 127:0 the pair. The kinds are an exact pair, a pair with an
+unknown value, a tile signature (length in 72:64, signature in 63:0), a core
+reset marker and the end of the list.
+
+Large frames are generated inside the bench by a 32-bit Galois LFSR (mask
+``0x80200003``), one step a pixel in raster order, which the model repeats.
+Their tiles are compared by a 64-bit signature: for each pair the running
+value is rotated left by 7, XORed with bits 63:0 and added to bits 127:64
+XOR ``0x9E3779B97F4A7C15``. A signature tile still checks every bit of its
+pairs and its TLAST, but a failure names only the tile. Exact lists are kept
+for the small frames behind each review finding, so that a failure names the
+pair. The committed cases take about 1 MB.
+
+Testbench checks
+----------------
+
+Every run makes these checks in every cycle from the end of the first reset.
+
+* Each level's pairs equal the model's in order, with nothing missing and
+  nothing extra.
+* TLAST falls on every 128th pair of a level and on the last pair of the
+  level in each frame, and nowhere else.
+* A tile of one level is never interleaved with a beat of another. Tiles of
+  different levels may come in any order.
+* ``m_axis_tdest`` is 0, 1 or 2.
+* While ``m_axis_tvalid`` is high and ``m_axis_tready`` low, the beat stays
+  as it is until taken.
+* ``m_axis_tvalid`` is low 10 ps after ``rst_core_n`` falls and at every
+  ``clk_core`` edge while the reset is low or has been low since the previous
+  edge.
+* ``s_axis_tready`` is low 10 ps after ``rst_in_n`` falls, at every ``clk_in``
+  edge while ``rst_in_n`` is low or has been low since the previous edge, and
+  from the fourth ``clk_in`` edge after ``rst_core_n`` falls until the first
+  edge after it rises.
+* No control output is unknown, and no bit of a valid output beat. This only
+  bites in the four-state simulator.
+* A watchdog ends the run with BENCH FAIL when neither stream has moved for
+  40,000 ``clk_core`` cycles, and after more than twelve errors.
+
+A core reset loses the pairs that were not yet sent. When the bench asserts
+``rst_core_n`` it moves every level to the entry after the next core reset
+marker, so the pairs sent before the reset are checked as a prefix and the
+rest of that output is not expected.
+
+Resets are held for the specification's minimum length, 16 ``clk_core`` or
+8 ``clk_in`` cycles, whichever is longer. That is 15.088 ns at 943 ps. The
+bench asserts them at a set delay from a transfer and, unless the command
+says otherwise, offers the next beat at the instant of the release, so that
+the first cycle after each reset sees an access.
+
+The bench changes ``s_axis`` on falling edges of ``clk_in`` and reads the
+outcome of each rising edge from a sampling block, to avoid races with the
+design on the rising edge. ``+period_ns`` sets ``clk_core``; ``clk_in`` is
+fixed at 1.666 ns. ``+seed`` seeds the input gaps and the random TREADY.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - run
+     - stimulus and checks
+     - covers
+   * - ``workload``
+     - full configuration, three back-to-back 512 x 128 frames, input always
+       offered, output always ready; tile signatures. Prints the rate and the
+       power windows.
+     - Rate, finding 6
+   * - ``basic``
+     - one 64 x 8 frame and one straight behind it, a weights packet behind a
+       frame then a frame, a frame after 5 µs idle, a new format and
+       intrinsics; exact
+     - findings 1 and 2, Configuration, Output order
+   * - ``borders``
+     - all-invalid depth, zero spatial weights, zero range kernel, zero
+       centre weight, saturated weights, depths of 65,535 with clamped rays
+       and vertices, random depths with clamped differences, early and late
+       TLAST, stray beats after a frame, seven illegal formats, unknown
+       targets, long and short packets, a second seed table and a short seed
+       packet, 1,024 x 8 and 64 x 256
+     - Frames, Processing, Configuration, Seed table
+   * - ``backpressure``
+     - TREADY low for 8,000 cycles under three queued frames, random TREADY
+       at 25%, 78% and 50%, TREADY low for 3,000 cycles from the start of the
+       last row's output (the deferred level-2 normals), then a packet; the
+       same on level 2 and level 1 and on a 1,024-wide frame
+     - Output order (back-pressure), findings 1 and 5
+   * - ``gaps``
+     - random input gaps, a beat offered in 5% to 55% of the cycles, on
+       widths 64, 80, 96, 112, 128 and 208; exact for the first frame
+     - findings 5 and 7
+   * - ``inframe``
+     - SOF in mid-row, header at a row boundary, SOF right behind an SOF,
+       header one beat before the end of a frame, SOF in the first row;
+       exact, with the ended frames' remaining rows invalid
+     - finding 8, Frames
+   * - ``reset_core``
+     - core reset in mid-frame while the input keeps streaming, a frame
+       before the format is reloaded (dropped), core reset in a seed packet
+       that changes 40 words (kept) followed by payload beats that look like
+       headers (dropped), core reset with
+       pairs held by a stopped output, core reset with a header waiting
+       behind a frame
+     - Resets, finding 9, finding 3 (from a random start in four states)
+   * - ``reset_in``
+     - input reset in mid-frame at six delays from 0 to 2.6 ns after a
+       transfer, input reset inside range-kernel and seed packets that
+       repeat the loaded values, input reset with pairs held by a stopped
+       output (kept)
+     - Resets, finding 9
+   * - ``reset_both``
+     - both resets in mid-frame followed at once by a header, both while the
+       input keeps streaming, both in a seed packet followed by a full load
+     - Resets, finding 9
+
+The slot assertion of findings 5 and 7 sits in the RTL. Any run in which two
+shared-unit requests meet fails through it when assertions are compiled in.
+``make sim`` builds with ``--assert`` and the four-state simulator always
+evaluates them. The sign-off Verilator build leaves them out, so there a
+collision shows only as a wrong pair.
+
+Rate
+----
+
+``model/schedule.py`` replays the plan's issue rules (periods of 5 and 4 at
+13 taps, 6 below, a pause of ``switch_gap`` cycles after the last pair of a
+period before the first pair of another, deferred level-2 normals in slot 2
+of even rows once the level-1 requests of the odd row have passed) over three
+back-to-back 512 x 128 frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FILTER_TAPS``
+     - periods
+     - switch gap
+     - cycles a frame
+     - cycles per kilopixel
+   * - 9 to 12
+     - 6
+     - 53
+     - 196,608
+     - 3,000
+   * - 13
+     - 5 and 4
+     - 50
+     - 158,560
+     - 2,419
+
+The workload run measures 2,427 cycles per kilopixel at 13 taps, 0.3% above
+the schedule model and under the limit of 2,500. The difference is about 16
+cycles in every four rows, which fits one idle period at each row change
+that the plan's rules do not contain. At 64 pixels a row the 4-cycle row
+costs more in its two switch pauses (91 cycles) than it saves (32), so narrow
+frames run at 2,730 in the model.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - action
+   * - ``make model``
+     - arithmetic check and rate table
+   * - ``make cases``
+     - writes ``tests/cases`` again
+   * - ``make sim RUN=name``
+     - one Verilator run, log in ``build/tb/name.log``
+   * - ``make sim-all``
+     - the nine runs
+   * - ``make sim-poppy RUN=name``
+     - the same run in four states (``POPPY_START=random`` for a random
+       start); the target lives with the other tool files in ``tools/``
+
+Results
+-------
+
+All nine runs pass on the RTL in Verilator, in the four-state simulator, and
+in the sign-off ``bench`` check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - pairs (levels 0/1/2)
+     - Verilator (s)
+     - four-state (s)
+   * - ``workload``
+     - 196,608 / 49,152 / 12,288
+     - 21.3
+     - 8.7
+   * - ``basic``
+     - 6,144 / 1,536 / 384
+     - 0.8
+     - 0.5
+   * - ``borders``
+     - 30,720 / 7,680 / 1,920
+     - 3.9
+     - 2.1
+   * - ``backpressure``
+     - 21,504 / 5,376 / 1,344
+     - 3.6
+     - 2.2
+   * - ``gaps``
+     - 6,016 / 1,504 / 376
+     - 1.5
+     - 1.6
+   * - ``inframe``
+     - 3,584 / 896 / 224
+     - 0.6
+     - 0.5
+   * - ``reset_core``
+     - 3,584 / 896 / 224 (part lost to resets)
+     - 0.8
+     - 0.5
+   * - ``reset_in``
+     - 4,608 / 1,152 / 288
+     - 0.9
+     - 0.5
+   * - ``reset_both``
+     - 2,560 / 640 / 160 (part lost to resets)
+     - 0.3
+     - 0.5
+
+``reset_both`` also passes from three random start states of the design in
+the four-state simulator. The first beat after a reset is taken 15.9 to
+17.4 ns after the release, which is the FIFO's clear handshake.
+
+The bench was seen to fail on bad expectations: one flipped bit of a pair,
+of a signature and of a TLAST, a tile length one short, and a pair missing
+from a list each gave BENCH FAIL with the entry named.
+
+Open points
+-----------
+
+* The sign-off build runs about 40% slower than ``make sim``. There the nine
+  runs took 56 s, of which the workload took 35 s, against a target of 40 s
+  for all runs. The workload's size is fixed by the specification, so the
+  other runs are already cut: the tallest frame is 64 x 256, and
+  64 x 1,024 (about 8 s) is not run. Height 1,024 is therefore not
+  simulated.
+* The review's sweep over every legal width from 64 to 1,024 is not run for
+  the same reason. The gaps run covers 64, 80, 96, 112, 128 and 208.
+* The Resets section gives 13.3 ns as the minimum length at the nominal
+  clocks, which is the ``clk_in`` figure. 16 ``clk_core`` cycles are
+  15.088 ns, and the bench holds the resets for that.
+* A payload beat inside an open frame, and a pixel beat inside an open
+  configuration packet, have no specified outcome and are not driven.
+* Random start states of the whole design are left to the simulators'
+  options. The bench itself starts every run from a reset at time zero.
