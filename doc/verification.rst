@@ -274,7 +274,8 @@ Results
 -------
 
 All nine runs pass on the RTL in Verilator, in the four-state simulator, and
-in the sign-off ``bench`` check.
+in the sign-off ``bench`` check. The times are wall-clock seconds on the
+shared build machine.
 
 .. list-table::
    :header-rows: 1
@@ -285,40 +286,40 @@ in the sign-off ``bench`` check.
      - four-state (s)
    * - ``workload``
      - 196,608 / 49,152 / 12,288
-     - 21.3
-     - 8.7
+     - 24.7
+     - 9.6
    * - ``basic``
      - 6,144 / 1,536 / 384
-     - 0.8
-     - 0.5
+     - 1.1
+     - 1.6
    * - ``borders``
      - 30,720 / 7,680 / 1,920
-     - 3.9
-     - 2.1
+     - 4.5
+     - 3.2
    * - ``backpressure``
      - 21,504 / 5,376 / 1,344
-     - 3.6
-     - 2.2
+     - 4.1
+     - 2.7
    * - ``gaps``
      - 6,016 / 1,504 / 376
-     - 1.5
-     - 1.6
+     - 1.7
+     - 1.8
    * - ``inframe``
      - 3,584 / 896 / 224
      - 0.6
-     - 0.5
+     - 0.8
    * - ``reset_core``
      - 3,584 / 896 / 224 (part lost to resets)
-     - 0.8
-     - 0.5
+     - 0.7
+     - 0.9
    * - ``reset_in``
      - 4,608 / 1,152 / 288
-     - 0.9
-     - 0.5
+     - 1.0
+     - 1.2
    * - ``reset_both``
      - 2,560 / 640 / 160 (part lost to resets)
-     - 0.3
-     - 0.5
+     - 0.4
+     - 0.9
 
 ``reset_both`` also passes from three random start states of the design in
 the four-state simulator. The first beat after a reset is taken 15.9 to
