@@ -30,16 +30,16 @@ module dnp_normals
   // Edges after the entry at which each result is registered. The entry
   // fields are delayed first, so that the wide vectors wait as little as
   // possible for the shared unit.
-  localparam int S_OFFSET = normal_latency(FILTER_TAPS) - 23;
-  localparam int S_PROJECT = S_OFFSET + 4;
-  localparam int S_ANGLE = S_PROJECT + 2;
-  localparam int S_VERTEX = S_ANGLE + 5;
-  localparam int S_DIFF = S_VERTEX + 1;
-  localparam int S_NORMAL = S_DIFF + 5;
-  localparam int S_REQUEST = S_NORMAL + 6;
-  localparam int S_RESULT = S_REQUEST + RECIP_LATENCY;
-  localparam int S_SCALE = S_RESULT + 1;
-  localparam int S_PAIR = S_SCALE + 4;
+  localparam int STAGE_OFFSET = normal_latency(FILTER_TAPS) - 23;
+  localparam int STAGE_PROJECT = STAGE_OFFSET + 4;
+  localparam int STAGE_ANGLE = STAGE_PROJECT + 2;
+  localparam int STAGE_VERTEX = STAGE_ANGLE + 5;
+  localparam int STAGE_EDGES = STAGE_VERTEX + 1;
+  localparam int STAGE_NORMAL = STAGE_EDGES + 5;
+  localparam int STAGE_REQUEST = STAGE_NORMAL + 6;
+  localparam int STAGE_RESULT = STAGE_REQUEST + RECIP_LATENCY;
+  localparam int STAGE_SCALE = STAGE_RESULT + 1;
+  localparam int STAGE_PAIR = STAGE_SCALE + 4;
 
   // CARRY-SAVE HELPERS
   localparam int MAX_ROWS = 54;
@@ -109,25 +109,25 @@ module dnp_normals
   } entry_t;
 
   // ENTRY DELAY LINE
-  logic   [S_PAIR-1:1] stage_valid;
-  entry_t              entry_pipe [1:S_PAIR-1];
-  logic   [15:0]       up_depth_pipe [1:S_VERTEX];
+  logic   [STAGE_PAIR-1:1] stage_valid;
+  entry_t              entry_pipe [1:STAGE_PAIR-1];
+  logic   [15:0]       up_depth_pipe [1:STAGE_VERTEX];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[S_PAIR-2:1], nin_valid};
+      stage_valid <= {stage_valid[STAGE_PAIR-2:1], nin_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     entry_pipe[1] <= '{level: nin_level, col: nin_col, row: nin_row, depth: nin_depth};
     up_depth_pipe[1] <= nin_up_depth;
-    for (int k = 2; k < S_PAIR; k++) begin
+    for (int k = 2; k < STAGE_PAIR; k++) begin
       entry_pipe[k] <= entry_pipe[k-1];
     end
-    for (int k = 2; k <= S_VERTEX; k++) begin
+    for (int k = 2; k <= STAGE_VERTEX; k++) begin
       up_depth_pipe[k] <= up_depth_pipe[k-1];
     end
   end
@@ -141,9 +141,9 @@ module dnp_normals
   logic signed [17:0]  offset_u;
   logic signed [17:0]  offset_v;
 
-  assign offset_level = entry_pipe[S_OFFSET-1].level;
-  assign offset_col = entry_pipe[S_OFFSET-1].col;
-  assign offset_row = entry_pipe[S_OFFSET-1].row;
+  assign offset_level = entry_pipe[STAGE_OFFSET-1].level;
+  assign offset_col = entry_pipe[STAGE_OFFSET-1].col;
+  assign offset_row = entry_pipe[STAGE_OFFSET-1].row;
 
   // The centre term 8*(2^l - 1) lies below the shifted coordinate, so it is ORed in
   always_comb begin
@@ -163,15 +163,15 @@ module dnp_normals
     endcase
   end
 
-  logic signed [17:0] s_offset_u;
-  logic signed [17:0] s_offset_v;
+  logic signed [17:0] offset_u_q;
+  logic signed [17:0] offset_v_q;
 
   assign offset_u = signed'({1'b0, col_scaled}) - signed'({2'b0, cfg_cx});
   assign offset_v = signed'({1'b0, row_scaled}) - signed'({2'b0, cfg_cy});
 
   always_ff @(posedge clk) begin
-    s_offset_u <= offset_u;
-    s_offset_v <= offset_v;
+    offset_u_q <= offset_u;
+    offset_v_q <= offset_v;
   end
 
   // BACK-PROJECTION PRODUCTS
@@ -186,8 +186,8 @@ module dnp_normals
     project_rows[1] = '0;
     for (int i = 0; i < 18; i++) begin
       for (int j = 0; j < 24; j++) begin
-        project_rows[0][i][i+j] = (cfg_inv_fx[j] & s_offset_u[i]) ^ (i == 17);
-        project_rows[1][i][i+j] = (cfg_inv_fy[j] & s_offset_v[i]) ^ (i == 17);
+        project_rows[0][i][i+j] = (cfg_inv_fx[j] & offset_u_q[i]) ^ (i == 17);
+        project_rows[1][i][i+j] = (cfg_inv_fy[j] & offset_v_q[i]) ^ (i == 17);
       end
     end
     project_rows[0][18] = PROJECT_CONSTANT;
@@ -216,7 +216,7 @@ module dnp_normals
 
   // The row above is one scaled row step back, so its product is a subtraction
   always_comb begin
-    case (entry_pipe[S_PROJECT].level)
+    case (entry_pipe[STAGE_PROJECT].level)
       2'd0: up_step = {6'd0, cfg_inv_fy} << 4;
       2'd1: up_step = {6'd0, cfg_inv_fy} << 5;
       default: up_step = {6'd0, cfg_inv_fy} << 6;
@@ -256,8 +256,8 @@ module dnp_normals
   rows_t        vertex_stage2 [4];
   rows_t        vertex_stage3 [4];
 
-  assign vertex_depth = entry_pipe[S_ANGLE].depth;
-  assign vertex_up_depth = up_depth_pipe[S_ANGLE];
+  assign vertex_depth = entry_pipe[STAGE_ANGLE].depth;
+  assign vertex_up_depth = up_depth_pipe[STAGE_ANGLE];
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
@@ -293,17 +293,17 @@ module dnp_normals
     return shifted[23] ? 18'sh20000 : 18'sh1ffff;
   endfunction
 
-  logic signed [17:0] vertex_x [S_VERTEX:S_PAIR-1];
-  logic signed [17:0] vertex_y [S_VERTEX:S_PAIR-1];
+  logic signed [17:0] vertex_x [STAGE_VERTEX:STAGE_PAIR-1];
+  logic signed [17:0] vertex_y [STAGE_VERTEX:STAGE_PAIR-1];
   logic signed [17:0] up_x;
   logic signed [17:0] up_y;
 
   always_ff @(posedge clk) begin
-    vertex_x[S_VERTEX] <= coordinate_clamp(vertex_product[0]);
-    vertex_y[S_VERTEX] <= coordinate_clamp(vertex_product[1]);
+    vertex_x[STAGE_VERTEX] <= coordinate_clamp(vertex_product[0]);
+    vertex_y[STAGE_VERTEX] <= coordinate_clamp(vertex_product[1]);
     up_x <= coordinate_clamp(vertex_product[2]);
     up_y <= coordinate_clamp(vertex_product[3]);
-    for (int k = S_VERTEX + 1; k < S_PAIR; k++) begin
+    for (int k = STAGE_VERTEX + 1; k < STAGE_PAIR; k++) begin
       vertex_x[k] <= vertex_x[k-1];
       vertex_y[k] <= vertex_y[k-1];
     end
@@ -320,13 +320,13 @@ module dnp_normals
   logic        [15:0] left_z [3];
   logic        [2:0]  left_valid;
 
-  assign here = entry_pipe[S_VERTEX];
+  assign here = entry_pipe[STAGE_VERTEX];
   assign side = (here.level == 2'd3) ? 2'd2 : here.level;
 
   always_ff @(posedge clk) begin
-    if (stage_valid[S_VERTEX]) begin
-      left_x[side] <= vertex_x[S_VERTEX];
-      left_y[side] <= vertex_y[S_VERTEX];
+    if (stage_valid[STAGE_VERTEX]) begin
+      left_x[side] <= vertex_x[STAGE_VERTEX];
+      left_y[side] <= vertex_y[STAGE_VERTEX];
       left_z[side] <= here.depth;
     end
   end
@@ -334,7 +334,7 @@ module dnp_normals
   always_ff @(posedge clk) begin
     if (rst) begin
       left_valid <= '0;
-    end else if (stage_valid[S_VERTEX]) begin
+    end else if (stage_valid[STAGE_VERTEX]) begin
       left_valid[side] <= here.depth != 16'd0;
     end
   end
@@ -350,18 +350,18 @@ module dnp_normals
   logic signed [15:0] edge_a [3];
   logic signed [15:0] edge_b [3];
   logic               normal_ok;
-  logic               normal_pipe [S_DIFF:S_PAIR-1];
+  logic               normal_pipe [STAGE_EDGES:STAGE_PAIR-1];
 
-  assign normal_ok = here.col != 10'd0 && here.row != 10'd0 && here.depth != 16'd0 && up_depth_pipe[S_VERTEX] != 16'd0 && left_valid[side];
+  assign normal_ok = here.col != 10'd0 && here.row != 10'd0 && here.depth != 16'd0 && up_depth_pipe[STAGE_VERTEX] != 16'd0 && left_valid[side];
 
   always_ff @(posedge clk) begin
-    edge_a[0] <= difference_clamp(19'(vertex_x[S_VERTEX]) - 19'(left_x[side]));
-    edge_a[1] <= difference_clamp(19'(vertex_y[S_VERTEX]) - 19'(left_y[side]));
+    edge_a[0] <= difference_clamp(19'(vertex_x[STAGE_VERTEX]) - 19'(left_x[side]));
+    edge_a[1] <= difference_clamp(19'(vertex_y[STAGE_VERTEX]) - 19'(left_y[side]));
     edge_a[2] <= difference_clamp(signed'({3'd0, here.depth}) - signed'({3'd0, left_z[side]}));
-    edge_b[0] <= difference_clamp(19'(vertex_x[S_VERTEX]) - 19'(up_x));
-    edge_b[1] <= difference_clamp(19'(vertex_y[S_VERTEX]) - 19'(up_y));
-    edge_b[2] <= difference_clamp(signed'({3'd0, here.depth}) - signed'({3'd0, up_depth_pipe[S_VERTEX]}));
-    normal_pipe[S_DIFF] <= normal_ok;
+    edge_b[0] <= difference_clamp(19'(vertex_x[STAGE_VERTEX]) - 19'(up_x));
+    edge_b[1] <= difference_clamp(19'(vertex_y[STAGE_VERTEX]) - 19'(up_y));
+    edge_b[2] <= difference_clamp(signed'({3'd0, here.depth}) - signed'({3'd0, up_depth_pipe[STAGE_VERTEX]}));
+    normal_pipe[STAGE_EDGES] <= normal_ok;
   end
 
   // CROSS PRODUCT
@@ -385,7 +385,7 @@ module dnp_normals
     end
   end
 
-  logic signed [31:0] normal_pipe_n [3][S_NORMAL:S_RESULT];
+  logic signed [31:0] normal_pipe_n [3][STAGE_NORMAL:STAGE_RESULT];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
@@ -393,15 +393,15 @@ module dnp_normals
       cross_stage2[c] <= compress_twice(cross_stage1[c], rows_after(CROSS_ROWS, 2));
       cross_stage3[c] <= compress_twice(cross_stage2[c], rows_after(CROSS_ROWS, 4));
       cross_stage4[c] <= compress_twice(cross_stage3[c], rows_after(CROSS_ROWS, 6));
-      normal_pipe_n[c][S_NORMAL] <= 32'(cross_stage4[c][0] + cross_stage4[c][1]);
-      for (int k = S_NORMAL + 1; k <= S_RESULT; k++) begin
+      normal_pipe_n[c][STAGE_NORMAL] <= 32'(cross_stage4[c][0] + cross_stage4[c][1]);
+      for (int k = STAGE_NORMAL + 1; k <= STAGE_RESULT; k++) begin
         normal_pipe_n[c][k] <= normal_pipe_n[c][k-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = S_DIFF + 1; k < S_PAIR; k++) begin
+    for (int k = STAGE_EDGES + 1; k < STAGE_PAIR; k++) begin
       normal_pipe[k] <= normal_pipe[k-1];
     end
   end
@@ -421,8 +421,8 @@ module dnp_normals
     logic        negative;
     square_rows = '0;
     for (int c = 0; c < 3; c++) begin
-      negative = normal_pipe_n[c][S_NORMAL][31];
-      magnitude = normal_pipe_n[c][S_NORMAL][30:0] ^ {31{negative}};
+      negative = normal_pipe_n[c][STAGE_NORMAL][31];
+      magnitude = normal_pipe_n[c][STAGE_NORMAL][30:0] ^ {31{negative}};
       for (int i = 0; i < 30; i++) begin
         for (int j = i + 1; j < 31; j++) begin
           square_rows[17*c + i%15][i+j+1] = magnitude[i] & magnitude[j];
@@ -444,17 +444,17 @@ module dnp_normals
   end
 
   // RSQRT REQUEST
-  logic normal_valid [S_NORMAL+1:S_PAIR-1];
+  logic normal_valid [STAGE_NORMAL+1:STAGE_PAIR-1];
   logic request_valid;
 
   always_ff @(posedge clk) begin
-    normal_valid[S_NORMAL+1] <= normal_pipe[S_NORMAL] && (normal_pipe_n[0][S_NORMAL] != 0 || normal_pipe_n[1][S_NORMAL] != 0 || normal_pipe_n[2][S_NORMAL] != 0);
-    for (int k = S_NORMAL + 2; k < S_PAIR; k++) begin
+    normal_valid[STAGE_NORMAL+1] <= normal_pipe[STAGE_NORMAL] && (normal_pipe_n[0][STAGE_NORMAL] != 0 || normal_pipe_n[1][STAGE_NORMAL] != 0 || normal_pipe_n[2][STAGE_NORMAL] != 0);
+    for (int k = STAGE_NORMAL + 2; k < STAGE_PAIR; k++) begin
       normal_valid[k] <= normal_valid[k-1];
     end
   end
 
-  assign request_valid = stage_valid[S_REQUEST-1] & normal_valid[S_REQUEST-1];
+  assign request_valid = stage_valid[STAGE_REQUEST-1] & normal_valid[STAGE_REQUEST-1];
 
   always_ff @(posedge clk) begin
     nrq_x <= (square_stage5[0] + square_stage5[1]) & {64{request_valid}};
@@ -476,7 +476,7 @@ module dnp_normals
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < 3; c++) begin
-      scale_t[c] <= 17'(signed'({normal_pipe_n[c][S_RESULT], 15'd0}) >>> res_e[5:1]);
+      scale_t[c] <= 17'(signed'({normal_pipe_n[c][STAGE_RESULT], 15'd0}) >>> res_e[5:1]);
     end
     scale_y <= res_y;
   end
@@ -516,9 +516,9 @@ module dnp_normals
   logic [32:0]   scaled [3];
   logic [127:0]  word;
 
-  assign last = entry_pipe[S_PAIR-1];
-  assign vertex_ok = stage_valid[S_PAIR-1] && last.depth != 16'd0;
-  assign normal_out = stage_valid[S_PAIR-1] && normal_valid[S_PAIR-1];
+  assign last = entry_pipe[STAGE_PAIR-1];
+  assign vertex_ok = stage_valid[STAGE_PAIR-1] && last.depth != 16'd0;
+  assign normal_out = stage_valid[STAGE_PAIR-1] && normal_valid[STAGE_PAIR-1];
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
@@ -526,8 +526,8 @@ module dnp_normals
     end
     word = '0;
     if (vertex_ok) begin
-      word[17:0] = vertex_x[S_PAIR-1];
-      word[35:18] = vertex_y[S_PAIR-1];
+      word[17:0] = vertex_x[STAGE_PAIR-1];
+      word[35:18] = vertex_y[STAGE_PAIR-1];
       word[51:36] = last.depth;
       word[120] = 1'b1;
     end
@@ -537,7 +537,7 @@ module dnp_normals
       word[99:84] = scaled[2][32:17];
       word[121] = 1'b1;
     end
-    if (stage_valid[S_PAIR-1]) begin
+    if (stage_valid[STAGE_PAIR-1]) begin
       word[109:100] = last.col;
       word[119:110] = last.row;
     end
@@ -545,14 +545,14 @@ module dnp_normals
 
   always_ff @(posedge clk) begin
     pair_data <= word;
-    pair_level <= stage_valid[S_PAIR-1] ? last.level : 2'd0;
+    pair_level <= stage_valid[STAGE_PAIR-1] ? last.level : 2'd0;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pair_valid <= 1'b0;
     end else begin
-      pair_valid <= stage_valid[S_PAIR-1];
+      pair_valid <= stage_valid[STAGE_PAIR-1];
     end
   end
 
