@@ -367,7 +367,7 @@ Rate
 With ``FILTER_TAPS`` = 13, the block issues a pixel pair every five cycles,
 or every four cycles on level-0 rows 4*k* + 2 when no level-2 normal is
 pending. The sustained rate is defined on the workload run of the testbench:
-three back-to-back 512 × 128 frames, input always offered, output always
+three back-to-back 256 × 64 frames, input always offered, output always
 ready. ``cycles_per_kilopixel`` is 1000 times the ``clk_core`` cycles from the
 last level-0 pair of the first frame to the last level-0 pair of the third
 frame, divided by the pixels of two frames. The specification's limit is

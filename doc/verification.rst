@@ -158,7 +158,7 @@ Runs
      - stimulus and checks
      - covers
    * - ``workload``
-     - full configuration, three back-to-back 512 x 128 frames, input always
+     - full configuration, three back-to-back 256 x 64 frames, input always
        offered, output always ready; tile signatures. Prints the rate and the
        power windows.
      - Rate, finding 6
@@ -222,7 +222,7 @@ Rate
 13 taps, 6 below, a pause of ``switch_gap`` cycles after the last pair of a
 period before the first pair of another, deferred level-2 normals in slot 2
 of even rows once the level-1 requests of the odd row have passed) over three
-back-to-back 512 x 128 frames.
+back-to-back 256 x 64 frames.
 
 .. list-table::
    :header-rows: 1

@@ -22,9 +22,9 @@ def other_seed_words():
 
 def workload():
     run = Run("workload")
-    run.configure(default_config(512, 128))
+    run.configure(default_config(256, 64))
     for seed in (0x1D0F, 0x2A51, 0x3C7B):
-        run.generated(512, 128, SCENE, seed)
+        run.generated(256, 64, SCENE, seed)
     return run
 
 

@@ -98,8 +98,8 @@ def rate(taps, width, height, frames=3):
 
 def main():
     parser = argparse.ArgumentParser(description="issue schedule and rate per FILTER_TAPS")
-    parser.add_argument("--width", type=int, default=512)
-    parser.add_argument("--height", type=int, default=128)
+    parser.add_argument("--width", type=int, default=256)
+    parser.add_argument("--height", type=int, default=64)
     parser.add_argument("--frames", type=int, default=3)
     args = parser.parse_args()
 

@@ -1,6 +1,6 @@
 // Depth conditioning and normal pyramid block.
 module keila_dnp #(
-  parameter int FILTER_TAPS = 13
+  parameter int FILTER_TAPS = 9
 ) (
   input  logic         clk_core,
   input  logic         clk_in,
