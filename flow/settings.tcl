@@ -10,10 +10,22 @@ set output_strip 20.0                       ;# east of the last tile, for the dr
 set place_density 0.60
 set tap_distance 25
 
+# CLOCK TREE
+set clock_max_skew 40                       ;# ps, the whole tree with its routing reserve
+set clock_max_slew 50                       ;# ps aim at SS, under the 60 ps limit on clock pins
+set sram_tap_levels 3                       ;# tree stages by which an SRAM's clock leads its registers
+set sram_tap_buffer BUFx10_ASAP7_75t_R          ;# the family that the tree builder keeps to
+set sram_tap_reach 50                       ;# um between buffers on the way to an SRAM
+set hold_margin 10                          ;# ps, at FF after the tree
+
 # ROUTING
 set signal_layers {M2 M7}                   ;# M1 holds cell pins only
 set clock_trunk_layers {M6 M7}
+set clock_leaf_layers {M2 M5}
 set supply_pin_layer M9
 
 # SCAN
 set scan_core_chains 7                      ;# chains 0 to 6 on clk_core, chain 7 on clk_in
+
+# FILL
+set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

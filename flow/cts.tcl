@@ -1,0 +1,81 @@
+# CLOCK TREE STAGE
+set out_dir $::env(FLOW_OUT_DIR)
+set sdc_mode func
+source flow/settings.tcl
+source flow/corners.tcl
+source flow/checks.tcl
+source flow/sram_clock.tcl
+source flow/reports.tcl
+
+read_db $out_dir/3_place.odb
+read_constraints_strictly
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
+
+# Trunks run on M6 and M7 and leaves on M2 to M5, so clock wires are estimated on M5 rather than
+# the platform's average, which is three times as resistive.
+set_wire_rc -clock -layer M5
+
+# TREES
+set detached [sram_clock_detach]
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+sram_clock_attach $detached $sram_tap_buffer $sram_tap_levels $sram_tap_reach
+detailed_placement
+report_cts -out_file $out_dir/4_cts_tree.txt
+
+# CONSTRAINTS BEHIND THE TREE
+# Port delays count from the mean arrival at the port registers once the tree stands.
+set ::clock_tree_built 1
+read_constraints_strictly
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_corner_timing $out_dir/4_cts_before_repair.txt {ss ff}
+
+# TIMING REPAIR
+repair_design
+repair_timing -setup -setup_margin 0
+set before_hold [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# HOLD BUFFERS AT MACRO INPUTS
+# Counted as the buffers new to hold repair that sit in a chain ending on a macro input.
+set block [ord::get_db_block]
+set old_names [dict create]
+foreach name $before_hold {
+    dict set old_names $name 1
+}
+set macro_hold_buffers 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        while {$driver ne "NULL" && ![dict exists $old_names [[$driver getInst] getName]]} {
+            incr macro_hold_buffers
+            set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+        }
+    }
+}
+
+# REPORTS
+estimate_parasitics -placement
+report_corner_timing $out_dir/4_cts_timing.txt {ss ff}
+report_clock_summary $out_dir/4_cts_clocks.txt {ss ff}
+set channel [open $out_dir/4_cts_timing.txt a]
+puts $channel "hold buffers at macro inputs $macro_hold_buffers"
+puts $channel "cells added by hold repair [expr {[llength [$block getInsts]] - [llength $before_hold]}]"
+close $channel
+report_check_types -max_slew -max_capacitance -violators > $out_dir/4_cts_electrical.txt
+report_checks -path_delay max -corner ss -group_path_count 10 -digits 1 > $out_dir/4_cts_setup_paths.txt
+report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 > $out_dir/4_cts_hold_paths.txt
+
+# RESULTS
+write_def $out_dir/4_cts.def
+write_verilog -remove_cells {TAPCELL*} $out_dir/4_cts.v
+write_db $out_dir/4_cts.odb
