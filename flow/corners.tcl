@@ -38,4 +38,3 @@ proc load_constraints {} {
     source $::platform_dir/setRC.tcl
 }
 
-set_dont_use $grade_dont_use

@@ -8,6 +8,7 @@ source flow/sram_clock.tcl
 source flow/reports.tcl
 
 read_db $out_dir/3_place.odb
+set_dont_use $grade_dont_use
 read_constraints_strictly
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
 

@@ -9,6 +9,7 @@ source flow/clock_nets.tcl
 source tools/route_hooks.tcl
 
 read_db $out_dir/4_cts.odb
+set_dont_use $grade_dont_use
 set ::clock_tree_built 1
 read_constraints_strictly
 

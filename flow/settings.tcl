@@ -28,4 +28,4 @@ set supply_pin_layer M9
 set scan_core_chains 7                      ;# chains 0 to 6 on clk_core, chain 7 on clk_in
 
 # FILL
-set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set fill_masters [concat {*}[lmap flavour {R L SL} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
