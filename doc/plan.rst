@@ -101,6 +101,16 @@ whole period is a bubble, so a bubble never moves a request into another slot.
   normal of the previous level-2 row is pending.
 * No period switch is pausing issue.
 
+Tap count
+~~~~~~~~~
+
+``FILTER_TAPS`` is a parameter of the top from 9 to 13. The plan sets it from
+the first synthesis to come nearest 50,000 cells. Every setting synthesized to
+more than twice that (105,000 cells at 9 taps, 113,000 at 13, see
+``runs/filter_taps.rst``), so the block is built with 9 taps. Each pair then
+takes a six-cycle period and the rate is three cycles a pixel, about 3,000
+cycles per kilopixel against the 2,500 that 13 taps would allow.
+
 Level-2 normals
 ~~~~~~~~~~~~~~~
 
@@ -170,6 +180,17 @@ Units
      - ``dnp_drain``
      - free
      - level arbiter, tile reads, two-entry output skid buffer
+
+Normals arithmetic
+~~~~~~~~~~~~~~~~~~
+
+The first synthesis put the normals unit at about 60,000 cells against an
+estimate of 16,000, most of them in three 32 x 32 squares for a 64-bit squared
+length and their stage registers. The cross product is therefore reduced to 16
+signed bits by the shift of its largest component before it is squared, so the
+squares are 16 x 16 and the squared length fits 32 bits. The unit normal keeps
+14 fractional bits, and the shared unit keeps its 64-bit operand. The exact
+rule is in the interface specification, section Normals.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -261,7 +282,8 @@ Memories
    * - ``u_down.u_lvl2_row``
      - fakeram7_256x32
      - 8.36 x 42.0
-     - two level-2 rows, two pixels a word, row *k* at 128·(*k* mod 2)
+     - two level-2 rows, two pixels a word, in halves that alternate with
+       every completed level-2 row, also across frames
    * - ``u_shared.u_seed``
      - fakeram7_256x32
      - 8.36 x 42.0
@@ -344,3 +366,60 @@ An enable rises two cycles before its unit's first access of a frame (for the
 window, the first row write at the start of frame) or of a seed-table write,
 and falls when the frame's last pair is written and the pipeline is idle.
 While ``rst_core_n`` is asserted every enable is forced on.
+
+Floorplan
+---------
+
+The die is a rectangle 1.4 times as wide as tall, with data flowing west to
+east. The core is sized by the floorplan script from the synthesized cell area
+(flops counted at their scan masters' size) and the macros' 8,788 um2 at 53%
+utilization. The first synthesis at 13 taps gave a core of 274.8 x 196.3 um.
+
+* West: the ingress along the west edge, centred on the ``s_axis`` pins.
+* West of centre: the four filter-row macros as two facing columns of two,
+  pins into a 20 um channel that holds the window registers and the first tap
+  stages. The rest of the filter lies just east of them.
+* Centre: the shared unit with ``u_seed`` in its middle.
+* North edge, east of the seed: the three level-row macros, level 0 and level
+  1 facing each other across a channel and level 2 facing the channel behind
+  level 1.
+* South-east: the three tile macros, tiles 0 and 1 facing the writers'
+  channel and tile 2 facing a 20 um strip along the east edge that holds the
+  drain and the output registers.
+* South: ``clk_core`` near the middle of the south edge with the root gates
+  and their enable flops just north of it, ``clk_in`` below the ingress,
+  resets and scan pins beside them.
+
+Every macro has a 2 um halo and a 20 um channel in front of its pin edge,
+enough for the 64 to 128 wires of a macro and two hold buffers an input.
+Signals use M1 to M7. Clock trunks (every clock net above the last level to
+flops and macros) use M6 and M7 only, leaf nets M2 to M5. The power grid has
+M1 and M2 followpins, M5 and M6 straps over cells and macros, sparse M7 straps
+that carry the vias between M6 and M8, and an M8 and M9 mesh with the block's
+supply pins on M9.
+
+Timing plan
+-----------
+
+At SS the clk_core stage budget is the period less uncertainty, the scan
+flop's clock-to-output and setup, and clock OCV: 943 - 28 - 119 - 32 - about
+40 leaves about 725 ps of logic and wire. Every multiply of 8 x 8 or wider
+registers its partial-product sum before the final adder, carry-save trees are
+cut every two levels with the final adder in its own stage, and the 64-bit
+leading-zero count and shift take two stages.
+
+Port budgets count from the mean clock arrival at the port registers, so tree
+insertion cancels. On the output stream 943 - 470 - 28 = 445 ps cover the
+register's offset from the mean (at most 30 ps), its clock-to-output and one
+buffer, and on ``m_axis_tready`` 943 - 380 - 28 = 535 ps cover a mux level in
+front of the skid registers. The input stream has 1,666 - 750 - 28 = 888 ps
+into the FIFO's write registers.
+
+SRAM inputs need 50 ps of hold, more than a flop's clock-to-output at FF, so
+each macro clock pin is taken off the leaf level and driven earlier than the
+registers that feed it. Its read data has over 600 ps of setup slack to spare.
+
+The grade adds to the kit's dont-use list every cell that cannot drive one
+copy of its own input within 90 ps at SS (FAx1 in each Vt), so arithmetic
+maps to XOR and majority cells. SLVT is used only where timing needs it, at
+most 35% of cells.
