@@ -182,3 +182,65 @@ Second review
      - ``rst_core_n`` clears a format-valid flag that a legal frame-format
        packet sets, and pixel beats are discarded while it is clear.
      - ``test=reset_core``
+
+Review of the plan changes
+--------------------------
+
+The schedule with four- and five-cycle periods, the tap count of 9 and the
+reduced normal arithmetic were reviewed against the requirements, the plan and
+the interface specification by a reader who had no part in them. The request
+residues, the switch gap, level-2 slot ownership, the level-2 row memory, the
+throughput of deferred normals at W = 64 and the ranges of the reduced
+arithmetic were worked through without a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - At 9 taps every pair takes six cycles and two frame boundaries fall in
+       the measured window, each waiting for two input rows at 600 MHz, so the
+       workload cannot come below about 3,013 cycles per kilopixel, against
+       the limit of 2,500.
+     - medium
+     - None in the design: the limit assumes 13 taps and the plan's rule sets
+       9. The miss is listed in ``signoff/pending`` with its figure.
+     - ``test=workload`` (3,014)
+   * - 20
+     - W = 80, H = 12 gives a last level-0 tile of 64 pairs. With
+       ``m_axis_tready`` low, a ring counted in pairs lets the next frame's
+       second tile overwrite the undrained partial tile in its half.
+     - medium
+     - A partial tile charges its unused places to the room count until the
+       drain has passed them, and no pair of a new frame is reserved at a level
+       before that level's last tile of the previous frame is closed.
+     - ``test=backpressure`` (frames with partial tiles under a stalled
+       output)
+   * - 21
+     - "Level 2 owns the slot except during odd rows" read literally hangs
+       after the last frame (its last row is odd) or at a row 4k+7 that waits
+       for level-2 normals.
+     - low
+     - The plan now says level 1 owns the slot from the first issue of an odd
+       row until 67 cycles after its last issue, and level 2 at all other
+       times.
+     - ``test=basic`` (frame then configuration), ``test=backpressure``
+   * - 22
+     - "Pause 50 cycles after the last pair" leaves the reference cycle open,
+       and one cycle less makes a filter request meet the last level-1 request.
+     - low
+     - The rule is written as T_new ≥ T_last + 50.
+     - unit testbench of the window and filter at 13 taps (the top-level
+       bench runs 9 taps, which never changes period)
+   * - 23
+     - The output clamp of the normal can never act, and the upper 32 bits of
+       the rsqrt operand are always zero after the reduction.
+     - low
+     - None: both are kept as harmless identities, and the shared unit keeps
+       its 64-bit operand for the plan's interface.
+     - none needed

@@ -85,11 +85,14 @@ enters it as it leaves the filter, a level-1 pixel enters at *T* + 37 (*T* + 38)
 and a deferred level-2 normal enters at slot 2 of a period, the same slot as
 a level-1 entry.
 
-When the period changes between two issued pairs (5 to 4 or back), issue
-pauses for ``switch_gap`` = 50 cycles (53 below 13 taps) after the last pair,
-so the last request of the old schedule has left before the first of the new
-one; no deferred level-2 normal enters during the pause. The slot counter
-restarts with the first issue of the new period.
+When the period changes between two issued pairs (5 to 4 or back, at 13
+taps only), the first pair of the new period issues no earlier than
+*T*\ :sub:`last` + 50, where *T*\ :sub:`last` is the issue cycle of the old
+period's last pair, and no earlier than 13 cycles after the last level-2
+grant. The last level-1 request of the old period (*T*\ :sub:`last` + 67) then
+comes one cycle before the first filter request of the new one. No deferred
+level-2 normal enters during the pause, and the slot counter restarts with the
+first issue of the new period.
 
 A pair is issued at slot 0 only when all of the following hold; otherwise the
 whole period is a bubble, so a bubble never moves a request into another slot.
@@ -119,9 +122,11 @@ need is taken by level-1 normals. Their depths are stored in the level-2 row
 memory, which holds two level-2 rows, and their normals are deferred: they
 enter the normals pipeline one at a time at slot 2 of a 5-cycle (6-cycle)
 period, whenever the slot belongs to level 2 and the level-2 tile buffer has
-room for one pair counting pairs in flight. The slot belongs to level 2 except
-during odd rows and until the last level-1 request of an odd row has reached
-the shared unit (67 or 70 cycles after that row's last issue).
+room for one pair counting pairs in flight. Level 1 owns the slot from the first
+issue of an odd row until 67 cycles (70 below 13 taps) after that row's last
+issue, when its last level-1 request has reached the shared unit. Level 2 owns
+it at all other times, including the idle periods after a frame and while a
+row 4\ *k* + 3 waits for level-2 normals.
 
 The deferred normals of level-2 row *k* are normally finished during level-0
 row 4\ *k* + 4. Under back-pressure they continue in row 4\ *k* + 6, which then
@@ -291,7 +296,9 @@ Memories
    * - ``u_tiles.u_tile0`` .. ``u_tile2``
      - fakeram_256x128
      - 16.72 x 84.0
-     - one level each, a ring of 256 pairs in two tile halves
+     - one level each, a ring of 256 places in two tile halves; a partial last
+       tile charges its unused places to the room count until the drain has
+       passed them
 
 Each macro sits behind a wrapper (``dnp_sram_256x64`` and the like) with the
 macro's ports and a registered read output: data read in cycle *t* is on
