@@ -1,0 +1,142 @@
+include tools/own.mk
+
+OWN_DIR := build/own
+OWN_NETLIST ?= build/flow/3_place.v
+OWN_DEF ?= build/flow/3_place.def
+OWN_SPEF ?=
+OWN_SCAN_RECORD ?= build/flow/3_place.log
+OWN_CELLS := $(OWN_DIR)/cells/asap7.v
+OWN_MACRO_MODELS := $(wildcard tb/models/*.v)
+OWN_IDLE_POWER_MAX_PCT ?= 15
+
+.PHONY: own-checks scan-shift xcheck slvt-share idle-power utilization-clocks own-tests
+.DELETE_ON_ERROR:
+
+own-checks: scan-shift xcheck slvt-share idle-power utilization-clocks
+
+# CELL MODELS
+$(OWN_CELLS): scripts/sim_cells.tcl
+	tclsh scripts/sim_cells.tcl $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+# SCAN SHIFT
+# Chain lengths come from the stitch record of the placement log, so a chain that the netlist
+# lost or shortened shows as a miss at its scan output.
+# $(call scan_shift,NETLIST,LOG)
+scan_shift = lengths=$$(sed -nE 's/^scan: chain ([0-7]): *([0-9]+) flops.*/\1 \2/p' $(OWN_SCAN_RECORD) \
+	  | sort -n | awk '{print $$2}' | paste -sd, -); \
+	if [ "$$(echo "$$lengths" | tr ',' '\n' | grep -c .)" -ne 8 ]; then \
+	  echo "SCAN FAIL: $(OWN_SCAN_RECORD) does not record eight chains"; exit 1; fi; \
+	$(call simulate_netlist,$(OWN_CELLS) $(OWN_MACRO_MODELS) $(1) scripts/scan_shift_tb.sv,scan_shift_tb,$(2),+lengths=$$lengths); \
+	status=$$?; sed -n '/^chain  length/,$$p' $(2); grep -E "^chain [0-7]: first miss" $(2); \
+	test $$status -eq 0 && grep -q "^SCAN PASS" $(2)
+
+scan-shift: $(OWN_CELLS) $(OWN_NETLIST) $(OWN_SCAN_RECORD)
+	@mkdir -p $(OWN_DIR)/scan
+	@$(call scan_shift,$(OWN_NETLIST),$(OWN_DIR)/scan/scan_shift.log)
+
+# FOUR-STATE RESET
+# $(call xcheck,NETLIST,LOG)
+xcheck = $(call simulate_netlist,$(OWN_CELLS) $(OWN_MACRO_MODELS) $(1) scripts/xcheck_tb.sv,xcheck_tb,$(2),); \
+	status=$$?; sed -n '/^output /,$$p' $(2); \
+	test $$status -eq 0 && grep -q "^XCHECK PASS" $(2)
+
+xcheck: $(OWN_CELLS) $(OWN_NETLIST)
+	@mkdir -p $(OWN_DIR)/xcheck
+	@$(call xcheck,$(OWN_NETLIST),$(OWN_DIR)/xcheck/xcheck.log)
+
+# SLVT SHARE
+# $(call slvt_share,NETLIST,REPORT)
+slvt_share = tclsh scripts/slvt_share.tcl $(1) build/grade/grade.tcl > $(2); status=$$?; cat $(2); exit $$status
+
+slvt-share: $(OWN_NETLIST)
+	@mkdir -p $(OWN_DIR)
+	@$(call slvt_share,$(OWN_NETLIST),$(OWN_DIR)/slvt_share.txt)
+
+# IDLE AGAINST FULL-LOAD POWER
+# A gate-level run of the workload takes about an hour per window, so the activity comes from
+# RTL runs of the same workload in OWN_RTL_DIR, which must hold the RTL, testbench and cases
+# that the netlist was built from. The first run gives the windows, the next two the activity
+# of each window.
+OWN_RTL_DIR ?= .
+OWN_POWER_DIR := $(OWN_DIR)/power
+OWN_WORKLOAD_ARGS := +test=workload +seed=1 +period_ns=0.943
+OWN_RTL_SOURCES := $(addprefix $(OWN_RTL_DIR)/,rtl/files.f tb/keila_dnp_tb.sv) \
+	$(addprefix $(OWN_RTL_DIR)/,$(shell cat $(OWN_RTL_DIR)/rtl/files.f 2>/dev/null))
+
+# $(call run_workload,LOG,ACTIVITY_OPTIONS)
+run_workload = $(call simulate_rtl,$(OWN_RTL_DIR),keila_dnp_tb,$(1),$(OWN_WORKLOAD_ARGS) $(2)); \
+	status=$$?; grep -E "^(ERROR|BENCH)" $(1) | head -5; \
+	test $$status -eq 0 && test "$$(grep -E '^BENCH ' $(1) | tail -1)" = "BENCH PASS"
+
+# $(call window_ps,FIGURE)
+window_ps = $$(awk '/^FIGURE $(1) /{print $$3 * 1000}' $(OWN_POWER_DIR)/windows.log)
+
+$(OWN_POWER_DIR)/windows.log: $(OWN_RTL_SOURCES)
+	@mkdir -p $(@D)
+	@$(call run_workload,$@.run,) && mv $@.run $@
+	@grep -E "^FIGURE (load|idle)_" $@
+
+$(OWN_POWER_DIR)/load.saif: $(OWN_POWER_DIR)/windows.log
+	@from=$(call window_ps,load_start_ns); to=$(call window_ps,load_end_ns); \
+	  if [ -z "$$from" ] || [ -z "$$to" ]; then echo "idle-power: no load window in $<"; exit 1; fi; \
+	  $(call simulate_rtl,$(OWN_RTL_DIR),keila_dnp_tb,$(@D)/load.log,$(OWN_WORKLOAD_ARGS) \
+	    $(call activity_options,$(abspath $@),$$from,$$to)); \
+	  ! grep -E "^ERROR|BENCH FAIL" $(@D)/load.log && test -s $@
+
+$(OWN_POWER_DIR)/idle.saif: $(OWN_POWER_DIR)/windows.log
+	@from=$(call window_ps,idle_start_ns); \
+	  if [ -z "$$from" ]; then echo "idle-power: no idle window in $<"; exit 1; fi; \
+	  $(call run_workload,$(@D)/idle.log,$(call activity_options,$(abspath $@),$$from,)) && test -s $@
+
+# $(call report_power,SAIF,WINDOW,OUT)
+report_power = OWN_DEF=$(OWN_DEF) OWN_SPEF=$(OWN_SPEF) OWN_SAIF=$(1) OWN_WINDOW=$(2) OWN_OUT=$(3) \
+	$(call layout_report,scripts/power.tcl,$(3:.txt=_power.log))
+
+$(OWN_POWER_DIR)/load.txt: $(OWN_POWER_DIR)/load.saif $(OWN_DEF) scripts/power.tcl
+	$(call report_power,$<,load,$@)
+
+$(OWN_POWER_DIR)/idle.txt: $(OWN_POWER_DIR)/idle.saif $(OWN_DEF) scripts/power.tcl
+	$(call report_power,$<,idle,$@)
+
+idle-power: $(OWN_POWER_DIR)/load.txt $(OWN_POWER_DIR)/idle.txt
+	@tclsh scripts/power_ratio.tcl $^ $(OWN_POWER_DIR)/windows.log $(OWN_IDLE_POWER_MAX_PCT) \
+	  > $(OWN_POWER_DIR)/idle_power.txt; status=$$?; cat $(OWN_POWER_DIR)/idle_power.txt; exit $$status
+
+# UTILIZATION AND CLOCKS
+utilization-clocks: $(OWN_DEF)
+	@mkdir -p $(OWN_DIR)
+	OWN_DEF=$(OWN_DEF) OWN_SPEF=$(OWN_SPEF) OWN_OUT=$(OWN_DIR)/utilization_clocks.txt \
+	  $(call layout_report,scripts/utilization_clocks.tcl,$(OWN_DIR)/utilization_clocks.log)
+	@cat $(OWN_DIR)/utilization_clocks.txt
+
+# BAD INPUTS
+# Each check runs once on a deliberately wrong input and must fail there. The xcheck case must
+# fail on m_axis_tvalid, which the good netlist keeps known, so that the test does not pass on
+# an unrelated miss.
+OWN_TEST_DIR := $(OWN_DIR)/tests
+
+own-tests: $(OWN_CELLS) $(OWN_NETLIST) $(OWN_POWER_DIR)/load.txt
+	@mkdir -p $(OWN_TEST_DIR)
+	@tclsh tests/cases/own_scan_broken.tcl $(OWN_NETLIST) $(OWN_TEST_DIR)/scan_broken.v
+	@if ( $(call scan_shift,$(OWN_TEST_DIR)/scan_broken.v,$(OWN_TEST_DIR)/scan_broken.log) ) > /dev/null; \
+	  then echo "scan-shift accepted a broken chain"; exit 1; \
+	  else grep -E "^chain [0-7]: first miss|SCAN FAIL" $(OWN_TEST_DIR)/scan_broken.log; fi
+	@tclsh tests/cases/own_reset_cut.tcl $(OWN_NETLIST) $(OWN_TEST_DIR)/reset_cut.v
+	@if ( $(call xcheck,$(OWN_TEST_DIR)/reset_cut.v,$(OWN_TEST_DIR)/reset_cut.log) ) > /dev/null; \
+	  then echo "xcheck accepted a cut reset synchronizer"; exit 1; \
+	  elif ! grep -qE "^m_axis_tvalid +[0-9]+ +[1-9]" $(OWN_TEST_DIR)/reset_cut.log; \
+	  then echo "xcheck failed, but not on m_axis_tvalid"; exit 1; \
+	  else grep -E "^m_axis_tvalid|XCHECK FAIL" $(OWN_TEST_DIR)/reset_cut.log; fi
+	@tclsh tests/cases/own_slvt_swap.tcl $(OWN_NETLIST) $(OWN_TEST_DIR)/slvt_swap.v
+	@if ( $(call slvt_share,$(OWN_TEST_DIR)/slvt_swap.v,$(OWN_TEST_DIR)/slvt_swap.txt) ) > /dev/null; \
+	  then echo "slvt-share accepted a netlist above the cap"; exit 1; \
+	  else grep "SLVT FAIL" $(OWN_TEST_DIR)/slvt_swap.txt; fi
+	@if tclsh scripts/power_ratio.tcl $(OWN_POWER_DIR)/load.txt tests/cases/own_idle_power_high.txt \
+	  $(OWN_POWER_DIR)/windows.log $(OWN_IDLE_POWER_MAX_PCT) > $(OWN_TEST_DIR)/idle_power_high.txt; \
+	  then echo "idle-power accepted idle power above the limit"; exit 1; \
+	  else grep "IDLE POWER FAIL" $(OWN_TEST_DIR)/idle_power_high.txt; fi
+	@if OWN_DEF=$(OWN_TEST_DIR)/missing.def OWN_SPEF= OWN_OUT=$(OWN_TEST_DIR)/utilization_missing.txt \
+	  $(call layout_report,scripts/utilization_clocks.tcl,$(OWN_TEST_DIR)/utilization_missing.log) > /dev/null; \
+	  then echo "utilization-clocks ran without a layout"; exit 1; \
+	  else grep -m1 -iE "error" $(OWN_TEST_DIR)/utilization_missing.log; fi
+	@echo "own-tests: every check failed on its bad input"
