@@ -1,0 +1,229 @@
+Own sign-off checks
+===================
+
+keila-dnp is signed off by the installed sign-off command and by five short
+checks of our own. The command covers the testbench on RTL and netlists,
+equivalence, crossings, timing, the layout checks and IR drop. Our checks
+cover what it does not measure: the scan chains, unknown control outputs after
+reset, the SLVT share, the ratio of idle to full-load standard-cell power, and
+a report of utilization and clock latency. Each is a make target in
+``mk/own.mk`` and ends with a non-zero exit and a ``FAIL`` line on a miss. A
+check that cannot run (a missing netlist, record, report section or tool) also
+fails. The commands of the simulator and of the layout tool are listed under
+``tools/``.
+
+Running them
+------------
+
+``make -f mk/own.mk own-checks`` runs all five, and ``own-tests`` runs each of
+them once on a bad input. By default they read the placed design. For the
+final layout we set the netlist and DEF:
+
+.. code-block:: sh
+
+   make -f mk/own.mk own-checks OWN_NETLIST=build/flow/final.v OWN_DEF=build/flow/final.def
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - used by
+   * - ``OWN_NETLIST``
+     - ``build/flow/3_place.v``
+     - scan-shift, xcheck, slvt-share
+   * - ``OWN_DEF``
+     - ``build/flow/3_place.def``
+     - idle-power, utilization-clocks
+   * - ``OWN_SPEF``
+     - empty (placement estimates)
+     - idle-power, utilization-clocks
+   * - ``OWN_SCAN_RECORD``
+     - ``build/flow/3_place.log``
+     - scan-shift (the stitch lines ``scan: chain N``)
+   * - ``OWN_RTL_DIR``
+     - the checkout
+     - idle-power (RTL, testbench and cases of the workload)
+
+Outputs go to ``build/own/``. Make decides by file dates, so after a change of
+``OWN_RTL_DIR`` we remove ``build/own/power`` first.
+
+Checks
+------
+
+Scan shift (``scan-shift``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist is simulated at gate level from an X start with ``scan_en`` at 1
+and both clocks at the 10 ns shift period, in phase, so chain 7 on ``clk_in``
+shifts with chains 0 to 6 on ``clk_core``. A random pattern enters every
+``scan_in`` bit, and each ``scan_out`` bit is compared with the pattern after
+its chain's length, for at least 96 bits past the longest chain. SDFH has only
+QN, so a chain of odd length returns the pattern inverted. The lengths are
+taken from the stitch record in the placement log, not from the netlist, so a
+lost, shortened or cut chain shows as a miss.
+
+The kit's RVT cell models are copied at run time into ``build/own/cells`` once
+per threshold flavour, with 10 ps from clock to output on every flop and
+latch. Without that delay a zero-delay run races wherever a clock gate or a
+tree buffer delays one flop's clock by a few delta cycles against its
+neighbour's. The macros use the models in ``tb/models``.
+
+Limit: a shift test proves the chains' order and connection, not the capture
+path, and it runs without timing.
+
+Four-state reset (``xcheck``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The netlist starts from X in every flop, latch and memory. Both resets are
+asserted together for the specification's minimum (the longer of 16
+``clk_core`` and 8 ``clk_in`` cycles, 15.09 ns at the nominal clocks) and
+released, and then 400 ``clk_core`` cycles run with idle inputs and
+``m_axis_tready`` high. At every edge after the release ``m_axis_tvalid``,
+``m_axis_tlast``, ``m_axis_tdest`` (on ``clk_core``) and ``s_axis_tready`` (on
+``clk_in``) must be known.
+
+Limit: one reset sequence from one all-X start. Other resets and random starts
+are the testbench's runs.
+
+SLVT share (``slvt-share``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cells of the netlist are counted by threshold flavour. Macros, taps, fillers
+and decaps are not counted. The cap is the grade's ``grade_slvt_share_max``
+(35% of cells).
+
+Idle against full-load power (``idle-power``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The windows are those of the workload run, as the interface specification
+defines them in its section Rate: full load from ``load_start_ns`` to
+``load_end_ns``, idle from ``idle_start_ns`` to ``idle_end_ns``. The limit is
+the specification's 15% of full-load standard-cell power.
+
+A gate-level run of the workload takes about an hour per window at this size
+(8 s per simulated microsecond on four threads), so we use RTL activity
+instead, and the figures are estimates:
+
+#. The workload runs on the RTL once to print its windows, and then once per
+   window with the activity of every signal written as SAIF.
+#. The design is read from the DEF at the typical corner (TT Liberty of all
+   three flavours) with the functional constraints.
+#. Ports and macro pins take their activity from the SAIF. Every flop output
+   takes the activity of its register by name, inverted in duty for QN. Each
+   root clock gate passes its ``gated_clock`` activity to every pin of its tree
+   down to the clock pins, so that gated clocks are not taken as free-running.
+#. All other pins get the activity that the power engine propagates through
+   the cell functions. Glitches are not counted.
+#. Standard-cell power is the total less the macro and pad groups. The script
+   fails if less than 90% of the flops find their register, or if an activity
+   file does not span its window to within 1%.
+
+Limit: propagated activity assumes independent inputs, and glitch power is
+left out. Without ``OWN_SPEF`` the nets carry placement estimates.
+
+Utilization and clocks (``utilization-clocks``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This is a report only. It gives the core area, the area of cells, taps, fill
+and macros, the utilization (cells, taps and macros over the core) and the
+cell density outside the macros. Clock latencies and skews are read at SS with
+propagated clocks and the grade's derates removed, so they are the tree's own
+delays. Note that the setup and hold skew of ``clk_core`` includes the paths
+from the enable flops to the root clock gates, whose clock pins are taken
+early on purpose, and that the SRAM clocks are tapped ahead of their
+registers. The latency spread is therefore wider than the skew between
+registers. The report fails only when its inputs are missing.
+
+Bad inputs
+----------
+
+``own-tests`` makes each bad input at run time from the current netlist, or
+takes it from ``tests/cases``, and passes only if the check fails on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - seen
+   * - scan-shift
+     - ``own_scan_broken.tcl``: SI of the middle scan flop of the netlist tied
+       low
+     - chain 1 misses from edge 2,690, SCAN FAIL
+   * - xcheck
+     - ``own_reset_cut.tcl``: asynchronous pins of ``u_rst_core`` tied
+       inactive
+     - ``m_axis_tvalid`` unknown on 400 of 400 edges, XCHECK FAIL
+   * - slvt-share
+     - ``own_slvt_swap.tcl``: every RVT cell taken as SLVT
+     - 97.1% SLVT, SLVT FAIL
+   * - idle-power
+     - ``own_idle_power_high.txt``: an idle report of 1,000 mW
+     - IDLE POWER FAIL
+   * - utilization-clocks
+     - a DEF that does not exist
+     - the layout tool stops on the missing file
+
+The xcheck case must fail on ``m_axis_tvalid``, which the real netlist keeps
+known, so that it cannot pass on the miss described below.
+
+Results
+-------
+
+Run on the placed and the routed layout of the 9-tap build, with RTL activity
+from the same checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - placed
+     - final
+   * - scan-shift
+     - pass, chains 0 to 5 of 2,687 flops, chain 6 of 2,688, chain 7 of 560
+     - pass, same chains
+   * - xcheck
+     - **fail**: ``m_axis_tlast`` and ``m_axis_tdest`` unknown on 400 of 400
+       edges
+     - **fail**, the same
+   * - slvt-share
+     - 1.7% of 103,645 cells
+     - 2.7% of 110,568 cells
+   * - idle-power (estimate)
+     - 2.84 against 57.48 mW, 4.9%
+     - 3.83 against 61.99 mW, 6.2%
+   * - flops named by the activity
+     - 100%
+     - 100%
+   * - utilization, cell density
+     - 58.2%, 47.0%
+     - 60.2%, 49.5%
+   * - ``clk_core`` latency at SS
+     - no tree yet
+     - 279 to 446 ps (rise)
+   * - ``clk_in`` latency at SS
+     - no tree yet
+     - 235 to 264 ps (rise)
+
+Each gate-level run takes under 10 s. The three RTL workload runs of
+idle-power and its two power reports take about 40 s together.
+
+The xcheck miss is in the RTL, not in the netlist: the same test on the RTL
+gives the same counts. The output register ``out_beat`` of the drain has no
+reset, and it loads the skid entry or the tile read while ``m_axis_tvalid`` is
+low, so its level and last bits stay unknown until the first beat. In an RTL
+run with a copy of the drain that clears those three bits on reset and holds
+them while no beat is offered, the test gives XCHECK PASS. The fix belongs to
+the RTL.
+
+Not checked
+-----------
+
+- The power figures rest on RTL activity and placement-estimated parasitics,
+  and the macros have typical-only Liberty. A gate-level activity run of both
+  windows was not made.
+- The scan test does not cover capture, lockup or shift timing, which the
+  timing check of the shift mode covers.
+- The clock report reads placement-estimated parasitics until a SPEF is
+  given.
