@@ -5,6 +5,7 @@ source flow/settings.tcl
 source flow/corners.tcl
 source flow/checks.tcl
 source flow/sram_clock.tcl
+source flow/clock_nets.tcl
 source flow/reports.tcl
 
 read_db $out_dir/3_place.odb
@@ -12,22 +13,36 @@ set_dont_use $grade_dont_use
 read_constraints_strictly
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
 
-# Trunks run on M6 and M7 and leaves on M2 to M5, so clock wires are estimated on M5 rather than
-# the platform's average, which is three times as resistive.
-set_wire_rc -clock -layer M5
+# Trunks run on M6 and M7 and are priced on those layers. Leaves are held to M2 to M5 and the
+# router puts most of them on M2 and M3, so clock wires are estimated there: on M5 the leaves
+# of the first routed run came out 30 ps slower than estimated.
+set_wire_rc -clock -layers {M2 M3}
 
 # TREES
 set detached [sram_clock_detach]
-clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew \
+    -sink_clustering_max_diameter $clock_cluster_diameter
 sram_clock_attach $detached $sram_tap_buffer $sram_tap_levels $sram_tap_reach
 detailed_placement
 report_cts -out_file $out_dir/4_cts_tree.txt
+
+# Timing repair would resize clock buffers for skew and hold without regard to the clock slew
+# limit (a BUFx2 at the root in an earlier run), so the cells of the finished trees are kept.
+lassign [clock_tree_nets {clk_core clk_in}] trunks leaves
+set clock_cells {}
+foreach net [concat $trunks $leaves] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        lappend clock_cells [[$driver getInst] getName]
+    }
+}
+set_dont_touch [get_cells $clock_cells]
 
 # CONSTRAINTS BEHIND THE TREE
 # Port delays count from the mean arrival at the port registers once the tree stands.
 set ::clock_tree_built 1
 read_constraints_strictly
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layers {M2 M3}
 estimate_parasitics -placement
 report_corner_timing $out_dir/4_cts_before_repair.txt {ss ff}
 

@@ -13,6 +13,7 @@ set tap_distance 25
 # CLOCK TREE
 set clock_max_skew 40                       ;# ps, the whole tree with its routing reserve
 set clock_max_slew 50                       ;# ps aim at SS, under the 60 ps limit on clock pins
+set clock_cluster_diameter 30               ;# um, so that no leaf net reaches around a macro
 set sram_tap_levels 3                       ;# tree stages by which an SRAM's clock leads its registers
 set sram_tap_buffer BUFx10_ASAP7_75t_R      ;# the family that the tree builder keeps to
 set sram_tap_reach 50                       ;# um between buffers on the way to an SRAM

@@ -86,26 +86,35 @@ proc sram_clock_path {register} {
     return $path
 }
 
-# Of the nets exactly min_levels above the leaves of the input registers, the one whose driver
-# lies nearest the macro's clock pin. The tree is balanced, so any of them leads every input
-# register of the macro by about min_levels stages.
-proc sram_tap_net {macro registers min_levels} {
+# The tap is the highest net, at most min_levels above the leaves of the input registers, whose
+# driver lies within reach of the macro's clock pin, so that one buffer serves. The tree is
+# balanced, so a net that many stages up leads every input register of the macro by about as
+# many stages. Where no such net is near, the nearest net one stage up is taken.
+proc sram_tap_net {macro registers min_levels reach} {
     set pin_box [[$macro findITerm clk] getBBox]
     set x [$pin_box xMin]
     set y [$pin_box yMin]
-    set nearest ""
-    set best 0
-    foreach register $registers {
-        set path [sram_clock_path $register]
-        set net [lindex $path [expr {min($min_levels, [llength $path] - 1)}]]
-        set driver_box [[$net getFirstOutput] getBBox]
-        set distance [expr {abs([$driver_box xMin] - $x) + abs([$driver_box yMin] - $y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $net
-            set best $distance
+    set paths [lmap register $registers {sram_clock_path $register}]
+    for {set level $min_levels} {$level >= 1} {incr level -1} {
+        set nearest ""
+        set best 0
+        foreach path $paths {
+            if {[llength $path] <= $level + 1} {
+                continue
+            }
+            set net [lindex $path $level]
+            set driver_box [[$net getFirstOutput] getBBox]
+            set distance [expr {abs([$driver_box xMin] - $x) + abs([$driver_box yMin] - $y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $net
+                set best $distance
+            }
+        }
+        if {$nearest ne "" && ($best <= $reach || $level == 1)} {
+            return [list $nearest $level]
         }
     }
-    return $nearest
+    error "sram clock: no tap found for [$macro getName]"
 }
 
 # The tap reaches the macro through a chain of buffers no more than reach apart, the first one
@@ -127,18 +136,12 @@ proc sram_clock_attach {detached buffer_master min_levels reach} {
         set to_x [$pin_box xMin]
         set to_y [$pin_box yMin]
 
-        # Each buffer of the chain beyond the first eats one stage of the lead, so the tap moves
-        # up the tree by as many stages, and the chain is measured again from there.
-        set levels $min_levels
-        for {set round 0} {$round < 2} {incr round} {
-            set tap [sram_tap_net $macro $registers $levels]
-            set driver_box [[$tap getFirstOutput] getBBox]
-            set from_x [$driver_box xMin]
-            set from_y [$driver_box yMin]
-            set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-            set stages [expr {max(1, int(ceil(double($distance) / ($reach * $dbu))))}]
-            set levels [expr {$min_levels + $stages - 1}]
-        }
+        lassign [sram_tap_net $macro $registers $min_levels [expr {$reach * $dbu}]] tap level
+        set driver_box [[$tap getFirstOutput] getBBox]
+        set from_x [$driver_box xMin]
+        set from_y [$driver_box yMin]
+        set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+        set stages [expr {max(1, int(ceil(double($distance) / ($reach * $dbu))))}]
 
         # Buffers are placed on the straight line and legalized later.
         set net $tap
@@ -155,8 +158,8 @@ proc sram_clock_attach {detached buffer_master min_levels reach} {
             set net $output
         }
         $pin connect $net
-        lappend report [format "%-28s %4d input registers, tap %s, %5.1f um, %d buffers" $name \
-            [llength $registers] [$tap getName] [expr {double($distance) / $dbu}] $stages]
+        lappend report [format "%-28s %4d input registers, tap %s %d stages up, %5.1f um, %d buffers" \
+            $name [llength $registers] [$tap getName] $level [expr {double($distance) / $dbu}] $stages]
     }
     puts "sram clock: [join $report "\nsram clock: "]"
 }
