@@ -57,16 +57,15 @@ foreach name $physical {
 # WRITE
 # The netlist also uses LVT and SLVT cells, which share the RVT function, so every module is
 # written once per flavour. The kit repeats its UDPs in every file, and they are kept once.
-# Cells are not marked as celldefine, because the simulator leaves such cells out of its
-# activity file.
 file mkdir [file dirname $out_file]
 set channel [open $out_file w]
 puts $channel "`timescale 1ns/10ps"
 puts $channel [join [dict values $primitives] \n\n]
 foreach suffix {R L SL} {
     foreach block $timed {
+        puts $channel "`celldefine"
         puts $channel [regsub -all {_ASAP7_75t_R\M} $block "_ASAP7_75t_$suffix"]
-        puts $channel ""
+        puts $channel "`endcelldefine\n"
     }
 }
 close $channel
