@@ -125,9 +125,14 @@ module dnp_downsample
   logic [7:0]  write0_addr;
   logic        write0;
 
+  // Each lane is written under its own decoded enable. A part-select at a
+  // variable offset on the left becomes a shift by a negative amount in the
+  // netlist, which the simulator reads as no shift at all.
   always_ff @(posedge clk) begin
-    if (filt_valid) begin
-      level0_word[16*filt_col[1:0] +: 16] <= filt_depth;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (filt_valid && filt_col[1:0] == 2'(lane)) begin
+        level0_word[16*lane +: 16] <= filt_depth;
+      end
     end
   end
 
@@ -253,8 +258,10 @@ module dnp_downsample
   logic       write1;
 
   always_ff @(posedge clk) begin
-    if (level1_valid) begin
-      level1_word[16*level1_col[1:0] +: 16] <= level1_depth;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (level1_valid && level1_col[1:0] == 2'(lane)) begin
+        level1_word[16*lane +: 16] <= level1_depth;
+      end
     end
   end
 
@@ -405,8 +412,10 @@ module dnp_downsample
   end
 
   always_ff @(posedge clk) begin
-    if (level2_valid) begin
-      level2_word[16*level2_col[0] +: 16] <= level2_depth;
+    for (int lane = 0; lane < 2; lane++) begin
+      if (level2_valid && level2_col[0] == 1'(lane)) begin
+        level2_word[16*lane +: 16] <= level2_depth;
+      end
     end
   end
 
