@@ -59,6 +59,8 @@ slvt-share: $(OWN_NETLIST)
 # of each window.
 OWN_RTL_DIR ?= .
 OWN_POWER_DIR := $(OWN_DIR)/power
+OWN_POWER_LOAD := $(OWN_POWER_DIR)/$(basename $(notdir $(OWN_DEF)))_load.txt
+OWN_POWER_IDLE := $(OWN_POWER_DIR)/$(basename $(notdir $(OWN_DEF)))_idle.txt
 OWN_WORKLOAD_ARGS := +test=workload +seed=1 +period_ns=0.943
 OWN_RTL_SOURCES := $(addprefix $(OWN_RTL_DIR)/,rtl/files.f tb/keila_dnp_tb.sv) \
 	$(addprefix $(OWN_RTL_DIR)/,$(shell cat $(OWN_RTL_DIR)/rtl/files.f 2>/dev/null))
@@ -92,13 +94,13 @@ $(OWN_POWER_DIR)/idle.saif: $(OWN_POWER_DIR)/windows.log
 report_power = OWN_DEF=$(OWN_DEF) OWN_SPEF=$(OWN_SPEF) OWN_SAIF=$(1) OWN_WINDOW=$(2) OWN_OUT=$(3) \
 	$(call layout_report,scripts/power.tcl,$(3:.txt=_power.log))
 
-$(OWN_POWER_DIR)/load.txt: $(OWN_POWER_DIR)/load.saif $(OWN_DEF) scripts/power.tcl
+$(OWN_POWER_LOAD): $(OWN_POWER_DIR)/load.saif $(OWN_DEF) scripts/power.tcl
 	$(call report_power,$<,load,$@)
 
-$(OWN_POWER_DIR)/idle.txt: $(OWN_POWER_DIR)/idle.saif $(OWN_DEF) scripts/power.tcl
+$(OWN_POWER_IDLE): $(OWN_POWER_DIR)/idle.saif $(OWN_DEF) scripts/power.tcl
 	$(call report_power,$<,idle,$@)
 
-idle-power: $(OWN_POWER_DIR)/load.txt $(OWN_POWER_DIR)/idle.txt
+idle-power: $(OWN_POWER_LOAD) $(OWN_POWER_IDLE)
 	@tclsh scripts/power_ratio.tcl $^ $(OWN_POWER_DIR)/windows.log $(OWN_IDLE_POWER_MAX_PCT) \
 	  > $(OWN_POWER_DIR)/idle_power.txt; status=$$?; cat $(OWN_POWER_DIR)/idle_power.txt; exit $$status
 
@@ -115,7 +117,7 @@ utilization-clocks: $(OWN_DEF)
 # an unrelated miss.
 OWN_TEST_DIR := $(OWN_DIR)/tests
 
-own-tests: $(OWN_CELLS) $(OWN_NETLIST) $(OWN_POWER_DIR)/load.txt
+own-tests: $(OWN_CELLS) $(OWN_NETLIST) $(OWN_POWER_LOAD)
 	@mkdir -p $(OWN_TEST_DIR)
 	@tclsh tests/cases/own_scan_broken.tcl $(OWN_NETLIST) $(OWN_TEST_DIR)/scan_broken.v
 	@if ( $(call scan_shift,$(OWN_TEST_DIR)/scan_broken.v,$(OWN_TEST_DIR)/scan_broken.log) ) > /dev/null; \
@@ -131,7 +133,7 @@ own-tests: $(OWN_CELLS) $(OWN_NETLIST) $(OWN_POWER_DIR)/load.txt
 	@if ( $(call slvt_share,$(OWN_TEST_DIR)/slvt_swap.v,$(OWN_TEST_DIR)/slvt_swap.txt) ) > /dev/null; \
 	  then echo "slvt-share accepted a netlist above the cap"; exit 1; \
 	  else grep "SLVT FAIL" $(OWN_TEST_DIR)/slvt_swap.txt; fi
-	@if tclsh scripts/power_ratio.tcl $(OWN_POWER_DIR)/load.txt tests/cases/own_idle_power_high.txt \
+	@if tclsh scripts/power_ratio.tcl $(OWN_POWER_LOAD) tests/cases/own_idle_power_high.txt \
 	  $(OWN_POWER_DIR)/windows.log $(OWN_IDLE_POWER_MAX_PCT) > $(OWN_TEST_DIR)/idle_power_high.txt; \
 	  then echo "idle-power accepted idle power above the limit"; exit 1; \
 	  else grep "IDLE POWER FAIL" $(OWN_TEST_DIR)/idle_power_high.txt; fi
