@@ -135,7 +135,8 @@ module dnp_drain (
   logic         return_valid;
   logic [130:0] return_beat;      // {level, last, pair}
   logic [130:0] skid_beat [2];
-  logic [130:0] out_beat;
+  logic [127:0] out_data;
+  logic [2:0]   out_control;    // tdest and tlast
 
   assign return_valid = accepted_q[1];
   assign return_beat  = {return_level_q[1], return_last_q[1], read_data};
@@ -176,10 +177,20 @@ module dnp_drain (
   always_ff @(posedge clk) begin
     skid_beat[0] <= out_free ? free_skid_beat[0] : held_skid_beat[0];
     skid_beat[1] <= out_free ? free_skid_beat[1] : held_skid_beat[1];
-    out_beat     <= out_free ? free_out_beat : out_beat;
+    out_data     <= out_free ? free_out_beat[127:0] : out_data;
   end
 
-  assign {m_axis_tdest, m_axis_tlast, m_axis_tdata} = out_beat;
+  // TDEST and TLAST are reset so that no control output is unknown before the first beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_control <= '0;
+    end else begin
+      out_control <= out_free ? free_out_beat[130:128] : out_control;
+    end
+  end
+
+  assign {m_axis_tdest, m_axis_tlast} = out_control;
+  assign m_axis_tdata = out_data;
 
   // m_axis_tvalid is one of the two flops of the block with an asynchronous
   // clear, so that it falls as soon as the core reset is asserted.
