@@ -294,16 +294,18 @@ Normals
 
 The normal at (*u*, *v*) of level *l* uses the vertices *P* = (*u*, *v*),
 *L* = (*u* - 1, *v*) and *U* = (*u*, *v* - 1) of the same level. It is valid
-only when *u* ≥ 1, *v* ≥ 1, all three vertices are valid, and *s* below is not
+only when *u* ≥ 1, *v* ≥ 1, all three vertices are valid, and *n* below is not
 zero. Then
 
 * *a* = *P* - *L* and *b* = *P* - *U*, each component clamped to
   [-32768, 32767]
 * *n* = *a* × *b* (*nx* = *ay·bz* - *az·by*, *ny* = *az·bx* - *ax·bz*,
   *nz* = *ax·by* - *ay·bx*), each fitting 32 signed bits
-* *s* = *nx*\ ² + *ny*\ ² + *nz*\ ², which fits 64 unsigned bits
+* *h* is the index of the highest set bit of max(\|\ *nx*\|, \|\ *ny*\|, \|\ *nz*\|),
+  and *r* = *n* >> max(*h* - 14, 0) per component, which fits 16 signed bits
+* *s* = *rx*\ ² + *ry*\ ² + *rz*\ ², which fits 32 unsigned bits
 * (*y*, *e*) = rsqrt(*s*), *k* = *e* >> 1
-* *t* = *n* >> (*k* - 15) when *k* ≥ 15, else *n* << (15 - *k*), per component
+* *t* = *r* << (15 - *k*) per component
 * the output component is clamp((*t* · *y*) >> 17, -32768, 32767)
 
 which is the unit normal with 14 fractional bits. An invalid normal is zero.

@@ -174,16 +174,20 @@ def normals(vertex, valid, seeds):
     cross = np.stack([a[1] * b[2] - a[2] * b[1],
                       a[2] * b[0] - a[0] * b[2],
                       a[0] * b[1] - a[1] * b[0]])
-    squares = (cross * cross).astype(np.uint64)
-    length = squares[0] + squares[1] + squares[2]
-    live &= length != 0
+    # reduce the vector to 16 signed bits by the shift of its largest component
+    largest = np.abs(cross).max(axis=0)
+    live &= largest != 0
+    top = np.where(largest > 0, highest_bit(np.maximum(largest, 1).astype(np.uint64)), 0)
+    shift = np.maximum(top - 14, 0)
+    reduced = cross >> shift
+    length = (reduced * reduced).sum(axis=0).astype(np.uint64)
 
     inner = np.zeros(cross.shape, dtype=np.int64)
     if live.any():
         y, e = rsqrt(length[live], seeds)
         k = e >> 1
         for c in range(3):
-            t = shift_signed(cross[c][live], 15 - k)
+            t = reduced[c][live] << (15 - k)
             inner[c][live] = np.clip((t * y) >> 17, -32768, 32767)
     normal[:, 1:, 1:] = inner
     ok[1:, 1:] = live
