@@ -2,6 +2,8 @@
 include mk/flow.mk
 include mk/tb.mk
 include tools/sim.mk
+include mk/signoff.mk
+include mk/own.mk
 
 SIGNOFF_CONFIG := signoff/keila_dnp.toml
 SIGNOFF_CHECKS_CI := lock,design,bench
