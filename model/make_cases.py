@@ -172,6 +172,16 @@ def backpressure():
     run.sink(READY)
     run.trigger(0, 1024 * 7, 4000)
     run.generated(1024, 8, NOISE, 0x3C)
+
+    # partial last tiles at every level (80 x 12) under a stopped output
+    partial = default_config(80, 12)
+    run.packet("format", partial["format"])
+    run.sink(LOW, cycles=6000)
+    run.generated(80, 12, SCENE, 0x3A)
+    run.generated(80, 12, NOISE, 0x3B)
+    run.generated(80, 12, SCENE, 0x3C)
+    run.wait()
+    run.sink(READY)
     return run
 
 

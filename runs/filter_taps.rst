@@ -20,12 +20,28 @@ Area includes the eleven macros (8,788 um2). Slack is the synthesis estimate
 at SS with ideal clocks, before placement. The filter column is the filter's
 top plus its taps (about 1,620 cells a tap).
 
-Every setting is more than twice the estimate of 50,000 cells. The filter is
+In the first study every setting was more than twice the estimate of 50,000 cells. The filter is
 not the cause: the normals unit alone has 60,000 cells against its estimate of
 16,000 (three 32 x 32 squares for the 64-bit squared length, six 16 x 16 cross
 products, four 24 x 16 back-projections and the delay lines matched to the
 shared unit, all cut every two adder levels), and the filter has 22,000 to
 30,500 against 17,000.
+
+The normals unit was then reworked (plan, section Normals arithmetic), and we
+synthesized every setting again at commit ``740a519``:
+
+========= ========= ========== ========== ============ ============= =============
+taps      cells     registers  area um2   filter cells normals cells worst slack
+========= ========= ========== ========== ============ ============= =============
+9         74,101    19,376     20,385     22,150       29,039        -57 ps
+10        76,129    19,968     20,750     24,080       29,034        -1 ps
+11        78,199    20,326     21,052     26,790       28,899        -33 ps
+12        80,043    20,736     21,342     27,740       28,919        -21 ps
+13        82,623    21,039     21,655     30,120       29,319        -15 ps
+========= ========= ========== ========== ============ ============= =============
+
+The worst synthesis slack moves between settings because it sits in the
+window's row queue, not in the taps, and placement repairs it.
 
 By the plan's rule the block is built with 9 taps, the setting nearest 50,000
 cells. A pixel then takes three cycles in the filter and a pair six, so the
