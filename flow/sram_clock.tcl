@@ -146,8 +146,8 @@ proc sram_clock_attach {detached buffer_master min_levels reach} {
         # Buffers are placed on the straight line and legalized later.
         set net $tap
         for {set stage 1} {$stage <= $stages} {incr stage} {
-            set buffer [odb::dbInst_create $block $master ${name}_clock_tap$stage]
-            set output [odb::dbNet_create $block ${name}_clock_tap$stage]
+            set buffer [odb::dbInst_create $block $master ${name}_clock_buffer$stage]
+            set output [odb::dbNet_create $block ${name}_clock$stage]
             $output setSigType CLOCK
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $output
