@@ -6,7 +6,7 @@ include mk/signoff.mk
 include mk/own.mk
 
 SIGNOFF_CONFIG := signoff/keila_dnp.toml
-SIGNOFF_CHECKS_CI := lock,design,bench
+SIGNOFF_CHECKS_CI := lock,design,bench,coverage,mutants
 
 .DEFAULT_GOAL := place
 .PHONY: ci signoff-ci signoff-design
