@@ -29,17 +29,21 @@ EQUIV_LIBS = $(foreach flavour,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/as
 	$(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
 EQUIV_LIBS_USED = $(filter-out %FAKE.lib,$(EQUIV_LIBS))
 
+# The job treats every x of the reference as a free choice, so an undriven net or a z in the RTL
+# would pass unseen. The rule stops on those findings before the proof starts.
 # $(call prove_equivalent,FILE_LIST,NETLIST,STAGES_DIR,OUT_DIR)
 define prove_equivalent
 	rm -rf $(4) && mkdir -p $(4)/in
 	$(SYNTH_TOOL) ref --top keila_dnp -I $(dir $(1)) $(foreach lib,$(EQUIV_LIBS_USED),--lib $(lib)) \
 	  --remove-port scan_out --threads $(FLOW_THREADS) -o $(4)/in/ref.v \
 	  --findings $(4)/in/findings.txt $(shell cat $(1)) > $(4)/ref.log 2>&1 || (tail -20 $(4)/ref.log; exit 1)
+	@if grep -E "^(undriven|z) " $(4)/in/findings.txt; then \
+	  echo "equivalence: the reference has undriven nets or z"; exit 1; fi
 	tclsh tools/drop_port.tcl $(2) scan_out $(4)/in/net.v
 	cp -r $(3) $(4)/in/stages
 	tclsh tools/equiv_job.tcl $(4)/job.yaml $(FLOW_THREADS) $(EQUIV_LIBS_USED)
 	cd $$(realpath $(4)) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; tail -5 eqcheck.log; exit $$status
+	  status=$$?; grep -v "search is at work" eqcheck.log | tail -3; exit $$status
 endef
 
 # The equivalence proof under the checker's own name.
