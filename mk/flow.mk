@@ -26,7 +26,7 @@ STAMP_place := $(FLOW_DIR)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/u
 	$(CONSTRAINTS)
 STAMP_picture := $(FLOW_DIR)/3_place.def flow/picture.tcl
 STAMP_equivalence := $(FLOW_DIR)/3_place.v $(FLOW_FILE_LIST) $(shell cat $(FLOW_FILE_LIST) 2>/dev/null) \
-	$(SYNTH_DIR)/keila_dnp.v tools/drop_port.tcl tools/equiv_job.tcl
+	$(SYNTH_DIR)/keila_dnp.v tools/tools.mk tools/drop_port.tcl tools/equiv_job.tcl
 
 $(foreach stage,grade synth floorplan place picture equivalence,$(eval $(STAMP_DIR)/$(stage).sha: $(STAMP_$(stage))))
 
