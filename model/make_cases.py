@@ -78,6 +78,16 @@ def borders():
     run.packet("weights", [weights_word([255] * 6, 15)])
     run.packet("range", range_words([255] * 32))
     run.generated(64, 8, NOISE, 0x25)
+
+    # Large weights of mixed bit patterns in every class, a kernel that spans
+    # all byte values and shifts that spread noise over all 32 entries, so that
+    # every carry of the weight and depth products is taken in every tap slot.
+    run.packet("range", range_words([(37 * k * k + 91 * k + 180) % 256 for k in range(32)]))
+    for spatial, shift, seed in (([200, 171, 229, 142, 187, 255], 11, 0x2F),
+                                 ([131, 250, 97, 213, 166, 244], 10, 0x30),
+                                 ([94, 203, 158, 119, 236, 77], 11, 0x31)):
+        run.packet("weights", [weights_word(spatial, shift)])
+        run.generated(64, 8, NOISE, seed)
     run.packet("weights", config["weights"])
     run.packet("range", config["range"])
 
