@@ -70,8 +70,13 @@ reason = "asynchronous reset pins, each taken by a reset synchronizer in its own
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ingress.u_fifo.*"]
+from = ["u_ingress.u_fifo.write_gray_q*", "u_ingress.u_fifo.read_gray_q*", "u_ingress.u_fifo.clear_request_q", "u_ingress.u_fifo.clear_ack_q"]
 reason = "Gray-coded FIFO pointers and the clear request and acknowledge cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_fifo.mem_q*"]
+reason = "FIFO words are read only at a read pointer that the synchronized write pointer has passed, so they are stable when taken"
 
 [[inserted]]
 hold = { scan_en = 0 }
