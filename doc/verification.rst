@@ -171,9 +171,10 @@ Runs
      - all-invalid depth, zero spatial weights, zero range kernel, zero
        centre weight, saturated weights, depths of 65,535 with clamped rays
        and vertices, random depths with clamped differences, early and late
-       TLAST, stray beats after a frame, seven illegal formats, unknown
-       targets, long and short packets, a second seed table and a short seed
-       packet, 1,024 x 8 and 64 x 256
+       TLAST, stray beats after a frame, three tables of large weights with
+       mixed bit patterns over a kernel of all byte values on noise frames,
+       seven illegal formats, unknown targets, long and short packets, a
+       second seed table and a short seed packet, 1,024 x 8 and 64 x 256
      - Frames, Processing, Configuration, Seed table
    * - ``backpressure``
      - TREADY low for 8,000 cycles under three queued frames, random TREADY
@@ -293,7 +294,7 @@ shared build machine.
      - 1.1
      - 1.6
    * - ``borders``
-     - 30,720 / 7,680 / 1,920
+     - 32,256 / 8,064 / 2,016
      - 4.5
      - 3.2
    * - ``backpressure``
@@ -328,6 +329,91 @@ the four-state simulator. The first beat after a reset is taken 15.9 to
 The bench was seen to fail on bad expectations: one flipped bit of a pair,
 of a signature and of a TLAST, a tile length one short, and a pair missing
 from a list each gave BENCH FAIL with the entry named.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in
+control logic, and needs 26 and 14 of them caught. We answer each survivor
+with a test, or, where no port can show it, with the reason. One mutant of
+the draw (a term of the normals' row projection) was proved equivalent and
+replaced by the check itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught before
+     - caught now
+     - needed
+   * - all modules
+     - 27 of 30
+     - 28 of 30
+     - 26
+   * - control logic
+     - 18 of 20
+     - 18 of 20
+     - 14
+
+The first run left five survivors. One is now caught and four cannot change
+an output within the specification.
+
+* Carry bit 13 of the weight product in tap slot 8 inverted (``u_filter``,
+  ``kernel_carry1`` of ``g_tap[8]``). The carry is used only when the top
+  digit of the range-kernel byte is nonzero, bit 13 of that row is set and
+  bit 13 of the row sum before it is clear, which needs a weight of at least 43
+  in the classes of slot 8 (classes 1 and 2). No earlier table met
+  that, and the saturated table clears the condition. The ``borders`` run now
+  loads a kernel of all byte values and three tables of large weights with
+  mixed bit patterns, on noise frames at range shifts of 10 and 11, which
+  spread the depth differences over all 32 entries. Caught by ``borders`` at
+  the first of these frames.
+* Level-1 slot count of the schedule (``since_odd + 1`` with bit 0 stuck at
+  1). The count runs at twice the rate, so the level-2 grants after an odd
+  row start at *T*\ :sub:`last` + 38 instead of + 74. Only the grant at + 38
+  meets a level-1 entry, that of the row's last pair, and the downsampler
+  never enters a deferred normal beside a level-1 entry, so that grant goes
+  unused. The normals granted at + 44 to + 68 reach the shared unit at
+  + 76 or later, after the last level-1 request at + 70, in a slot that no
+  other requester uses. No two requests meet and every pair is unchanged.
+  Only the completion time of a level-2 tile moves, and the order between
+  levels is free. A monitor of the schedule, built outside the bench, counted
+  20 to 360 such early grants with deferred normals waiting in each of the
+  nine runs, and the mutant passes all of them. The grant at + 38 can only
+  find a normal of an older level-2 row, which needs the level-2 tile buffer
+  out of room during row 4\ *k* + 4. The monitor saw that in no cycle of any
+  run, including ``backpressure``. The drain sends the earliest completed
+  tile first, so a level-2 tile always leaves before the level-0 tiles that
+  hold issue back. Not observable.
+* First stage of the ``clk_in`` reset synchronizer without reset
+  (``u_rst_in.stage1_q``). The input side leaves reset one ``clk_in`` edge
+  early, so after an input reset alone the first beat is taken 14.3 to
+  15.8 ns after the release instead of 16.0 to 17.4 ns in ``reset_in``.
+  With both resets the core side sets the time and nothing changes. The
+  specification bounds this time only from below (no earlier than the first
+  ``clk_in`` edge after both resets have ended and the FIFO has been
+  cleared), and both timings meet the bound. A test would need an exact
+  latency, which the specification does not give. Not observable.
+* ``!switching`` stuck at 1 in ``launch`` (control). At 9 taps both periods
+  are 6 cycles, so from the first reset on the wanted period always equals
+  the period in force and ``switching`` is 0. It differs only before the
+  first reset, where the period register is not yet set and no output is
+  defined. The term acts only at 13 taps, which is not the built
+  configuration. Not observable.
+* Reset of the numerator flag delay line (``n4_flags`` stages 1 to 8,
+  control). These stages shift on every gated edge from stage 0, which is
+  still cleared, so eight edges in reset empty them. The minimum reset of
+  16 ``clk_core`` cycles gives the filter's gated clock at least twelve
+  edges with its reset applied (four cycles for the gate enable to open, as
+  in the plan's minimum reset length). A diagnostic run outside the bench
+  with core resets of 3 and 5 ns in mid-frame, below the minimum, did not
+  show it either. Not observable.
+
+The ``borders`` run grew from 96 to 101 µs of simulated time. Its wall-clock
+time on the same Verilator build did not change measurably, and the sign-off
+``bench`` check took 49 s for the nine runs (``borders`` 12.5 s, run four at
+a time on a loaded machine). The four-state simulator was not run again for
+``borders``.
 
 Open points
 -----------
