@@ -59,51 +59,64 @@ proc sram_input_registers {macro} {
     return $registers
 }
 
-# Clock nets from a register's clock pin up to the port, through buffers, inverters and gates.
-proc sram_clock_path {register} {
+# Clock nets from a register's clock pin up to the macro's own clock net, through buffers and
+# inverters only. Empty where the register is clocked from elsewhere or through a clock gate, so
+# that a macro is never hung on another gate's branch, which would stop its clock at the wrong
+# cycles.
+proc sram_clock_path {register own_net} {
     set path {}
     set net [[$register findITerm CLK] getNet]
     while {$net ne "NULL" && [llength $path] < 40} {
         lappend path $net
+        if {[$net getName] eq $own_net} {
+            return $path
+        }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             break
         }
         set inst [$driver getInst]
-        set input NULL
-        foreach pin {A CLK} {
-            set iterm [$inst findITerm $pin]
-            if {$iterm ne "NULL"} {
-                set input $iterm
-                break
-            }
-        }
-        if {$input eq "NULL"} {
+        if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
             break
         }
-        set net [$input getNet]
+        set net [[$inst findITerm A] getNet]
     }
-    return $path
+    return {}
 }
 
-# The tap is the highest net, at most min_levels above the leaves of the input registers, whose
-# driver lies within reach of the macro's clock pin, so that one buffer serves. The tree is
-# balanced, so a net that many stages up leads every input register of the macro by about as
-# many stages. Where no such net is near, the nearest net one stage up is taken.
-proc sram_tap_net {macro registers min_levels reach} {
+# Box of a net's driver, which is the port for the clock's own net.
+proc sram_driver_box {net} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        return [$driver getBBox]
+    }
+    return [[lindex [$net getBTerms] 0] getBBox]
+}
+
+# The tap is the highest net, at most min_levels above the leaves of the input registers on the
+# macro's own clock, whose driver lies within reach of the macro's clock pin, so that one buffer
+# serves. The tree is balanced, so a net that many stages up leads every input register of the
+# macro by about as many stages. Where no such net is near, the nearest net one stage up is taken.
+proc sram_tap_net {macro registers own_net min_levels reach} {
     set pin_box [[$macro findITerm clk] getBBox]
     set x [$pin_box xMin]
     set y [$pin_box yMin]
-    set paths [lmap register $registers {sram_clock_path $register}]
+    set paths {}
+    foreach register $registers {
+        set path [sram_clock_path $register $own_net]
+        if {[llength $path] > 0} {
+            lappend paths $path
+        }
+    }
     for {set level $min_levels} {$level >= 1} {incr level -1} {
         set nearest ""
         set best 0
         foreach path $paths {
-            if {[llength $path] <= $level + 1} {
+            if {[llength $path] <= $level} {
                 continue
             }
             set net [lindex $path $level]
-            set driver_box [[$net getFirstOutput] getBBox]
+            set driver_box [sram_driver_box $net]
             set distance [expr {abs([$driver_box xMin] - $x) + abs([$driver_box yMin] - $y)}]
             if {$nearest eq "" || $distance < $best} {
                 set nearest $net
@@ -114,7 +127,7 @@ proc sram_tap_net {macro registers min_levels reach} {
             return [list $nearest $level]
         }
     }
-    error "sram clock: no tap found for [$macro getName]"
+    error "sram clock: no input register of [$macro getName] is clocked from $own_net"
 }
 
 # The tap reaches the macro through a chain of buffers no more than reach apart, the first one
@@ -136,8 +149,8 @@ proc sram_clock_attach {detached buffer_master min_levels reach} {
         set to_x [$pin_box xMin]
         set to_y [$pin_box yMin]
 
-        lassign [sram_tap_net $macro $registers $min_levels [expr {$reach * $dbu}]] tap level
-        set driver_box [[$tap getFirstOutput] getBBox]
+        lassign [sram_tap_net $macro $registers $old_net_name $min_levels [expr {$reach * $dbu}]] tap level
+        set driver_box [sram_driver_box $tap]
         set from_x [$driver_box xMin]
         set from_y [$driver_box yMin]
         set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
