@@ -46,8 +46,33 @@ set_wire_rc -clock -layers {M2 M3}
 estimate_parasitics -placement
 report_corner_timing $out_dir/4_cts_before_repair.txt {ss ff}
 
+# PORT BUFFERS
+# Every input port must meet a buffer before any logic, and placement repair had taken the one
+# on s_axis_tvalid away, so a port net that reaches anything but one buffer gets a new one. The
+# scan ports are left as the stitch made them.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]
+        || [$bterm getName] in {clk_core clk_in} || [string match scan_* [$bterm getName]]} {
+        continue
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        continue
+    }
+    puts "port buffer: [$bterm getName] had [llength $loads] loads"
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+        -buffer_name input_port_buffer -net_name input_port
+}
+
 # TIMING REPAIR
+# Scan enable is held at 0 by case analysis in func mode, and repair leaves the net of a constant
+# port alone, so the case is lifted while the design rules are repaired. The first sign-off
+# found 6,629 scan enable pins at up to 290 ps.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
 set before_hold [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
 repair_timing -hold -hold_margin $hold_margin

@@ -17,11 +17,15 @@ lassign [clock_tree_nets {clk_core clk_in}] trunks leaves
 route_clock_nets $trunks [join $clock_trunk_layers -] $leaves [join $clock_leaf_layers -]
 
 # PARASITICS
-# Sign-off's own extraction where a run has left one file per corner, the router's otherwise.
+# Sign-off's own extraction where a run has left one file per corner for a layout made from this
+# routed database, the router's otherwise. Files older than the database belong to an earlier
+# layout, whose new cells and nets they would miss.
 set spef_files [glob -nocomplain $::env(FLOW_SIGNOFF_DIR)/parasitics/*.spef]
 set spef_ss [lsearch -all -inline -nocase $spef_files */ss.spef]
 set spef_ff [lsearch -all -inline -nocase $spef_files */ff.spef]
-if {[llength $spef_ss] == 1 && [llength $spef_ff] == 1} {
+set routed_time [file mtime $out_dir/5_route.odb]
+if {[llength $spef_ss] == 1 && [llength $spef_ff] == 1
+    && [file mtime [lindex $spef_ss 0]] > $routed_time && [file mtime [lindex $spef_ff 0]] > $routed_time} {
     read_spef -corner ss [lindex $spef_ss 0]
     read_spef -corner ff [lindex $spef_ff 0]
     set parasitics "sign-off extraction"
@@ -42,7 +46,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

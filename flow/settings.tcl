@@ -18,6 +18,7 @@ set sram_tap_levels 3                       ;# tree stages by which an SRAM's cl
 set sram_tap_buffer BUFx10_ASAP7_75t_R      ;# the family that the tree builder keeps to
 set sram_tap_reach 50                       ;# um between buffers on the way to an SRAM
 set hold_margin 10                          ;# ps, at FF after the tree
+set port_buffer BUFx4_ASAP7_75t_R
 
 # ROUTING
 set signal_layers {M2 M7}                   ;# M1 holds cell pins only
