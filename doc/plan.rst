@@ -380,12 +380,15 @@ Floorplan
 The die is a rectangle 1.4 times as wide as tall, with data flowing west to
 east. The core is sized by the floorplan script from the synthesized cell area
 (flops counted at their scan masters' size) and the macros' 8,788 um2 at 53%
-utilization. The first synthesis at 13 taps gave a core of 274.8 x 196.3 um.
+utilization. The first synthesis at 13 taps gave a core of 274.8 x 196.3 um, and the
+reworked normals at 9 taps a core of about 241 x 172 um.
 
-* West: the ingress along the west edge, centred on the ``s_axis`` pins.
-* West of centre: the four filter-row macros as two facing columns of two,
-  pins into a 20 um channel that holds the window registers and the first tap
-  stages. The rest of the filter lies just east of them.
+* North-west: the ingress, beside the ``s_axis`` pins, which sit on the west
+  edge above the filter-row macros.
+* West: the four filter-row macros as two facing columns of two, pins into a
+  20 um channel that holds the window registers and the first tap stages. The
+  west column stands flush with the core edge, so no logic can settle behind
+  it. The rest of the filter lies just east of them.
 * Centre: the shared unit with ``u_seed`` in its middle.
 * North edge, east of the seed: the three level-row macros, level 0 and level
   1 facing each other across a channel and level 2 facing the channel behind

@@ -71,9 +71,10 @@ proc macro_size {pattern} {
     return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-# Filter rows: two facing columns west of centre, pins into a shared channel.
+# Filter rows: two facing columns at the west edge, pins into a shared channel. The west column
+# stands flush with the core edge, so that no logic can settle behind it.
 lassign [macro_size *u_window*u_row0*u_macro] row_width row_height_um
-set filter_west [expr {0.10 * $core_width}]
+set filter_west 0.0
 set filter_east [expr {$filter_west + $row_width + $pin_channel}]
 set filter_top [expr {$core_height / 2 + $macro_gap / 2}]
 set filter_bottom [expr {$core_height / 2 - $macro_gap / 2 - $row_height_um}]
@@ -118,7 +119,9 @@ check_macros
 set centre_y [expr {$margin + $core_height / 2}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$centre_y - 25}] [expr {$centre_y + 25}]] \
+# The input stream enters above the filter-row column, beside the ingress in the north-west corner.
+set stream_low [expr {$centre_y + $macro_gap / 2 + $row_height_um + 4}]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" $stream_low [expr {$stream_low + 50}]] \
     -pin_names [get_ports {s_axis_*}]
 set_io_pin_constraint -region [format "right:%.2f-%.2f" [expr {0.1 * $die_height}] [expr {0.9 * $die_height}]] \
     -pin_names [get_ports {m_axis_*}]
