@@ -4,8 +4,12 @@ Runs
 Placement-stage runs at SS (0.63 V, 100 C), func mode, ideal clocks, with the grade's derates
 (cells 0.95/1.08, nets 0.95/1.05, SRAMs a further 10%), 28 ps setup and 8 ps hold uncertainty,
 and scan flops in place. Hold is read with ideal clocks and is repaired after the clock tree, so
-it is listed only as a reading. No run has been routed yet, so there is no DRC count. Figures
-that rest on the SRAMs' typical-only timing are estimates.
+it is listed only as a reading. Figures that rest on the SRAMs' typical-only timing are
+estimates.
+
+From the clock tree on, WNS is at SS and hold at FF with propagated clocks: on placement
+estimates after the tree, and on the router's extraction after routing and the ECO round.
+Runs from ``final_1`` on were rebuilt from synthesis after the RTL changes of that hour.
 
 =================== ================ ========= ======== ========= ========= ===== ============ =========================
 Run                 Stage reached    WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC   Area (um2)   Record
@@ -13,6 +17,14 @@ Run                 Stage reached    WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC 
 first_grid          floorplan        n/a       n/a      n/a       n/a       n/a   n/a          ``power_grid_m7.rst``
 first_placement     placement        +0.3      0.0      -9.1      0.100     n/a   31,349       ``first_placement.rst``
 placement_2         placement        -2.3      -2.3     -3.2      0.100     n/a   31,485       ``first_placement.rst``
+cts_one_buffer      clock tree       +16.7     0.0      +10.0     n/a       n/a   n/a          ``clock_tree.rst``
+cts_chain           clock tree       +27.4     0.0      +10.0     n/a       n/a   n/a          ``clock_tree.rst``
+route_first         routing          +32.2     0.0      +9.9      0         0     n/a          ``routing.rst``
+route_ranges        final            +31.2     0.0      +15.1     0         0     n/a          ``routing.rst``
+final_1             sign-off         +26.2     0.0      +15.5     0         0     24,706       ``signoff_1.rst``
+final_2             sign-off         +31.5     0.0      +13.2     0         0     24,808       ``signoff_2.rst``
 =================== ================ ========= ======== ========= ========= ===== ============ =========================
 
-Area counts every standard cell and the eleven macros (8,788 um2) in the placed netlist.
+Area counts every standard cell and the eleven macros (8,788 um2) in the placed netlist, and
+from ``final_1`` on in the final netlist, without fill and taps. Sign-off read +31.4 ps of setup
+and +15.3 ps of hold on ``final_1``.
