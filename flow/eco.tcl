@@ -45,9 +45,13 @@ foreach inst [$block getInsts] {
         [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]]
 }
 
+# Scan enable is freed of its case while the design rules are repaired, as in the tree stage.
+# The margin covers the gap between the router's extraction and sign-off's, which left 183 scan
+# enable pins at up to 113 ps at SS after a repair to the bare limit.
+set slew_margin 20                           ;# percent of each limit
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
