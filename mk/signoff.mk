@@ -1,5 +1,6 @@
 SIGNOFF_DIR := build/signoff/keila_dnp
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 ROUTED_PICTURE := doc/images/routed.png
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_MACROS := fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeram_256x128
@@ -111,8 +112,11 @@ SIGNOFF_LOG := build/signoff/run.log
 
 signoff: $(FLOW_DIR)/final.gds $(ROUTED_PICTURE)
 	@mkdir -p build/signoff
-	-signoff run signoff/keila_dnp.toml -j $(SIGNOFF_JOBS) > $(SIGNOFF_LOG) 2>&1; echo $$? > build/signoff/status
+	-signoff run signoff/keila_dnp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > build/signoff/status
 	@tail -5 $(SIGNOFF_LOG)
 	-@($(check_clock_slew)); echo $$? > $(CHECK_DIR)/clock_slew_status
 	-@($(check_trunk_layers)); echo $$? > $(CHECK_DIR)/trunk_layers_status
-	@test "$$(cat build/signoff/status $(CHECK_DIR)/clock_slew_status $(CHECK_DIR)/trunk_layers_status)" = "$$(printf '0\n0\n0')"
+	-$(MAKE) --no-print-directory own-checks OWN_NETLIST=$(FLOW_DIR)/final.v OWN_DEF=$(FLOW_DIR)/final.def \
+	  OWN_SPEF=$(SIGNOFF_DIR)/parasitics/TT.spef > build/signoff/own_checks.log 2>&1; echo $$? > $(CHECK_DIR)/own_checks_status
+	@tail -12 build/signoff/own_checks.log
+	@test "$$(cat build/signoff/status $(CHECK_DIR)/clock_slew_status $(CHECK_DIR)/trunk_layers_status $(CHECK_DIR)/own_checks_status)" = "$$(printf '0\n0\n0\n0')"
