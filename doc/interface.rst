@@ -387,7 +387,7 @@ Resets
 
 Each reset is asserted asynchronously and must be held low for its minimum
 length (derived in the plan): 16 cycles of ``clk_core`` and 8 cycles of
-``clk_in``, whichever is longer (13.3 ns at the nominal clocks). Both clocks
+``clk_in``, whichever is longer (15.1 ns at the nominal clocks). Both clocks
 must run during a reset.
 
 .. list-table::

@@ -426,9 +426,9 @@ Open points
   simulated.
 * The review's sweep over every legal width from 64 to 1,024 is not run for
   the same reason. The gaps run covers 64, 80, 96, 112, 128 and 208.
-* The Resets section gives 13.3 ns as the minimum length at the nominal
-  clocks, which is the ``clk_in`` figure. 16 ``clk_core`` cycles are
-  15.088 ns, and the bench holds the resets for that.
+* The bench holds each reset for 15.088 ns, the minimum of the Resets
+  section at the nominal clocks (16 ``clk_core`` cycles), and never longer in
+  the minimum-length cases.
 * A payload beat inside an open frame, and a pixel beat inside an open
   configuration packet, have no specified outcome and are not driven.
 * Random start states of the whole design are left to the simulators'
