@@ -433,3 +433,13 @@ The grade adds to the kit's dont-use list every cell that cannot drive one
 copy of its own input within 90 ps at SS (FAx1 in each Vt), so arithmetic
 maps to XOR and majority cells. SLVT is used only where timing needs it, at
 most 35% of cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``740a519``, the state that the first whole
+sign-off runs and the routed layout were built from. After it, an RTL change
+needs a reason from a report, a review or a failing test, named in its commit
+message. Changes after the freeze are made as ECOs (a script on the routed
+database, with any RTL or test change as a patch in ``eco/``), so that make
+still rebuilds the frozen database.
