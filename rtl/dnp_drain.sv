@@ -180,12 +180,13 @@ module dnp_drain (
     out_data     <= out_free ? free_out_beat[127:0] : out_data;
   end
 
-  // TDEST and TLAST are reset so that no control output is unknown before the first beat
+  // TDEST and TLAST are cleared by reset and while no beat is offered, so that no control
+  // output is ever unknown, even before the first beat
   always_ff @(posedge clk) begin
     if (rst) begin
       out_control <= '0;
-    end else begin
-      out_control <= out_free ? free_out_beat[130:128] : out_control;
+    end else if (out_free) begin
+      out_control <= free_out_valid ? free_out_beat[130:128] : 3'b000;
     end
   end
 
