@@ -45,11 +45,46 @@ foreach inst [$block getInsts] {
         [lmap iterm [$inst getITerms] {expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}}]]
 }
 
+set slew_margin 20                           ;# percent of each limit
+global_route -start_incremental
+
+# CLOCK LEAVES
+# The tree is built to the 60 ps clock limit on estimated wires. On sign-off's extraction a few
+# leaf nets came out at 62 ps at SS, so the driver of every leaf net whose slowest sink passes
+# 50 ps is made one size larger, which leaves room for the gap between the router's extraction
+# and sign-off's.
+set clock_slew_target 50.0                   ;# ps
+set buffer_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set upsized 0
+foreach leaf $leaves {
+    set net [get_nets -quiet $leaf]
+    if {$net eq ""} {
+        continue
+    }
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $clock_slew_target} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        set cell [get_cells -of_objects $driver]
+        if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(\w+)$} [get_property $cell ref_name] -> size flavour]} {
+            continue
+        }
+        set step [lsearch -exact $buffer_steps $size]
+        if {$step >= 0 && $step < [llength $buffer_steps] - 1} {
+            replace_cell $cell [lindex $buffer_steps [expr {$step + 1}]]_ASAP7_75t_$flavour
+            incr upsized
+        }
+    }
+}
+puts "eco: $upsized clock leaf drivers made one size larger"
+
 # Scan enable is freed of its case while the design rules are repaired, as in the tree stage.
 # The margin covers the gap between the router's extraction and sign-off's, which left 183 scan
 # enable pins at up to 113 ps at SS after a repair to the bare limit.
-set slew_margin 20                           ;# percent of each limit
-global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports scan_en]
