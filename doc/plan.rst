@@ -437,8 +437,10 @@ most 35% of cells.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``740a519``, the state that the first whole
-sign-off runs and the routed layout were built from. After it, an RTL change
+The RTL is frozen at commit ``8b087ad``, after the last changes that the first
+whole sign-off runs called for (the normals rework, the level-row lane writes
+that the mutant check's synthesis reading exposed, and the output TDEST and
+TLAST that the four-state check found unknown after reset). After it, an RTL change
 needs a reason from a report, a review or a failing test, named in its commit
 message. Changes after the freeze are made as ECOs (a script on the routed
 database, with any RTL or test change as a patch in ``eco/``), so that make
