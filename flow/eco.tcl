@@ -75,7 +75,10 @@ foreach leaf $leaves {
         }
         set step [lsearch -exact $buffer_steps $size]
         if {$step >= 0 && $step < [llength $buffer_steps] - 1} {
+            # The tree's cells are kept from repair, so the hold is lifted for the swap alone.
+            unset_dont_touch $cell
             replace_cell $cell [lindex $buffer_steps [expr {$step + 1}]]_ASAP7_75t_$flavour
+            set_dont_touch $cell
             incr upsized
         }
     }
