@@ -51,9 +51,9 @@ global_route -start_incremental
 # CLOCK LEAVES
 # The tree is built to the 60 ps clock limit on estimated wires. On sign-off's extraction a few
 # leaf nets came out at 62 ps at SS, so the driver of every leaf net whose slowest sink passes
-# 50 ps is made one size larger, which leaves room for the gap between the router's extraction
+# 45 ps is made one size larger, which leaves room for the gap between the router's extraction
 # and sign-off's.
-set clock_slew_target 50.0                   ;# ps
+set clock_slew_target 45.0                   ;# ps
 set buffer_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set upsized 0
 foreach leaf $leaves {
