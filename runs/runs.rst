@@ -23,6 +23,8 @@ route_first         routing          +32.2     0.0      +9.9      0         0   
 route_ranges        final            +31.2     0.0      +15.1     0         0     n/a          ``routing.rst``
 final_1             sign-off         +26.2     0.0      +15.5     0         0     24,706       ``signoff_1.rst``
 final_2             sign-off         +31.5     0.0      +13.2     0         0     24,808       ``signoff_2.rst``
+final_3             sign-off         +37.5     0.0      +13.1     0         0     24,761       ``signoff_3.rst``
+final_4             sign-off         +25.3     0.0      +14.1     0         0     24,784       ``signoff_4.rst``
 =================== ================ ========= ======== ========= ========= ===== ============ =========================
 
 Area counts every standard cell and the eleven macros (8,788 um2) in the placed netlist, and
