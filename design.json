@@ -91,7 +91,7 @@
   },
   "goal": {
     "figure": "bench_cycles_per_kilopixel",
-    "claimed": 2419
+    "claimed": 3014
   },
   "lineage": {
     "kind": "own",
