@@ -4,7 +4,7 @@ TB_JOBS ?= 4
 TB_PERIOD_NS ?= 0.943
 TB_SEED ?= 1
 
-TB_DIR := build/tb
+TB_DIR ?= build/tb
 TB_RUNS := workload basic borders backpressure gaps inframe reset_core reset_in reset_both
 TB_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TB_SOURCES := $(shell cat rtl/files.f 2>/dev/null) $(wildcard tb/models/*.v) tb/keila_dnp_tb.sv
