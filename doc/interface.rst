@@ -118,7 +118,14 @@ pixel. ``s_axis_tlast`` marks the last beat of each row.
 
 A configuration packet is one header beat followed by its payload beats. The
 packet ends at the beat with ``s_axis_tlast`` set, which is the last payload
-beat, or the header itself for an empty packet.
+beat, or the header itself for an empty packet. A payload beat while no packet
+is open is discarded, whatever its ``s_axis_tlast``.
+
+A pixel beat, with or without SOF, that arrives while a packet is open ends
+the packet. The words that the packet has written are kept. The pixel beat is
+then taken as usual, so an SOF starts a frame and a plain pixel beat is
+discarded, because no frame is open. The payload beats that follow are
+discarded up to the next header.
 
 Configuration
 -------------
@@ -203,6 +210,9 @@ A frame starts with an SOF beat and has ``height`` rows of ``width`` pixels,
 * After ``height`` rows the frame is closed. Pixel beats without SOF are then
   discarded until the next SOF.
 * A pixel beat without SOF while no frame is open is discarded.
+* A payload beat while a frame is open is discarded with its
+  ``s_axis_tlast``. It is not a beat of the row, and the frame goes on as if
+  it had not been sent.
 * An SOF beat or a configuration header that arrives while a frame is open
   ends that frame: every pixel of its remaining rows is taken as invalid
   (zero), and the frame then completes normally, with all of its output. The
@@ -450,6 +460,12 @@ Where requests meet
    * - configuration header or SOF inside an open frame
      - The frame is ended with invalid rows and produces all of its output,
        then the header waits for idle, or the new frame starts.
+   * - payload beat inside an open frame
+     - Discarded, and its TLAST with it. The frame is not changed.
+   * - pixel beat or SOF inside an open configuration packet
+     - The packet ends and keeps the words that it has written. The beat is
+       taken as usual, and the packet's remaining payload beats are
+       discarded.
    * - configuration header after a frame
      - Waits at the FIFO head until the datapath is idle, then applies.
    * - SOF while the previous frame's last rows are in the pipeline

@@ -189,8 +189,12 @@ Runs
    * - ``inframe``
      - SOF in mid-row, header at a row boundary, SOF right behind an SOF,
        header one beat before the end of a frame, SOF in the first row;
-       exact, with the ended frames' remaining rows invalid
-     - finding 8, Frames
+       exact, with the ended frames' remaining rows invalid. A plain pixel
+       beat that ends a range-kernel packet after two of its four words, an
+       SOF that ends an intrinsics packet after one word, and five payload
+       beats inside that frame (in mid-row and at a row boundary, three with
+       TLAST), each followed by a frame that shows which words were written
+     - finding 8, Input beats, Frames
    * - ``reset_core``
      - core reset in mid-frame while the input keeps streaming, a frame
        before the format is reloaded (dropped), core reset in a seed packet
@@ -330,6 +334,14 @@ The bench was seen to fail on bad expectations: one flipped bit of a pair,
 of a signature and of a TLAST, a tile length one short, and a pair missing
 from a list each gave BENCH FAIL with the entry named.
 
+The out-of-place beats of ``inframe`` were checked the same way, with the
+model's rule changed in a copy and the run's cases written again from it.
+Where the model took a payload beat inside an open frame as a pixel beat,
+the run failed at column 4 of the first row of that frame. Where a pixel beat
+left the open packet as it was, so that the kernel's words 2 and 3 were
+written, it failed at column 30 of the first row of the frame behind it, the
+first pixel whose window reaches a depth step.
+
 Mutants
 -------
 
@@ -429,7 +441,5 @@ Open points
 * The bench holds each reset for 15.088 ns, the minimum of the Resets
   section at the nominal clocks (16 ``clk_core`` cycles), and never longer in
   the minimum-length cases.
-* A payload beat inside an open frame, and a pixel beat inside an open
-  configuration packet, have no specified outcome and are not driven.
 * Random start states of the whole design are left to the simulators'
   options. The bench itself starts every run from a reset at time zero.

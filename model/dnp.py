@@ -305,9 +305,7 @@ class Model:
             self.end_frame()
             self.packet = None if last else [data & 0xF, 0]
         elif user == PAYLOAD:
-            if self.frame is not None:
-                raise ValueError("payload beat inside an open frame is not specified")
-            if self.packet is None:
+            if self.frame is not None or self.packet is None:
                 return
             target, index = self.packet
             self.write_word(target, index, data, unknown)
@@ -315,8 +313,8 @@ class Model:
             if last:
                 self.packet = None
         else:
-            if self.packet is not None:
-                raise ValueError("pixel beat inside a configuration packet is not specified")
+            # a pixel beat ends an open packet and is then taken as usual
+            self.packet = None
             if user == SOF:
                 if unknown:
                     raise ValueError("an SOF may not fall inside a reset window")

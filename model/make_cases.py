@@ -237,6 +237,36 @@ def inframe():
     run.frame_beats(generated_depth(64, 8, NOISE, 0x65), stop=9)
     run.frame(64, 8, SCENE, 0x66)
     run.generated(64, 8, SCENE, 0x67)
+
+    # A plain pixel beat ends a range-kernel packet after two of its four
+    # words, so the frame behind it filters with a kernel of new words 0 and
+    # 1 and old words 2 and 3.
+    kernel = range_words([255 - 7 * k for k in range(32)])
+    run.beat(4 | 4 << 16, HEADER)
+    run.beat(kernel[0], PAYLOAD)
+    run.beat(kernel[1], PAYLOAD)
+    run.beat(0x0C80_0C80_0C80_0C80, last=True)
+    run.beat(kernel[2], PAYLOAD)
+    run.beat(kernel[3], PAYLOAD, True)
+    run.frame(64, 8, SCENE, 0x68)
+
+    # An SOF ends an intrinsics packet after word 0. The frame carries the
+    # packet's word 1 and more payload beats, with and without TLAST, in mid-row
+    # and at row ends. All are discarded, and the frame behind it shows that
+    # none of them was written.
+    rays = intrinsics_words(300000, 290000, 500, 70)
+    run.beat(1 | 2 << 16, HEADER)
+    run.beat(rays[0], PAYLOAD)
+    stray = Run("")
+    stray.frame_beats(generated_depth(64, 8, NOISE, 0x69))
+    for position, data, last in ((16 * 7, weights_word([255] * 6, 0), True),
+                                 (16 * 4 - 1, rays[0] ^ 0x00FF_0000_00FF, False),
+                                 (16 * 2 + 9, weights_word([1] * 6, 15), True),
+                                 (16 * 2 + 3, 0x0000_0002_0000_0000, False),
+                                 (1, rays[1], True)):
+        stray.commands.insert(position, ["beat", data, PAYLOAD, last])
+    run.commands += stray.commands
+    run.frame(64, 8, SCENE, 0x6A)
     return run
 
 
