@@ -1,0 +1,74 @@
+# TIMING VIEWS
+# A session writes the SDC of one mode or the model of one corner, because with several corners
+# loaded a fast model can take the slow corner's clock-to-output.
+set out_dir $::env(VIEWS_OUT)
+set work_dir $out_dir/work
+set step $::env(VIEWS_STEP)
+if {$step eq "sdc"} {
+    set sdc_mode $::env(VIEWS_MODE)
+    set corner_names {ss}
+} elseif {$step eq "model"} {
+    set sdc_mode func
+    set corner_names [list $::env(VIEWS_CORNER)]
+} else {
+    error "views: unknown step $step"
+}
+set corner [lindex $corner_names 0]
+source flow/settings.tcl
+source flow/corners.tcl
+source flow/checks.tcl
+
+file mkdir $work_dir
+read_db $::env(VIEWS_DB)
+read_spef $out_dir/keila_dnp_$corner.spef
+set ::clock_tree_built 1
+
+# Hold at FF is timed with the grade's aging on clock cells, which the SDC adds when this is set.
+set ::sdc_fast_clock_aging [expr {$corner eq "ff"}]
+
+# MODE CONSTRAINTS
+# Port delays refer to the mean arrival of the built tree, so the written file names its
+# reference pins and needs neither the sign-off helper nor this repository to be read.
+if {$step eq "sdc"} {
+    read_constraints_strictly
+    set_propagated_clock [all_clocks]
+    write_sdc $out_dir/keila_dnp_$sdc_mode.sdc
+}
+
+# TIMING MODEL
+# The port drivers are left out, because write_timing_model would add the input driver's delay
+# to every arc, clock pins included.
+if {$step eq "model"} {
+    rename set_driving_cell views_set_driving_cell
+    proc set_driving_cell {args} {}
+    read_constraints_strictly
+    rename set_driving_cell {}
+    rename views_set_driving_cell set_driving_cell
+    set_propagated_clock [all_clocks]
+
+    set model_sdc $work_dir/keila_dnp_model_$corner.sdc
+    write_sdc $model_sdc
+    set channel [open $model_sdc]
+    set driven [regexp -line {^\s*set_driving_cell\s} [read $channel]]
+    close $channel
+    if {$driven} {
+        error "views: $model_sdc still sets driving cells"
+    }
+
+    set library_file $out_dir/keila_dnp_$corner.lib
+    write_timing_model -corner $corner -library_name keila_dnp_$corner $library_file
+
+    # The SRAM macros have typical timing only, derated by the grade at every corner, so the
+    # library comment marks the model as an estimate.
+    set note "Estimate at [string toupper $corner]: the SRAM macros inside have typical timing only,\
+        with the grade's SRAM derate at every corner."
+    set channel [open $library_file]
+    set text [read $channel]
+    close $channel
+    if {![regsub {\n  comment : "[^"\n]*";} $text "\n  comment : \"$note\";" text]} {
+        error "views: no library comment in $library_file"
+    }
+    set channel [open $library_file w]
+    puts -nonewline $channel $text
+    close $channel
+}
