@@ -30,6 +30,14 @@ set_timing_derate -late -cell_delay $grade_cell_late
 set_timing_derate -early -net_delay $grade_net_early
 set_timing_derate -late -net_delay $grade_net_late
 
+# Hold at FF carries 3% more late derate on clock cells, which slows the capture clock there.
+# Sign-off gives each corner's role. The flow holds both corners in one session and sets
+# sdc_fast_clock_aging while it repairs hold.
+set fast_role [expr {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) eq "fast"}]
+if {$fast_role || ([info exists ::sdc_fast_clock_aging] && $::sdc_fast_clock_aging)} {
+    set_timing_derate -late -clock -cell_delay $grade_fast_clock_late
+}
+
 # The SRAM macros have typical Liberty only, so they carry a wider derate at every corner.
 set sram_cells [get_lib_cells */fakeram*]
 set_timing_derate -early -cell_delay $grade_macro_early $sram_cells

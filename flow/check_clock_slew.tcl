@@ -2,12 +2,13 @@
 # Reads CHECK_DEF and fails where the slew at any pin of a clock tree (buffers, inverters, gates,
 # and the clock pins of registers and macros) is over the clock limit at SS, TT or FF, in the
 # mode CHECK_MODE. Parasitics come from CHECK_SPEF_DIR, one file per corner named after it, or,
-# where that folder has none, from an extraction of the DEF with the kit's rules.
+# where that folder has none, from the flow's own extraction of the DEF.
 set sdc_mode $::env(CHECK_MODE)
 set corner_names {ss tt ff}
 set out_dir $::env(CHECK_OUT)
 source flow/corners.tcl
 source flow/clock_nets.tcl
+source flow/extraction.tcl
 
 read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1
@@ -15,14 +16,14 @@ load_constraints
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The kit has one set of extraction rules, so an own extraction serves all three corners. It is
-# kept as one file per corner for the other mode's run.
+# One extraction serves all three corners, and is kept as one file per corner for the other
+# mode's run.
 set spef_dir $::env(CHECK_SPEF_DIR)
 set spef_files [glob -nocomplain $spef_dir/*.spef]
 if {[llength $spef_files] == 0} {
     set spef_dir $out_dir/parasitics
     file mkdir $spef_dir
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_wires 0
     write_spef $spef_dir/ss.spef
     foreach corner {tt ff} {
         file copy -force $spef_dir/ss.spef $spef_dir/$corner.spef

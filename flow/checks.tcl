@@ -130,3 +130,12 @@ proc check_supplies {out_dir} {
         check_power_grid -net $net -error_file $out_dir/power_grid_$net.rpt
     }
 }
+
+# FAST CORNER AGING
+# The SDC adds the fast corner's clock aging where sign-off names the corner fast. Both corners
+# share one session here, so the flow turns it on around hold repair and the fast corner's reports.
+proc set_fast_clock_aging {on} {
+    set ::sdc_fast_clock_aging $on
+    set derate [expr {$on ? $::grade_fast_clock_late : $::grade_cell_late}]
+    set_timing_derate -late -clock -cell_delay $derate
+}

@@ -26,6 +26,23 @@ sram_clock_attach $detached $sram_tap_buffer $sram_tap_levels $sram_tap_reach
 detailed_placement
 report_cts -out_file $out_dir/4_cts_tree.txt
 
+# CONSTRAINTS BEHIND THE TREE
+# Port delays count from the mean arrival at the port registers once the tree stands.
+set ::clock_tree_built 1
+read_constraints_strictly
+set_wire_rc -clock -layers {M2 M3}
+estimate_parasitics -placement
+report_corner_timing $out_dir/4_cts_before_repair.txt {ss ff}
+
+# TREE DRIVERS
+# The SRAM taps hang on tree nets after the tree is built, and in an earlier run they left a BUFx4
+# trunk buffer at 65 ps here and 61 ps at sign-off. Every tree net is brought under the aim on
+# these estimates, which read within 10% of the extracted slew on all but a few clock pins.
+lassign [clock_tree_nets {clk_core clk_in}] trunks leaves
+set resized [size_clock_drivers [concat $trunks $leaves] $clock_size_aim]
+puts "clock sizing: $resized drivers made larger"
+detailed_placement
+
 # Timing repair would resize clock buffers for skew and hold without regard to the clock slew
 # limit (a BUFx2 at the root in an earlier run), so the cells of the finished trees are kept.
 lassign [clock_tree_nets {clk_core clk_in}] trunks leaves
@@ -37,14 +54,6 @@ foreach net [concat $trunks $leaves] {
     }
 }
 set_dont_touch [get_cells $clock_cells]
-
-# CONSTRAINTS BEHIND THE TREE
-# Port delays count from the mean arrival at the port registers once the tree stands.
-set ::clock_tree_built 1
-read_constraints_strictly
-set_wire_rc -clock -layers {M2 M3}
-estimate_parasitics -placement
-report_corner_timing $out_dir/4_cts_before_repair.txt {ss ff}
 
 # PORT BUFFERS
 # Every input port must meet a buffer before any logic, and placement repair had taken the one
@@ -75,7 +84,9 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
 set before_hold [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
+set_fast_clock_aging 1
 repair_timing -hold -hold_margin $hold_margin
+set_fast_clock_aging 0
 detailed_placement
 check_placement -verbose
 global_connect
@@ -108,6 +119,7 @@ foreach macro [$block getInsts] {
 estimate_parasitics -placement
 report_corner_timing $out_dir/4_cts_timing.txt {ss ff}
 report_clock_summary $out_dir/4_cts_clocks.txt {ss ff}
+report_clock_pin_slew $out_dir/4_cts_clock_slew.txt [concat $trunks $leaves] $clock_size_aim
 set channel [open $out_dir/4_cts_timing.txt a]
 puts $channel "hold buffers at macro inputs $macro_hold_buffers"
 puts $channel "cells added by hold repair [expr {[llength [$block getInsts]] - [llength $before_hold]}]"

@@ -211,6 +211,9 @@ foreach kind {cell net} {
 if {$target(macro_extra) < 0.0} {
     fail "macro derate margin $target(macro_extra) is negative"
 }
+if {$target(fast_clock_aging) < 0.0} {
+    fail "aging on fast-corner clocks $target(fast_clock_aging) is negative"
+}
 
 # THRESHOLD VOLTAGE MIX
 if {$target(slvt_share_max) > 1.0 || $target(slvt_share_max) < 0.0} {
@@ -231,6 +234,7 @@ puts $channel "set grade_cell_early $target(cell_early)"
 puts $channel "set grade_cell_late $target(cell_late)"
 puts $channel "set grade_net_early $target(net_early)"
 puts $channel "set grade_net_late $target(net_late)"
+puts $channel "set grade_fast_clock_late [expr {$target(cell_late) + $target(fast_clock_aging)}]"
 puts $channel "set grade_macro_early [expr {$target(cell_early) - $target(macro_extra)}]"
 puts $channel "set grade_macro_late [expr {$target(cell_late) + $target(macro_extra)}]"
 puts $channel "set grade_max_transition_data $target(max_transition_data)"

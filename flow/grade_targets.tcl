@@ -4,6 +4,7 @@ set target(cell_late) 1.08
 set target(net_early) 0.95
 set target(net_late) 1.05
 set target(macro_extra) 0.10
+set target(fast_clock_aging) 0.03            ;# added to the late cell derate on clocks at FF
 
 # TRANSITION LIMITS (ps)
 set target(max_transition_data) 90

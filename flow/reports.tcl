@@ -1,10 +1,17 @@
 # STAGE REPORTS
 
 # Worst setup and hold slack of each path group at each corner, then the total negative slack.
+# The fast corner is read with its clock aging, as sign-off reads it.
 proc report_corner_timing {path corners} {
     set channel [open $path w]
     close $channel
     foreach corner $corners {
+        set_fast_clock_aging [expr {$corner eq "ff"}]
+        if {$corner eq "ff"} {
+            set channel [open $path a]
+            puts $channel "ff     late clock cell derate $::grade_fast_clock_late"
+            close $channel
+        }
         foreach {side check} {max setup min hold} {
             with_output_to_variable text \
                 [list report_checks -path_delay $side -corner $corner -format slack_only -digits 1]
@@ -17,6 +24,7 @@ proc report_corner_timing {path corners} {
             }
         }
     }
+    set_fast_clock_aging 0
     report_tns -max -digits 1 >> $path
     report_tns -min -digits 1 >> $path
 }
@@ -40,4 +48,27 @@ proc count_drc_markers {path} {
     set count [regexp -all -line {^\s*violation type} [read $channel]]
     close $channel
     return $count
+}
+
+# Worst slew over the pins of the clock trees, taken over the loaded corners (SS is the slowest),
+# and how many pins are over aim.
+proc report_clock_pin_slew {path nets aim} {
+    set pins [get_pins -of_objects [get_nets [lmap net $nets {$net getName}]]]
+    set highest 0.0
+    set highest_pin ""
+    set over 0
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {$slew > $highest} {
+            set highest $slew
+            set highest_pin [get_full_name $pin]
+        }
+        if {$slew > $aim} {
+            incr over
+        }
+    }
+    set channel [open $path w]
+    puts $channel [format "clock pin slew %.1f ps at %s, %d of %d pins over %s ps" \
+        $highest $highest_pin $over [llength $pins] $aim]
+    close $channel
 }

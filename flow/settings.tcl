@@ -2,6 +2,11 @@
 set utilization 0.53                        ;# cells and macros over the core, at the floorplan
 set aspect 1.4                              ;# core width over height
 set core_margin 2.16                        ;# die edge to core, eight rows
+
+# The outline was fixed at RTL freeze from the frozen netlist at 53% and 1.4:1, so a later
+# netlist keeps it. The die is 245.106 x 176.310 um.
+set core_width 240.786                      ;# um, 4,459 sites
+set core_height 171.990                     ;# um, 637 rows
 set macro_halo 2.0                          ;# rows are cut back this far around every macro
 set pin_channel 20.0                        ;# free width in front of a macro's pin edge
 set output_strip 20.0                       ;# east of the last tile, for the drain and output registers
@@ -12,7 +17,8 @@ set tap_distance 25
 
 # CLOCK TREE
 set clock_max_skew 40                       ;# ps, the whole tree with its routing reserve
-set clock_max_slew 50                       ;# ps aim at SS, under the 60 ps limit on clock pins
+set clock_max_slew 50                       ;# ps aim of the tree builder at SS
+set clock_size_aim 45                       ;# ps at SS on estimates after the SRAM taps, for 55 ps extracted
 set clock_cluster_diameter 30               ;# um, so that no leaf net reaches around a macro
 set sram_tap_levels 3                       ;# tree stages by which an SRAM's clock leads its registers
 set sram_tap_buffer BUFx10_ASAP7_75t_R      ;# the family that the tree builder keeps to

@@ -4,7 +4,8 @@ SIGNOFF_FLAGS ?=
 ROUTED_PICTURE := doc/images/routed.png
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_MACROS := fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeram_256x128
-LAYOUT_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/checks.tcl flow/reports.tcl $(CONSTRAINTS)
+LAYOUT_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/checks.tcl flow/reports.tcl flow/clock_nets.tcl \
+	flow/extraction.tcl $(CONSTRAINTS) $(GRADE_DIR)/grade.tcl
 
 .PHONY: cts route eco final gds routed-picture clock-checks check-clock-slew check-trunk-layers \
 	clock-check-tests signoff
@@ -29,8 +30,7 @@ $(FLOW_DIR)/5_route.odb: $(STAMP_DIR)/route.sha
 	@cat $(FLOW_DIR)/5_route_summary.txt
 
 $(FLOW_DIR)/6_eco.odb: $(STAMP_DIR)/eco.sha
-	FLOW_OUT_DIR=$(FLOW_DIR) FLOW_SIGNOFF_DIR=$(SIGNOFF_DIR) \
-	  $(call place_and_route,flow/eco.tcl,$(FLOW_DIR),$(FLOW_DIR)/6_eco.log)
+	FLOW_OUT_DIR=$(FLOW_DIR) $(call place_and_route,flow/eco.tcl,$(FLOW_DIR),$(FLOW_DIR)/6_eco.log)
 	@cat $(FLOW_DIR)/6_eco_summary.txt
 
 $(FLOW_DIR)/final.odb: $(STAMP_DIR)/final.sha
