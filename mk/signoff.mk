@@ -119,4 +119,7 @@ signoff: $(FLOW_DIR)/final.gds $(ROUTED_PICTURE)
 	-$(MAKE) --no-print-directory own-checks OWN_NETLIST=$(FLOW_DIR)/final.v OWN_DEF=$(FLOW_DIR)/final.def \
 	  OWN_SPEF=$(SIGNOFF_DIR)/parasitics/TT.spef > build/signoff/own_checks.log 2>&1; echo $$? > $(CHECK_DIR)/own_checks_status
 	@tail -12 build/signoff/own_checks.log
-	@test "$$(cat build/signoff/status $(CHECK_DIR)/clock_slew_status $(CHECK_DIR)/trunk_layers_status $(CHECK_DIR)/own_checks_status)" = "$$(printf '0\n0\n0\n0')"
+	-$(MAKE) --no-print-directory views > build/signoff/views.log 2>&1; echo $$? > build/signoff/views_status
+	@tail -3 build/signoff/views.log
+	@test "$$(cat build/signoff/status $(CHECK_DIR)/clock_slew_status $(CHECK_DIR)/trunk_layers_status \
+	  $(CHECK_DIR)/own_checks_status build/signoff/views_status)" = "$$(printf '0\n0\n0\n0\n0')"
