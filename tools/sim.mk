@@ -1,19 +1,19 @@
 # FOUR-STATE RUNS
 # Poppy runs the same bench in four states, so unknown control outputs after
-# reset show up here and not in Verilator. POPPY_START=random gives a random
+# reset show up here and not in Verilator. FOUR_STATE_START=random gives a random
 # two-state start of the design instead of X.
 POPPY ?= poppy
-POPPY_START ?=
-POPPY_FLAGS := --timescale 1ns/1ps $(if $(POPPY_START),--two-state=random:$(TB_SEED) --two-state-module keila_dnp)
+FOUR_STATE_START ?=
+POPPY_FLAGS := --timescale 1ns/1ps $(if $(FOUR_STATE_START),--two-state=random:$(TB_SEED) --two-state-module keila_dnp)
 
-.PHONY: sim-poppy
+.PHONY: sim-four-state
 
-sim-poppy:
+sim-four-state:
 	@mkdir -p $(TB_DIR)
 	@$(POPPY) sim -f rtl/files.f $(wildcard tb/models/*.v) $(TB_CELLS) tb/keila_dnp_tb.sv \
 	  --top keila_dnp_tb --seed $(TB_SEED) $(POPPY_FLAGS) \
-	  +test=$(RUN) +seed=$(TB_SEED) +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/poppy_$(RUN).log 2>&1; \
-	  grep -E "^(ERROR|FIGURE)" $(TB_DIR)/poppy_$(RUN).log | head -20; \
-	  echo "$(RUN) (four-state): $$(grep -E '^BENCH (PASS|FAIL)' $(TB_DIR)/poppy_$(RUN).log | tail -1)"; \
-	  test "$$(grep -E '^BENCH ' $(TB_DIR)/poppy_$(RUN).log | tail -1)" = "BENCH PASS" \
-	    && ! grep -q "BENCH FAIL" $(TB_DIR)/poppy_$(RUN).log
+	  +test=$(RUN) +seed=$(TB_SEED) +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/four_state_$(RUN).log 2>&1; \
+	  grep -E "^(ERROR|FIGURE)" $(TB_DIR)/four_state_$(RUN).log | head -20; \
+	  echo "$(RUN) (four-state): $$(grep -E '^BENCH (PASS|FAIL)' $(TB_DIR)/four_state_$(RUN).log | tail -1)"; \
+	  test "$$(grep -E '^BENCH ' $(TB_DIR)/four_state_$(RUN).log | tail -1)" = "BENCH PASS" \
+	    && ! grep -q "BENCH FAIL" $(TB_DIR)/four_state_$(RUN).log
