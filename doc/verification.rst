@@ -271,8 +271,8 @@ Running
      - one Verilator run, log in ``build/tb/name.log``
    * - ``make sim-all``
      - the nine runs
-   * - ``make sim-poppy RUN=name``
-     - the same run in four states (``POPPY_START=random`` for a random
+   * - ``make sim-four-state RUN=name``
+     - the same run in four states (``FOUR_STATE_START=random`` for a random
        start); the target lives with the other tool files in ``tools/``
 
 Results
