@@ -31,7 +31,7 @@ final layout we set the netlist and DEF:
      - used by
    * - ``OWN_NETLIST``
      - ``build/flow/3_place.v``
-     - scan-shift, xcheck, slvt-share
+     - scan-shift, xcheck, slvt-share, idle-power (the netlist of ``OWN_DEF``)
    * - ``OWN_DEF``
      - ``build/flow/3_place.def``
      - idle-power, utilization-clocks
@@ -99,28 +99,44 @@ Idle against full-load power (``idle-power``)
 The windows are those of the workload run, as the interface specification
 defines them in its section Rate: full load from ``load_start_ns`` to
 ``load_end_ns``, idle from ``idle_start_ns`` to ``idle_end_ns``. The limit is
-the specification's 15% of full-load standard-cell power.
+the specification's 15% of full-load standard-cell power, where standard cells
+include the clock network.
 
-A gate-level run of the workload takes about an hour per window at this size
-(8 s per simulated microsecond on four threads), so we use RTL activity
-instead, and the figures are estimates:
+Each window is measured twice, with activity from gate-level runs of the
+layout's netlist and from RTL runs, and the check fails if either ratio is over
+the limit. The gate-level figure is the one to quote.
 
 #. The workload runs on the RTL once to print its windows, and then once per
    window with the activity of every signal written as SAIF.
+#. The same workload runs on the netlist, once per window. The idle run must
+   pass and print the same windows as the RTL run.
 #. The design is read from the DEF at the typical corner (TT Liberty of all
    three flavours) with the functional constraints.
-#. Ports and macro pins take their activity from the SAIF. Every flop output
-   takes the activity of its register by name, inverted in duty for QN. Each
-   root clock gate passes its ``gated_clock`` activity to every pin of its tree
-   down to the clock pins, so that gated clocks are not taken as free-running.
-#. All other pins get the activity that the power engine propagates through
-   the cell functions. Glitches are not counted.
-#. Standard-cell power is the total less the macro and pad groups. The script
-   fails if less than 90% of the flops find their register, or if an activity
-   file does not span its window to within 1%.
+#. With gate-level activity every signal net takes the toggles and duty of its
+   net in the SAIF. The script fails if fewer than 99% of the nets are found.
+#. With RTL activity, ports and macro pins take their activity from the SAIF,
+   every flop output that of its register by name (inverted in duty for QN),
+   and each root clock gate passes its ``gated_clock`` activity to every pin of
+   its tree. All other pins get the activity that the power engine propagates
+   through the cell functions. The script fails if fewer than 90% of the flops
+   find their register.
+#. The duty is taken over the time that a signal is known, because the SRAM
+   models drive X on their read data between reads.
+#. Standard-cell power is the total less the macro and pad groups. Each
+   activity file must span its window to within 1%.
 
-Limit: propagated activity assumes independent inputs, and glitch power is
-left out. Without ``OWN_SPEF`` the nets carry placement estimates.
+Recording activity slows a gate-level run from its start, not from the window
+on: the whole workload runs in 15 s on the netlist without it, and at about 3 s
+per simulated microsecond with it. A short slice of a window would therefore
+cost nearly as much as the window, so each run records its window whole. The
+idle run took 7 min 14 s alone on four threads, and the two runs took 8 min
+33 s side by side on two threads each (``make -j2 OWN_SIM_THREADS=2``).
+
+Limit: the gate-level run has no cell delays, so glitch power is left out, and
+toggles into and out of X on the SRAM read data are not counted (1,665 nets at
+full load). The RTL figure assumes independent inputs wherever it propagates.
+Macro power rests on the SRAMs' typical-only Liberty and is an estimate.
+Without ``OWN_SPEF`` the nets carry placement estimates.
 
 Utilization and clocks (``utilization-clocks``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,7 +176,10 @@ takes it from ``tests/cases``, and passes only if the check fails on it.
      - 97.1% SLVT, SLVT FAIL
    * - idle-power
      - ``own_idle_power_high.txt``: an idle report of 1,000 mW
-     - IDLE POWER FAIL
+     - idle at 1,566% of full load, IDLE POWER FAIL
+   * - idle-power
+     - the RTL activity of the load window given as gate-level activity
+     - 218 of 113,690 nets found, the power script stops
    * - utilization-clocks
      - a DEF that does not exist
      - the layout tool stops on the missing file
@@ -193,6 +212,12 @@ from the same checkout.
    * - idle-power (estimate)
      - 2.84 against 57.48 mW, 4.9%
      - 3.83 against 61.99 mW, 6.2%
+   * - idle-power, ``final_4``, RTL activity
+     - not run
+     - 4.30 against 63.84 mW, 6.7%
+   * - idle-power, ``final_4``, gate-level activity
+     - not run
+     - 4.30 against 53.58 mW, 8.0%
    * - flops named by the activity
      - 100%
      - 100%
@@ -206,8 +231,11 @@ from the same checkout.
      - no tree yet
      - 235 to 264 ps (rise)
 
-Each gate-level run takes under 10 s. The three RTL workload runs of
-idle-power and its two power reports take about 40 s together.
+The scan and four-state runs take under 10 s each. The three RTL workload runs
+of idle-power and its power reports take about 40 s together, and its two
+gate-level workload runs about 8.5 minutes side by side. The ``final_4`` rows
+were run on that layout's netlist, DEF and TT extraction, with the RTL and
+testbench of commit ``d8465bd``, the same as at the RTL freeze.
 
 The xcheck miss is in the RTL, not in the netlist: the same test on the RTL
 gives the same counts. The output register ``out_beat`` of the drain has no
@@ -220,9 +248,8 @@ the RTL.
 Not checked
 -----------
 
-- The power figures rest on RTL activity and placement-estimated parasitics,
-  and the macros have typical-only Liberty. A gate-level activity run of both
-  windows was not made.
+- The gate-level power figures leave out glitches, and the macros have
+  typical-only Liberty. The placed layout has no gate-level power figure.
 - The scan test does not cover capture, lockup or shift timing, which the
   timing check of the shift mode covers.
 - The clock report reads placement-estimated parasitics until a SPEF is

@@ -53,10 +53,9 @@ slvt-share: $(OWN_NETLIST)
 	@$(call slvt_share,$(OWN_NETLIST),$(OWN_DIR)/slvt_share.txt)
 
 # IDLE AGAINST FULL-LOAD POWER
-# A gate-level run of the workload takes about an hour per window, so the activity comes from
-# RTL runs of the same workload in OWN_RTL_DIR, which must hold the RTL, testbench and cases
-# that the netlist was built from. The first run gives the windows, the next two the activity
-# of each window.
+# Each window is measured twice, with activity from RTL runs and from gate-level runs of the
+# layout's netlist. OWN_RTL_DIR must hold the RTL, testbench and cases that the netlist was built
+# from. The first RTL run gives the windows, the next two the RTL activity of each window.
 OWN_RTL_DIR ?= .
 OWN_POWER_DIR := $(OWN_DIR)/power
 OWN_POWER_LOAD := $(OWN_POWER_DIR)/$(basename $(notdir $(OWN_DEF)))_load.txt
@@ -90,18 +89,56 @@ $(OWN_POWER_DIR)/idle.saif: $(OWN_POWER_DIR)/windows.log
 	  if [ -z "$$from" ]; then echo "idle-power: no idle window in $<"; exit 1; fi; \
 	  $(call run_workload,$(@D)/idle.log,$(call activity_options,$(abspath $@),$$from,)) && test -s $@
 
-# $(call report_power,SAIF,WINDOW,OUT)
+# GATE-LEVEL ACTIVITY
+# The same workload runs on the layout's netlist and records each window whole. Recording slows
+# the whole run rather than the window alone, so a short slice of a window would cost nearly as
+# much: each run takes about 7 minutes on four threads. The idle run must print the RTL run's
+# windows, or the netlist does not behave as the RTL that gave them.
+OWN_GATE_DIR := $(OWN_DIR)/gate
+OWN_GATE_FILES = $(abspath $(OWN_CELLS) $(OWN_NETLIST))
+OWN_GATE_LOAD := $(OWN_POWER_DIR)/$(basename $(notdir $(OWN_DEF)))_gate_load.txt
+OWN_GATE_IDLE := $(OWN_POWER_DIR)/$(basename $(notdir $(OWN_DEF)))_gate_idle.txt
+OWN_GATE_RUN := $(OWN_GATE_DIR)/$(basename $(notdir $(OWN_NETLIST)))
+
+$(OWN_GATE_RUN)_load.saif: $(OWN_POWER_DIR)/windows.log $(OWN_CELLS) $(OWN_NETLIST)
+	@mkdir -p $(@D)
+	@from=$(call window_ps,load_start_ns); to=$(call window_ps,load_end_ns); \
+	  if [ -z "$$from" ] || [ -z "$$to" ]; then echo "idle-power: no load window in $<"; exit 1; fi; \
+	  $(call simulate_netlist_bench,$(OWN_RTL_DIR),$(OWN_GATE_FILES),$(@:.saif=.log),$(OWN_WORKLOAD_ARGS) \
+	    $(call activity_options,$(abspath $@),$$from,$$to)); \
+	  ! grep -E "^ERROR|BENCH FAIL" $(@:.saif=.log) && test -s $@
+
+$(OWN_GATE_RUN)_idle.saif: $(OWN_POWER_DIR)/windows.log $(OWN_CELLS) $(OWN_NETLIST)
+	@mkdir -p $(@D)
+	@from=$(call window_ps,idle_start_ns); \
+	  if [ -z "$$from" ]; then echo "idle-power: no idle window in $<"; exit 1; fi; \
+	  $(call simulate_netlist_bench,$(OWN_RTL_DIR),$(OWN_GATE_FILES),$(@:.saif=.log),$(OWN_WORKLOAD_ARGS) \
+	    $(call activity_options,$(abspath $@),$$from,)); \
+	  status=$$?; grep -E "^(ERROR|BENCH)" $(@:.saif=.log) | head -5; \
+	  test $$status -eq 0 && test "$$(grep -E '^BENCH ' $(@:.saif=.log) | tail -1)" = "BENCH PASS" || exit 1; \
+	  grep -E "^FIGURE (load|idle)_" $(@:.saif=.log) > $(@:.saif=_windows.txt); \
+	  if ! grep -E "^FIGURE (load|idle)_" $< | cmp -s - $(@:.saif=_windows.txt); then \
+	    echo "idle-power: the netlist's workload windows differ from the RTL's"; exit 1; fi; \
+	  test -s $@
+
+# $(call report_power,SAIF,WINDOW,OUT,ACTIVITY)
 report_power = OWN_DEF=$(OWN_DEF) OWN_SPEF=$(OWN_SPEF) OWN_SAIF=$(1) OWN_WINDOW=$(2) OWN_OUT=$(3) \
-	$(call layout_report,scripts/power.tcl,$(3:.txt=_power.log))
+	OWN_ACTIVITY=$(4) $(call layout_report,scripts/power.tcl,$(3:.txt=_power.log))
 
 $(OWN_POWER_LOAD): $(OWN_POWER_DIR)/load.saif $(OWN_DEF) scripts/power.tcl
-	$(call report_power,$<,load,$@)
+	$(call report_power,$<,load,$@,rtl)
 
 $(OWN_POWER_IDLE): $(OWN_POWER_DIR)/idle.saif $(OWN_DEF) scripts/power.tcl
-	$(call report_power,$<,idle,$@)
+	$(call report_power,$<,idle,$@,rtl)
 
-idle-power: $(OWN_POWER_LOAD) $(OWN_POWER_IDLE)
-	@tclsh scripts/power_ratio.tcl $^ $(OWN_POWER_DIR)/windows.log $(OWN_IDLE_POWER_MAX_PCT) \
+$(OWN_GATE_LOAD): $(OWN_GATE_RUN)_load.saif $(OWN_DEF) scripts/power.tcl
+	$(call report_power,$<,load,$@,gate)
+
+$(OWN_GATE_IDLE): $(OWN_GATE_RUN)_idle.saif $(OWN_DEF) scripts/power.tcl
+	$(call report_power,$<,idle,$@,gate)
+
+idle-power: $(OWN_POWER_LOAD) $(OWN_POWER_IDLE) $(OWN_GATE_LOAD) $(OWN_GATE_IDLE)
+	@tclsh scripts/power_ratio.tcl $(OWN_POWER_DIR)/windows.log $(OWN_IDLE_POWER_MAX_PCT) $^ \
 	  > $(OWN_POWER_DIR)/idle_power.txt; status=$$?; cat $(OWN_POWER_DIR)/idle_power.txt; exit $$status
 
 # UTILIZATION AND CLOCKS
@@ -133,10 +170,15 @@ own-tests: $(OWN_CELLS) $(OWN_NETLIST) $(OWN_POWER_LOAD)
 	@if ( $(call slvt_share,$(OWN_TEST_DIR)/slvt_swap.v,$(OWN_TEST_DIR)/slvt_swap.txt) ) > /dev/null; \
 	  then echo "slvt-share accepted a netlist above the cap"; exit 1; \
 	  else grep "SLVT FAIL" $(OWN_TEST_DIR)/slvt_swap.txt; fi
-	@if tclsh scripts/power_ratio.tcl $(OWN_POWER_LOAD) tests/cases/own_idle_power_high.txt \
-	  $(OWN_POWER_DIR)/windows.log $(OWN_IDLE_POWER_MAX_PCT) > $(OWN_TEST_DIR)/idle_power_high.txt; \
+	@if tclsh scripts/power_ratio.tcl $(OWN_POWER_DIR)/windows.log $(OWN_IDLE_POWER_MAX_PCT) \
+	  $(OWN_POWER_LOAD) tests/cases/own_idle_power_high.txt > $(OWN_TEST_DIR)/idle_power_high.txt; \
 	  then echo "idle-power accepted idle power above the limit"; exit 1; \
-	  else grep "IDLE POWER FAIL" $(OWN_TEST_DIR)/idle_power_high.txt; fi
+	  elif ! grep -q "^IDLE POWER FAIL: idle standard-cell power is above" $(OWN_TEST_DIR)/idle_power_high.txt; \
+	  then echo "idle-power failed, but not on the ratio"; cat $(OWN_TEST_DIR)/idle_power_high.txt; exit 1; \
+	  else grep -E "^idle over|IDLE POWER FAIL" $(OWN_TEST_DIR)/idle_power_high.txt; fi
+	@if $(call report_power,$(OWN_POWER_DIR)/load.saif,load,$(OWN_TEST_DIR)/gate_from_rtl.txt,gate) \
+	  > /dev/null; then echo "idle-power took RTL activity as a gate-level run"; exit 1; \
+	  else grep "^ERROR" $(OWN_TEST_DIR)/gate_from_rtl_power.log; fi
 	@if OWN_DEF=$(OWN_TEST_DIR)/missing.def OWN_SPEF= OWN_OUT=$(OWN_TEST_DIR)/utilization_missing.txt \
 	  $(call layout_report,scripts/utilization_clocks.tcl,$(OWN_TEST_DIR)/utilization_missing.log) > /dev/null; \
 	  then echo "utilization-clocks ran without a layout"; exit 1; \
