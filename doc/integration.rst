@@ -1,0 +1,508 @@
+keila-dnp integration notes
+===========================
+
+keila_dnp is a flat hard block on ASAP7 with eleven SRAM macros inside. It takes depth frames
+and configuration on a 64-bit AXI4-Stream clocked by ``clk_in`` and returns the vertex and
+normal pyramid on a 128-bit AXI4-Stream clocked by ``clk_core``. The die is 245.106 x 176.310
+um, with the core 2.16 um (eight rows) inside the die edge on every side. The block is not
+signed off yet, and the items that are still open are listed at the end.
+
+Figures that come from a layout are those of run ``final_4``, the layout of the fourth whole
+sign-off run (commit ``24c32be``). They will change with the next layout run. Figures that rest
+on the SRAM macros' typical-only models are marked as estimates.
+
+Pins
+----
+
+The input stream sits on the west edge above the filter-row memories, the output stream on the
+east edge beside the drain, and clocks, resets and scan on the south edge. Signal pins are
+0.084 x 0.024 um shapes at the die edge, at a pitch of 0.192 um or more. The positions below
+count from the die's lower left corner along the edge and were read from the final DEF of
+``final_4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 8 8 8 22
+
+   * - pin
+     - direction
+     - count
+     - side
+     - layer
+     - position along the edge (um)
+   * - ``s_axis_tdata[63:0]``
+     - in
+     - 64
+     - west
+     - M4
+     - 136.28 to 148.38
+   * - ``s_axis_tlast``, ``s_axis_tready`` (out), ``s_axis_tuser[1:0]``, ``s_axis_tvalid``
+     - in
+     - 5
+     - west
+     - M4
+     - 148.57 to 149.34
+   * - ``m_axis_tdata[127:0]``
+     - out
+     - 128
+     - east
+     - M4
+     - 17.82 to 42.20
+   * - ``m_axis_tdest[1:0]``, ``m_axis_tlast``, ``m_axis_tready`` (in), ``m_axis_tvalid``
+     - out
+     - 5
+     - east
+     - M4
+     - 42.40 to 43.16
+   * - ``clk_in``
+     - in
+     - 1
+     - south
+     - M5
+     - 15.13
+   * - ``rst_in_n``
+     - in
+     - 1
+     - south
+     - M5
+     - 20.12
+   * - ``scan_in[7:0]``
+     - in
+     - 8
+     - south
+     - M5
+     - 49.12 to 108.64
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - M5
+     - 108.25
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     - south
+     - M5
+     - 108.83 to 110.17
+   * - ``clk_core``
+     - in
+     - 1
+     - south
+     - M5
+     - 116.12
+   * - ``rst_core_n``
+     - in
+     - 1
+     - south
+     - M5
+     - 117.28
+   * - ``VDD``, ``VSS``
+     - supply
+     - 2
+     - top
+     - M9
+     - straps over the die, see `Supply and IR drop`_
+
+``tclsh scripts/pin_map.tcl DEF`` prints this table from any DEF of the block.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - relation
+   * - ``clk_core``
+     - 943 ps (1.06 GHz)
+     - core PLL
+     - none to ``clk_in``
+   * - ``clk_in``
+     - 1,666 ps (600 MHz)
+     - depth front end
+     - asynchronous to ``clk_core``
+   * - both, scan shift
+     - 10 ns (100 MHz)
+     - tester
+     - in phase in our scan test
+
+The constraints carry 28 ps of setup and 8 ps of hold uncertainty on every clock. Inside the
+block the only paths between the clocks are the input FIFO's Gray pointers, its clear handshake,
+the words that the pointers qualify and the reset synchronizers. They are bounded to 943 ps and
+have no hold check.
+
+Insertion delay at SS without derates, on the extracted ``final_4`` layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - earliest sink (ps)
+     - latest sink (ps)
+     - note
+   * - ``clk_core``
+     - 266.3
+     - 407.5
+     - both at SRAM clock pins, which have taps of their own
+   * - ``clk_in``
+     - 174.5
+     - 184.9
+     - FIFO registers
+
+Port budgets
+------------
+
+External delays count from the mean clock arrival at the block's port registers, not from the
+clock pin, so the block's insertion delay is already taken out. The top must meet the outside
+figure from its own register to the pin, counting its clock skew against the block's port
+registers. The block's part is the rest of the period less uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 10 16 32
+
+   * - ports
+     - clock
+     - mode
+     - outside the block
+     - inside the block
+   * - ``s_axis_tdata``, ``tuser``, ``tlast``, ``tvalid`` (in)
+     - ``clk_in``
+     - func
+     - 750 ps
+     - 888 ps to the FIFO's write registers
+   * - ``s_axis_tready`` (out)
+     - ``clk_in``
+     - func
+     - 750 ps
+     - 888 ps
+   * - ``m_axis_tdata``, ``tdest``, ``tlast``, ``tvalid`` (out)
+     - ``clk_core``
+     - func
+     - 470 ps
+     - 445 ps
+   * - ``m_axis_tready`` (in)
+     - ``clk_core``
+     - func
+     - 380 ps
+     - 535 ps
+   * - ``scan_in``, ``scan_out``
+     - own chain clock
+     - func
+     - 188.6 ps
+     - the rest of the period
+   * - stream ports
+     - as above
+     - shift
+     - as in func
+     - 
+   * - ``scan_in``, ``scan_out``
+     - own chain clock
+     - shift
+     - 2.0 ns
+     - 8.0 ns less uncertainty
+   * - ``rst_core_n``, ``rst_in_n``
+     - none
+     - func
+     - 
+     - 943 ps to every reset synchronizer, no hold check
+
+Every input is timed as driven by a BUFx4_ASAP7_75t_R and every output into 4 fF. The
+constraints give the ``clk_in`` scan chain a fifth of its own period in func mode (333 ps),
+while the sign-off configuration budgets every scan port at 188.6 ps, and the block meets the
+tighter figure. Minimum input and output delays are 0 ps on every port. The hand-off SDC of
+each mode holds these budgets with the clock tree's reference pins named, so it can be read
+without this repository.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_in_n`` are active low and may be asserted at any time, without regard
+to either clock. Inside, each goes to a reset synchronizer in its own domain (asynchronous
+assertion, two-flop release) and through a plain two-flop synchronizer into the other domain.
+Both clocks must run while a reset is asserted.
+
+The minimum length is the interface specification's (section Resets): 16 ``clk_core`` cycles or
+8 ``clk_in`` cycles, whichever is longer, for each reset. At the nominal clocks that is 15.1 ns.
+``rst_core_n`` alone clears the whole core and empties the FIFO. ``rst_in_n`` alone clears the
+input side and keeps the configuration and the output. ``s_axis_tready`` rises again only after
+both resets have ended and the FIFO has been cleared on both sides, and ``m_axis_tvalid`` can
+rise from the first ``clk_core`` edge after ``rst_core_n`` ends.
+
+Scan
+----
+
+Full scan uses eight chains, stitched by location after the first global placement. Each chain
+stays on one clock. ``scan_en`` is 0 in functional operation and 1 for shift, where both clocks
+run at 100 MHz. The chain lengths are those of the stitch record of ``final_4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ``scan_in`` / ``scan_out`` bit
+     - clock
+     - flops
+     - returns the pattern
+   * - 0 to 5
+     - 0 to 5
+     - ``clk_core``
+     - 2,687 each
+     - inverted
+   * - 6
+     - 6
+     - ``clk_core``
+     - 2,688
+     - as shifted in
+   * - 7
+     - 7
+     - ``clk_in``
+     - 560
+     - as shifted in
+
+The scan flops (SDFH) have only an inverted output, so a chain of odd length returns its
+pattern inverted. The reset synchronizers and the two port handshake registers
+(``s_axis_tready``, ``m_axis_tvalid``) are cleared asynchronously and stay off the chains. Our
+scan test shifts a random pattern through every chain of the netlist at gate level, without
+timing, so it shows the order and connection of the chains. Shift timing is closed in the
+shift mode. No test patterns (ATPG) have been made.
+
+Clock gating
+------------
+
+Five root clock gates (ICG cells) sit just north of the ``clk_core`` pin. They gate the window
+and filter, the shared reciprocal unit, the normals, the downsampler and the tile writers. The
+ingress, the drain, the tile SRAMs and the enable logic stay on the free clock. Each enable is
+registered by a flop beside its gate and rises two cycles before its unit's first access of a
+frame. It falls when the frame's last pair is written and the pipeline is idle. Every enable is
+forced on while ``rst_core_n`` is asserted, and the gates' SE pins take ``scan_en``, so every
+gated clock runs during shift. The top sees no gated clock at the pins.
+
+Supply and IR drop
+------------------
+
+``VDD`` and ``VSS`` are on M9 only, as vertical straps 1.6 um wide that run the core height
+(172.0 um). There are 11 ``VDD`` straps and 12 ``VSS`` straps, each at a pitch of 21.6 um, and
+every ``VDD`` strap lies 2.6 um east of a ``VSS`` strap. Below them, M8 straps cross the die at the
+same pitch, sparse M7 straps carry the vias from M6 to M8, M5 and M6 straps run over cells and
+macros, and M1 and M2 carry the followpins. The chip's grid must connect to the M9 straps.
+
+The specification allows 2.5% static drop per rail. The sign-off run of ``final_4`` read the
+block's own drop at TT (0.7 V) with ideal supplies at its M9 pins. The macros enter it with the
+specification's figure per macro (2.0 mW for a 256x128, 1.5 mW for a 256x64 or 128x64, 1.0 mW
+for a 256x32), so the drop is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - worst at
+   * - ``VDD``
+     - 1.79% (12.5 mV)
+     - ``u_down.u_lvl1_row.u_macro``
+   * - ``VSS``
+     - 1.87% (13.1 mV)
+     - ``u_down.u_lvl1_row.u_macro``
+
+The drop of the chip's grid up to the block's pins adds to these. If the chip holds 2.5% at the
+block's cells, its own grid may drop at most 0.71% (5.0 mV) on ``VDD`` and 0.63% (4.4 mV) on
+``VSS`` at the block's straps. A larger share for the chip needs a stronger block grid.
+
+Abstract
+--------
+
+The LEF abstract blocks M1 to M7 over the whole die. On M8 it blocks only the block's own
+supply straps, so the top can route M8 between them, and M9 is free except for the supply
+pins. The abstract has no halo around the outline. Inside, every macro has a 2 um halo and a
+20 um channel in front of its pin edge, and the core keeps 2.16 um from the die edge, so no
+cell of the block reaches the outline.
+
+Operating conditions and grade
+------------------------------
+
+The block is closed to the program's long-life grade. The grade is derived from the installed
+kit by a script and only tightens the kit's rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - conditions
+     - used for
+   * - SS
+     - 0.63 V, 100 C
+     - setup and hold, with 5% OCV and 3% aging on every cell (late derate 1.08, early 0.95), nets
+       0.95 and 1.05, SRAMs a further 10%
+   * - FF
+     - 0.77 V, 0 C
+     - hold, with 3% more late derate on clock cells (1.11), which slows the capture clock
+   * - TT
+     - 0.7 V, 25 C
+     - power and IR drop
+
+Other rules of the grade are a maximum transition of 60 ps on clock nets and 90 ps on data
+nets, clock trunks on M6 and M7 only, at most 35% SLVT cells, and the kit's dont-use list
+(``*x1p*_ASAP7*``, ``*xp*_ASAP7*``, ``SDF*``, ``ICG*``) with FAx1 added in each flavour. The
+root clock gates are instantiated and kept, so ``ICG*`` on the list only stops synthesis from
+adding gates of its own.
+
+Grade set-up script
+~~~~~~~~~~~~~~~~~~~
+
+``flow/grade.tcl`` is delivered with the block, so the chip can derive the same grade from its
+own copy of the kit.
+
+.. code-block:: sh
+
+   tclsh flow/grade.tcl flow/grade_targets.tcl build/grade
+
+Inputs:
+
+- the targets file (``flow/grade_targets.tcl``): derates, the SRAM margin, the FF clock aging,
+  the transition limits, the threshold flavours and SLVT cap, the base dont-use list and the
+  self-load slew bound
+- the kit's platform settings (``config.mk``, its ``DONT_USE_CELLS``) and its SS Liberty of every
+  listed flavour, found under ``$FLOW_HOME``
+
+Outputs, in the given folder:
+
+- ``grade.tcl``, the Tcl variables that the constraints and the flow source: early and late
+  derates for cells and nets, the SRAM derates, the late derate for FF clocks, the transition
+  limits for data and clock, the threshold flavours, the SLVT cap and the dont-use list
+- ``dont_use.txt``, the dont-use list one entry a line
+- ``self_load_slew.txt``, each cell's slew into its own largest input at SS
+
+The script only tightens the kit. It stops with ``GRADE ERROR`` lines and a non-zero exit,
+writing nothing, when a kit dont-use entry is missing from the list, a transition limit is
+above the Liberty's (320 ps), the self-load bound is above the data limit, an early derate is
+above 1.0 or a late one below it, the SRAM margin or the aging is negative, or the SLVT cap lies
+outside 0 to 1. It adds every cell that cannot drive a copy of its own largest input within
+90 ps at SS. ``make flow-tests`` runs it on ``tests/cases/grade_loose.tcl``, which drops
+``ICG*`` and sets a 400 ps data limit, and passes only when the script fails::
+
+   GRADE ERROR: kit dont-use entry ICG* is missing from the grade's list
+   GRADE ERROR: max transition on data paths (400 ps) is above the Liberty's 320 ps
+   GRADE FAIL: 2 value(s) would loosen the kit
+
+Power
+-----
+
+We give power at TT on the final netlist and layout of ``final_4`` with its TT extraction, on
+the two windows of the workload run (interface specification, section Rate). Full load runs
+from the last level-0 pair of the first frame to that of the third, 93.1 us of two back-to-back
+256 x 64 frames. Idle is 5 us with both clocks running and no frame, starting 2 us after the
+last output pair.
+
+The activity comes from two runs of the same workload, and both are given:
+
+- gate level: the workload on the final netlist, zero delay, every net annotated. This is the
+  figure to use. Glitches are left out.
+- RTL: flops and gated clocks take their register's activity by name, and the other pins a
+  propagated activity, so the standard-cell figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - activity
+     - window
+     - standard cells (mW)
+     - of which clock network (mW)
+     - macros (mW, estimate)
+     - total (mW, estimate)
+   * - gate level
+     - full load
+     - 53.58
+     - 10.70
+     - 32.86
+     - 86.44
+   * - gate level
+     - idle
+     - 4.30
+     - 1.45
+     - 9.98
+     - 14.28
+   * - RTL
+     - full load
+     - 63.84
+     - 10.70
+     - 32.86
+     - 96.70
+   * - RTL
+     - idle
+     - 4.30
+     - 1.45
+     - 9.98
+     - 14.28
+
+Standard cells include the clock network. Idle standard-cell power is 8.0% of full load on
+gate-level activity (6.7% on RTL activity), against the specification's limit of 15%. Macro
+power is the SRAMs' typical-only Liberty, which makes it and the totals estimates.
+
+At idle nothing but the free clock toggles, so both sources give the same figures. The
+standard cells then draw 2.8 mW in the clock pins of the flops on the free clock and 1.4 mW in
+the clock network. The macros draw 8.6 mW in the clock pins of the three tile SRAMs, which stay
+on the free clock, and 1.4 mW of leakage. On full load the RTL estimate is 19% above the
+gate-level figure, nine tenths of it in the combinational logic, where propagation takes the
+inputs of a cell as independent.
+
+The sign-off run's own power figure for the full-load window is 102.3 mW. It adds the
+specification's per-macro figures (17 mW in all) to the macros' Liberty power, and its standard
+cells come to 52.4 mW.
+
+Timing model
+------------
+
+The hand-off timing models (SS, TT and FF) and the SDC of each mode are written from the final
+layout. Note what the models leave out:
+
+- The port drivers. The models are written without the input driving cells, so the top adds
+  the delay of its own driver.
+- Scan shift. The models are of the functional mode, and the shift mode is given by its SDC.
+- Corner-specific wires. The kit has one set of extraction rules, so all three corners use the
+  same parasitics, and coupling capacitance is grounded.
+- SRAM timing beyond typical. The macros have typical-only Liberty with the grade's 10% derate
+  at every corner, so every model is an estimate.
+- The crossings inside the block and exceptions with ``-to`` or ``-through``. The crossings are
+  closed inside, and the hand-off SDC holds the only such exceptions, between the two clocks.
+- Power and IR drop. These are given in this note.
+
+Hand-off views
+--------------
+
+This section lists the views that ``make views`` writes and how each is read back.
+
+Open items
+----------
+
+The block is not signed off. The fourth whole sign-off run ended SIGNOFF OPEN on the rate goal
+alone, and one of our own checks misses its limit. Both are kept in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - item
+     - limit
+     - measured
+     - cause
+   * - cycles per kilopixel
+     - 2,500 (sign-off goal 3,000)
+     - 3,014
+     - The block is built with 9 filter taps, the setting nearest the cell estimate, and a
+       pixel then takes three cycles. The specification's limit assumes 13 taps.
+   * - clock slew at SS
+     - 60 ps
+     - 61.1 ps
+     - On the ``clk_core`` trunk buffer ``clkbuf_5_10__f_clk_core`` and the inputs of leaves 42
+       to 45, after the leaf drivers were made larger. TT reads 43.9 ps.
+
+Besides these:
+
+- Every figure that depends on the SRAM macros (their timing, the macro power and the IR drop)
+  is an estimate, because the macros have typical-only models.
+- Cells: 112,776 placed against the specification's estimate of about 50,000.
+- The power figures leave out glitches, and the gate-level run treats SRAM read data as unknown
+  between reads, so toggles on those nets are not counted (1,665 nets at full load).
