@@ -26,7 +26,7 @@ frozen at `8b087ad` (`doc/plan.rst`).
 | clock slew at every tree pin, SS | 60 ps | **61.1 ps (open)** | own check, `signoff_4` |
 | clock trunks on M6 and M7 only | all | 104 trunks, 0 off-layer | own check, `signoff_4` |
 | SLVT share | 35% | 2.6% | own check, `signoff_4` |
-| idle over full-load cell power | 15% | 6.7% (estimate, RTL activity) | own check, `signoff_4` |
+| idle over full-load cell power | 15% | 8.0% from gate-level activity (6.7% from RTL) | own check on the `final_4` layout |
 | static IR drop per rail | 2.5% | 1.87% | sign-off ir, `signoff_4` |
 | DRC, LVS, router markers | none | pass, pass, 0 | sign-off, `signoff_4` |
 | cycles per kilopixel | 2,500 | **3,014 (open, 9 taps)** | workload run, `runs/filter_taps.rst` |
@@ -45,6 +45,8 @@ limit assumes 13 taps.
   and the reference model are written.
 - `doc/design_review.rst`: the plan reviews and the tests that cover them.
 - `doc/verification.rst`: the testbench runs, coverage and mutants.
+- `doc/integration.rst`: the integration notes (pins, clocks, port budgets,
+  resets, scan, supply and IR drop, grade, power and open items).
 - `doc/signoff.rst`: the project's own sign-off checks.
 - `runs/`: one table of runs and a record of each run that decided something;
   `runs/signoff.csv` holds the recorded sign-off figures.
