@@ -469,10 +469,53 @@ layout. Note what the models leave out:
   closed inside, and the hand-off SDC holds the only such exceptions, between the two clocks.
 - Power and IR drop. These are given in this note.
 
+The FF model carries the fast corner's clock aging (a late clock cell derate of 1.11). The SDC
+files are written at SS without it, since the top applies its own corner's derates.
+
 Hand-off views
 --------------
 
-This section lists the views that ``make views`` writes and how each is read back.
+``make views`` writes the views of the routed block into ``build/views`` from the final
+database and reads each one back with the tool that takes it at the top. The target fails on
+the first view that does not read. ``make signoff`` runs it after the sign-off command, and
+``VIEWS_FLOW_DIR`` points it at another layout folder that holds ``final.odb``, ``final.def``
+and ``final.gds``. The whole run takes under a minute. ``make views-tests`` damages one view at
+a time and passes only if every readback then fails.
+
+======================================= =========================================================
+File                                    Contents
+======================================= =========================================================
+``keila_dnp.gds``                       Merged routed layout. The SRAM macros are empty cells.
+``keila_dnp.v``                         Final netlist without fill and tap cells, for timing
+                                        and simulation.
+``keila_dnp_physical.v``                Final netlist with fill and tap cells, for LVS.
+``keila_dnp.lef``                       Abstract with a 245.106 x 176.310 um outline and 223
+                                        signal pins. The input stream is on the west edge (M4),
+                                        the output stream on the east edge (M4), and clocks,
+                                        resets and scan on the south edge (M5). VDD and VSS are
+                                        the M9 straps. M1 to M7 are blocked over the whole
+                                        block, and M8 only on the supply straps.
+``keila_dnp_ss.lib``, ``_tt``, ``_ff``  Timing model of the functional mode, one corner each.
+``keila_dnp_ss.spef``, ``_tt``, ``_ff`` Parasitics from the flow's extraction, with the same
+                                        rules and via resistances as sign-off's.
+``keila_dnp_func.sdc``,                 Constraints of each mode as the timer writes them,
+``keila_dnp_shift.sdc``                 for the netlist view.
+======================================= =========================================================
+
+The kit has one set of extraction rules, so the three SPEF files hold the same wires. Their
+coupling is grounded, with no ``*CC`` entries, and their total net capacitance reads about 10%
+above the sign-off command's own extraction of the same layout (8% at the median net). The SDC
+files name each port delay's reference pin and need no other file. Times are in ps and
+capacitances in fF, as in the kit's Liberty.
+
+Readback checks:
+
+- The abstract is read under a wrapper that instantiates the block, and held to the routed die,
+  the netlist's ports, each pin's edge and layer, the supply layer and the blocked layers.
+- Each timing model is read under the same wrapper and must give setup and hold paths.
+- Both netlists are linked against the kit's cells and the SRAM views.
+- Each SDC is read on the netlist, and a name that matches nothing is an error.
+- The GDS is opened in KLayout and its cell count printed.
 
 Open items
 ----------
