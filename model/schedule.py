@@ -26,6 +26,7 @@ class Schedule:
         self.level2_from = 0    # first cycle in which slot 2 belongs to level 2
         self.switches = 0
         self.bubbles = 0
+        self.frame_gaps = []    # last pair of a frame to the first of the next
 
     def next_start(self, period):
         if self.last is None:
@@ -56,8 +57,10 @@ class Schedule:
                 self.bubbles += 1
 
         period = self.row_period(row)
-        for _ in range(self.width // 2):
+        for column in range(self.width // 2):
             start = self.next_start(period)
+            if row == 0 and column == 0 and self.last is not None:
+                self.frame_gaps.append(start - self.last)
             self.serve_level2(start, period, row % 2 == 0)
             self.last, self.period = start, period
 
@@ -66,6 +69,10 @@ class Schedule:
         if row % 4 == 3:
             self.pending += self.width // 4
 
+    # A frame's first pair follows the last pair of the frame before like any
+    # other pair. The window reads the flush rows itself, so the next frame's
+    # rows 0 and 1 load during the last two rows, and the tile credits charge
+    # a frame's unused places at its last reservation.
     def run_frame(self):
         for row in range(self.height):
             self.run_row(row)
@@ -92,6 +99,7 @@ def rate(taps, width, height, frames=3):
         "cycles_per_kilopixel": round(1000 * (ends[-1] - ends[0]) / pixels),
         "switches": schedule.switches,
         "bubbles": schedule.bubbles,
+        "frame_gap": max(schedule.frame_gaps, default=0),
         "tail": tail - ends[-1],
     }
 
@@ -106,12 +114,13 @@ def main():
     print(f"frame {args.width} x {args.height}, {args.frames} back-to-back frames,"
           f" rate from the end of frame 1 to the end of frame {args.frames}")
     print(f"{'taps':>4} {'periods':>8} {'gap':>4} {'cycles/frame':>13} {'cycles/kpixel':>14}"
-          f" {'switches':>9} {'tail':>5}")
+          f" {'switches':>9} {'frame gap':>10} {'tail':>5}")
     for taps in range(9, 14):
         result = rate(taps, args.width, args.height, args.frames)
         periods = "/".join(str(p) for p in result["periods"])
         print(f"{taps:>4} {periods:>8} {switch_gap(taps):>4} {result['frame_cycles']:>13}"
-              f" {result['cycles_per_kilopixel']:>14} {result['switches']:>9} {result['tail']:>5}")
+              f" {result['cycles_per_kilopixel']:>14} {result['switches']:>9}"
+              f" {result['frame_gap']:>10} {result['tail']:>5}")
 
 
 if __name__ == "__main__":

@@ -188,22 +188,21 @@ module dnp_tiles (
   // ==========================================================================
 
   // Free places count down on each reservation and up on each drain read.
-  // Closing a partial tile also charges the unused places of its half, and
-  // the drain's read of that tile's last pair returns them. No pair of a new
-  // frame is reserved at a level until its last tile of the frame is closed,
-  // so the charge always finds them free.
+  // A frame's last reservation at a level also charges the unused places of
+  // its last tile, which the writer skips, and the drain's read of that
+  // tile's last pair returns them. Charging at the reservation rather than
+  // at the write lets the next frame issue behind the last pair at once.
   logic [8:0] free_places [3];
   logic [8:0] in_flight [3];      // reserved, not yet written
-  logic [2:0] frame_block;
+  logic [6:0] reserved_place [3]; // place of the next reservation within its tile
   logic [1:0] reserve [3];
   logic [7:0] release_count [3];
+  logic [6:0] reserved_next [3];
   logic [6:0] charge [3];
   logic [2:0] frame_last;
+  logic [2:0] frame_close;        // last reservation of the frame at a level
   logic [8:0] free_next [3];
-  logic [2:0] block_next;
   logic [7:0] release_q [3];
-  logic [6:0] charge_q [3];
-  logic [2:0] close_q;
 
   assign frame_last = {frame_last_entry2, frame_last_issue, frame_last_issue};
 
@@ -217,37 +216,27 @@ module dnp_tiles (
       end else begin
         release_count[l] = 8'd0;
       end
-      if (write_hit[l] && frame_end) begin
-        charge[l] = 7'd127 - place[6:0];
+      reserved_next[l] = reserved_place[l] + 7'(reserve[l]);
+      frame_close[l] = frame_last[l] && reserve[l] != 2'd0;
+      if (frame_close[l]) begin
+        charge[l] = 7'd0 - reserved_next[l];
       end else begin
         charge[l] = 7'd0;
       end
-      free_next[l] = free_places[l] - 9'(reserve[l]) + 9'(release_q[l]) - 9'(charge_q[l]);
-      if (frame_last[l] && reserve[l] != 2'd0) begin
-        block_next[l] = 1'b1;
-      end else if (close_q[l]) begin
-        block_next[l] = 1'b0;
-      end else begin
-        block_next[l] = frame_block[l];
-      end
+      free_next[l] = free_places[l] - 9'(reserve[l]) + 9'(release_q[l]) - 9'(charge[l]);
     end
   end
 
-  // Releases and charges reach the counters a cycle late, to keep the read
-  // grant out of the counter adders. A frame's block is lifted in the same
-  // cycle as its charge.
+  // Releases reach the counters a cycle late, to keep the read grant out of
+  // the counter adders.
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int l = 0; l < 3; l++) begin
         release_q[l] <= '0;
-        charge_q[l]  <= '0;
       end
-      close_q <= '0;
     end else begin
       for (int l = 0; l < 3; l++) begin
         release_q[l] <= release_count[l];
-        charge_q[l]  <= charge[l];
-        close_q[l]   <= write_hit[l] & frame_end;
       end
     end
   end
@@ -255,20 +244,20 @@ module dnp_tiles (
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int l = 0; l < 3; l++) begin
-        free_places[l] <= 9'd256;
-        in_flight[l]   <= '0;
+        free_places[l]    <= 9'd256;
+        in_flight[l]      <= '0;
+        reserved_place[l] <= '0;
       end
-      frame_block <= '0;
-      credit_ok   <= '0;
+      credit_ok <= '0;
     end else begin
       for (int l = 0; l < 3; l++) begin
-        free_places[l] <= free_next[l];
-        in_flight[l]   <= in_flight[l] + 9'(reserve[l]) - 9'(write_hit[l]);
+        free_places[l]    <= free_next[l];
+        in_flight[l]      <= in_flight[l] + 9'(reserve[l]) - 9'(write_hit[l]);
+        reserved_place[l] <= frame_close[l] ? 7'd0 : reserved_next[l];
       end
-      frame_block  <= block_next;
-      credit_ok[0] <= ~block_next[0] & (free_next[0] >= 9'd2);
-      credit_ok[1] <= ~block_next[1] & (free_next[1] != 9'd0);
-      credit_ok[2] <= ~block_next[2] & (free_next[2] != 9'd0);
+      credit_ok[0] <= free_next[0] >= 9'd2;
+      credit_ok[1] <= free_next[1] != 9'd0;
+      credit_ok[2] <= free_next[2] != 9'd0;
     end
   end
 

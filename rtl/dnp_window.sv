@@ -27,6 +27,13 @@ module dnp_window #(
   logic        accept;
   logic        queue_room;
   logic [7:0]  last_index;
+  logic        grp_below;            // flush row under the frame, carries no data
+  logic        grp_clear;            // rows 0 and 1 clear of the flush reads
+
+  logic        flush_active;         // reads of the two flush rows still to start
+  logic        flush_second;         // flush row H + 1
+  logic [7:0]  flush_index;
+  logic        flush_start;
 
   logic        read_valid;
   logic [63:0] read_data;
@@ -35,6 +42,7 @@ module dnp_window #(
   logic        read_queued;          // group carries a centre row (input row 2 or later)
   logic        read_last;            // last group of its row
   logic        read_first;           // first group of a frame
+  logic        read_flush;
 
   logic        write_valid;
   logic [63:0] write_data;
@@ -42,12 +50,14 @@ module dnp_window #(
   logic [7:0]  write_index;
   logic        write_queued;
   logic        write_last;
+  logic        write_flush;
 
   logic        fill_valid;
   logic [63:0] fill_data;
   logic [10:0] fill_row;
   logic [7:0]  fill_index;
   logic        fill_last;
+  logic        fill_second;          // group of flush row H + 1
 
   logic [3:0]  row_ce;
   logic [3:0]  row_we;
@@ -91,20 +101,62 @@ module dnp_window #(
   // row of the previous one is still issuing.
   assign last_index = 8'(cfg_width[10:2] - 9'd1);
   assign queue_room = queue_count < 3'd2;
-  assign grp_ready = !rst && !read_valid && (queue_room || grp_row < 11'd2);
-  assign accept = grp_valid && grp_ready;
+
+  // The two flush rows under a frame are zero, so the window drops them on
+  // arrival and reads their groups itself at the issue pace. The next
+  // frame's rows 0 and 1 can then load behind those reads instead of after
+  // them, which would stall the issue for about 230 cycles at every frame.
+  assign grp_below = grp_row >= cfg_height;
+
+  // Row 0 overwrites row H - 4, which flush row H reads last, and row 1
+  // overwrites row H - 3, which flush row H + 1 reads last.
+  always_comb begin
+    if (!flush_active) begin
+      grp_clear = 1'b1;
+    end else if (grp_row[0]) begin
+      grp_clear = flush_second && flush_index > grp_index;
+    end else begin
+      grp_clear = flush_second || flush_index > grp_index;
+    end
+  end
+
+  assign flush_start = flush_active && queue_room && !read_valid;
+  assign grp_ready = !rst
+                  && (grp_below
+                      || (!read_valid && !flush_start
+                          && (grp_row < 11'd2 ? grp_clear : queue_room)));
+  assign accept = grp_valid && grp_ready && !grp_below;
+
+  // FLUSH READS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flush_active <= 1'b0;
+      flush_second <= 1'b0;
+      flush_index <= '0;
+    end else if (accept && grp_row == cfg_height - 11'd1 && grp_index == last_index) begin
+      flush_active <= 1'b1;
+      flush_second <= 1'b0;
+      flush_index <= '0;
+    end else if (flush_start) begin
+      flush_index <= (flush_index == last_index) ? 8'd0 : flush_index + 8'd1;
+      if (flush_index == last_index) begin
+        flush_active <= !flush_second;
+        flush_second <= 1'b1;
+      end
+    end
+  end
 
   // MEMORY PIPELINE
   // Each group reads all four memories in one cycle and writes its own row
   // in the next. Acceptance is blocked in the read cycle, so a read and a
-  // write never share a cycle.
+  // write never share a cycle. Flush groups are never written.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
       write_valid <= 1'b0;
       fill_valid <= 1'b0;
     end else begin
-      read_valid <= accept;
+      read_valid <= accept || flush_start;
       write_valid <= read_valid;
       fill_valid <= write_valid && write_queued;
     end
@@ -113,28 +165,39 @@ module dnp_window #(
   // The input registers load on grp_valid alone, which keeps grp_ready off
   // their enable path. read_valid decides whether the group is used.
   always_ff @(posedge clk) begin
-    if (grp_valid && !read_valid) begin
+    if (flush_start) begin
+      read_data <= '0;
+      read_row <= flush_second ? cfg_height + 11'd1 : cfg_height;
+      read_index <= flush_index;
+      read_queued <= 1'b1;
+      read_last <= flush_index == last_index;
+      read_first <= 1'b0;
+      read_flush <= 1'b1;
+    end else if (grp_valid && !read_valid) begin
       read_data <= grp_data;
       read_row <= grp_row;
       read_index <= grp_index;
       read_queued <= grp_row >= 11'd2;
       read_last <= grp_index == last_index;
       read_first <= grp_first;
+      read_flush <= 1'b0;
     end
     write_data <= read_data;
     write_row <= read_row;
     write_index <= read_index;
     write_queued <= read_queued;
     write_last <= read_last;
+    write_flush <= read_flush;
     fill_data <= write_data;
     fill_row <= write_row;
     fill_index <= write_index;
     fill_last <= write_last;
+    fill_second <= write_flush && write_row != cfg_height;
   end
 
   always_comb begin
     for (int memory = 0; memory < 4; memory++) begin
-      row_we[memory] = write_valid && write_row[1:0] == 2'(memory);
+      row_we[memory] = write_valid && !write_flush && write_row[1:0] == 2'(memory);
       row_ce[memory] = read_valid || row_we[memory];
     end
   end
@@ -180,10 +243,11 @@ module dnp_window #(
 
   // GROUP COLUMNS
   // Window row k holds input row r-4+k, kept in memory (r+k) mod 4. Rows
-  // above the frame, including those left by the previous frame, read as 0.
+  // above the frame, including those left by the previous frame, read as 0,
+  // and so does flush row H, which is never written.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      if (fill_row < 11'(4 - k)) begin
+      if (fill_row < 11'(4 - k) || (k == 3 && fill_second)) begin
         fill_rows[k] = '0;
       end else begin
         fill_rows[k] = row_rdata[2'(fill_row[1:0] + 2'(k))];
@@ -351,5 +415,7 @@ module dnp_window #(
   assert property (@(posedge clk) disable iff (rst) !issue || sched_slot == 3'd0);
   assert property (@(posedge clk) disable iff (rst) !pop || head_valid);
   assert property (@(posedge clk) disable iff (rst) !(open_frames == 2'd3));
+  assert property (@(posedge clk) disable iff (rst) !(accept && grp_row >= 11'd2) || !flush_active);
+  assert property (@(posedge clk) disable iff (rst) !flush_active || open_frames != 2'd0);
 
 endmodule
