@@ -111,7 +111,8 @@ Testbench checks
 Every run makes these checks in every cycle from the end of the first reset.
 
 * Each level's pairs equal the model's in order, with nothing missing and
-  nothing extra.
+  nothing extra. The run goes on for 500 ``clk_core`` cycles after the last
+  expected pair, and no beat may arrive in them.
 * TLAST falls on every 128th pair of a level and on the last pair of the
   level in each frame, and nowhere else.
 * A tile of one level is never interleaved with a beat of another. Tiles of
@@ -164,8 +165,8 @@ Runs
      - Rate, finding 6
    * - ``basic``
      - one 64 x 8 frame and one straight behind it, a weights packet behind a
-       frame then a frame, a frame after 5 µs idle, a new format and
-       intrinsics; exact
+       frame then a frame, a frame after 1 µs idle (every clock gate has
+       closed), a new format and intrinsics; exact
      - findings 1 and 2, Configuration, Output order
    * - ``borders``
      - all-invalid depth, zero spatial weights, zero range kernel, zero
@@ -174,13 +175,16 @@ Runs
        TLAST, stray beats after a frame, three tables of large weights with
        mixed bit patterns over a kernel of all byte values on noise frames,
        seven illegal formats, unknown targets, long and short packets, a
-       second seed table and a short seed packet, 1,024 x 8 and 64 x 256
+       second seed table and a short seed packet, a 64 x 136 frame (rows past
+       128, a partial last tile at level 2)
      - Frames, Processing, Configuration, Seed table
    * - ``backpressure``
-     - TREADY low for 8,000 cycles under three queued frames, random TREADY
-       at 25%, 78% and 50%, TREADY low for 3,000 cycles from the start of the
+     - TREADY low for 2,500 cycles under three queued frames, random TREADY
+       at 25% and 78%, TREADY low for 1,000 cycles from the start of the
        last row's output (the deferred level-2 normals), then a packet; the
-       same on level 2 and level 1 and on a 1,024-wide frame
+       same on level 2 and level 1; a 1,024 x 8 frame (the widest) at 50%
+       random TREADY with 1,500 cycles low in its last row; three 80 x 12
+       frames (partial last tiles) under 2,500 cycles low
      - Output order (back-pressure), findings 1 and 5
    * - ``gaps``
      - random input gaps, a beat offered in 5% to 55% of the cycles, on
@@ -278,53 +282,123 @@ Running
 Results
 -------
 
-All nine runs pass on the RTL in Verilator, in the four-state simulator, and
-in the sign-off ``bench`` check. The times are wall-clock seconds on the
-shared build machine.
+All nine runs pass on the RTL in Verilator (``make sim-all``), in the
+four-state simulator, and in the sign-off ``bench`` check. Cycles are
+``clk_core`` cycles on the RTL whose rate is 3,014. Times are wall-clock
+seconds on the shared build machine, of one sign-off ``bench`` check and of
+the four-state simulator on four threads.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - pairs (levels 0/1/2)
-     - Verilator (s)
+     - cycles
+     - sign-off (s)
      - four-state (s)
    * - ``workload``
-     - 196,608 / 49,152 / 12,288
-     - 24.7
-     - 9.6
+     - 49,152 / 12,288 / 3,072
+     - 156,588
+     - 15.3
+     - 2.4
    * - ``basic``
-     - 6,144 / 1,536 / 384
-     - 1.1
-     - 1.6
+     - 4,096 / 1,024 / 256
+     - 15,099
+     - 1.7
+     - 0.8
    * - ``borders``
-     - 32,256 / 8,064 / 2,016
-     - 4.5
-     - 3.2
+     - 16,384 / 4,096 / 1,024
+     - 55,576
+     - 5.8
+     - 1.3
    * - ``backpressure``
-     - 21,504 / 5,376 / 1,344
-     - 4.1
-     - 2.7
+     - 15,680 / 3,920 / 980
+     - 62,726
+     - 6.2
+     - 1.2
    * - ``gaps``
      - 6,016 / 1,504 / 376
-     - 1.7
-     - 1.8
+     - 32,693
+     - 3.5
+     - 1.0
    * - ``inframe``
-     - 3,584 / 896 / 224
-     - 0.6
-     - 0.8
+     - 5,120 / 1,280 / 320
+     - 18,268
+     - 2.7
+     - 0.7
    * - ``reset_core``
      - 3,584 / 896 / 224 (part lost to resets)
-     - 0.7
-     - 0.9
+     - 13,629
+     - 1.3
+     - 0.6
    * - ``reset_in``
      - 4,608 / 1,152 / 288
-     - 1.0
-     - 1.2
+     - 17,780
+     - 1.9
+     - 0.8
    * - ``reset_both``
      - 2,560 / 640 / 160 (part lost to resets)
-     - 0.4
-     - 0.9
+     - 7,672
+     - 1.0
+     - 0.6
+
+Bench time
+----------
+
+The sign-off command asks that all runs together stay under 40 s, because
+gate-level simulation and the mutant check repeat them. With the cases of the
+RTL freeze they took 49 to 57 s in the sign-off build. We shortened every run
+but the workload, whose three 256 x 64 frames define the rate and whose 7 µs
+after the last pair hold the idle power window.
+
+* The widest frame (1,024 x 8) runs once, in ``backpressure`` under random
+  TREADY with a stop in its last row. ``borders`` and ``backpressure`` ran
+  three of them before.
+* The tallest frame is 64 x 136 instead of 64 x 256. Its rows still pass
+  128, so bit 7 of the row counts is used, and its level 2 ends on a partial
+  tile.
+* Each stop of the output lasts about 1,000 cycles past the point where the
+  datapath stops writing pairs, where it lasted up to 8,000. These points
+  were read from the tile writes in a diagnostic copy of the bench, which is
+  not kept.
+* The idle time in ``basic`` is 1 µs instead of 5 µs. The clock gates close
+  within about ten cycles of an idle datapath.
+* A run ends 500 cycles after its last expected pair instead of 2,000.
+* ``basic`` has one frame at its new format instead of two, and
+  ``backpressure`` one frame at 25% random TREADY instead of two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - before
+     - after
+   * - cycles, all runs
+     - 501,279
+     - 380,031
+   * - cycles, runs other than the workload
+     - 344,691
+     - 223,443
+   * - sign-off ``bench``, all runs (s)
+     - 49
+     - 39
+   * - ``make sim-all``, build included (s)
+     - 122
+     - 61
+
+The time is close to proportional to the cycles, at about 100 µs a cycle in
+the sign-off build for every run, so merging runs would save nothing. Most of
+it is spent in the design's own logic. The sign-off check builds the bench
+with settings of its own, and no key of ``design.json`` makes that build
+faster. The workload is now about 40% of the total. The machine's load moves
+every figure, so the two sign-off runs of the table were made one after the
+other, and the ``make sim-all`` figure before is from a busier hour.
+
+Coverage and mutants did not fall. After the cuts the sign-off checks gave
+99.7% of lines and 98.4% of branches as before, and 28 of 30 and 19 of 20
+mutants caught, on the RTL with the plan's frame-change rules. That draw no
+longer holds the numerator flag mutant, and its other survivors are the three
+below.
 
 ``reset_both`` also passes from three random start states of the design in
 the four-state simulator. The first beat after a reset is taken 15.9 to
@@ -421,21 +495,14 @@ an output within the specification.
   with core resets of 3 and 5 ns in mid-frame, below the minimum, did not
   show it either. Not observable.
 
-The ``borders`` run grew from 96 to 101 µs of simulated time. Its wall-clock
-time on the same Verilator build did not change measurably, and the sign-off
-``bench`` check took 49 s for the nine runs (``borders`` 12.5 s, run four at
-a time on a loaded machine). The four-state simulator was not run again for
-``borders``.
-
 Open points
 -----------
 
-* The sign-off build runs about 40% slower than ``make sim``. There the nine
-  runs took 56 s, of which the workload took 35 s, against a target of 40 s
-  for all runs. The workload's size is fixed by the specification, so the
-  other runs are already cut: the tallest frame is 64 x 256, and
-  64 x 1,024 (about 8 s) is not run. Height 1,024 is therefore not
-  simulated.
+* Frames taller than 136 rows are not simulated, because 64 x 1,024 alone
+  would take about 8 s of the 40 s. Height 1,024 is therefore not
+  simulated, and neither is a 1,024 x 1,024 frame.
+* The bench time stays close to the 40 s guideline on a loaded machine, and
+  the workload cannot get shorter.
 * The review's sweep over every legal width from 64 to 1,024 is not run for
   the same reason. The gaps run covers 64, 80, 96, 112, 128 and 208.
 * The bench holds each reset for 15.088 ns, the minimum of the Resets

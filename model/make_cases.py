@@ -43,8 +43,8 @@ def basic():
     run.packet("weights", [weights_word([32, 32, 16, 16, 8, 8], 5)])
     run.frame(64, 8, SCENE, 0x13)
 
-    # frame after a long idle time
-    run.idle(3000)
+    # frame after an idle time in which every clock gate closes
+    run.idle(600)
     run.frame(64, 8, SCENE, 0x14)
 
     # new format and intrinsics between frames
@@ -52,7 +52,6 @@ def basic():
     run.packet("format", larger["format"])
     run.packet("intrinsics", larger["intrinsics"])
     run.generated(128, 16, SCENE, 0x15)
-    run.generated(128, 16, NOISE, 0x16)
     return run
 
 
@@ -124,16 +123,13 @@ def borders():
     run.frame(64, 8, NOISE, 0x2E)
     run.packet("seed", seed_words())
 
-    # widest and tallest frames
-    wide = default_config(1024, 8)
-    run.packet("format", wide["format"])
-    run.packet("intrinsics", wide["intrinsics"])
-    run.generated(1024, 8, SCENE, 0x2B)
-    # 64 x 1024 alone would take about 8 s of the bench's 40 s
-    tall = default_config(64, 256)
+    # Tallest frame, whose rows pass 128 and whose level 2 ends on a partial
+    # tile. The widest frame runs under back-pressure, and 64 x 1024 alone
+    # would take about 8 s of the bench's 40 s.
+    tall = default_config(64, 136)
     run.packet("format", tall["format"])
     run.packet("intrinsics", tall["intrinsics"])
-    run.generated(64, 256, SCENE, 0x2C)
+    run.generated(64, 136, SCENE, 0x2C)
     return run
 
 
@@ -144,8 +140,8 @@ def backpressure():
     config = default_config(64, 8)
     run.configure(config)
 
-    # output stopped for longer than two frames take
-    run.sink(LOW, cycles=8000)
+    # output stopped until the input stalls, with three frames queued
+    run.sink(LOW, cycles=2500)
     run.generated(64, 8, SCENE, 0x31)
     run.generated(64, 8, NOISE, 0x32)
     run.generated(64, 8, SCENE, 0x33)
@@ -154,39 +150,38 @@ def backpressure():
     # random stalls
     run.sink(RANDOM, 64)
     run.generated(64, 8, SCENE, 0x34)
-    run.generated(64, 8, NOISE, 0x35)
     run.sink(RANDOM, 200)
     run.generated(64, 8, SCENE, 0x36)
     run.wait()
     run.sink(READY)
 
     # output stopped while the last level-2 row is deferred
-    run.trigger(0, 64 * 7, 3000)
+    run.trigger(0, 64 * 7, 1000)
     run.frame(64, 8, SCENE, 0x37)
     run.packet("weights", [weights_word([50, 30, 20, 12, 8, 2], 4)])
     run.wait()
-    run.trigger(2, 8, 2500)
+    run.trigger(2, 8, 1000)
     run.frame(64, 8, NOISE, 0x38)
     run.wait()
-    run.trigger(1, 32 * 3, 2000)
+    run.trigger(1, 32 * 3, 1200)
     run.generated(64, 8, SCENE, 0x39)
     run.generated(64, 8, SCENE, 0x3A)
 
-    # wide rows fill the level-2 tile buffer
+    # wide rows fill the level-2 tile buffer, under random stalls and a stop
+    # in the last row
     wide = default_config(1024, 8)
     run.packet("format", wide["format"])
     run.packet("intrinsics", wide["intrinsics"])
     run.sink(RANDOM, 128)
+    run.trigger(0, 1024 * 7, 1500)
     run.generated(1024, 8, SCENE, 0x3B)
     run.wait()
     run.sink(READY)
-    run.trigger(0, 1024 * 7, 4000)
-    run.generated(1024, 8, NOISE, 0x3C)
 
     # partial last tiles at every level (80 x 12) under a stopped output
     partial = default_config(80, 12)
     run.packet("format", partial["format"])
-    run.sink(LOW, cycles=6000)
+    run.sink(LOW, cycles=2500)
     run.generated(80, 12, SCENE, 0x3A)
     run.generated(80, 12, NOISE, 0x3B)
     run.generated(80, 12, SCENE, 0x3C)
@@ -307,7 +302,7 @@ def reset_core():
 
     # core reset with pairs waiting on a stopped output
     run.wait()
-    run.trigger(0, 300, 6000)
+    run.trigger(0, 300, 2000)
     run.generated(64, 8, SCENE, 0x76)
     run.idle(800)
     run.reset(CORE, blocking=True, delay_ps=700)
@@ -355,7 +350,7 @@ def reset_in():
 
     # reset with pairs waiting on a stopped output keeps them
     run.wait()
-    run.trigger(0, 350, 5000)
+    run.trigger(0, 350, 1500)
     run.frame(64, 8, NOISE, 0x89)
     run.idle(600)
     run.reset(INPUT, blocking=True, delay_ps=200)
