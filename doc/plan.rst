@@ -405,10 +405,16 @@ Floorplan
 ---------
 
 The die is a rectangle 1.4 times as wide as tall, with data flowing west to
-east. The core is sized by the floorplan script from the synthesized cell area
-(flops counted at their scan masters' size) and the macros' 8,788 um2 at 53%
-utilization. The first synthesis at 13 taps gave a core of 274.8 x 196.3 um, and the
-reworked normals at 9 taps a core of about 241 x 172 um.
+east. The outline was derived once, at RTL freeze, and is now fixed as numbers
+in the floorplan settings, so that a later netlist cannot move it. The frozen
+netlist's cells (13,191 um2, flops counted at their scan masters' size) and
+the macros' 8,788 um2 give 41,470 um2 of core at 53% utilization. At 1.4:1
+that is 172.1 um tall, rounded to 637 rows of 0.270 um (171.990 um), and 1.4
+times that wide, rounded to 4,459 sites of 0.054 um (240.786 um). A margin of
+2.16 um (eight rows) on every side gives a die of 245.106 x 176.310 um, or
+43,215 um2, which the specification now holds as a limit. The netlist after
+the rate change fills the same core to 53.1%. The first synthesis at 13 taps
+had needed a core of 274.8 x 196.3 um.
 
 * North-west: the ingress, beside the ``s_axis`` pins, which sit on the west
   edge above the filter-row macros.
