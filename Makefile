@@ -14,9 +14,9 @@ SIGNOFF_CHECKS_CI := lock,design,bench,coverage,mutants
 
 # CONTINUOUS INTEGRATION
 # The same command runs on every landing: bench checks through sign-off, the
-# flow through global placement, the placed netlist against the RTL, the
-# constraints before routing and the floorplan targets.
-ci: signoff-ci place equivalence early check-floorplan flow-tests
+# nine runs at 13 taps, the flow through global placement, the placed netlist
+# against the RTL, the constraints before routing and the floorplan targets.
+ci: signoff-ci sim-all-13 place equivalence early check-floorplan flow-tests
 
 signoff-ci: grade
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS_CI) --out build/signoff/ci

@@ -7,11 +7,23 @@ TB_SEED ?= 1
 TB_DIR ?= build/tb
 TB_RUNS := workload basic borders backpressure gaps inframe reset_core reset_in reset_both
 TB_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-TB_SOURCES := $(shell cat rtl/files.f 2>/dev/null) $(wildcard tb/models/*.v) tb/keila_dnp_tb.sv
 TB_BINARY := $(TB_DIR)/obj/Vkeila_dnp_tb
 RUN ?= basic
 
-.PHONY: model cases sim sim-all tb-clean
+# The sign-off bench check allows no parameter override in the bench, so another tap count
+# is built from a copy of the top with its FILTER_TAPS default changed. Empty keeps the RTL.
+TB_FILTER_TAPS ?=
+TB_RTL := $(shell cat rtl/files.f 2>/dev/null)
+ifneq ($(TB_FILTER_TAPS),)
+TB_TOP_COPY := $(TB_DIR)/rtl/keila_dnp.sv
+TB_RTL := $(filter-out rtl/keila_dnp.sv,$(TB_RTL)) $(TB_TOP_COPY)
+endif
+TB_SOURCES := $(TB_RTL) $(wildcard tb/models/*.v) tb/keila_dnp_tb.sv
+
+TAPS13_DIR := build/tb13
+TAPS13_RATE_TOLERANCE_PCT := 1
+
+.PHONY: model cases sim sim-all sim-13 sim-all-13 tb-clean
 
 # MODEL
 model:
@@ -21,11 +33,22 @@ model:
 cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
 
+# TOP WITH ANOTHER TAP COUNT
+# The copy must carry the new default exactly once, or the run would test the RTL's own.
+ifneq ($(TB_FILTER_TAPS),)
+$(TB_TOP_COPY): rtl/keila_dnp.sv
+	@mkdir -p $(@D)
+	@sed -E 's/^( *parameter int FILTER_TAPS = )[0-9]+$$/\1$(TB_FILTER_TAPS)/' $< > $@
+	@if [ "$$(grep -cE '^ *parameter int FILTER_TAPS = $(TB_FILTER_TAPS)$$' $@)" != 1 ]; then \
+	  echo "tb: FILTER_TAPS default of rtl/keila_dnp.sv not found"; rm -f $@; exit 1; fi
+	@echo "tb: top built with FILTER_TAPS = $(TB_FILTER_TAPS)"
+endif
+
 # VERILATOR BUILD
 $(TB_BINARY): $(TB_SOURCES) rtl/files.f
 	@mkdir -p $(TB_DIR)
 	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(TB_JOBS) \
-	  --top-module keila_dnp_tb -Mdir $(TB_DIR)/obj -f rtl/files.f \
+	  --top-module keila_dnp_tb -Mdir $(TB_DIR)/obj $(TB_RTL) \
 	  $(wildcard tb/models/*.v) $(TB_CELLS) tb/keila_dnp_tb.sv > $(TB_DIR)/build.log 2>&1 \
 	  || (tail -40 $(TB_DIR)/build.log; exit 1)
 
@@ -43,6 +66,38 @@ sim-all: $(TB_BINARY)
 	@status=0; for run in $(TB_RUNS); do \
 	  $(MAKE) --no-print-directory -f mk/tb.mk sim RUN=$$run || status=1; \
 	done; exit $$status
+
+# 13-TAP RUNS
+# The nine runs at 13 taps, the only simulation of the 4- and 5-cycle periods and the switch
+# pause. They run TB_JOBS at a time to stay short enough for CI, and each verdict is printed
+# after all have ended. The workload must also read the schedule model's 13-tap rate within
+# the tolerance.
+TAPS13 := --no-print-directory -f mk/tb.mk TB_DIR=$(TAPS13_DIR) TB_FILTER_TAPS=13
+
+sim-13:
+	@$(MAKE) $(TAPS13) sim RUN=$(RUN)
+
+sim-all-13:
+	@$(MAKE) $(TAPS13) $(TAPS13_DIR)/obj/Vkeila_dnp_tb
+	@status=0; \
+	  printf '%s\n' $(TB_RUNS) | xargs -P $(TB_JOBS) -I {} \
+	    sh -c '$(MAKE) $(TAPS13) sim RUN={} > $(TAPS13_DIR)/{}.verdict 2>&1; echo $$? >> $(TAPS13_DIR)/{}.verdict'; \
+	  for run in $(TB_RUNS); do \
+	    grep -E "^(ERROR|$$run: )" $(TAPS13_DIR)/$$run.verdict || echo "$$run: no verdict"; \
+	    if [ "$$(tail -1 $(TAPS13_DIR)/$$run.verdict)" != 0 ]; then \
+	      grep -m1 "%Error" $(TAPS13_DIR)/$$run.log; status=1; fi; \
+	  done; \
+	  model=$$($(PYTHON) model/schedule.py | awk '$$1 == 13 {print $$5}'); \
+	  figure=$$(awk '/^FIGURE cycles_per_kilopixel / {print $$3}' $(TAPS13_DIR)/workload.log 2>/dev/null); \
+	  if awk -v figure="$$figure" -v model="$$model" -v tolerance=$(TAPS13_RATE_TOLERANCE_PCT) \
+	    'BEGIN {exit !(figure > 0 && model > 0 && 100 * (figure - model) <= tolerance * model \
+	      && 100 * (model - figure) <= tolerance * model)}'; then \
+	    echo "rate at 13 taps: $$figure cycles per kilopixel, model $$model"; \
+	  else \
+	    echo "rate at 13 taps: $${figure:-none} cycles per kilopixel, model $${model:-none}," \
+	      "more than $(TAPS13_RATE_TOLERANCE_PCT)% apart"; status=1; \
+	  fi; \
+	  if [ $$status -eq 0 ]; then echo "13 TAPS PASS"; else echo "13 TAPS FAIL"; fi; exit $$status
 
 tb-clean:
 	rm -rf $(TB_DIR)
