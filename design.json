@@ -91,7 +91,7 @@
   },
   "goal": {
     "figure": "bench_cycles_per_kilopixel",
-    "claimed": 3014
+    "claimed": 2997
   },
   "lineage": {
     "kind": "own",
