@@ -8,7 +8,9 @@ it is listed only as a reading. Figures that rest on the SRAMs' typical-only tim
 estimates.
 
 From the clock tree on, WNS is at SS and hold at FF with propagated clocks: on placement
-estimates after the tree, and on the router's extraction after routing and the ECO round.
+estimates after the tree, and on the router's extraction after routing and the ECO round. From
+``closure_flow_1`` on, the flow's extraction prices vias as sign-off does, and hold at FF
+includes the fast corner's clock aging.
 Runs from ``final_1`` on were rebuilt from synthesis after the RTL changes of that hour.
 
 =================== ================ ========= ======== ========= ========= ===== ============ =========================
@@ -25,6 +27,8 @@ final_1             sign-off         +26.2     0.0      +15.5     0         0   
 final_2             sign-off         +31.5     0.0      +13.2     0         0     24,808       ``signoff_2.rst``
 final_3             sign-off         +37.5     0.0      +13.1     0         0     24,761       ``signoff_3.rst``
 final_4             sign-off         +25.3     0.0      +14.1     0         0     24,784       ``signoff_4.rst``
+closure_flow_1      final            +21.7     0.0      +15.0     0         0     n/a          ``clock_slew_hold.rst``
+closure_flow_2      final            +33.0     0.0      +13.3     0         0     24,879       ``clock_slew_hold.rst``
 =================== ================ ========= ======== ========= ========= ===== ============ =========================
 
 Area counts every standard cell and the eleven macros (8,788 um2) in the placed netlist, and
