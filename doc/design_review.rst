@@ -6,7 +6,8 @@ readers who had only the requirements and the plan, each working concrete
 cases through it. Every finding below was shown with a failing case. The fix
 is now in the plan or the interface specification, and the last column names
 the test or run that covers it. Runs named ``test=...`` are runs of the
-top-level testbench (``tb/keila_dnp_tb.sv``).
+top-level testbench (``tb/keila_dnp_tb.sv``) at the built 9 taps.
+``make sim-all-13`` repeats the same nine runs at 13 taps.
 
 First review
 ------------
@@ -71,7 +72,8 @@ First review
      - medium
      - A pixel takes two cycles at 13 taps and three at 9 to 12, with
        periods to match.
-     - ``test=workload`` (``FIGURE cycles_per_kilopixel``); the rate table of
+     - ``test=workload`` at 9 taps (2,997 cycles per kilopixel) and at 13
+       taps in ``make sim-all-13`` (2,463); the rate table of
        ``model/schedule.py`` for 9 to 13 taps
    * - 7
      - With single-pixel bubbles an odd column can take slot 0, and its
@@ -174,7 +176,9 @@ Second review
      - Rows 4k+2 use a four-cycle period when no level-2 normal is pending,
        with a pause at each period change, and the last level-2 row's normals
        overlap the next frame's first rows.
-     - ``test=workload`` (``FIGURE cycles_per_kilopixel``); ``model/schedule.py``
+     - ``test=workload`` at 13 taps in ``make sim-all-13`` (2,463 cycles per
+       kilopixel against 2,464 from ``model/schedule.py``), and the other
+       eight runs there, each of which switches period
    * - 18
      - After a core reset alone the next frame opens with a cleared width and
        height of zero.
@@ -210,7 +214,8 @@ arithmetic were worked through without a fault.
      - medium
      - None in the design: the limit assumes 13 taps and the plan's rule sets
        9. The miss is listed in ``signoff/pending`` with its figure.
-     - ``test=workload`` (3,014)
+     - ``test=workload`` (3,014 at review, 2,997 since frames follow each
+       other without a pause)
    * - 20
      - W = 80, H = 12 gives a last level-0 tile of 64 pairs. With
        ``m_axis_tready`` low, a ring counted in pairs lets the next frame's
@@ -235,8 +240,9 @@ arithmetic were worked through without a fault.
        and one cycle less makes a filter request meet the last level-1 request.
      - low
      - The rule is written as T_new ≥ T_last + 50.
-     - unit testbench of the window and filter at 13 taps (the top-level
-       bench runs 9 taps, which never changes period)
+     - ``make sim-all-13``: the nine runs at 13 taps with the slot
+       assertion compiled in. A pause one cycle shorter fails all nine there
+       (the 9-tap runs never change period)
    * - 23
      - The output clamp of the normal can never act, and the upper 32 bits of
        the rsqrt operand are always zero after the reduction.

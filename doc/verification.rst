@@ -227,11 +227,13 @@ collision shows only as a wrong pair.
 Rate
 ----
 
-``model/schedule.py`` replays the plan's issue rules (periods of 5 and 4 at
-13 taps, 6 below, a pause of ``switch_gap`` cycles after the last pair of a
-period before the first pair of another, deferred level-2 normals in slot 2
-of even rows once the level-1 requests of the odd row have passed) over three
-back-to-back 256 x 64 frames.
+``model/schedule.py`` replays the plan's issue rules over three back-to-back
+256 x 64 frames and gives the rate from the end of frame 1 to the end of
+frame 3. The rules are periods of 5 and 4 at 13 taps and 6 below, a pause of
+``switch_gap`` cycles after the last pair of a period before the first pair of
+another, deferred level-2 normals in slot 2 of even rows once the level-1
+requests of the odd row have passed, and the first pair of a frame one period
+after the last pair of the frame before.
 
 .. list-table::
    :header-rows: 1
@@ -244,20 +246,95 @@ back-to-back 256 x 64 frames.
    * - 9 to 12
      - 6
      - 53
-     - 196,608
+     - 49,152
      - 3,000
    * - 13
      - 5 and 4
      - 50
-     - 158,560
-     - 2,419
+     - 40,368
+     - 2,464
 
-The workload run measures 2,427 cycles per kilopixel at 13 taps, 0.3% above
-the schedule model and under the limit of 2,500. The difference is about 16
-cycles in every four rows, which fits one idle period at each row change
-that the plan's rules do not contain. At 64 pixels a row the 4-cycle row
-costs more in its two switch pauses (91 cycles) than it saves (32), so narrow
-frames run at 2,730 in the model.
+The workload run measures 2,997 cycles per kilopixel at 9 taps and 2,463 at
+13 taps (``make sim-all-13``), against 3,000 and 2,464 from the model. The
+bench times the output. Frame 1's last level-0 tile drains while the next
+frame's pairs are written into the same tile memory, so it leaves later than
+frame 3's last tile, which has no frame behind it, and the measured span is
+slightly shorter than the issue span.
+
+The RTL before the frame-change rules of the plan read 3,014 and 2,478. The
+loss was at the two frame changes inside the measured window, 228 cycles each
+at 9 taps and 235 at 13, and not at row changes. The window loaded the next
+frame's rows 0 and 1 only after the two flush rows, and the tile credits held
+the new frame back until the old frame's last pair was written. Now the first
+pair of a frame follows the last pair of the frame before by one period.
+
+At 64 pixels a row the 4-cycle row costs more in its two switch pauses (91
+cycles) than it saves (32), so narrow frames run at 2,730 in the model.
+
+13-tap runs
+-----------
+
+The block is built with 9 taps, where every pair takes six cycles and the
+period never changes. The 4- and 5-cycle periods, the switch pause and the
+13-tap request offsets are simulated by ``make sim-all-13``. It builds the
+same bench in ``build/tb13`` from a copy of the top whose ``FILTER_TAPS``
+default is 13, and fails if the copy does not carry that default. The nine
+runs then run four at a time with the RTL assertions compiled in. The
+expected pairs do not depend on the tap count.
+
+The bench cannot set the tap count itself. The sign-off design check fails
+on a parameter override in the bench (a trial gave "1 overrides of the
+design's parameters"), and the netlists have no such parameter. The sign-off
+checks therefore never run 13 taps.
+
+The target passes when every run ends on BENCH PASS and the workload reads
+within 1% of the model's 13-tap rate. It is part of ``make ci`` and takes
+about 80 s with its build on four threads (78 s on a loaded machine).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles at 13 taps
+     - cycles at 9 taps
+   * - ``workload``
+     - 129,704
+     - 156,132
+   * - ``basic``
+     - 13,534
+     - 15,020
+   * - ``borders``
+     - 50,811
+     - 55,576
+   * - ``backpressure``
+     - 58,428
+     - 62,394
+   * - ``gaps``
+     - 30,987
+     - 32,693
+   * - ``inframe``
+     - 16,402
+     - 17,878
+   * - ``reset_core``
+     - 12,739
+     - 13,551
+   * - ``reset_in``
+     - 16,133
+     - 17,397
+   * - ``reset_both``
+     - 7,042
+     - 7,491
+
+We checked that the runs catch a schedule fault that acts only at 13 taps.
+In a scratch copy of the RTL the switch pause of ``dnp_schedule`` was one
+cycle short (``SWITCH_GAP`` set to ``switch_gap(FILTER_TAPS) - 1``, so the
+schedule's own pause assertion moved with it). All nine runs failed on the
+shared unit's slot assertion, which fires when two requests meet in one
+cycle, the earliest in ``basic`` at 1.39 µs. At 9 taps both periods are six
+cycles and the constant has no effect after reset.
+A pause 20 cycles too long keeps every request apart, so all nine runs
+passed. The workload read 2,502 cycles per kilopixel, 1.5% over the model, and
+the rate check failed the target.
 
 Running
 -------
@@ -275,6 +352,10 @@ Running
      - one Verilator run, log in ``build/tb/name.log``
    * - ``make sim-all``
      - the nine runs
+   * - ``make sim-13 RUN=name``
+     - one run at 13 taps, log in ``build/tb13/name.log``
+   * - ``make sim-all-13``
+     - the nine runs at 13 taps and the rate check
    * - ``make sim-four-state RUN=name``
      - the same run in four states (``FOUR_STATE_START=random`` for a random
        start); the target lives with the other tool files in ``tools/``
@@ -282,11 +363,16 @@ Running
 Results
 -------
 
-All nine runs pass on the RTL in Verilator (``make sim-all``), in the
-four-state simulator, and in the sign-off ``bench`` check. Cycles are
-``clk_core`` cycles on the RTL whose rate is 3,014. Times are wall-clock
-seconds on the shared build machine, of one sign-off ``bench`` check and of
-the four-state simulator on four threads.
+All nine runs pass on the current RTL in Verilator (``make sim-all``) and in
+the sign-off ``bench`` check (with the lock, design, coverage and mutant
+checks, ``-j 4``), and both give the cycles below, which are ``clk_core``
+cycles at a rate of 2,997. The times are wall-clock seconds on the shared
+build machine, of one sign-off ``bench`` check and of the four-state
+simulator on four threads. They were measured on the RTL before the
+frame-change rules (rate 3,014, about 0.3% more cycles) and were not
+measured again by run. In the latest sign-off check the runs took 44 s
+together, on a loaded machine. The four-state runs were not repeated on the
+current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -298,12 +384,12 @@ the four-state simulator on four threads.
      - four-state (s)
    * - ``workload``
      - 49,152 / 12,288 / 3,072
-     - 156,588
+     - 156,132
      - 15.3
      - 2.4
    * - ``basic``
      - 4,096 / 1,024 / 256
-     - 15,099
+     - 15,020
      - 1.7
      - 0.8
    * - ``borders``
@@ -313,7 +399,7 @@ the four-state simulator on four threads.
      - 1.3
    * - ``backpressure``
      - 15,680 / 3,920 / 980
-     - 62,726
+     - 62,394
      - 6.2
      - 1.2
    * - ``gaps``
@@ -323,22 +409,22 @@ the four-state simulator on four threads.
      - 1.0
    * - ``inframe``
      - 5,120 / 1,280 / 320
-     - 18,268
+     - 17,878
      - 2.7
      - 0.7
    * - ``reset_core``
      - 3,584 / 896 / 224 (part lost to resets)
-     - 13,629
+     - 13,551
      - 1.3
      - 0.6
    * - ``reset_in``
      - 4,608 / 1,152 / 288
-     - 17,780
+     - 17,397
      - 1.9
      - 0.8
    * - ``reset_both``
      - 2,560 / 640 / 160 (part lost to resets)
-     - 7,672
+     - 7,491
      - 1.0
      - 0.6
 
@@ -485,7 +571,8 @@ an output within the specification.
   the period in force and ``switching`` is 0. It differs only before the
   first reset, where the period register is not yet set and no output is
   defined. The term acts only at 13 taps, which is not the built
-  configuration. Not observable.
+  configuration, and the sign-off mutant check runs the 9-tap bench alone.
+  Not observable at 9 taps. The 13-tap runs were not tried on this mutant.
 * Reset of the numerator flag delay line (``n4_flags`` stages 1 to 8,
   control). These stages shift on every gated edge from stage 0, which is
   still cleared, so eight edges in reset empty them. The minimum reset of

@@ -47,6 +47,7 @@ By the plan's rule the block is built with 9 taps, the setting nearest 50,000
 cells. A pixel then takes three cycles in the filter and a pair six, so the
 workload measures about 3,000 cycles per kilopixel instead of about 2,460 at
 13 taps. The specification's limit of 2,500 assumes 13 taps and is listed as
-open in ``signoff/pending``. The RTL keeps every setting from 9 to 13, and the
-13-tap schedule (four- and five-cycle periods) is still tested by the unit
-benches of the window and filter.
+open in ``signoff/pending``. The RTL keeps every setting from 9 to 13. The
+13-tap schedule (four- and five-cycle periods and the switch pause) is
+simulated by the nine testbench runs at 13 taps (``make sim-all-13``), which
+CI runs. There are no unit benches of the window or the filter.
