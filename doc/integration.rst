@@ -10,10 +10,11 @@ cycles per kilopixel, about 354 Mpixel/s at 1.06 GHz.
 
 The block is signed off. Run ``final_6`` was built by ``make signoff`` from a clean checkout of
 commit ``e6dada5`` and gave SIGNOFF PASS, and figures that come from a layout are those of
-``final_6``. Its final DEF and netlist are byte-identical to those of ``final_5``, on which every
-one of our own checks passed, so the figures of our own power, scan and clock reports and the
-hand-off views were read from the ``final_5`` build of the same layout. The sign-off figures of
-the two runs agree in everything but the testbench's run time. Figures that rest on the SRAM
+``final_6``, on which every one of our own checks passed too. Its final DEF and netlist are
+byte-identical to those of ``final_5``, whose build gave some of the figures of our own power,
+scan and clock reports and of the hand-off views, and the own checks of the two runs gave the
+same figures. The sign-off figures of the two runs agree in everything but the testbench's run
+time. Figures that rest on the SRAM
 macros' typical-only models are marked as estimates.
 
 Pins
