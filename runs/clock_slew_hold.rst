@@ -73,4 +73,7 @@ FF hold with aging (ps)         +13.1          +15.0            +13.3
 router markers                  0              0                0
 =============================== ============== ================ ================
 
-The fourth run's figures are sign-off's. Sign-off itself has not yet read the closure runs.
+The fourth run's figures are sign-off's. The whole runs ``final_5`` and ``final_6`` rebuilt
+``closure_flow_2``'s layout from clean checkouts, byte for byte, and sign-off read it at +35.3 ps of
+setup, +13.2 ps of hold at FF with the clock aging, and 52.1 ps at the worst clock pin at SS on
+its own parasitics (``runs/signoff_5.rst``, ``runs/signoff_6.rst``).
