@@ -462,6 +462,15 @@ SRAM inputs need 50 ps of hold, more than a flop's clock-to-output at FF, so
 each macro clock pin is taken off the leaf level and driven earlier than the
 registers that feed it. Its read data has over 600 ps of setup slack to spare.
 
+Clock pins must stay under 60 ps at SS. The tree builder aims at 50 ps, and
+once the SRAM taps hang on the tree, every tree net is sized to 45 ps on
+placement estimates, and again on global routes, because a leaf that bends
+round a macro reads far above its estimate. The 15 ps left under the limit
+cover the gap between the estimates and the extraction, which on the closure
+layout read 52.1 ps at the worst pin. Hold at FF is repaired with the fast
+corner's clock aging (3% more late derate on clock cells) in force, as
+sign-off reads it.
+
 The grade adds to the kit's dont-use list every cell that cannot drive one
 copy of its own input within 90 ps at SS (FAx1 in each Vt), so arithmetic
 maps to XOR and majority cells. SLVT is used only where timing needs it, at
