@@ -492,5 +492,5 @@ One change was made in the RTL itself after the freeze, because the workload
 run missed the rate goal of 3,000 cycles per kilopixel (3,014 measured). The
 frame-change rules in `Rate and schedule`_ changed ``dnp_window`` and
 ``dnp_tiles`` and brought the run to 2,997. The change is in the RTL and not
-a patch in ``eco/``, so the routed database, the netlists and the sign-off
-runs in ``runs/`` predate it and must be rebuilt from this RTL.
+a patch in ``eco/``, so the make flow builds the changed design, and the
+runs in ``runs/`` from ``final_5`` on are built from it.
