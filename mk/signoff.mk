@@ -1,5 +1,5 @@
 SIGNOFF_DIR := build/signoff/keila_dnp
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
 ROUTED_PICTURE := doc/images/routed.png
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
@@ -116,7 +116,7 @@ signoff: $(FLOW_DIR)/final.gds $(ROUTED_PICTURE)
 	@tail -5 $(SIGNOFF_LOG)
 	-@($(check_clock_slew)); echo $$? > $(CHECK_DIR)/clock_slew_status
 	-@($(check_trunk_layers)); echo $$? > $(CHECK_DIR)/trunk_layers_status
-	-$(MAKE) --no-print-directory own-checks OWN_NETLIST=$(FLOW_DIR)/final.v OWN_DEF=$(FLOW_DIR)/final.def \
+	-$(MAKE) --no-print-directory -j 2 own-checks OWN_NETLIST=$(FLOW_DIR)/final.v OWN_DEF=$(FLOW_DIR)/final.def \
 	  OWN_SPEF=$(SIGNOFF_DIR)/parasitics/TT.spef > build/signoff/own_checks.log 2>&1; echo $$? > $(CHECK_DIR)/own_checks_status
 	@tail -12 build/signoff/own_checks.log
 	-$(MAKE) --no-print-directory views > build/signoff/views.log 2>&1; echo $$? > build/signoff/views_status
