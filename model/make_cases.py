@@ -178,10 +178,14 @@ def backpressure():
     run.wait()
     run.sink(READY)
 
-    # partial last tiles at every level (80 x 12) under a stopped output
+    # Partial last tiles at every level (80 x 12) under a stopped output. The
+    # second stop comes 71 pairs into level-0 tile 5 of the first frame, so that
+    # tile 7, the last, is reserved while tile 6 is full and tile 5 partly
+    # drained, and its unused places take the room count below zero.
     partial = default_config(80, 12)
     run.packet("format", partial["format"])
-    run.sink(LOW, cycles=2500)
+    run.sink(LOW, cycles=1500)
+    run.trigger(0, 5 * 128 + 71, 1000)
     run.generated(80, 12, SCENE, 0x3A)
     run.generated(80, 12, NOISE, 0x3B)
     run.generated(80, 12, SCENE, 0x3C)
@@ -197,7 +201,18 @@ def gaps():
     run.configure(default_config(64, 8))
     run.gaps(20)
     run.frame(64, 8, SCENE, 0x41)
-    for width, probability in ((80, 32), (96, 12), (112, 64), (128, 24), (64, 140), (208, 40)):
+
+    # The next frame's SOF and rows 0 and 1 come at once, behind the previous
+    # frame's last row and before its last pair is written, then the input
+    # pauses. The window must keep its clock through the pause.
+    depth = generated_depth(64, 8, SCENE, 0x44)
+    run.gaps(256)
+    run.frame_beats(depth, stop=32)
+    run.idle(600)
+    run.gaps(140)
+    run.frame_beats(depth, start=32)
+
+    for width, probability in ((80, 32), (96, 12), (112, 64), (128, 24), (208, 40)):
         config = default_config(width, 8)
         run.gaps(256)
         run.packet("format", config["format"])
