@@ -192,7 +192,10 @@ module dnp_tiles (
   // its last tile, which the writer skips, and the drain's read of that
   // tile's last pair returns them. Charging at the reservation rather than
   // at the write lets the next frame issue behind the last pair at once.
-  logic [8:0] free_places [3];
+  // The count is signed because that charge can take it below zero when the
+  // tile two back is still draining, and a negative count holds reservations
+  // until the drain has returned the places.
+  logic signed [9:0] free_places [3];
   logic [8:0] in_flight [3];      // reserved, not yet written
   logic [6:0] reserved_place [3]; // place of the next reservation within its tile
   logic [1:0] reserve [3];
@@ -201,7 +204,7 @@ module dnp_tiles (
   logic [6:0] charge [3];
   logic [2:0] frame_last;
   logic [2:0] frame_close;        // last reservation of the frame at a level
-  logic [8:0] free_next [3];
+  logic signed [9:0] free_next [3];
   logic [7:0] release_q [3];
 
   assign frame_last = {frame_last_entry2, frame_last_issue, frame_last_issue};
@@ -223,7 +226,7 @@ module dnp_tiles (
       end else begin
         charge[l] = 7'd0;
       end
-      free_next[l] = free_places[l] - 9'(reserve[l]) + 9'(release_q[l]) - 9'(charge[l]);
+      free_next[l] = free_places[l] - 10'(reserve[l]) + 10'(release_q[l]) - 10'(charge[l]);
     end
   end
 
@@ -244,7 +247,7 @@ module dnp_tiles (
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int l = 0; l < 3; l++) begin
-        free_places[l]    <= 9'd256;
+        free_places[l]    <= 10'sd256;
         in_flight[l]      <= '0;
         reserved_place[l] <= '0;
       end
@@ -255,9 +258,9 @@ module dnp_tiles (
         in_flight[l]      <= in_flight[l] + 9'(reserve[l]) - 9'(write_hit[l]);
         reserved_place[l] <= frame_close[l] ? 7'd0 : reserved_next[l];
       end
-      credit_ok[0] <= free_next[0] >= 9'd2;
-      credit_ok[1] <= free_next[1] != 9'd0;
-      credit_ok[2] <= free_next[2] != 9'd0;
+      credit_ok[0] <= free_next[0] >= 10'sd2;
+      credit_ok[1] <= free_next[1] > 10'sd0;
+      credit_ok[2] <= free_next[2] > 10'sd0;
     end
   end
 
@@ -279,8 +282,9 @@ module dnp_tiles (
   logic places_in_range;
 
   assign pair_reserved   = (pair_level != 2'd3) && (in_flight[pair_level] != 9'd0);
-  assign places_in_range = (free_places[0] <= 9'd256) && (free_places[1] <= 9'd256)
-                        && (free_places[2] <= 9'd256);
+  assign places_in_range = (free_places[0] <= 10'sd256) && (free_places[0] >= -10'sd127)
+                        && (free_places[1] <= 10'sd256) && (free_places[1] >= -10'sd127)
+                        && (free_places[2] <= 10'sd256) && (free_places[2] >= -10'sd127);
 
   assert property (@(posedge clk) disable iff (rst)
     !pair_valid || pair_reserved);
