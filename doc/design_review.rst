@@ -250,3 +250,60 @@ arithmetic were worked through without a fault.
      - None: both are kept as harmless identities, and the shared unit keeps
        its 64-bit operand for the plan's interface.
      - none needed
+
+Review of the frame-change rules
+--------------------------------
+
+The rules that let frames follow each other without a pause were reviewed
+against the requirements, the plan and the interface specification by a
+reader who had no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 24
+     - Back-to-back 80 x 12 frames, with ``m_axis_tready`` low while level-0
+       tiles 5 and 6 are full and then high for 71 beats of tile 5. Tile 7
+       (64 pairs) is reserved into the drained places, and its last
+       reservation charges 64 unused places, so the 9-bit room count goes
+       from 7 to -57 and reads 455. The next frame's first pairs are written
+       over tile 6 before it is drained.
+     - high
+     - The room count is signed (10 bits, -127 to 256), so a count below
+       zero holds reservations until the drain returns the places.
+     - ``test=backpressure`` (output stopped 71 pairs into level-0 tile 5 of
+       the first 80 x 12 frame). Before the fix it failed on the room-count
+       assertion, and with assertions off on level-0 tile signatures.
+   * - 25
+     - Two 64 x 8 frames at 9 taps, with the second frame's SOF and rows 0
+       and 1 written before the first frame's last pair and the input then
+       idle for 2,000 ``clk_in`` cycles. If the window enable fell at the
+       first frame's last pair, nothing would raise it for row 2 and the
+       second frame would hang.
+     - not a fault
+     - None in the RTL. The enables stay on while a frame is open at the
+       ingress, and the second frame is open from its SOF. The plan's clock
+       gating section now says so.
+     - ``test=gaps`` (rows 0 and 1 of the second frame at full rate, then 600
+       ``clk_in`` cycles idle), which also passed before the fix
+   * - 26
+     - The RTL freeze note said that changes after the freeze are ECOs, so
+       that make rebuilds the frozen database, and then recorded an RTL
+       change that make builds instead.
+     - low
+     - The note moves the freeze to the commit that holds the RTL changes,
+       states the exception once and names this review as the change's
+       review.
+     - none needed
+   * - 27
+     - No run had a partial last tile reserved while the tile two before
+       was still draining, so finding 24 passed all nine runs.
+     - medium
+     - The directed case of finding 24 was added.
+     - ``test=backpressure``

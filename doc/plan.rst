@@ -119,7 +119,9 @@ rules make this possible:
 * The tile credits charge the unused places of a frame's last tile at the
   frame's last reservation at that level, not at the write of its last pair.
   The writer skips the same places, so the next frame's pairs can be
-  reserved at once.
+  reserved at once. The room count is signed, because this charge takes it
+  below zero while the tile two before is still draining, and a count below
+  the places wanted holds reservations until the drain returns them.
 
 Without them the new frame's rows 0 and 1 entered the window only after the
 flush rows, at one group every two cycles, and the level-0 credit stayed low
@@ -399,6 +401,9 @@ computes each enable one cycle ahead and a flop beside the gate registers it.
 An enable rises two cycles before its unit's first access of a frame (for the
 window, the first row write at the start of frame) or of a seed-table write,
 and falls when the frame's last pair is written and the pipeline is idle.
+A frame that is open at the ingress keeps every frame enable on, so a frame
+whose first rows were written before the previous frame's last pair keeps its
+clocks through a pause in its input.
 While ``rst_core_n`` is asserted every enable is forced on.
 
 Floorplan
@@ -479,18 +484,23 @@ most 35% of cells.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``8b087ad``, after the last changes that the first
-whole sign-off runs called for (the normals rework, the level-row lane writes
-that the mutant check's synthesis reading exposed, and the output TDEST and
-TLAST that the four-state check found unknown after reset). After it, an RTL change
-needs a reason from a report, a review or a failing test, named in its commit
-message. Changes after the freeze are made as ECOs (a script on the routed
-database, with any RTL or test change as a patch in ``eco/``), so that make
-still rebuilds the frozen database.
+The RTL was first frozen at commit ``8b087ad``, after the last changes that
+the first whole sign-off runs called for (the normals rework, the level-row
+lane writes that the mutant check's synthesis reading exposed, and the output
+TDEST and TLAST that the four-state check found unknown after reset). After
+the freeze, an RTL change needs a reason from a report, a review or a failing
+test, named in its commit message, and is made as an ECO (a script on the
+routed database, with any RTL or test change as a patch in ``eco/``), so that
+make still rebuilds the frozen database.
 
-One change was made in the RTL itself after the freeze, because the workload
-run missed the rate goal of 3,000 cycles per kilopixel (3,014 measured). The
-frame-change rules in `Rate and schedule`_ changed ``dnp_window`` and
-``dnp_tiles`` and brought the run to 2,997. The change is in the RTL and not
-a patch in ``eco/``, so the make flow builds the changed design, and the
-runs in ``runs/`` from ``final_5`` on are built from it.
+The frame-change rules in `Rate and schedule`_ are the one exception. They
+were made in the RTL itself, because the workload run missed the rate goal of
+3,000 cycles per kilopixel (3,014 measured), and changed ``dnp_window`` and
+``dnp_tiles`` to bring the run to 2,997. Their review (Plan review, section
+"Review of the frame-change rules") found that the 9-bit tile room count
+wrapped when the charge took it below zero, and the signed count changed
+``dnp_tiles`` again. The freeze therefore moved to commit ``d61be30``, which
+holds both changes, and the make flow builds that design. The runs in
+``runs/`` from ``final_5`` on, the signed-off ``final_6`` among them, are
+built from the frame-change RTL without the signed count. No layout has been
+built from ``d61be30`` yet.

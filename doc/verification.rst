@@ -184,12 +184,17 @@ Runs
        last row's output (the deferred level-2 normals), then a packet; the
        same on level 2 and level 1; a 1,024 x 8 frame (the widest) at 50%
        random TREADY with 1,500 cycles low in its last row; three 80 x 12
-       frames (partial last tiles) under 2,500 cycles low
-     - Output order (back-pressure), findings 1 and 5
+       frames (partial last tiles) under 1,500 cycles low, and 1,000 cycles
+       low from 71 pairs into level-0 tile 5 of the first, which takes the
+       level-0 room count below zero at its last reservation
+     - Output order (back-pressure), findings 1, 5, 24 and 27
    * - ``gaps``
      - random input gaps, a beat offered in 5% to 55% of the cycles, on
-       widths 64, 80, 96, 112, 128 and 208; exact for the first frame
-     - findings 5 and 7
+       widths 64, 80, 96, 112, 128 and 208. The second 64 x 8 frame follows
+       the first at once with its SOF and rows 0 and 1 at full rate, then the
+       input stops for 600 ``clk_in`` cycles while the first frame ends;
+       exact for these two frames
+     - findings 5, 7 and 25
    * - ``inframe``
      - SOF in mid-row, header at a row boundary, SOF right behind an SOF,
        header one beat before the end of a frame, SOF in the first row;
@@ -307,11 +312,11 @@ about 80 s with its build on four threads (78 s on a loaded machine).
      - 50,811
      - 55,576
    * - ``backpressure``
-     - 58,428
-     - 62,394
+     - 58,157
+     - 62,118
    * - ``gaps``
-     - 30,987
-     - 32,693
+     - 31,622
+     - 33,282
    * - ``inframe``
      - 16,402
      - 17,878
@@ -370,9 +375,11 @@ cycles at a rate of 2,997. The times are wall-clock seconds on the shared
 build machine, of one sign-off ``bench`` check and of the four-state
 simulator on four threads. They were measured on the RTL before the
 frame-change rules (rate 3,014, about 0.3% more cycles) and were not
-measured again by run. In the latest sign-off check the runs took 44 s
-together, on a loaded machine. The four-state runs were not repeated on the
-current RTL.
+measured again by run. The cycles of ``backpressure`` and ``gaps`` are from
+the cases of the frame-change review, and their times from the cases before.
+In the sign-off check on the RTL with the signed room count the runs took
+53 s together, with a load average of about 10 on the machine. The four-state
+runs were not repeated on the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -399,12 +406,12 @@ current RTL.
      - 1.3
    * - ``backpressure``
      - 15,680 / 3,920 / 980
-     - 62,394
+     - 62,118
      - 6.2
      - 1.2
    * - ``gaps``
      - 6,016 / 1,504 / 376
-     - 32,693
+     - 33,282
      - 3.5
      - 1.0
    * - ``inframe``
@@ -480,11 +487,19 @@ faster. The workload is now about 40% of the total. The machine's load moves
 every figure, so the two sign-off runs of the table were made one after the
 other, and the ``make sim-all`` figure before is from a busier hour.
 
+The cases of the frame-change review added 313 cycles, to 380,344 in all. To
+pay for the second stop in ``backpressure``, the stop at the start of its
+80 x 12 frames was cut from 2,500 to 1,500 cycles. The paused frame of
+``gaps`` is the 64 x 8 frame at 55% that the run had before, sent straight
+behind the first frame.
+
 Coverage and mutants did not fall. After the cuts the sign-off checks gave
 99.7% of lines and 98.4% of branches as before, and 28 of 30 and 19 of 20
 mutants caught, on the RTL with the plan's frame-change rules. That draw no
 longer holds the numerator flag mutant, and its other survivors are the three
-below.
+below. On the RTL with the signed room count and the cases of the frame-change
+review the checks gave the same figures (1,523 of 1,527 lines, 561 of 570
+branches).
 
 ``reset_both`` also passes from three random start states of the design in
 the four-state simulator. The first beat after a reset is taken 15.9 to
