@@ -21,7 +21,7 @@ set_wire_rc -clock -layers {M2 M3}
 # TREES
 set detached [sram_clock_detach]
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew \
-    -sink_clustering_max_diameter $clock_cluster_diameter
+    -sink_clustering_max_diameter $clock_cluster_diameter -sink_clustering_size $clock_cluster_size
 sram_clock_attach $detached $sram_tap_buffer $sram_tap_levels $sram_tap_reach
 detailed_placement
 report_cts -out_file $out_dir/4_cts_tree.txt

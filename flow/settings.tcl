@@ -20,6 +20,7 @@ set clock_max_skew 40                       ;# ps, the whole tree with its routi
 set clock_max_slew 50                       ;# ps aim of the tree builder at SS
 set clock_size_aim 45                       ;# ps at SS on estimates after the SRAM taps, for 55 ps extracted
 set clock_cluster_diameter 30               ;# um, so that no leaf net reaches around a macro
+set clock_cluster_size 32                   ;# sinks a leaf, so that its driver can still grow
 set sram_tap_levels 3                       ;# tree stages by which an SRAM's clock leads its registers
 set sram_tap_buffer BUFx10_ASAP7_75t_R      ;# the family that the tree builder keeps to
 set sram_tap_reach 50                       ;# um between buffers on the way to an SRAM
