@@ -42,6 +42,18 @@ estimate of 38 ps, but the router laid 104 um of wire (62 um on M5) to reach two
 east of the rest, round the top edge of a tile SRAM. So the route stage sizes the tree's drivers
 again on the global routes, before detailed routing (143 drivers in ``closure_flow_2``).
 
+Leaf size
+---------
+
+After the tile fix of the frame-change review, a clean rebuild (``closure_flow_3``, stopped once
+the ECO round had reported) read 63.4 ps at ``u_normals.cross_stage1[1][100]``. Its leaf net had
+48 sinks over a half-perimeter of 36 um behind a BUFx24, the largest buffer, so neither sizing
+step could act, and the estimate (43 ps) was 20 ps under the extraction. The tree builder fills
+a leaf up to the limit on fanout or 64 sinks within its diameter, and 120 leaves had more than
+40. The tree now takes at most 32 sinks a leaf, which leaves every leaf driver room to grow;
+``closure_flow_4`` read 50.7 ps at the worst pin at SS in the own check's extraction, with 465
+drivers sized after the SRAM taps and 72 on global routes.
+
 FF clock aging
 --------------
 
@@ -63,15 +75,17 @@ Flow figures are from the ECO stage's reports on the flow's extraction, at SS fo
 clock pins and at FF with aging for hold. The own check extracts with
 couplings kept and reads a little higher.
 
-=============================== ============== ================ ================
-Figure                          fourth run     closure_flow_1   closure_flow_2
-=============================== ============== ================ ================
-worst clock pin at SS (ps)      n/a            64.8             50.9
-own clock slew check, SS (ps)   61.1           n/a              52.1
-setup slack at SS (ps)          +25.3          +21.7            +33.0
-FF hold with aging (ps)         +13.1          +15.0            +13.3
-router markers                  0              0                0
-=============================== ============== ================ ================
+=============================== ============ ============== ============== ============== ==============
+Figure                          fourth run   closure_flow_1 closure_flow_2 closure_flow_3 closure_flow_4
+=============================== ============ ============== ============== ============== ==============
+worst clock pin at SS (ps)      n/a          64.8           50.9           63.4           49.4
+own clock slew check, SS (ps)   61.1         n/a            52.1           n/a            50.7
+setup slack at SS (ps)          +25.3        +21.7          +33.0          +25.5          +21.6
+FF hold with aging (ps)         +13.1        +15.0          +13.3          +14.3          +15.6
+router markers                  0            0              0              0              0
+=============================== ============ ============== ============== ============== ==============
+
+``closure_flow_3`` and ``closure_flow_4`` were built from the RTL with the tile fix.
 
 The fourth run's figures are sign-off's. The whole runs ``final_5`` and ``final_6`` rebuilt
 ``closure_flow_2``'s layout from clean checkouts, byte for byte, and sign-off read it at +35.3 ps of

@@ -31,6 +31,8 @@ closure_flow_1      final            +21.7     0.0      +15.0     0         0   
 closure_flow_2      final            +33.0     0.0      +13.3     0         0     24,879       ``clock_slew_hold.rst``
 final_5             sign-off         +35.3     0.0      +13.2     0         0     24,879       ``signoff_5.rst``
 final_6             sign-off         +35.3     0.0      +13.2     0         0     24,879       ``signoff_6.rst``
+closure_flow_3      ECO              +25.5     0.0      +14.3     0         0     n/a          ``clock_slew_hold.rst``
+closure_flow_4      final            +21.6     0.0      +15.6     0         0     24,977       ``clock_slew_hold.rst``
 =================== ================ ========= ======== ========= ========= ===== ============ =========================
 
 Area counts every standard cell and the eleven macros (8,788 um2) in the placed netlist, and
