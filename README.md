@@ -11,12 +11,14 @@ AXI4-Stream at 1.06 GHz. It is implemented on ASAP7 as one flat level,
 
 ## Status
 
-**Release 1.0**, at the commit that declares it in this file. The block is
-**signed off**: `make signoff SIGNOFF_FLAGS=--record`, started from a clean
-checkout of commit `e6dada5` with `build/` empty, ended **SIGNOFF PASS**
-for `keila_dnp`, and every own check passed (run `final_6`, record in
-`runs/signoff_6.rst`). The figures below come from that run. `signoff/pending`
-is empty.
+The layout of commit `e6dada5` was signed off: `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout ended **SIGNOFF PASS** and every
+own check passed (run `final_6`, `runs/signoff_6.rst`); the figures below come
+from that run. A later review of the frame-change rules then found a fault in
+the tile room count (`doc/design_review.rst`, row 24), fixed in the RTL at
+`d61be30`, and the clock tree now takes at most 32 sinks a leaf. The layout of
+the fixed RTL has passed the flow but has **not yet been signed off**, so no
+release is declared.
 
 | target | limit | measured | source |
 |---|---|---|---|
