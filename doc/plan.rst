@@ -467,12 +467,12 @@ SRAM inputs need 50 ps of hold, more than a flop's clock-to-output at FF, so
 each macro clock pin is taken off the leaf level and driven earlier than the
 registers that feed it. Its read data has over 600 ps of setup slack to spare.
 
-Clock pins must stay under 60 ps at SS. The tree builder aims at 50 ps, and
-once the SRAM taps hang on the tree, every tree net is sized to 45 ps on
-placement estimates, and again on global routes, because a leaf that bends
-round a macro reads far above its estimate. The 15 ps left under the limit
-cover the gap between the estimates and the extraction, which on the closure
-layout read 52.1 ps at the worst pin. Hold at FF is repaired with the fast
+Clock pins must stay under 60 ps at SS. The tree builder aims at 50 ps with
+at most 32 sinks a leaf, so that every leaf driver can still grow. Once the
+SRAM taps hang on the tree, every tree net is sized to 45 ps on placement
+estimates, and again on global routes, because a leaf that bends round a
+macro reads far above its estimate. The 15 ps left under the limit cover the
+gap between the estimates and the extraction. Hold at FF is repaired with the fast
 corner's clock aging (3% more late derate on clock cells) in force, as
 sign-off reads it.
 
