@@ -502,5 +502,5 @@ wrapped when the charge took it below zero, and the signed count changed
 ``dnp_tiles`` again. The freeze therefore moved to commit ``d61be30``, which
 holds both changes, and the make flow builds that design. The runs in
 ``runs/`` from ``final_5`` on, the signed-off ``final_6`` among them, are
-built from the frame-change RTL without the signed count. No layout has been
-built from ``d61be30`` yet.
+built from the frame-change RTL without the signed count, and ``final_7`` on
+is built from ``d61be30``.

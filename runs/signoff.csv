@@ -5,16 +5,16 @@ keila_dnp,bench_idle_end_ns,147232
 keila_dnp,bench_idle_start_ns,142232
 keila_dnp,bench_load_end_ns,139835
 keila_dnp,bench_load_start_ns,47213
-keila_dnp,cell_area_um2,16090.8
+keila_dnp,cell_area_um2,16189.4
 keila_dnp,core_area_um2,41412.8
 keila_dnp,die_area_um2,43214.6
 keila_dnp,excepted_endpoints,332
 keila_dnp,exceptions,7
-keila_dnp,hold_slack_ns,0.013212
+keila_dnp,hold_slack_ns,0.014735
 keila_dnp,max_delays_ns,10.943
 keila_dnp,period_ns,0.943
-keila_dnp,power_mw,102.918
-keila_dnp,setup_slack_ns,0.035305
-keila_dnp,synth_cells,74093
-keila_dnp,timed_endpoints,79292
-keila_dnp,wire_length_um,510220
+keila_dnp,power_mw,102.908
+keila_dnp,setup_slack_ns,0.024561
+keila_dnp,synth_cells,74186
+keila_dnp,timed_endpoints,79304
+keila_dnp,wire_length_um,513456

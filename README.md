@@ -11,29 +11,27 @@ AXI4-Stream at 1.06 GHz. It is implemented on ASAP7 as one flat level,
 
 ## Status
 
-The layout of commit `e6dada5` was signed off: `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout ended **SIGNOFF PASS** and every
-own check passed (run `final_6`, `runs/signoff_6.rst`); the figures below come
-from that run. A later review of the frame-change rules then found a fault in
-the tile room count (`doc/design_review.rst`, row 24), fixed in the RTL at
-`d61be30`, and the clock tree now takes at most 32 sinks a leaf. The layout of
-the fixed RTL has passed the flow but has **not yet been signed off**, so no
-release is declared.
+**Release 1.0** is the commit that declares it in this file. The block is
+**signed off**: `make signoff SIGNOFF_FLAGS=--record`, started from a clean
+checkout of commit `5ddaffd` with `build/` empty, ended **SIGNOFF PASS** for `keila_dnp` with all
+28 applicable checks passing, and every own check passed (run `final_7`,
+record in `runs/signoff_7.rst`). The figures below come from that run, and
+`signoff/pending` is empty.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV and 3% aging, func and shift | >= 0 | +35.3 ps | sign-off slack, `final_6` |
-| hold, SS and FF, 3% more late derate on FF clocks | >= 0 | +13.2 ps (FF, with aging) | sign-off slack, `final_6` |
-| max transition, data / clock at TT | 90 / 60 ps | met / 36.4 ps | sign-off electrical and clocks, `final_6` |
-| clock slew at every tree pin, SS, TT and FF | 60 ps | 52.1 ps at SS (43.8 at TT, 43.1 at FF) | own check, `final_6` |
-| clock trunks on M6 and M7 only | all | 137 trunks, 0 off-layer | own check, `final_6` |
-| SLVT share | 35% | 2.1% | own check, `final_6` |
-| idle over full-load standard-cell power | 15% | 8.4% (gate-level activity), 7.0% (RTL activity) | own check, `final_6` |
-| static IR drop per rail | 2.5% | 1.79% VDD, 1.88% VSS (estimate) | sign-off ir, `final_6` |
-| DRC, LVS, router markers | none | pass, pass, 0 | sign-off, `final_6` |
-| cycles per kilopixel (workload) | 3,000 | 2,997 | sign-off goals, `final_6` |
-| die area | 43,215 um2 | 43,214.6 um2 (245.106 x 176.310 um) | sign-off goals, `final_6` |
-| cells | about 50,000 (estimate) | 74,093 synthesized, 112,995 placed | sign-off size, `final_6` |
+| setup, SS 0.63 V 100 C, 5% OCV and 3% aging, func and shift | >= 0 | +24.6 ps | sign-off slack, `final_7` |
+| hold, SS and FF, 3% more late derate on FF clocks | >= 0 | +14.7 ps (FF, with aging) | sign-off slack, `final_7` |
+| max transition, data / clock at TT | 90 / 60 ps | met / 32.3 ps | sign-off electrical and clocks, `final_7` |
+| clock slew at every tree pin, SS, TT and FF | 60 ps | 50.7 ps at SS (46.8 at TT, 45.8 at FF) | own check, `final_7` |
+| clock trunks on M6 and M7 only | all | 95 trunks, 0 off-layer | own check, `final_7` |
+| SLVT share | 35% | 4.1% | own check, `final_7` |
+| idle over full-load standard-cell power | 15% | 7.8% (gate-level activity), 6.6% (RTL activity) | own check, `final_7` |
+| static IR drop per rail | 2.5% | 1.80% VDD, 1.88% VSS (estimate) | sign-off ir, `final_7` |
+| DRC, LVS, router markers | none | pass, pass, 0 | sign-off, `final_7` |
+| cycles per kilopixel (workload) | 3,000 | 2,997 | sign-off goals, `final_7` |
+| die area | 43,215 um2 | 43,214.6 um2 (245.106 x 176.310 um) | sign-off goals, `final_7` |
+| cells | about 50,000 (estimate) | 74,186 synthesized, 112,336 placed | sign-off size, `final_7` |
 
 Figures that depend on the SRAM macros rest on their typical-only models and
 are estimates: macro timing, macro power and the IR drop. The cell count
@@ -58,19 +56,21 @@ not committed.
 
 Closed in this release: the throughput goal (frames now follow each other
 without a pause, `runs/rate.rst`), the clock slew at SS (the flow's extraction
-now prices vias as sign-off does, and the tree's drivers are sized after the
-SRAM taps and on global routes, `runs/clock_slew_hold.rst`), hold at FF with
-the aging derate on clocks, the fixed outline, rebuilds that read only what
-make builds, the two unspecified input cases, and the bench time.
+now prices vias as sign-off does, the tree's drivers are sized after the SRAM
+taps and on global routes, and a leaf takes at most 32 sinks,
+`runs/clock_slew_hold.rst`), hold at FF with the aging derate on clocks, the
+fixed outline, rebuilds that read only what make builds, the two unspecified
+input cases, the tile room count that the review of the frame-change rules
+found wrapping (`doc/design_review.rst`, row 24), and the hand-off views.
 
 Open, and written down where it belongs:
 
-- The cell count is about 2.3 times the estimate at synthesis.
+- The cell count is about 1.5 times the estimate at synthesis, and 2.2
+  times with scan, clock, repair and hold cells after placement.
 - The SRAM macros have typical-only models, so every figure that rests on
   them is an estimate.
-- The bench takes about 39 s alone and 42 to 58 s inside a whole sign-off
-  run, as the machine's load goes, against the command's 40 s guideline (a
-  note, not a failure). Frames taller
+- The bench takes about 39 s alone and 42 s inside a whole sign-off run,
+  against the command's 40 s guideline (a note, not a failure). Frames taller
   than 136 rows and the full width sweep are not simulated
   (`doc/verification.rst`).
 - Three drawn mutants survive (two of 30 over all modules, one of 20 in
@@ -107,7 +107,7 @@ constraint checks before routing (`signoff run --early`), the floorplan and
 scan check, and the checks' own fault cases. `make sim-all` runs the
 testbench, `make views` writes the hand-off views, and `make signoff`
 rebuilds the layout to GDS and runs the whole sign-off, the own checks and
-the views (about 70 minutes and 12 GB).
+the views (about 45 minutes on this machine).
 
 The project needs the sign-off command `signoff`, Verilator, Yosys, OpenROAD,
 KLayout, Python 3 with NumPy, Tcl, the ASAP7 platform of
