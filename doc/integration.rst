@@ -8,14 +8,11 @@ um, with the core 2.16 um (eight rows) inside the die edge on every side. The bl
 with 9 filter taps, so a pixel takes three ``clk_core`` cycles. The workload measures 2,997
 cycles per kilopixel, about 354 Mpixel/s at 1.06 GHz.
 
-The block is signed off. Run ``final_6`` was built by ``make signoff`` from a clean checkout of
-commit ``e6dada5`` and gave SIGNOFF PASS, and figures that come from a layout are those of
-``final_6``, on which every one of our own checks passed too. Its final DEF and netlist are
-byte-identical to those of ``final_5``, whose build gave some of the figures of our own power,
-scan and clock reports and of the hand-off views, and the own checks of the two runs gave the
-same figures. The sign-off figures of the two runs agree in everything but the testbench's run
-time. Figures that rest on the SRAM
-macros' typical-only models are marked as estimates.
+The block is signed off. Run ``final_7`` was built by ``make signoff`` from a clean checkout of
+commit ``5ddaffd``, which holds the signed tile room count and the clock tree's limit of 32
+sinks a leaf, and gave SIGNOFF PASS. Every one of our own checks and every view readback passed
+in the same run. Figures that come from a layout are those of ``final_7``, and figures that rest
+on the SRAM macros' typical-only models are marked as estimates.
 
 Pins
 ----
@@ -24,7 +21,7 @@ The input stream sits on the west edge above the filter-row memories, the output
 east edge beside the drain, and clocks, resets and scan on the south edge. Signal pins are
 0.084 x 0.024 um shapes at the die edge, at a pitch of 0.192 um or more. The positions below
 count from the die's lower left corner along the edge and were read from the final DEF of
-``final_6``.
+``final_7``.
 
 .. list-table::
    :header-rows: 1
@@ -77,19 +74,19 @@ count from the die's lower left corner along the edge and were read from the fin
      - 8
      - south
      - M5
-     - 49.12 to 108.44
-   * - ``scan_out[7:0]``
-     - out
-     - 8
-     - south
-     - M5
-     - 108.64 to 109.98
+     - 49.12 to 108.64
    * - ``scan_en``
      - in
      - 1
      - south
      - M5
-     - 110.17
+     - 98.27
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     - south
+     - M5
+     - 108.83 to 110.17
    * - ``clk_core``
      - in
      - 1
@@ -139,7 +136,7 @@ block the only paths between the clocks are the input FIFO's Gray pointers, its 
 the words that the pointers qualify and the reset synchronizers. They are bounded to 943 ps and
 have no hold check.
 
-Insertion delay at SS without derates, on the extracted ``final_6`` layout:
+Insertion delay at SS without derates, on the extracted ``final_7`` layout:
 
 .. list-table::
    :header-rows: 1
@@ -149,12 +146,12 @@ Insertion delay at SS without derates, on the extracted ``final_6`` layout:
      - latest sink (ps)
      - note
    * - ``clk_core``
-     - 288.6
-     - 424.3
+     - 211.9
+     - 345.5
      - both at SRAM clock pins, which have taps of their own
    * - ``clk_in``
-     - 174.2
-     - 186.9
+     - 154.4
+     - 167.7
      - FIFO registers
 
 Port budgets
@@ -165,9 +162,9 @@ clock pin, so the block's insertion delay is already taken out. The top must mee
 figure from its own register to the pin, counting its clock skew against the block's port
 registers. The block's part is the rest of the period less uncertainty.
 
-At SS on ``final_6`` the mean clock arrival at the port registers is 357.3 ps on ``clk_core``
-(410 registers, none more than 23.7 ps from the mean) and 183.8 ps on ``clk_in`` (545 registers,
-within 1.7 ps).
+At SS on ``final_7`` the mean clock arrival at the port registers is 299.0 ps on ``clk_core``
+(410 registers, none more than 22.3 ps from the mean) and 163.4 ps on ``clk_in`` (545 registers,
+within 1.3 ps).
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +243,7 @@ Scan
 
 Full scan uses eight chains, stitched by location after the first global placement. Each chain
 stays on one clock. ``scan_en`` is 0 in functional operation and 1 for shift, where both clocks
-run at 100 MHz. The chain lengths are those of the stitch record of ``final_6``.
+run at 100 MHz. The chain lengths are those of the stitch record of ``final_7``.
 
 .. list-table::
    :header-rows: 1
@@ -256,15 +253,15 @@ run at 100 MHz. The chain lengths are those of the stitch record of ``final_6``.
      - clock
      - flops
      - returns the pattern
-   * - 0 to 5
-     - 0 to 5
+   * - 0, 2, 4
+     - 0, 2, 4
      - ``clk_core``
      - 2,688 each
      - as shifted in
-   * - 6
-     - 6
+   * - 1, 3, 5, 6
+     - 1, 3, 5, 6
      - ``clk_core``
-     - 2,689
+     - 2,689 each
      - inverted
    * - 7
      - 7
@@ -299,7 +296,7 @@ every ``VDD`` strap lies 2.6 um east of a ``VSS`` strap. Below them, M8 straps c
 same pitch, sparse M7 straps carry the vias from M6 to M8, M5 and M6 straps run over cells and
 macros, and M1 and M2 carry the followpins. The chip's grid must connect to the M9 straps.
 
-The specification allows 2.5% static drop per rail. The sign-off run of ``final_6`` read the
+The specification allows 2.5% static drop per rail. The sign-off run of ``final_7`` read the
 block's own drop at TT (0.7 V) with ideal supplies at its M9 pins. The macros enter it with the
 specification's figure per macro (2.0 mW for a 256x128, 1.5 mW for a 256x64 or 128x64, 1.0 mW
 for a 256x32), so the drop is an estimate.
@@ -311,14 +308,14 @@ for a 256x32), so the drop is an estimate.
      - drop
      - worst at
    * - ``VDD``
-     - 1.79% (12.5 mV)
+     - 1.80% (12.6 mV)
      - ``u_down.u_lvl1_row.u_macro``
    * - ``VSS``
-     - 1.88% (13.1 mV)
+     - 1.88% (13.2 mV)
      - ``u_down.u_lvl1_row.u_macro``
 
 The drop of the chip's grid up to the block's pins adds to these. If the chip holds 2.5% at the
-block's cells, its own grid may drop at most 0.71% (5.0 mV) on ``VDD`` and 0.62% (4.4 mV) on
+block's cells, its own grid may drop at most 0.70% (4.9 mV) on ``VDD`` and 0.62% (4.3 mV) on
 ``VSS`` at the block's straps. A larger share for the chip needs a stronger block grid.
 
 Abstract
@@ -400,7 +397,7 @@ outside 0 to 1. It adds every cell that cannot drive a copy of its own largest i
 Power
 -----
 
-We give power at TT on the final netlist and layout of ``final_6`` with sign-off's TT
+We give power at TT on the final netlist and layout of ``final_7`` with sign-off's TT
 extraction, on the two windows of the workload run (interface specification, section Rate).
 Full load runs from the last level-0 pair of the first frame to that of the third, 92.6 us of two
 back-to-back 256 x 64 frames. Idle is 5 us with both clocks running and no frame, starting 2 us
@@ -425,36 +422,36 @@ The activity comes from two runs of the same workload, and both are given:
    * - gate level
      - full load
      - 54.15
-     - 11.14
+     - 10.77
      - 32.86
-     - 87.01
+     - 87.00
    * - gate level
      - idle
-     - 4.54
-     - 1.70
+     - 4.20
+     - 1.32
      - 9.98
-     - 14.51
+     - 14.18
    * - RTL
      - full load
-     - 64.56
-     - 11.14
+     - 64.09
+     - 10.77
      - 32.86
-     - 97.42
+     - 96.95
    * - RTL
      - idle
-     - 4.54
-     - 1.70
+     - 4.20
+     - 1.32
      - 9.98
-     - 14.51
+     - 14.18
 
-Standard cells include the clock network. Idle standard-cell power is 8.4% of full load on
-gate-level activity (7.0% on RTL activity), against the specification's limit of 15%. Macro
+Standard cells include the clock network. Idle standard-cell power is 7.8% of full load on
+gate-level activity (6.6% on RTL activity), against the specification's limit of 15%. Macro
 power is the SRAMs' typical-only Liberty, which makes it and the totals estimates.
 
 At idle nothing but the free clock toggles, so both sources give the same figures. The
-standard cells then draw 2.8 mW in the clock pins of the flops on the free clock and 1.7 mW in
+standard cells then draw 2.8 mW in the clock pins of the flops on the free clock and 1.3 mW in
 the clock network. The macros draw 8.6 mW in the clock pins of the three tile SRAMs, which stay
-on the free clock, and 1.4 mW of leakage. On full load the RTL estimate is 19% above the
+on the free clock, and 1.4 mW of leakage. On full load the RTL estimate is 18% above the
 gate-level figure, nine tenths of it in the combinational logic, where propagation takes the
 inputs of a cell as independent.
 
@@ -513,9 +510,9 @@ File                                    Contents
 ======================================= =========================================================
 
 The kit has one set of extraction rules, so the three SPEF files hold the same wires. Their
-coupling is grounded, with no ``*CC`` entries. On ``final_6`` their total net capacitance reads
-10.3% above the sign-off command's own extraction of the same layout, and 16% at the median of
-the 113,909 nets. The SDC
+coupling is grounded, with no ``*CC`` entries. On ``final_7`` their total net capacitance reads
+10.2% above the sign-off command's own extraction of the same layout, and 16% at the median of
+the 113,250 nets. The SDC
 files name each port delay's reference pin and need no other file. Times are in ps and
 capacitances in fF, as in the kit's Liberty.
 
@@ -531,26 +528,26 @@ Readback checks:
 Open items
 ----------
 
-The block is signed off on ``final_6`` and ``signoff/pending`` is empty. The points below still
+The block is signed off on ``final_7`` and ``signoff/pending`` is empty. The points below still
 hold for the signed-off layout.
 
 - Every figure that depends on the SRAM macros is an estimate, because the macros have
   typical-only models. This covers the timing of paths through the macros, the macro power and
   the totals, and the IR drop.
-- Cells: 112,995 placed (74,093 from synthesis) at 60.5% utilization, against the
+- Cells: 112,336 placed (74,186 from synthesis) at 60.7% utilization, against the
   specification's estimate of about 50,000.
 - The hand-off SPEF grounds the coupling capacitance, and its net capacitance reads about 10%
   above sign-off's extraction (see `Hand-off views`_).
 - The timing models leave out the bounds on the crossings between the two clocks, which are
   exceptions with ``-to`` or ``-through``. The top must read the hand-off SDC beside them.
-- The chip's share of the IR limit (0.71% on ``VDD``, 0.62% on ``VSS``) assumes that the
+- The chip's share of the IR limit (0.70% on ``VDD``, 0.62% on ``VSS``) assumes that the
   specification's 2.5% is counted from the chip's supply to the block's cells. The block's own
   drop was read with ideal supplies at its M9 pins.
 - The power figures leave out glitches, and the gate-level run treats SRAM read data as unknown
-  between reads, so toggles on those nets are not counted (1,665 nets at full load).
+  between reads, so toggles on those nets are not counted (1,666 nets at full load).
 - No test patterns (ATPG) have been made. The scan test runs without timing.
 - The sign-off run checked no antennas, since the kit has no antenna rules. Its LVS traced the
   metal and vias of the GDS to the cells' pins without extracting devices, and took the SRAMs as
-  their LEF pins. Its DRC ran on 90 of the die's 450 windows and did not judge 41,210 markers in
-  14 rules that stock blocks also break. Its equivalence compared the design with ``scan_en`` at
+  their LEF pins. Its DRC ran on 90 of the die's 450 windows and did not judge 41,600 markers in
+  16 rules that stock blocks also break. Its equivalence compared the design with ``scan_en`` at
   0 and left the ``scan_out`` pins out, which our scan test covers.
