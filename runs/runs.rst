@@ -34,6 +34,7 @@ final_6             sign-off         +35.3     0.0      +13.2     0         0   
 closure_flow_3      ECO              +25.5     0.0      +14.3     0         0     n/a          ``clock_slew_hold.rst``
 closure_flow_4      final            +21.6     0.0      +15.6     0         0     24,977       ``clock_slew_hold.rst``
 final_7             sign-off         +24.6     0.0      +14.7     0         0     24,977       ``signoff_7.rst``
+release_1           sign-off         +24.6     0.0      +14.7     0         0     24,977       ``release_1_0.rst``
 =================== ================ ========= ======== ========= ========= ===== ============ =========================
 
 Area counts every standard cell and the eleven macros (8,788 um2) in the placed netlist, and

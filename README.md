@@ -11,12 +11,16 @@ AXI4-Stream at 1.06 GHz. It is implemented on ASAP7 as one flat level,
 
 ## Status
 
-**Release 1.0** is the commit that declares it in this file. The block is
+**Release 1.0** is commit `722db22`, which declared it in this file; the
+commits after it change documents and run records only. The block is
 **signed off**: `make signoff SIGNOFF_FLAGS=--record`, started from a clean
 checkout of commit `5ddaffd` with `build/` empty, ended **SIGNOFF PASS** for `keila_dnp` with all
 28 applicable checks passing, and every own check passed (run `final_7`,
 record in `runs/signoff_7.rst`). The figures below come from that run, and
-`signoff/pending` is empty.
+`signoff/pending` is empty. The release run, `make signoff` from a clean
+checkout of `722db22`, again ended SIGNOFF PASS, with the record check
+comparing every recorded figure, and every own check passed; every figure
+in the table was reproduced (`runs/release_1_0.rst`).
 
 | target | limit | measured | source |
 |---|---|---|---|
