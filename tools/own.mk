@@ -15,7 +15,7 @@ simulate_netlist = $(OWN_SIM_TOOL) sim $(1) --top $(2) -nospecify --timescale 1n
 # Runs in ROOT, which holds rtl/, tb/ and tests/cases/, with the kit's sequential models for the
 # cells that the RTL instantiates. Assertions are dropped because several fire on the X state
 # before the first reset; the testbench's own verdict still decides.
-simulate_rtl = (cd $(1) && $(OWN_SIM_TOOL) sim -f rtl/files.f tb/models/*.v \
+simulate_rtl = (cd $(1) && $(OWN_SIM_TOOL) sim -f $(OWN_FILE_LIST) tb/models/*.v \
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/keila_dnp_tb.sv \
 	--top $(2) --timescale 1ns/1ps --no-assert --threads $(OWN_SIM_THREADS) $(4)) > $(3) 2>&1
 

@@ -8,9 +8,9 @@ POPPY_FLAGS := --timescale 1ns/1ps $(if $(FOUR_STATE_START),--two-state=random:$
 
 .PHONY: sim-four-state
 
-sim-four-state:
+sim-four-state: $(LEVEL_FILE_LIST)
 	@mkdir -p $(TB_DIR)
-	@$(POPPY) sim -f rtl/files.f $(wildcard tb/models/*.v) $(TB_CELLS) tb/keila_dnp_tb.sv \
+	@$(POPPY) sim -f $(LEVEL_FILE_LIST) $(wildcard tb/models/*.v) $(TB_CELLS) tb/keila_dnp_tb.sv \
 	  --top keila_dnp_tb --seed $(TB_SEED) $(POPPY_FLAGS) \
 	  +test=$(RUN) +seed=$(TB_SEED) +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/four_state_$(RUN).log 2>&1; \
 	  grep -E "^(ERROR|FIGURE)" $(TB_DIR)/four_state_$(RUN).log | head -20; \
