@@ -21,6 +21,10 @@ package dnp_pkg;
     return (taps == 13) ? 4 : 6;
   endfunction
 
+  // A short-period row saves W/2 cycles and its two period switches cost
+  // about 91, so narrower frames keep the long period on every row.
+  localparam int SHORT_MIN_WIDTH = 192;
+
   function automatic int off_normal_a(input int taps);
     return (taps == 13) ? 60 : 62;
   endfunction

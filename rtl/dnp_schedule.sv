@@ -8,6 +8,7 @@ module dnp_schedule #(
   input  logic       pair_first,      // next pair starts its row
   input  logic       pair_last,       // next pair ends its row
   input  logic [1:0] pair_row_mod4,   // centre row of the next pair, modulo 4
+  input  logic       frame_wide,      // frame width allows short-period rows
   input  logic [2:0] credit_ok,
   input  logic       l2_pending,
   output logic       launch,          // pair is issued in the next cycle
@@ -57,7 +58,7 @@ module dnp_schedule #(
   always_comb begin
     if (row_active) begin
       want_period = row_period;
-    end else if (pair_ready && pair_row_mod4 == 2'd2 && !l2_pending) begin
+    end else if (pair_ready && pair_row_mod4 == 2'd2 && !l2_pending && frame_wide) begin
       want_period = SHORT;
     end else begin
       want_period = LONG;

@@ -314,6 +314,7 @@ module dnp_window #(
     .pair_first    (pair_first),
     .pair_last     (pair_last),
     .pair_row_mod4 (pair_row[1:0]),
+    .frame_wide    (cfg_width >= 11'(dnp_pkg::SHORT_MIN_WIDTH)),
     .credit_ok     (credit_ok),
     .l2_pending    (l2_pending),
     .launch        (launch),
