@@ -6,20 +6,35 @@ include mk/signoff.mk
 include mk/views.mk
 include mk/own.mk
 
-SIGNOFF_CONFIG := signoff/keila_dnp.toml
 SIGNOFF_CHECKS_CI := lock,design,bench,coverage,mutants
 
 .DEFAULT_GOAL := place
-.PHONY: ci signoff-ci signoff-design
+.PHONY: ci ci-level signoff-ci signoff-design
 
 # CONTINUOUS INTEGRATION
-# The same command runs on every landing: bench checks through sign-off, the
-# nine runs at 13 taps, the flow through global placement, the placed netlist
-# against the RTL, the constraints before routing and the floorplan targets.
-ci: signoff-ci sim-all-13 place equivalence early check-floorplan flow-tests
+# The same command runs on every landing. Each level takes its bench checks through sign-off,
+# the flow through global placement, the placed netlist against its RTL, the constraints before
+# routing and the floorplan targets. The two levels run side by side, each with its own log, and
+# the 9-tap level also runs the nine runs at 13 taps against the schedule model and the flow's
+# own fault cases.
+CI_DIR := build/ci
 
-signoff-ci: grade
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS_CI) --out build/signoff/ci
+ci: grade
+	@mkdir -p $(CI_DIR)
+	@for level in $(LEVELS); do \
+	  ( $(MAKE) --no-print-directory LEVEL=$$level ci-level > $(CI_DIR)/$$level.log 2>&1; \
+	    echo $$? > $(CI_DIR)/$$level.status ) & \
+	done; wait
+	@passed=0; failed=0; for level in $(LEVELS); do \
+	  echo "== $$level"; cat $(CI_DIR)/$$level.log; \
+	  if [ "$$(cat $(CI_DIR)/$$level.status)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$$level: CI FAIL"; fi; \
+	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-signoff-design:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff/design
+ci-level: signoff-ci place equivalence early check-floorplan $(if $(LEVEL_FILTER_TAPS),,sim-all-13 flow-tests)
+
+signoff-ci: grade $(LEVEL_FILE_LIST)
+	signoff run $(LEVEL_CONFIG) --only $(SIGNOFF_CHECKS_CI) --out build/signoff/$(LEVEL).ci
+
+signoff-design: $(LEVEL_FILE_LIST)
+	signoff run $(LEVEL_CONFIG) --only lock,design --out build/signoff/$(LEVEL).design

@@ -1,12 +1,14 @@
+include mk/level.mk
 include tools/tools.mk
 
 GRADE_DIR := build/grade
-SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
-EQUIV_DIR := build/equiv
-STAMP_DIR := build/stamps
-FLOW_FILE_LIST ?= rtl/files.f
-PLACED_PICTURE := doc/images/placed.png
+GRADE_STAMP_DIR := build/stamps
+SYNTH_DIR := $(LEVEL_DIR)/synth
+FLOW_DIR := $(LEVEL_DIR)/flow
+EQUIV_DIR := $(LEVEL_DIR)/equiv
+STAMP_DIR := $(LEVEL_DIR)/stamps
+FLOW_FILE_LIST := $(LEVEL_FILE_LIST)
+PLACED_PICTURE := doc/images/placed$(LEVEL_PICTURE_SUFFIX).png
 
 FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/scan.tcl
 CONSTRAINTS := constraints/keila_dnp.sdc
@@ -18,25 +20,31 @@ CONSTRAINTS := constraints/keila_dnp.sdc
 # A stamp is rewritten only when the checksums of its inputs change, and each stage depends on its
 # stamp, so stages rebuild on a change of content and never on a date alone.
 STAMP_grade := flow/grade.tcl flow/grade_targets.tcl $(FLOW_HOME)/platforms/asap7/config.mk
-STAMP_synth := $(FLOW_FILE_LIST) $(shell cat $(FLOW_FILE_LIST) 2>/dev/null) tools/synth.tcl \
+STAMP_synth := $(FLOW_FILE_LIST) $(LEVEL_RTL) tools/synth.tcl \
 	$(CONSTRAINTS) $(GRADE_DIR)/grade.tcl flow/cell_count.tcl
 STAMP_floorplan := $(SYNTH_DIR)/keila_dnp.v $(FLOW_SCRIPTS) flow/floorplan.tcl flow/power_grid.tcl \
 	flow/clock.tcl $(CONSTRAINTS) $(GRADE_DIR)/grade.tcl
 STAMP_place := $(FLOW_DIR)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/unit_timing.tcl \
 	$(CONSTRAINTS)
 STAMP_picture := $(FLOW_DIR)/3_place.def flow/picture.tcl
-STAMP_equivalence := $(FLOW_DIR)/3_place.v $(FLOW_FILE_LIST) $(shell cat $(FLOW_FILE_LIST) 2>/dev/null) \
+STAMP_equivalence := $(FLOW_DIR)/3_place.v $(FLOW_FILE_LIST) $(LEVEL_RTL) \
 	$(SYNTH_DIR)/keila_dnp.v tools/tools.mk tools/drop_port.tcl tools/equiv_job.tcl
 
-$(foreach stage,grade synth floorplan place picture equivalence,$(eval $(STAMP_DIR)/$(stage).sha: $(STAMP_$(stage))))
+$(GRADE_STAMP_DIR)/grade.sha: $(STAMP_grade)
+$(foreach stage,synth floorplan place picture equivalence,$(eval $(STAMP_DIR)/$(stage).sha: $(STAMP_$(stage))))
+
+write_stamp = mkdir -p $(@D) && sha256sum $(STAMP_$(1)) > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE_STAMP_DIR)/grade.sha: FORCE_STAMP
+	@$(call write_stamp,grade)
 
 $(STAMP_DIR)/%.sha: FORCE_STAMP
-	@mkdir -p $(@D)
-	@sha256sum $(STAMP_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@$(call write_stamp,$*)
 
 # GRADE
-$(GRADE_DIR)/grade.tcl: $(STAMP_DIR)/grade.sha
+# Both levels share the grade.
+$(GRADE_DIR)/grade.tcl: $(GRADE_STAMP_DIR)/grade.sha
 	tclsh flow/grade.tcl flow/grade_targets.tcl $(GRADE_DIR)
 
 grade: $(GRADE_DIR)/grade.tcl
@@ -83,7 +91,7 @@ equivalence: $(EQUIV_DIR)/pass
 
 # CHECKS
 early: $(FLOW_DIR)/3_place.odb
-	signoff run signoff/keila_dnp.toml --early $(FLOW_DIR)/3_place.def
+	signoff run $(LEVEL_CONFIG) --early $(FLOW_DIR)/3_place.def
 
 check-floorplan: $(FLOW_DIR)/3_place.odb
 	FLOW_DEF=$(FLOW_DIR)/3_place.def FLOW_FLOORPLAN_DEF=$(FLOW_DIR)/2_floorplan.def \

@@ -1,10 +1,10 @@
 include tools/own.mk
 
-OWN_DIR := build/own
-OWN_NETLIST ?= build/flow/3_place.v
-OWN_DEF ?= build/flow/3_place.def
+OWN_DIR := $(LEVEL_DIR)/own
+OWN_NETLIST ?= $(FLOW_DIR)/3_place.v
+OWN_DEF ?= $(FLOW_DIR)/3_place.def
 OWN_SPEF ?=
-OWN_SCAN_RECORD ?= build/flow/3_place.log
+OWN_SCAN_RECORD ?= $(FLOW_DIR)/3_place.log
 OWN_CELLS := $(OWN_DIR)/cells/asap7.v
 OWN_MACRO_MODELS := $(wildcard tb/models/*.v)
 OWN_IDLE_POWER_MAX_PCT ?= 15
@@ -61,8 +61,8 @@ OWN_POWER_DIR := $(OWN_DIR)/power
 OWN_POWER_LOAD := $(OWN_POWER_DIR)/$(basename $(notdir $(OWN_DEF)))_load.txt
 OWN_POWER_IDLE := $(OWN_POWER_DIR)/$(basename $(notdir $(OWN_DEF)))_idle.txt
 OWN_WORKLOAD_ARGS := +test=workload +seed=1 +period_ns=0.943
-OWN_RTL_SOURCES := $(addprefix $(OWN_RTL_DIR)/,rtl/files.f tb/keila_dnp_tb.sv) \
-	$(addprefix $(OWN_RTL_DIR)/,$(shell cat $(OWN_RTL_DIR)/rtl/files.f 2>/dev/null))
+OWN_FILE_LIST := $(LEVEL_FILE_LIST)
+OWN_RTL_SOURCES := $(addprefix $(OWN_RTL_DIR)/,$(OWN_FILE_LIST) tb/keila_dnp_tb.sv $(LEVEL_RTL))
 
 # $(call run_workload,LOG,ACTIVITY_OPTIONS)
 run_workload = $(call simulate_rtl,$(OWN_RTL_DIR),keila_dnp_tb,$(1),$(OWN_WORKLOAD_ARGS) $(2)); \

@@ -1,14 +1,14 @@
-SIGNOFF_DIR := build/signoff/keila_dnp
+SIGNOFF_DIR := build/signoff/$(LEVEL)
 SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS ?=
-ROUTED_PICTURE := doc/images/routed.png
+ROUTED_PICTURE := doc/images/routed$(LEVEL_PICTURE_SUFFIX).png
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_MACROS := fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeram_256x128
 LAYOUT_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/checks.tcl flow/reports.tcl flow/clock_nets.tcl \
 	flow/extraction.tcl $(CONSTRAINTS) $(GRADE_DIR)/grade.tcl
 
 .PHONY: cts route eco final gds routed-picture clock-checks check-clock-slew check-trunk-layers \
-	clock-check-tests signoff
+	clock-check-tests signoff signoff-level
 
 # CONTENT STAMPS
 STAMP_cts := $(FLOW_DIR)/3_place.odb $(LAYOUT_SCRIPTS) flow/sram_clock.tcl flow/clock_nets.tcl flow/cts.tcl
@@ -108,18 +108,26 @@ clock-check-tests: $(FLOW_DIR)/final.odb
 # SIGN-OFF
 # A whole run takes tens of minutes and most of the machine's memory at this size, so it writes
 # to a log. The own checks follow on the parasitics that it leaves, and run whatever its verdict.
-SIGNOFF_LOG := build/signoff/run.log
+# Each level keeps its own log and statuses, so neither grade overwrites the other's verdict.
+LEVEL_SIGNOFF := $(LEVEL_DIR)/signoff
+SIGNOFF_LOG := $(LEVEL_SIGNOFF)/run.log
 
-signoff: $(FLOW_DIR)/final.gds $(ROUTED_PICTURE)
-	@mkdir -p build/signoff
-	-signoff run signoff/keila_dnp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > build/signoff/status
+signoff-level: $(FLOW_DIR)/final.gds $(ROUTED_PICTURE) $(LEVEL_FILE_LIST)
+	@mkdir -p $(LEVEL_SIGNOFF) $(CHECK_DIR)
+	-signoff run $(LEVEL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1; echo $$? > $(LEVEL_SIGNOFF)/status
 	@tail -5 $(SIGNOFF_LOG)
 	-@($(check_clock_slew)); echo $$? > $(CHECK_DIR)/clock_slew_status
 	-@($(check_trunk_layers)); echo $$? > $(CHECK_DIR)/trunk_layers_status
 	-$(MAKE) --no-print-directory -j 2 own-checks OWN_NETLIST=$(FLOW_DIR)/final.v OWN_DEF=$(FLOW_DIR)/final.def \
-	  OWN_SPEF=$(SIGNOFF_DIR)/parasitics/TT.spef > build/signoff/own_checks.log 2>&1; echo $$? > $(CHECK_DIR)/own_checks_status
-	@tail -12 build/signoff/own_checks.log
-	-$(MAKE) --no-print-directory views > build/signoff/views.log 2>&1; echo $$? > build/signoff/views_status
-	@tail -3 build/signoff/views.log
-	@test "$$(cat build/signoff/status $(CHECK_DIR)/clock_slew_status $(CHECK_DIR)/trunk_layers_status \
-	  $(CHECK_DIR)/own_checks_status build/signoff/views_status)" = "$$(printf '0\n0\n0\n0\n0')"
+	  OWN_SPEF=$(SIGNOFF_DIR)/parasitics/TT.spef > $(LEVEL_SIGNOFF)/own_checks.log 2>&1; echo $$? > $(CHECK_DIR)/own_checks_status
+	@tail -12 $(LEVEL_SIGNOFF)/own_checks.log
+	-$(MAKE) --no-print-directory views > $(LEVEL_SIGNOFF)/views.log 2>&1; echo $$? > $(LEVEL_SIGNOFF)/views_status
+	@tail -3 $(LEVEL_SIGNOFF)/views.log
+	@test "$$(cat $(LEVEL_SIGNOFF)/status $(CHECK_DIR)/clock_slew_status $(CHECK_DIR)/trunk_layers_status \
+	  $(CHECK_DIR)/own_checks_status $(LEVEL_SIGNOFF)/views_status)" = "$$(printf '0\n0\n0\n0\n0')"
+
+# Both grades, one after the other: a whole run of either takes most of the machine's memory.
+signoff:
+	@status=0; for level in $(LEVELS); do \
+	  echo "== $$level"; $(MAKE) --no-print-directory LEVEL=$$level signoff-level || status=1; \
+	done; exit $$status

@@ -1,26 +1,21 @@
+include mk/level.mk
+
 PYTHON ?= python3
 VERILATOR ?= verilator
 TB_JOBS ?= 4
 TB_PERIOD_NS ?= 0.943
 TB_SEED ?= 1
 
-TB_DIR ?= build/tb
+TB_DIR ?= $(LEVEL_DIR)/tb
 TB_RUNS := workload basic borders backpressure gaps inframe reset_core reset_in reset_both
 TB_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TB_BINARY := $(TB_DIR)/obj/Vkeila_dnp_tb
 RUN ?= basic
 
-# The sign-off bench check allows no parameter override in the bench, so another tap count
-# is built from a copy of the top with its FILTER_TAPS default changed. Empty keeps the RTL.
-TB_FILTER_TAPS ?=
-TB_RTL := $(shell cat rtl/files.f 2>/dev/null)
-ifneq ($(TB_FILTER_TAPS),)
-TB_TOP_COPY := $(TB_DIR)/rtl/keila_dnp.sv
-TB_RTL := $(filter-out rtl/keila_dnp.sv,$(TB_RTL)) $(TB_TOP_COPY)
-endif
+TB_RTL := $(LEVEL_RTL)
 TB_SOURCES := $(TB_RTL) $(wildcard tb/models/*.v) tb/keila_dnp_tb.sv
 
-TAPS13_DIR := build/tb13
+TAPS13_DIR := build/keila_dnp_13taps/tb
 TAPS13_RATE_TOLERANCE_PCT := 1
 
 .PHONY: model cases sim sim-all sim-13 sim-all-13 tb-clean
@@ -33,19 +28,8 @@ model:
 cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
 
-# TOP WITH ANOTHER TAP COUNT
-# The copy must carry the new default exactly once, or the run would test the RTL's own.
-ifneq ($(TB_FILTER_TAPS),)
-$(TB_TOP_COPY): rtl/keila_dnp.sv
-	@mkdir -p $(@D)
-	@sed -E 's/^( *parameter int FILTER_TAPS = )[0-9]+$$/\1$(TB_FILTER_TAPS)/' $< > $@
-	@if [ "$$(grep -cE '^ *parameter int FILTER_TAPS = $(TB_FILTER_TAPS)$$' $@)" != 1 ]; then \
-	  echo "tb: FILTER_TAPS default of rtl/keila_dnp.sv not found"; rm -f $@; exit 1; fi
-	@echo "tb: top built with FILTER_TAPS = $(TB_FILTER_TAPS)"
-endif
-
 # VERILATOR BUILD
-$(TB_BINARY): $(TB_SOURCES) rtl/files.f
+$(TB_BINARY): $(TB_SOURCES) $(LEVEL_FILE_LIST)
 	@mkdir -p $(TB_DIR)
 	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(TB_JOBS) \
 	  --top-module keila_dnp_tb -Mdir $(TB_DIR)/obj $(TB_RTL) \
@@ -72,7 +56,7 @@ sim-all: $(TB_BINARY)
 # pause. They run TB_JOBS at a time to stay short enough for CI, and each verdict is printed
 # after all have ended. The workload must also read the schedule model's 13-tap rate within
 # the tolerance.
-TAPS13 := --no-print-directory -f mk/tb.mk TB_DIR=$(TAPS13_DIR) TB_FILTER_TAPS=13
+TAPS13 := --no-print-directory -f mk/tb.mk LEVEL=keila_dnp_13taps
 
 sim-13:
 	@$(MAKE) $(TAPS13) sim RUN=$(RUN)

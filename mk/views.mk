@@ -1,5 +1,5 @@
 VIEWS_FLOW_DIR ?= $(FLOW_DIR)
-VIEWS_DIR := build/views
+VIEWS_DIR := $(LEVEL_DIR)/views
 VIEWS_DB := $(VIEWS_FLOW_DIR)/final.odb
 VIEWS_CORNERS := ss tt ff
 VIEWS_LOG_DIR := $(VIEWS_DIR)/logs
