@@ -59,3 +59,47 @@ proc root_gate_slot {inst row x site gap} {
     $inst setPlacementStatus LOCKED
     return [expr {$x + [[$inst getMaster] getWidth] + $gap}]
 }
+
+# CORE RESET SYNCHRONIZER
+# The synchronizer's output is a synchronous reset to nearly every clk_core flop, so its tree is
+# shortest from the middle of the core. Its two flops are locked in the row below the seed
+# macro's halo, at the macro's centre line.
+proc place_core_reset_sync {} {
+    global macro_halo
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    set flops [lsort [lmap inst [$block getInsts] {
+        expr {[string match {u_rst_core.stage*} [$inst getName]] ? [$inst getName] : [continue]}
+    }]]
+    if {[llength $flops] != 2} {
+        error "clock: expected two core reset synchronizer flops, found [llength $flops]"
+    }
+    set seed [get_cells -quiet *u_shared*u_seed*u_macro]
+    if {[llength $seed] != 1} {
+        error "clock: seed macro not found"
+    }
+    set seed_box [[$block findInst [get_full_name $seed]] getBBox]
+    set centre_x [expr {([$seed_box xMin] + [$seed_box xMax]) / 2}]
+    set below [expr {[$seed_box yMin] - round($macro_halo * $dbu)}]
+
+    set sync_row {}
+    set sync_y 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $below && [$box yMin] > $sync_y
+            && [$box xMin] <= $centre_x && [$box xMax] >= $centre_x + 10 * $dbu} {
+            set sync_row $row
+            set sync_y [$box yMin]
+        }
+    }
+    if {$sync_row eq ""} {
+        error "clock: no row below the seed macro for the core reset synchronizer"
+    }
+    set site [[$sync_row getSite] getWidth]
+    set x $centre_x
+    foreach name $flops {
+        set x [root_gate_slot [$block findInst $name] $sync_row $x $site [expr {4 * $site}]]
+    }
+    puts "clock: core reset synchronizer locked below the seed macro"
+}

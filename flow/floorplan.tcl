@@ -150,6 +150,9 @@ scan_swap
 # ROOT CLOCK GATES
 source flow/clock.tcl
 place_root_gates
+if {$reset_sync_centred} {
+    place_core_reset_sync
+}
 
 # RESULTS
 write_def $out_dir/2_floorplan.def

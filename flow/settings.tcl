@@ -3,10 +3,26 @@ set utilization 0.53                        ;# cells and macros over the core, a
 set aspect 1.4                              ;# core width over height
 set core_margin 2.16                        ;# die edge to core, eight rows
 
-# The outline was fixed at RTL freeze from the frozen netlist at 53% and 1.4:1, so a later
-# netlist keeps it. The die is 245.106 x 176.310 um.
-set core_width 240.786                      ;# um, 4,459 sites
-set core_height 171.990                     ;# um, 637 rows
+# Each grade's outline was derived once from its own netlist at 53% and 1.4:1, and is fixed
+# here so that a later netlist keeps it.
+set level $::env(FLOW_LEVEL)
+switch $level {
+    keila_dnp {
+        set core_width 240.786              ;# um, 4,459 sites; die 245.106 x 176.310 um
+        set core_height 171.990             ;# um, 637 rows
+        set reset_sync_centred 0
+    }
+    keila_dnp_13taps {
+        set core_width 248.346              ;# um, 4,599 sites; die 252.666 x 181.710 um
+        set core_height 177.390             ;# um, 657 rows
+        # Left to the placer, the core reset synchronizer settled in the north-west, and its
+        # tree reached the drain in the east strip 67 ps late at placement.
+        set reset_sync_centred 1
+    }
+    default {
+        error "settings: unknown level $level"
+    }
+}
 set macro_halo 2.0                          ;# rows are cut back this far around every macro
 set pin_channel 20.0                        ;# free width in front of a macro's pin edge
 set output_strip 20.0                       ;# east of the last tile, for the drain and output registers
