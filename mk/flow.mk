@@ -33,8 +33,10 @@ STAMP_equivalence := $(FLOW_DIR)/3_place.v $(FLOW_FILE_LIST) $(LEVEL_RTL) \
 $(GRADE_STAMP_DIR)/grade.sha: $(STAMP_grade)
 $(foreach stage,synth floorplan place picture equivalence,$(eval $(STAMP_DIR)/$(stage).sha: $(STAMP_$(stage))))
 
-write_stamp = mkdir -p $(@D) && sha256sum $(STAMP_$(1)) > $@.new && \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# The scratch file carries the shell's process number, because both levels check the shared grade
+# stamp when they run side by side.
+write_stamp = mkdir -p $(@D) && sha256sum $(STAMP_$(1)) > $@.$$$$ && \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(GRADE_STAMP_DIR)/grade.sha: FORCE_STAMP
 	@$(call write_stamp,grade)
