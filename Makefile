@@ -5,6 +5,7 @@ include tools/sim.mk
 include mk/signoff.mk
 include mk/views.mk
 include mk/own.mk
+include mk/regression.mk
 
 SIGNOFF_CHECKS_CI := lock,design,bench,coverage,mutants
 

@@ -1,0 +1,107 @@
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+from schedule import SHORT_MIN_WIDTH, rate
+
+CASE_NAME = re.compile(r"(?:.*/)?(\d+)x(\d+)_(\d+)$")
+
+
+def read_run(logs, case):
+    result = {"case": case, "verdict": "no verdict", "cycles": None, "seconds": None, "errors": []}
+    log = os.path.join(logs, case + ".log")
+    if not os.path.exists(log):
+        result["verdict"] = "no log"
+        return result
+    with open(log) as handle:
+        for line in handle:
+            if line.startswith("FIGURE cycles "):
+                result["cycles"] = int(line.split()[2])
+            elif line.startswith("BENCH "):
+                result["verdict"] = line.strip()
+            elif line.startswith("ERROR") or line.startswith("%Error"):
+                result["errors"].append(line.strip())
+    wall = os.path.join(logs, case + ".time")
+    if os.path.exists(wall):
+        with open(wall) as handle:
+            # the time tool puts an exit status line ahead of the time
+            result["seconds"] = float(handle.read().split()[-1])
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description="bench runs and their rate against the schedule model")
+    parser.add_argument("--taps", type=int, required=True)
+    parser.add_argument("--limit", type=int, required=True, help="cycles per kilopixel")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="percent of the model's rate")
+    parser.add_argument("--short-min-width", type=int, default=SHORT_MIN_WIDTH)
+    parser.add_argument("--logs", required=True)
+    parser.add_argument("cases", nargs="+")
+    args = parser.parse_args()
+
+    failed = 0
+
+    # RUNS
+    print(f"{'run':24s} {'verdict':12s} {'cycles':>9s} {'wall (s)':>9s}")
+    runs = {}
+    formats = defaultdict(list)
+    for case in args.cases:
+        run = read_run(args.logs, case)
+        runs[case] = run
+        passed = run["verdict"] == "BENCH PASS" and not run["errors"]
+        failed += not passed
+        cycles = "-" if run["cycles"] is None else str(run["cycles"])
+        seconds = "-" if run["seconds"] is None else f"{run['seconds']:.1f}"
+        print(f"{case:24s} {'pass' if passed else 'FAIL':12s} {cycles:>9s} {seconds:>9s}")
+        for line in run["errors"][:3]:
+            print(f"    {line}")
+        if not passed and not run["errors"]:
+            print(f"    {run['verdict']}")
+        match = CASE_NAME.match(case)
+        if match:
+            width, height, count = (int(group) for group in match.groups())
+            formats[(case.rsplit("_", 1)[0], width, height)].append((count, case))
+
+    # RATES
+    # The two runs of a format are equal up to the end of the first frame, so
+    # the extra frames of the longer run cost the difference of their cycles.
+    print()
+    print(f"{'format':24s} {'frames':>6s} {'extra cycles':>13s} {'cycles/kpixel':>14s}"
+          f" {'model':>7s} {'limit':>6s}  verdict")
+    for (name, width, height), counted in formats.items():
+        if len(counted) != 2:
+            continue
+        (few, short_case), (many, long_case) = sorted(counted)
+        pixels = (many - few) * width * height
+        model = rate(args.taps, width, height, many, args.short_min_width)
+        ends = model["frame_ends"]
+        model_rate = 1000 * (ends[many - 1] - ends[few - 1]) / pixels
+        cycles = [runs[short_case]["cycles"], runs[long_case]["cycles"]]
+        if None in cycles:
+            print(f"{name:24s} {few}, {many:<3d} {'-':>13s} {'-':>14s} {model_rate:7.1f}"
+                  f" {args.limit:6d}  FAIL (no cycles)")
+            failed += 1
+            continue
+        extra = cycles[1] - cycles[0]
+        measured = 1000 * extra / pixels
+        problems = []
+        if 1000 * extra > args.limit * pixels:
+            problems.append("over the limit")
+        if abs(measured - model_rate) > args.tolerance / 100 * model_rate:
+            problems.append(f"more than {args.tolerance:g}% from the model")
+        failed += bool(problems)
+        verdict = "FAIL (" + ", ".join(problems) + ")" if problems else "pass"
+        print(f"{name:24s} {few}, {many:<3d} {extra:13d} {measured:14.1f} {model_rate:7.1f}"
+              f" {args.limit:6d}  {verdict}")
+
+    print()
+    print(f"{args.taps} taps: {len(runs)} runs, {len([f for f in formats.values() if len(f) == 2])}"
+          f" rates, {failed} failed")
+    print("RATES PASS" if failed == 0 else "RATES FAIL")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
