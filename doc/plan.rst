@@ -26,12 +26,14 @@ is 2.3125 results. We issue pixels in pairs of columns, the even column
      - used on
      - shared-unit requests of the pair
    * - 5 cycles
-     - odd level-0 rows, rows 4\ *k*, and rows 4\ *k* + 2 while level-2
-       normals are pending
+     - odd level-0 rows, rows 4\ *k*, rows 4\ *k* + 2 while level-2
+       normals are pending, and every row of a frame narrower than 192
+       pixels
      - filter A, filter B, normal A, normal B, and one slot for a level-1
        normal (odd rows) or a deferred level-2 normal (even rows)
    * - 4 cycles
-     - rows 4\ *k* + 2 with no level-2 normal pending
+     - rows 4\ *k* + 2 with no level-2 normal pending, in frames at least
+       192 pixels wide
      - filter A, filter B, normal A, normal B
    * - 6 cycles
      - every row, when ``FILTER_TAPS`` is 9 to 12
@@ -85,6 +87,15 @@ enters it as it leaves the filter, a level-1 pixel enters at *T* + 37 (*T* + 38)
 and a deferred level-2 normal enters at slot 2 of a period, the same slot as
 a level-1 entry.
 
+A 4-cycle row saves *W*/2 cycles, and its two period switches cost about
+91 cycles of pause, so a frame narrower than 192 pixels keeps the 5-cycle
+period on every row. With 4-cycle rows at every width a pixel would take
+2.375 + 22.75/*W* cycles at 13 taps, which is 2,730 cycles per kilopixel at
+64 wide and 2,504 at 176, against 2,500 with the 5-cycle period alone. The
+schedule compares the configured width with ``SHORT_MIN_WIDTH`` (192) in
+``rtl/dnp_pkg.sv``. The width cannot change under a frame, because
+configuration waits for idle.
+
 When the period changes between two issued pairs (5 to 4 or back, at 13
 taps only), the first pair of the new period issues no earlier than
 *T*\ :sub:`last` + 50, where *T*\ :sub:`last` is the issue cycle of the old
@@ -137,7 +148,9 @@ more than twice that (105,000 cells at 9 taps, 113,000 at 13, see
 ``runs/filter_taps.rst``), so the block is built with 9 taps. Each pair then
 takes a six-cycle period and the rate is three cycles a pixel, 3,000 cycles
 per kilopixel at the issue against the 2,500 that 13 taps would allow. The
-workload run reads 2,997, because it times the output. The last level-0 tile
+workload run reads 2,997, because it times the output. A second grade,
+``keila_dnp_13taps``, is built from the same RTL at 13 taps (see `13-tap speed
+grade`_). The last level-0 tile
 of the first frame waits behind the next frame's tile writes, which take the
 tile memory's cycle, and the third frame's last tile has no such writes.
 
@@ -504,3 +517,55 @@ holds both changes, and the make flow builds that design. The runs in
 ``runs/`` from ``final_5`` on, the signed-off ``final_6`` among them, are
 built from the frame-change RTL without the signed count, and ``final_7`` on
 is built from ``d61be30``.
+
+The schedule rule for frames narrower than 192 pixels (`Rate and schedule`_)
+is the second exception. It was made in the RTL for the 13-tap grade, because
+the plan review showed that 4-cycle rows at every width miss 2,500 cycles per
+kilopixel up to 176 pixels wide (Plan review, section "Review of the 13-tap
+speed grade"). At 9 taps both
+periods are six cycles, and the synthesized 9-tap netlist of the changed RTL
+is byte-identical to that of ``d61be30``, so the released block's layout is
+rebuilt unchanged.
+
+13-tap speed grade
+------------------
+
+The 13-tap grade is the same design with ``FILTER_TAPS`` set to 13. A pair
+takes a 5-cycle period, or 4 cycles on rows 4\ *k* + 2 of frames at least 192
+pixels wide, and the grade meets the requirement of one base pixel every 2.5
+cycles at every legal width. Its clocks, modes, ports, macros, pin sides and
+grade are those of ``keila_dnp``.
+
+The sign-off bench cannot set a parameter, so make writes a copy of the top
+whose ``FILTER_TAPS`` default is 13 into ``build/keila_dnp_13taps/rtl`` with
+a file list beside it. Every step of the level reads that copy: synthesis,
+the flow, equivalence, the bench, gate-level simulation, coverage, mutants,
+power activity and the own checks. The level has its own design description
+(``designs/keila_dnp_13taps.json``), sign-off configuration, build folder,
+sign-off log and statuses, and ``make LEVEL=keila_dnp_13taps`` selects it.
+
+Outline
+~~~~~~~
+
+The outline was derived once from the first 13-tap netlist by the rule of
+`Floorplan`_ and is fixed as numbers in the flow's settings. The netlist has
+82,111 cells, 14,574 um2 with flops counted at their scan masters' size, and
+with the macros' 8,788 um2 it needs 44,079 um2 of core at 53% utilization. At
+1.4:1 that is 177.44 um tall, rounded to 657 rows (177.390 um), and 1.4 times
+that wide, 4,599 sites (248.346 um). The eight-row margin gives a die of
+252.666 x 181.710 um, or 45,912 um2, under the 46,700 um2 that the
+specification allows the grade.
+
+Floorplan
+~~~~~~~~~
+
+The same script places the macros and pins by query on the larger core, so
+the arrangement of `Floorplan`_ holds with the same halos, channels and pin
+sides. One setting differs. The core reset synchronizer is locked in the row
+below the seed macro's halo, at the core's centre, because at placement the
+placer had left it in the north-west and its synchronous-reset tree reached
+the drain in the east strip 67 ps late. From the centre the tree reaches
+every corner, and placed timing at SS came to +11.0 ps, with the worst paths
+inside the filter taps. The 9-tap block keeps its placer-chosen
+synchronizer, which met timing there, so its layout is unchanged.
+
