@@ -5,7 +5,6 @@ set corner_names {ss}
 set sdc_mode func
 source flow/settings.tcl
 source flow/corners.tcl
-source flow/extraction.tcl
 
 file mkdir $work_dir
 read_db $::env(VIEWS_DB)
@@ -59,12 +58,3 @@ if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstructions" text]} {
 set channel [open $out_dir/keila_dnp.lef w]
 puts -nonewline $channel $text
 close $channel
-
-# PARASITICS
-# The extraction runs last because it drops the router's patches from the loaded database. The
-# kit has one set of extraction rules, so the three corners get the same wires.
-extract_wires
-write_spef $out_dir/keila_dnp_ss.spef
-foreach corner {tt ff} {
-    file copy -force $out_dir/keila_dnp_ss.spef $out_dir/keila_dnp_$corner.spef
-}

@@ -49,11 +49,35 @@ if {$step eq "model"} {
     set model_sdc $work_dir/keila_dnp_model_$corner.sdc
     write_sdc $model_sdc
     set channel [open $model_sdc]
-    set driven [regexp -line {^\s*set_driving_cell\s} [read $channel]]
+    set model_constraints [read $channel]
     close $channel
+    set driven [regexp -line {^\s*set_driving_cell\s} $model_constraints]
     if {$driven} {
         error "views: $model_sdc still sets driving cells"
     }
+
+    # REFERENCE ARRIVALS
+    # Port delays count from one port register's clock pin for each clock, chosen at this corner.
+    # The model cannot hold its arrival, so the early and late rise are kept for timing the views
+    # at the top.
+    set references {}
+    foreach {- clock pin} [regexp -all -inline -line -- \
+        {-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{([^\}]+)\}\]} $model_constraints] {
+        if {[dict exists $references $clock] && [dict get $references $clock] ne $pin} {
+            error "views: port delays of $clock refer to more than one pin"
+        }
+        dict set references $clock $pin
+    }
+    if {[dict size $references] != 2} {
+        error "views: $model_sdc names reference pins for [dict keys $references] only"
+    }
+    set channel [open $work_dir/reference_$corner.tcl w]
+    dict for {clock pin} $references {
+        set early [get_property [get_pins $pin] arrival_min_rise]
+        set late [get_property [get_pins $pin] arrival_max_rise]
+        puts $channel [list set reference_arrival($clock) [list $early $late $pin]]
+    }
+    close $channel
 
     set library_file $out_dir/keila_dnp_$corner.lib
     write_timing_model -corner $corner -library_name keila_dnp_$corner $library_file

@@ -6,20 +6,27 @@ VIEWS_LOG_DIR := $(VIEWS_DIR)/logs
 VIEWS_TEST_DIR := $(VIEWS_DIR)/tests
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-VIEWS_LAYOUT := $(VIEWS_DIR)/keila_dnp.v $(VIEWS_DIR)/keila_dnp_physical.v $(VIEWS_DIR)/keila_dnp.lef \
-	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/keila_dnp_$(corner).spef)
+VIEWS_LAYOUT := $(VIEWS_DIR)/keila_dnp.v $(VIEWS_DIR)/keila_dnp_physical.v $(VIEWS_DIR)/keila_dnp.lef
+VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/keila_dnp_$(corner).spef)
 VIEWS_TIMING := $(VIEWS_DIR)/keila_dnp_func.sdc $(VIEWS_DIR)/keila_dnp_shift.sdc \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/keila_dnp_$(corner).lib)
 VIEWS_INPUTS := $(VIEWS_DB) $(GRADE_DIR)/grade.tcl flow/settings.tcl flow/corners.tcl
 
 views_session = VIEWS_OUT=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB)
 
-.PHONY: views views-tests
+.PHONY: views views-tests views-reference
 
 # LAYOUT VIEWS
-$(VIEWS_LAYOUT) &: $(VIEWS_INPUTS) flow/extraction.tcl flow/views.tcl
+$(VIEWS_LAYOUT) &: $(VIEWS_INPUTS) flow/views.tcl
 	@mkdir -p $(VIEWS_LOG_DIR)
 	$(views_session) $(call place_and_route,flow/views.tcl,$(VIEWS_DIR),$(VIEWS_LOG_DIR)/layout.log)
+
+# PARASITICS
+# Extracted from the final DEF by the same extractor, rules and via resistances as sign-off's.
+$(VIEWS_SPEF) &: $(VIEWS_FLOW_DIR)/final.def flow/extraction.tcl flow/views_extract.tcl
+	@mkdir -p $(VIEWS_LOG_DIR) $(VIEWS_DIR)/work
+	VIEWS_OUT=$(VIEWS_DIR) VIEWS_DEF=$(VIEWS_FLOW_DIR)/final.def \
+	  $(call open_layout_script,flow/views_extract.tcl,$(VIEWS_LOG_DIR)/parasitics.log)
 
 $(VIEWS_DIR)/keila_dnp.gds: $(VIEWS_FLOW_DIR)/final.gds
 	@mkdir -p $(@D)
@@ -37,16 +44,39 @@ $(VIEWS_DIR)/keila_dnp_%.lib: $(VIEWS_INPUTS) $(CONSTRAINTS) flow/checks.tcl flo
 	$(views_session) VIEWS_STEP=model VIEWS_CORNER=$* \
 	  $(call place_and_route,flow/views_timing.tcl,$(VIEWS_DIR),$(VIEWS_LOG_DIR)/model_$*.log)
 
+# SIGN-OFF REFERENCE
+# The readback holds the parasitics and the port slack of the views to sign-off's own run on the
+# same layout: a whole run, or views-reference, whichever is newer. It fails where neither holds
+# the file or where the file is older than the final DEF. The SPEF totals must agree within 0.5%
+# and each port group's slack within 10 ps.
+VIEWS_REFERENCE_DIR ?= $(SIGNOFF_DIR).views
+VIEWS_SPEF_TOLERANCE := 0.5
+VIEWS_SLACK_TOLERANCE := 10
+
+# $(call find_reference,FILE): sets $$reference in the recipe's shell
+find_reference = reference=$$(ls -t $(SIGNOFF_DIR)/$(1) $(VIEWS_REFERENCE_DIR)/$(1) 2>/dev/null | head -1); \
+	if [ -z "$$reference" ]; then echo "views: no sign-off run of $(LEVEL) holds $(1)"; exit 1; fi; \
+	if [ ! "$$reference" -nt $(VIEWS_FLOW_DIR)/final.def ]; then \
+	  echo "views: $$reference is older than $(VIEWS_FLOW_DIR)/final.def"; exit 1; fi
+
+views-reference: $(VIEWS_FLOW_DIR)/final.def
+	signoff run $(LEVEL_CONFIG) --only slack -j 3 --out $(VIEWS_REFERENCE_DIR)
+
 # READBACK
 # Every view is read by the tool that takes it at the top, and the rule fails on the first one
-# that does not read.
+# that does not read. The three SPEF files must be copies of one extraction.
 # $(call read_back_netlist,VIEWS_OUT,NETLIST,SDC,LOG)
 read_back_netlist = VIEWS_OUT=$(1) READBACK_STEP=netlist READBACK_NETLIST=$(2) READBACK_SDC=$(3) \
 	$(call place_and_route,flow/views_readback.tcl,$(1),$(4))
 
-$(VIEWS_DIR)/readback/pass: $(VIEWS_LAYOUT) $(VIEWS_TIMING) $(VIEWS_DIR)/keila_dnp.gds $(VIEWS_FLOW_DIR)/final.def \
-	flow/views_readback.tcl flow/views_gds.py
+$(VIEWS_DIR)/readback/pass: $(VIEWS_LAYOUT) $(VIEWS_SPEF) $(VIEWS_TIMING) $(VIEWS_DIR)/keila_dnp.gds \
+	$(VIEWS_FLOW_DIR)/final.def flow/views_readback.tcl flow/views_gds.py flow/views_spef.tcl flow/views_ports.tcl
 	@rm -f $@
+	@$(call find_reference,parasitics/SS.spef); \
+	  for corner in tt ff; do if ! cmp -s $(VIEWS_DIR)/keila_dnp_ss.spef $(VIEWS_DIR)/keila_dnp_$$corner.spef; then \
+	    echo "views: keila_dnp_$$corner.spef is not the one extraction"; exit 1; fi; done; \
+	  tclsh flow/views_spef.tcl $(VIEWS_DIR)/keila_dnp_ss.spef $$reference $(VIEWS_SPEF_TOLERANCE) \
+	    > $(VIEWS_LOG_DIR)/readback_parasitics.log 2>&1 || (cat $(VIEWS_LOG_DIR)/readback_parasitics.log; exit 1)
 	VIEWS_OUT=$(VIEWS_DIR) READBACK_STEP=abstract READBACK_DEF=$(VIEWS_FLOW_DIR)/final.def \
 	  $(call place_and_route,flow/views_readback.tcl,$(VIEWS_DIR),$(VIEWS_LOG_DIR)/readback_abstract.log)
 	$(call read_back_netlist,$(VIEWS_DIR),$(VIEWS_DIR)/keila_dnp.v,$(VIEWS_DIR)/keila_dnp_func.sdc,$(VIEWS_LOG_DIR)/readback_func.log)
@@ -54,7 +84,15 @@ $(VIEWS_DIR)/readback/pass: $(VIEWS_LAYOUT) $(VIEWS_TIMING) $(VIEWS_DIR)/keila_d
 	$(call read_back_netlist,$(VIEWS_DIR),$(VIEWS_DIR)/keila_dnp_physical.v,,$(VIEWS_LOG_DIR)/readback_physical.log)
 	$(VIEWS_PYTHON) flow/views_gds.py $(VIEWS_DIR)/keila_dnp.gds > $(VIEWS_LOG_DIR)/readback_gds.log 2>&1 \
 	  || (tail -5 $(VIEWS_LOG_DIR)/readback_gds.log; exit 1)
-	@grep -h "^readback:" $(addprefix $(VIEWS_LOG_DIR)/readback_,abstract.log func.log shift.log physical.log gds.log)
+	@$(call find_reference,timing/func/SS/sta.tsv); folder=$${reference%/timing/func/SS/sta.tsv}; \
+	  for corner in $(VIEWS_CORNERS); do \
+	    VIEWS_OUT=$(VIEWS_DIR) VIEWS_CORNER=$$corner VIEWS_SLACK_TOLERANCE=$(VIEWS_SLACK_TOLERANCE) \
+	    VIEWS_SIGNOFF_TIMING=$$folder/timing/func/$$(echo $$corner | tr a-z A-Z)/sta.tsv \
+	      $(call place_and_route,flow/views_ports.tcl,$(VIEWS_DIR),$(VIEWS_LOG_DIR)/readback_ports_$$corner.log) || exit 1; \
+	  done
+	@grep -h "^readback:" $(addprefix $(VIEWS_LOG_DIR)/readback_,abstract.log func.log shift.log physical.log gds.log \
+	  parasitics.log)
+	@cat $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/ports/ports_$(corner).txt)
 	@touch $@
 
 views: $(VIEWS_DIR)/readback/pass
@@ -62,7 +100,7 @@ views: $(VIEWS_DIR)/readback/pass
 # READBACK ON BROKEN VIEWS
 # Each readback runs on a damaged copy of one view and passes only if it fails: a LEF cut off
 # midway, a LEF with M5 left unblocked, a netlist with an unknown cell, an SDC with a port that
-# does not exist and a GDS cut off midway.
+# does not exist, a GDS cut off midway and a SPEF with every capacitor 1% high.
 views-tests: $(VIEWS_DIR)/readback/pass
 	@rm -rf $(VIEWS_TEST_DIR) && mkdir -p $(VIEWS_TEST_DIR)/cut $(VIEWS_TEST_DIR)/open $(VIEWS_TEST_DIR)/netlist
 	@for case in cut open; do \
@@ -88,4 +126,11 @@ views-tests: $(VIEWS_DIR)/readback/pass
 	@if $(VIEWS_PYTHON) flow/views_gds.py $(VIEWS_TEST_DIR)/cut.gds > $(VIEWS_TEST_DIR)/gds.log 2>&1; \
 	  then echo "views-tests: the GDS readback accepted a cut GDS"; exit 1; \
 	  else echo "caught cut GDS: $$(tail -1 $(VIEWS_TEST_DIR)/gds.log)"; fi
+	@awk '/^\*CAP$$/ {scaled = 1; print; next} /^\*RES$$/ {scaled = 0} scaled {$$NF = $$NF * 1.01} {print}' \
+	  $(VIEWS_DIR)/keila_dnp_ss.spef > $(VIEWS_TEST_DIR)/scaled.spef
+	@$(call find_reference,parasitics/SS.spef); \
+	  if tclsh flow/views_spef.tcl $(VIEWS_TEST_DIR)/scaled.spef $$reference $(VIEWS_SPEF_TOLERANCE) \
+	    > $(VIEWS_TEST_DIR)/spef.log 2>&1; \
+	  then echo "views-tests: the parasitics readback accepted capacitors 1% high"; exit 1; \
+	  else echo "caught scaled SPEF: $$(tail -1 $(VIEWS_TEST_DIR)/spef.log)"; fi
 	@echo "views-tests: every readback failed on its broken view"
