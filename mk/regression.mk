@@ -9,7 +9,7 @@ REGRESSION_JOBS ?= 4
 RATE_TOLERANCE_PCT ?= 0.1
 RATE_MODEL_FLAGS ?=
 RATE_WIDTHS := 64 176 192
-RATE_CASES := $(foreach width,$(RATE_WIDTHS),sweep/$(width)x8_1 sweep/$(width)x8_3)
+RATE_CASES := $(foreach width,$(RATE_WIDTHS),sweep/$(width)x32_1 sweep/$(width)x32_3)
 TIME ?= /usr/bin/time
 
 REGRESSION_TAPS := $(or $(LEVEL_FILTER_TAPS),\

@@ -6,7 +6,14 @@ from collections import defaultdict
 
 from schedule import SHORT_MIN_WIDTH, rate
 
-CASE_NAME = re.compile(r"(?:.*/)?(\d+)x(\d+)_(\d+)$")
+CASE_NAME = re.compile(r"(.*/)?(\d+)x(\d+)_(\d+)$")
+
+
+def case_order(case):
+    match = CASE_NAME.match(case)
+    if not match:
+        return (case, 0, 0, 0)
+    return (match.group(1) or "",) + tuple(int(group) for group in match.groups()[1:])
 
 
 def read_run(logs, case):
@@ -47,7 +54,7 @@ def main():
     print(f"{'run':24s} {'verdict':12s} {'cycles':>9s} {'wall (s)':>9s}")
     runs = {}
     formats = defaultdict(list)
-    for case in args.cases:
+    for case in sorted(args.cases, key=case_order):
         run = read_run(args.logs, case)
         runs[case] = run
         passed = run["verdict"] == "BENCH PASS" and not run["errors"]
@@ -59,10 +66,9 @@ def main():
             print(f"    {line}")
         if not passed and not run["errors"]:
             print(f"    {run['verdict']}")
-        match = CASE_NAME.match(case)
-        if match:
-            width, height, count = (int(group) for group in match.groups())
-            formats[(case.rsplit("_", 1)[0], width, height)].append((count, case))
+        if CASE_NAME.match(case):
+            folder, width, height, count = case_order(case)
+            formats[(folder, width, height)].append((count, case))
 
     # RATES
     # The two runs of a format are equal up to the end of the first frame, so
@@ -70,7 +76,8 @@ def main():
     print()
     print(f"{'format':24s} {'frames':>6s} {'extra cycles':>13s} {'cycles/kpixel':>14s}"
           f" {'model':>7s} {'limit':>6s}  verdict")
-    for (name, width, height), counted in formats.items():
+    for (folder, width, height), counted in sorted(formats.items()):
+        name = f"{folder}{width}x{height}"
         if len(counted) != 2:
             continue
         (few, short_case), (many, long_case) = sorted(counted)
