@@ -463,31 +463,76 @@ Timing model
 ------------
 
 The hand-off timing models (SS, TT and FF) and the SDC of each mode are written from the final
-layout. Note what the models leave out:
+layout and its hand-off SPEF. Each model is written in a session that holds its own corner
+alone, from the block's constraints with the port drivers left out. The models hold derated
+setup and hold checks, but their clock-to-output arcs carry no derate, so the top must give
+the block's instance the grade's cell derates (early 0.95, late 1.08) as it does any cell.
+Note what the models leave out:
 
 - The port drivers. The models are written without the input driving cells, so the top adds
   the delay of its own driver.
 - Scan shift. The models are of the functional mode, and the shift mode is given by its SDC.
-- Corner-specific wires. The kit has one set of extraction rules, so all three corners use the
-  same parasitics, and coupling capacitance is grounded.
+- Coupling and corner-specific wires. The SPEF keeps the coupling capacitance, which the timer
+  counts as grounded, as sign-off's timer does. The kit has one set of extraction rules, so all
+  three corners use the same parasitics.
 - SRAM timing beyond typical. The macros have typical-only Liberty with the grade's 10% derate
   at every corner, so every model is an estimate.
 - The crossings inside the block and exceptions with ``-to`` or ``-through``. The crossings are
   closed inside, and the hand-off SDC holds the only such exceptions, between the two clocks.
+- The clock arrival at the port registers, which the budgets count from (see
+  `Port budgets`_). It is given in the table below.
 - Power and IR drop. These are given in this note.
 
-The FF model carries the fast corner's clock aging (a late clock cell derate of 1.11). The SDC
-files are written at SS without it, since the top applies its own corner's derates.
+The FF model's hold checks carry the fast corner's clock aging (a late clock cell derate of
+1.11). Its clock-to-output arcs take the top's single late derate instead, which reads the
+``m_axis`` output setup at FF about 3.5 ps better than sign-off. The SDC files are written at
+SS without the aging, since the top applies its own corner's derates.
+
+The top places its outside registers at the block's reference arrival, the clock arrival at
+the port register nearest the mean, which each model session picks at its own corner. A port
+budget of the hand-off SDC is moved by the late arrival where it is a ``-max`` delay and by
+the early one where it is a ``-min`` delay: an input delay grows by the arrival and an output
+delay shrinks by it. This is how sign-off reads the budgets. The arrivals of the 9-tap block
+without a clock port driver, from ``make views`` at commit ``97d5da5``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` early (ps)
+     - ``clk_core`` late (ps)
+     - ``clk_in`` early (ps)
+     - ``clk_in`` late (ps)
+   * - SS
+     - 249.4
+     - 300.5
+     - 132.7
+     - 159.9
+   * - TT
+     - 182.8
+     - 218.7
+     - 100.2
+     - 120.5
+   * - FF
+     - 143.7
+     - 176.0
+     - 81.3
+     - 99.4
+
+Each build writes them, with the register that serves as reference, to
+``views/ports/ports_CORNER.txt``.
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed block into ``build/views`` from the final
-database and reads each one back with the tool that takes it at the top. The target fails on
-the first view that does not read. ``make signoff`` runs it after the sign-off command, and
-``VIEWS_FLOW_DIR`` points it at another layout folder that holds ``final.odb``, ``final.def``
-and ``final.gds``. The whole run takes under a minute. ``make views-tests`` damages one view at
-a time and passes only if every readback then fails.
+``make views`` writes the views of a level's routed block into ``build/LEVEL/views`` from the
+final database and DEF, and reads each one back with the tool that takes it at the top. The
+level is chosen as for the flow (``make LEVEL=keila_dnp_13taps views`` for the 13-tap grade).
+The target fails on the first view that does not read. ``make signoff`` runs it after the
+sign-off command, and ``VIEWS_FLOW_DIR`` points it at another layout folder that holds
+``final.odb``, ``final.def`` and ``final.gds``. The whole run takes about three minutes, one of
+them in the extraction. ``make views-tests`` damages one view at a time and passes only if
+every readback then fails.
 
 ======================================= =========================================================
 File                                    Contents
@@ -496,27 +541,88 @@ File                                    Contents
 ``keila_dnp.v``                         Final netlist without fill and tap cells, for timing
                                         and simulation.
 ``keila_dnp_physical.v``                Final netlist with fill and tap cells, for LVS.
-``keila_dnp.lef``                       Abstract with a 245.106 x 176.310 um outline and 223
-                                        signal pins. The input stream is on the west edge (M4),
-                                        the output stream on the east edge (M4), and clocks,
-                                        resets and scan on the south edge (M5). VDD and VSS are
-                                        the M9 straps. M1 to M7 are blocked over the whole
-                                        block, and M8 only on the supply straps.
+``keila_dnp.lef``                       Abstract with a 245.106 x 176.310 um outline (252.666 x
+                                        181.710 um at 13 taps) and 223 signal pins. The input
+                                        stream is on the west edge (M4), the output stream on
+                                        the east edge (M4), and clocks, resets and scan on the
+                                        south edge (M5). VDD and VSS are the M9 straps. M1 to
+                                        M7 are blocked over the whole block, and M8 only on the
+                                        supply straps.
 ``keila_dnp_ss.lib``, ``_tt``, ``_ff``  Timing model of the functional mode, one corner each.
-``keila_dnp_ss.spef``, ``_tt``, ``_ff`` Parasitics from the flow's extraction, with the same
-                                        rules and via resistances as sign-off's.
+``keila_dnp_ss.spef``, ``_tt``, ``_ff`` Parasitics of the final DEF from sign-off's extractor,
+                                        rules and via resistances, coupling included.
 ``keila_dnp_func.sdc``,                 Constraints of each mode as the timer writes them,
 ``keila_dnp_shift.sdc``                 for the netlist view.
 ======================================= =========================================================
 
-The kit has one set of extraction rules, so the three SPEF files hold the same wires. Their
-coupling is grounded, with no ``*CC`` entries. On ``final_7`` their total net capacitance reads
-10.2% above the sign-off command's own extraction of the same layout, and 16% at the median of
-the 113,250 nets. The SDC
-files name each port delay's reference pin and need no other file. Times are in ps and
+The SDC files name each port delay's reference pin and need no other file. Times are in ps and
 capacitances in fF, as in the kit's Liberty.
 
-Readback checks:
+Parasitics
+~~~~~~~~~~
+
+Release 1.0 handed off the router's own extraction. It grounds the coupling, and it read 10.2%
+more capacitance than sign-off's extraction of the same layout, so the top would have timed the
+block on other parasitics than those it was signed off with. The SPEF is now extracted by the
+open extractor that sign-off runs (OpenROAD), from the final DEF, with the same rules file, the
+same via resistances and the default coupling threshold. We chose this over a copy of
+sign-off's file for two reasons:
+
+- The views are built from the repository and ``make`` alone, and do not depend on where a
+  sign-off run keeps its files.
+- Sign-off's own SPEF stays an independent reference, and the readback holds the hand-off file
+  to it. A change of rules, via values or extractor on either side then fails the readback.
+
+The kit has one set of extraction rules, so the three SPEF files are copies of one extraction,
+and sign-off's are too. On both levels the hand-off SPEF equals sign-off's line for line below
+the header line that holds the date. The extraction takes about a minute on one thread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - SPEF
+     - nets
+     - capacitance (fF)
+     - against sign-off
+     - resistance against sign-off
+   * - ``keila_dnp``
+     - release 1.0 (router's extraction)
+     - 113,250
+     - 82,857.6
+     - +10.165%
+     - -1.822%
+   * - ``keila_dnp``
+     - hand-off
+     - 113,250
+     - 75,212.2
+     - +0.000%
+     - +0.000%
+   * - ``keila_dnp_13taps``
+     - hand-off
+     - 126,145
+     - 83,287.0
+     - +0.000%
+     - +0.000%
+
+The release 1.0 row comes from ``flow/views.tcl`` as it stood at commit ``8ef681c``, run on the
+current 9-tap layout and read by ``flow/views_spef.tcl``.
+
+Sign-off reference
+~~~~~~~~~~~~~~~~~~
+
+The readback compares the views with sign-off's run on the same layout, so it needs one that
+is newer than the final DEF. It takes the level's whole run in ``build/signoff/LEVEL`` or the
+run of ``make views-reference`` in ``build/signoff/LEVEL.views``, whichever is newer, and
+``VIEWS_REFERENCE_DIR`` names another folder in place of the second. ``make views-reference``
+runs sign-off's ``slack`` check alone, which extracts the layout and times every mode and corner
+in about 11 minutes. Where no run holds the file, or the file is older than the final DEF, the
+target fails and names it, for example::
+
+   views: no sign-off run of keila_dnp holds parasitics/SS.spef
+
+Readback checks
+~~~~~~~~~~~~~~~
 
 - The abstract is read under a wrapper that instantiates the block, and held to the routed die,
   the netlist's ports, each pin's edge and layer, the supply layer and the blocked layers.
@@ -524,6 +630,196 @@ Readback checks:
 - Both netlists are linked against the kit's cells and the SRAM views.
 - Each SDC is read on the netlist, and a name that matches nothing is an error.
 - The GDS is opened in KLayout and its cell count printed.
+- The SS SPEF must have sign-off's net count, and its total capacitance and total resistance
+  must lie within 0.5% of sign-off's SS extraction. The totals are summed from each net's
+  capacitors and resistors, not from the net headers. The TT and FF files must be byte copies
+  of the SS file. The tolerance is a twentieth of the release 1.0 error, and the same extractor
+  gives zero.
+- The wrapper is bound to each corner's model alone and timed with the hand-off SDC's clocks,
+  uncertainty, derates, input drivers and output loads, with the clock ports left without a
+  driver and the port budgets moved by that corner's reference arrivals. Each port group's
+  worst setup and hold slack must lie within 10 ps of sign-off's at the same corner.
+
+``make views-tests`` scales every capacitor of a copy of the SS SPEF by 1.01, and the parasitics
+readback then fails::
+
+   caught scaled SPEF: readback: parasitics FAIL against sign-off's: capacitance +1.000%
+
+Port slack against sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The groups are the ``s_axis`` inputs (``tdata``, ``tuser``, ``tlast``, ``tvalid``), the
+``s_axis_tready`` output, the ``m_axis`` outputs (``tdata``, ``tdest``, ``tlast``, ``tvalid``)
+and the ``m_axis_tready`` input, in the functional mode. Sign-off lists the worst path to every
+endpoint with its startpoint, so an output group is read at its ports and an input group at the
+endpoints whose worst path starts there. The table gives sign-off's slack and the difference of
+the views from it (views less sign-off, so a positive figure means the views are optimistic).
+
+The 9-tap runs were ``signoff run signoff/keila_dnp.toml --only slack -j 3 --out
+build/signoff/views_slack_9`` (slack PASS, setup +24.6 ps, hold +14.7 ps) and ``make
+LEVEL=keila_dnp VIEWS_REFERENCE_DIR=build/signoff/views_slack_9 views`` at commit ``97d5da5``.
+
+.. list-table:: keila_dnp
+   :header-rows: 1
+
+   * - ports
+     - check
+     - SS sign-off (ps)
+     - SS difference (ps)
+     - TT sign-off (ps)
+     - TT difference (ps)
+     - FF sign-off (ps)
+     - FF difference (ps)
+   * - ``s_axis`` inputs
+     - setup
+     - 535.3
+     - +3.5
+     - 644.7
+     - +2.2
+     - 694.8
+     - +1.6
+   * - ``s_axis`` inputs
+     - hold
+     - 55.7
+     - +2.9
+     - 34.1
+     - +2.2
+     - 17.1
+     - +1.7
+   * - ``s_axis_tready``
+     - setup
+     - 691.9
+     - -0.9
+     - 755.7
+     - -0.8
+     - 791.1
+     - +1.2
+   * - ``s_axis_tready``
+     - hold
+     - 155.7
+     - -0.1
+     - 103.2
+     - 0.0
+     - 73.5
+     - -0.1
+   * - ``m_axis`` outputs
+     - setup
+     - 186.1
+     - -0.2
+     - 282.4
+     - -0.8
+     - 334.9
+     - +3.4
+   * - ``m_axis`` outputs
+     - hold
+     - 148.1
+     - -0.4
+     - 91.6
+     - -0.6
+     - 59.2
+     - -0.1
+   * - ``m_axis_tready``
+     - setup
+     - 62.7
+     - +6.6
+     - 197.8
+     - +3.9
+     - 263.0
+     - +2.7
+   * - ``m_axis_tready``
+     - hold
+     - 54.9
+     - +1.7
+     - 44.2
+     - +1.2
+     - 30.2
+     - +0.3
+
+The 13-tap runs were the whole sign-off run of ``make LEVEL=keila_dnp_13taps signoff-level``
+in ``build/signoff/keila_dnp_13taps``, read once its parasitics and timing had been written, and
+``make LEVEL=keila_dnp_13taps views`` at commit ``97d5da5``.
+
+.. list-table:: keila_dnp_13taps
+   :header-rows: 1
+
+   * - ports
+     - check
+     - SS sign-off (ps)
+     - SS difference (ps)
+     - TT sign-off (ps)
+     - TT difference (ps)
+     - FF sign-off (ps)
+     - FF difference (ps)
+   * - ``s_axis`` inputs
+     - setup
+     - 516.7
+     - +3.6
+     - 629.8
+     - +2.1
+     - 687.5
+     - +1.5
+   * - ``s_axis`` inputs
+     - hold
+     - 57.5
+     - +2.5
+     - 32.9
+     - +1.9
+     - 15.2
+     - +1.6
+   * - ``s_axis_tready``
+     - setup
+     - 629.1
+     - -0.9
+     - 718.9
+     - -0.9
+     - 768.8
+     - +1.3
+   * - ``s_axis_tready``
+     - hold
+     - 199.5
+     - -0.1
+     - 130.2
+     - 0.0
+     - 91.0
+     - 0.0
+   * - ``m_axis`` outputs
+     - setup
+     - 183.1
+     - -1.5
+     - 281.2
+     - -0.5
+     - 334.8
+     - +3.5
+   * - ``m_axis`` outputs
+     - hold
+     - 168.1
+     - -0.9
+     - 103.0
+     - -0.1
+     - 66.3
+     - 0.0
+   * - ``m_axis_tready``
+     - setup
+     - 97.3
+     - +0.4
+     - 227.3
+     - -0.8
+     - 290.6
+     - -0.8
+   * - ``m_axis_tready``
+     - hold
+     - 57.2
+     - +1.7
+     - 45.2
+     - -0.2
+     - 32.3
+     - -1.3
+
+Outputs agree within 1.5 ps except the FF setup noted under `Timing model`_. The inputs read up
+to 6.6 ps better on the views. There the two timers pick different registers near the mean as
+reference, and they treat the port drivers differently. With release 1.0's extraction under
+the same models and wrapper, the 9-tap differences ran from -4.9 to +7.8 ps, because port paths
+are short and most of their delay is in cells.
 
 Open items
 ----------
@@ -536,8 +832,8 @@ hold for the signed-off layout.
   the totals, and the IR drop.
 - Cells: 112,336 placed (74,186 from synthesis) at 60.7% utilization, against the
   specification's estimate of about 50,000.
-- The hand-off SPEF grounds the coupling capacitance, and its net capacitance reads about 10%
-  above sign-off's extraction (see `Hand-off views`_).
+- Input slack on the timing models reads up to 6.6 ps better than sign-off's at the ports
+  (see `Port slack against sign-off`_).
 - The timing models leave out the bounds on the crossings between the two clocks, which are
   exceptions with ``-to`` or ``-through``. The top must read the hand-off SDC beside them.
 - The chip's share of the IR limit (0.70% on ``VDD``, 0.62% on ``VSS``) assumes that the
