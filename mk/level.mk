@@ -35,20 +35,22 @@ LEVEL_TOP_COPY := $(LEVEL_RTL_DIR)/keila_dnp.sv
 LEVEL_FILE_LIST := $(LEVEL_RTL_DIR)/files.f
 
 # The copy must carry the new default exactly once, or the level would build the RTL's own.
+# Scratch files carry the shell's process number, because runs side by side may each write
+# them.
 $(LEVEL_TOP_COPY): rtl/keila_dnp.sv
 	@mkdir -p $(@D)
-	@sed -E 's/^( *parameter int FILTER_TAPS = )[0-9]+$$/\1$(LEVEL_FILTER_TAPS)/' $< > $@.new
-	@if [ "$$(grep -cE '^ *parameter int FILTER_TAPS = $(LEVEL_FILTER_TAPS)$$' $@.new)" != 1 ]; then \
-	  echo "level: FILTER_TAPS default of rtl/keila_dnp.sv not found"; rm -f $@.new; exit 1; fi
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sed -E 's/^( *parameter int FILTER_TAPS = )[0-9]+$$/\1$(LEVEL_FILTER_TAPS)/' $< > $@.$$$$; \
+	  if [ "$$(grep -cE '^ *parameter int FILTER_TAPS = $(LEVEL_FILTER_TAPS)$$' $@.$$$$)" != 1 ]; then \
+	    echo "level: FILTER_TAPS default of rtl/keila_dnp.sv not found"; rm -f $@.$$$$; exit 1; fi; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 	@echo "level $(LEVEL): top with FILTER_TAPS = $(LEVEL_FILTER_TAPS) in $@"
 
 $(LEVEL_FILE_LIST): rtl/files.f $(LEVEL_TOP_COPY)
 	@mkdir -p $(@D)
-	@sed 's|^rtl/keila_dnp.sv$$|$(LEVEL_TOP_COPY)|' $< > $@.new
-	@if [ "$$(grep -c '^$(LEVEL_TOP_COPY)$$' $@.new)" != 1 ]; then \
-	  echo "level: rtl/files.f does not list rtl/keila_dnp.sv once"; rm -f $@.new; exit 1; fi
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sed 's|^rtl/keila_dnp.sv$$|$(LEVEL_TOP_COPY)|' $< > $@.$$$$; \
+	  if [ "$$(grep -c '^$(LEVEL_TOP_COPY)$$' $@.$$$$)" != 1 ]; then \
+	    echo "level: rtl/files.f does not list rtl/keila_dnp.sv once"; rm -f $@.$$$$; exit 1; fi; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endif
 
 # Known when make starts, before the level's file list is written.

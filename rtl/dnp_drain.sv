@@ -1,5 +1,7 @@
 // Completed-tile queue, tile reads and the output stream.
-module dnp_drain (
+module dnp_drain #(
+  parameter int SKID_ENTRIES = 2   // three give one read a cycle
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         tile_done,
@@ -93,20 +95,25 @@ module dnp_drain (
   // TILE READS
   // ==========================================================================
 
-  // A read is sent only when the output register, the two skid entries and
+  // A read is sent only when the output register, the skid entries and
   // the reads in flight leave room for its data, because read data cannot
   // be held back. This keeps m_axis_tready out of the read path.
-  logic [1:0] skid_valid;
+  logic [SKID_ENTRIES-1:0] skid_valid;
   logic       out_free;
   logic [1:0] accepted_q;
   logic [1:0] return_level_q [2];
   logic [1:0] return_last_q;
   logic [2:0] occupancy;
 
-  assign occupancy = 3'(m_axis_tvalid) + 3'(skid_valid[0]) + 3'(skid_valid[1])
-                   + 3'(accepted_q[0]) + 3'(accepted_q[1]);
+  always_comb begin
+    occupancy = 3'(m_axis_tvalid);
+    for (int i = 0; i < SKID_ENTRIES; i++) begin
+      occupancy = occupancy + 3'(skid_valid[i]);
+    end
+    occupancy = occupancy + 3'(accepted_q[0]) + 3'(accepted_q[1]);
+  end
 
-  assign read_request  = current_valid & (occupancy < 3'd3);
+  assign read_request  = current_valid & (occupancy < 3'(SKID_ENTRIES + 1));
   assign read_level    = current_level;
   assign read_address  = {current_half, current_index};
   assign read_tile_end = current_index == current_last;
@@ -129,12 +136,13 @@ module dnp_drain (
   // OUTPUT SKID BUFFER
   // ==========================================================================
 
-  // Entry 0 is the older one. Each register's next value is formed twice,
-  // for a free and for a held output register, and out_free picks one at the
-  // end, so that m_axis_tready passes one gate and the select buffers only.
+  // Entry 0 is the oldest, and the valid entries always form a prefix.
+  // Each register's next value is formed twice, for a free and for a held
+  // output register, and out_free picks one at the end, so that
+  // m_axis_tready passes one gate and the select buffers only.
   logic         return_valid;
   logic [130:0] return_beat;      // {level, last, pair}
-  logic [130:0] skid_beat [2];
+  logic [130:0] skid_beat [SKID_ENTRIES];
   logic [127:0] out_data;
   logic [2:0]   out_control;    // tdest and tlast
 
@@ -143,27 +151,34 @@ module dnp_drain (
   assign out_free     = ~m_axis_tvalid | m_axis_tready;
 
   // Output register free: it takes entry 0 or the returning beat
-  logic         free_out_valid;
-  logic [1:0]   free_skid_valid;
-  logic [130:0] free_out_beat;
-  logic [130:0] free_skid_beat [2];
+  logic                    free_out_valid;
+  logic [SKID_ENTRIES-1:0] free_skid_valid;
+  logic [130:0]            free_out_beat;
+  logic [130:0]            free_skid_beat [SKID_ENTRIES];
 
   // Output register held: a returning beat goes to the first empty entry
-  logic [1:0]   held_skid_valid;
-  logic [130:0] held_skid_beat [2];
+  logic [SKID_ENTRIES-1:0] held_skid_valid;
+  logic [130:0]            held_skid_beat [SKID_ENTRIES];
 
   always_comb begin
-    free_out_valid     = skid_valid[0] | return_valid;
-    free_out_beat      = skid_valid[0] ? skid_beat[0] : return_beat;
-    free_skid_valid[0] = skid_valid[0] & (skid_valid[1] | return_valid);
-    free_skid_valid[1] = skid_valid[0] & skid_valid[1] & return_valid;
-    free_skid_beat[0]  = skid_valid[1] ? skid_beat[1] : return_beat;
-    free_skid_beat[1]  = return_beat;
-
-    held_skid_valid[0] = skid_valid[0] | return_valid;
-    held_skid_valid[1] = skid_valid[1] | (skid_valid[0] & return_valid);
-    held_skid_beat[0]  = skid_valid[0] ? skid_beat[0] : return_beat;
-    held_skid_beat[1]  = (skid_valid[0] & ~skid_valid[1]) ? return_beat : skid_beat[1];
+    free_out_valid = skid_valid[0] | return_valid;
+    free_out_beat  = skid_valid[0] ? skid_beat[0] : return_beat;
+    for (int i = 0; i < SKID_ENTRIES; i++) begin
+      if (i + 1 < SKID_ENTRIES) begin
+        free_skid_valid[i] = skid_valid[i] & (skid_valid[i + 1] | return_valid);
+        free_skid_beat[i]  = skid_valid[i + 1] ? skid_beat[i + 1] : return_beat;
+      end else begin
+        free_skid_valid[i] = (&skid_valid) & return_valid;
+        free_skid_beat[i]  = return_beat;
+      end
+      if (i == 0) begin
+        held_skid_valid[i] = skid_valid[i] | return_valid;
+        held_skid_beat[i]  = skid_valid[i] ? skid_beat[i] : return_beat;
+      end else begin
+        held_skid_valid[i] = skid_valid[i] | (skid_valid[i - 1] & return_valid);
+        held_skid_beat[i]  = (skid_valid[i - 1] & ~skid_valid[i]) ? return_beat : skid_beat[i];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -175,9 +190,10 @@ module dnp_drain (
   end
 
   always_ff @(posedge clk) begin
-    skid_beat[0] <= out_free ? free_skid_beat[0] : held_skid_beat[0];
-    skid_beat[1] <= out_free ? free_skid_beat[1] : held_skid_beat[1];
-    out_data     <= out_free ? free_out_beat[127:0] : out_data;
+    for (int i = 0; i < SKID_ENTRIES; i++) begin
+      skid_beat[i] <= out_free ? free_skid_beat[i] : held_skid_beat[i];
+    end
+    out_data <= out_free ? free_out_beat[127:0] : out_data;
   end
 
   // TDEST and TLAST are cleared by reset and while no beat is offered, so that no control
@@ -214,7 +230,7 @@ module dnp_drain (
 
   // Read credits keep the skid entries from overflowing
   assert property (@(posedge clk) disable iff (rst)
-    !(return_valid && !out_free && skid_valid[1]));
+    !(return_valid && !out_free && skid_valid[SKID_ENTRIES-1]));
 
   // A waiting beat stays as it is
   assert property (@(posedge clk) disable iff (rst)

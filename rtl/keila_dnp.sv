@@ -381,7 +381,12 @@ module keila_dnp #(
     .idle          (tiles_idle)
   );
 
-  dnp_drain u_drain (
+  // At 13 taps a third skid entry lets the drain read a tile at one pair a
+  // cycle, which a frame change with a partial last tile needs to keep the
+  // level-0 credit from holding the next frame's first pair.
+  dnp_drain #(
+    .SKID_ENTRIES ((FILTER_TAPS == 13) ? 3 : 2)
+  ) u_drain (
     .clk           (clk_core),
     .rst           (rst),
     .tile_done     (tile_done),
