@@ -376,16 +376,28 @@ lost and nothing deadlocks once ``m_axis_tready`` rises.
 Rate
 ----
 
-With ``FILTER_TAPS`` = 13, the block issues a pixel pair every five cycles,
-or every four cycles on level-0 rows 4*k* + 2 when no level-2 normal is
-pending. The sustained rate is defined on the workload run of the testbench:
-three back-to-back 256 × 64 frames, input always offered, output always
-ready. ``cycles_per_kilopixel`` is 1000 times the ``clk_core`` cycles from the
-last level-0 pair of the first frame to the last level-0 pair of the third
-frame, divided by the pixels of two frames. With ``FILTER_TAPS`` from 9 to
-12 a pair takes six cycles and the figure is at most 3,000, the
-specification's limit for the block as built with 9 taps. At 13 taps it is
-about 2,460.
+With ``FILTER_TAPS`` = 13 (the 13-tap grade, ``keila_dnp_13taps``), the block
+issues a pixel pair every five cycles. In frames at least 192 pixels wide it
+issues one every four cycles on level-0 rows 4*k* + 2 when no level-2 normal
+is pending. With ``FILTER_TAPS`` from 9 to 12 (the released block,
+``keila_dnp``, has 9) a pair takes six cycles.
+
+The sustained rate is defined on the workload run of the testbench: three
+back-to-back 256 × 64 frames, input always offered, output always ready.
+``cycles_per_kilopixel`` is 1000 times the ``clk_core`` cycles from the last
+level-0 pair of the first frame to the last level-0 pair of the third frame,
+divided by the pixels of two frames. The specification's limit is 3,000 for
+the 9-tap block and 2,500 for the 13-tap grade, which is one base pixel every
+2.5 cycles.
+
+Other formats are measured the same way, from the cycles that two more
+back-to-back frames of that format add to a run. At 13 taps the schedule gives
+2,500 to a frame narrower than 192 pixels and less to a wider one. A frame
+change adds nothing unless the next frame's first pair finds the level-0 tile
+buffer full, which can happen when the last level-0 tile of a frame is
+partial and the drain is still sending a tile of another level. It then costs
+one period. Below 192 pixels there is no margin for it, and 112 × 20 runs at
+2,502.2 and 144 × 12 at 2,502.9. This is a known limit of the 13-tap grade.
 
 The workload run also names two windows for power: full load, from the last
 level-0 pair of the first frame to the last level-0 pair of the third, and
