@@ -571,7 +571,7 @@ sign-off's file for two reasons:
 - The views are built from the repository and ``make`` alone, and do not depend on where a
   sign-off run keeps its files.
 - Sign-off's own SPEF stays an independent reference, and the readback holds the hand-off file
-  to it. A change of rules, via values or extractor on either side then fails the readback.
+  to it. A change of rules, via values or extractor on either side then shows there.
 
 The kit has one set of extraction rules, so the three SPEF files are copies of one extraction,
 and sign-off's are too. On both levels the hand-off SPEF equals sign-off's line for line below
