@@ -11,6 +11,7 @@ switch $level {
         set core_width 240.786              ;# um, 4,459 sites; die 245.106 x 176.310 um
         set core_height 171.990             ;# um, 637 rows
         set reset_sync_centred 0
+        set supply_row_offset 2.0           ;# um, first M8 strap pair above the core edge
     }
     keila_dnp_13taps {
         set core_width 248.346              ;# um, 4,599 sites; die 252.666 x 181.710 um
@@ -18,6 +19,10 @@ switch $level {
         # Left to the placer, the core reset synchronizer settled in the north-west, and its
         # tree reached the drain in the east strip 67 ps late at placement.
         set reset_sync_centred 1
+        # At the 9-tap offset the last VDD strap on M8 lay 21.6 um below the north edge, where the
+        # level-row macros draw their current, and sign-off read 2.46% of static drop on VDD
+        # against 1.73% on VSS. This offset puts a strap of each rail within 3.6 um of the edge.
+        set supply_row_offset 1.0
     }
     default {
         error "settings: unknown level $level"
