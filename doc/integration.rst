@@ -485,7 +485,7 @@ Note what the models leave out:
 
 The FF model's hold checks carry the fast corner's clock aging (a late clock cell derate of
 1.11). Its clock-to-output arcs take the top's single late derate instead, which reads the
-``m_axis`` output setup at FF about 3.5 ps better than sign-off. The SDC files are written at
+``m_axis`` output setup at FF 3.4 to 3.7 ps better than sign-off. The SDC files are written at
 SS without the aging, since the top applies its own corner's derates.
 
 The top places its outside registers at the block's reference arrival, the clock arrival at
@@ -600,8 +600,8 @@ the header line that holds the date. The extraction takes about a minute on one 
      - +0.000%
    * - ``keila_dnp_13taps``
      - hand-off
-     - 126,145
-     - 83,287.0
+     - 126,506
+     - 81,898.1
      - +0.000%
      - +0.000%
 
@@ -736,8 +736,9 @@ LEVEL=keila_dnp VIEWS_REFERENCE_DIR=build/signoff/views_slack_9 views`` at commi
      - +0.3
 
 The 13-tap runs were the whole sign-off run of ``make LEVEL=keila_dnp_13taps signoff-level``
-in ``build/signoff/keila_dnp_13taps``, read once its parasitics and timing had been written, and
-``make LEVEL=keila_dnp_13taps views`` at commit ``97d5da5``.
+in ``build/signoff/keila_dnp_13taps``, read once its parasitics and timing had been written and
+before its verdict, and ``make LEVEL=keila_dnp_13taps views`` at commit ``97d5da5``, both on the
+13-tap layout of 126,506 nets.
 
 .. list-table:: keila_dnp_13taps
    :header-rows: 1
@@ -752,71 +753,71 @@ in ``build/signoff/keila_dnp_13taps``, read once its parasitics and timing had b
      - FF difference (ps)
    * - ``s_axis`` inputs
      - setup
-     - 516.7
-     - +3.6
-     - 629.8
-     - +2.1
-     - 687.5
-     - +1.5
+     - 512.1
+     - +3.8
+     - 620.9
+     - +2.3
+     - 678.7
+     - +1.7
    * - ``s_axis`` inputs
      - hold
-     - 57.5
-     - +2.5
-     - 32.9
+     - 62.6
+     - +3.8
+     - 35.1
+     - +2.2
+     - 18.4
      - +1.9
-     - 15.2
-     - +1.6
    * - ``s_axis_tready``
      - setup
-     - 629.1
-     - -0.9
-     - 718.9
-     - -0.9
-     - 768.8
-     - +1.3
+     - 693.6
+     - -0.8
+     - 760.6
+     - -0.7
+     - 798.3
+     - +1.8
    * - ``s_axis_tready``
      - hold
-     - 199.5
+     - 143.0
      - -0.1
-     - 130.2
+     - 93.1
      - 0.0
-     - 91.0
+     - 64.8
      - 0.0
    * - ``m_axis`` outputs
      - setup
-     - 183.1
-     - -1.5
-     - 281.2
-     - -0.5
-     - 334.8
-     - +3.5
+     - 154.4
+     - +0.2
+     - 264.6
+     - -0.1
+     - 325.8
+     - +3.7
    * - ``m_axis`` outputs
      - hold
-     - 168.1
-     - -0.9
-     - 103.0
-     - -0.1
-     - 66.3
-     - 0.0
-   * - ``m_axis_tready``
-     - setup
-     - 97.3
-     - +0.4
-     - 227.3
-     - -0.8
-     - 290.6
-     - -0.8
-   * - ``m_axis_tready``
-     - hold
-     - 57.2
-     - +1.7
-     - 45.2
+     - 159.0
+     - -0.3
+     - 98.7
      - -0.2
-     - 32.3
-     - -1.3
+     - 63.7
+     - -0.1
+   * - ``m_axis_tready``
+     - setup
+     - 86.0
+     - +2.5
+     - 209.8
+     - -0.1
+     - 267.6
+     - -0.2
+   * - ``m_axis_tready``
+     - hold
+     - 48.4
+     - +2.0
+     - 39.3
+     - +0.7
+     - 27.9
+     - +1.0
 
-Outputs agree within 1.5 ps except the FF setup noted under `Timing model`_. The inputs read up
-to 6.6 ps better on the views. There the two timers pick different registers near the mean as
+Outputs agree within 2 ps except the ``m_axis`` setup at FF noted under `Timing model`_. The
+inputs read up to 6.6 ps better on the views. There the two timers pick different registers near the mean as
 reference, and they treat the port drivers differently. With release 1.0's extraction under
 the same models and wrapper, the 9-tap differences ran from -4.9 to +7.8 ps, because port paths
 are short and most of their delay is in cells.
