@@ -1,4 +1,4 @@
-.PHONY: rate
+.PHONY: rate regression regression-level
 
 # RATE BY RUN DIFFERENCE
 # The bench prints a rate only for the 256 x 64 workload, so every other format runs twice,
@@ -34,3 +34,22 @@ compare_rates = test -n "$(REGRESSION_TAPS)" -a -n "$(REGRESSION_LIMIT)" \
 rate: $(TB_BINARY)
 	@$(call run_cases,$(RATE_CASES))
 	@$(call compare_rates,$(RATE_CASES),$(REGRESSION_DIR)/rate.txt)
+
+# LONG REGRESSION
+# Every legal width in 32-row frames, the tallest frames and the 1,024 x 1,024 format, each run
+# checked against the model's pairs and each pair of runs against the schedule model. A level
+# takes about 20 minutes on four runs at a time, most of it in the two 1,024 x 1,024 runs, so
+# it stays outside CI. Larger cases start first to keep the four runs busy to the end.
+REGRESSION_CASES = $(patsubst tests/cases/%_l0.hex,%,\
+  $(shell ls -S tests/cases/long/*_l0.hex tests/cases/sweep/*_l0.hex))
+
+regression:
+	@status=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory LEVEL=$$level regression-level || status=1; \
+	done; exit $$status
+
+regression-level: $(TB_BINARY)
+	@echo "$(LEVEL): $(words $(REGRESSION_CASES)) runs, $(REGRESSION_JOBS) at a time, started $$(date +%T)"
+	@$(call run_cases,$(REGRESSION_CASES))
+	@echo "$(LEVEL): ended $$(date +%T)"
+	@$(call compare_rates,$(REGRESSION_CASES),$(REGRESSION_DIR)/regression.txt)
