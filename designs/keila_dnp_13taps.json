@@ -91,7 +91,7 @@
   },
   "goal": {
     "figure": "bench_cycles_per_kilopixel",
-    "claimed": 2463
+    "claimed": 2461
   },
   "lineage": {
     "kind": "own",
