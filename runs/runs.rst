@@ -40,3 +40,28 @@ release_1           sign-off         +24.6     0.0      +14.7     0         0   
 Area counts every standard cell and the eleven macros (8,788 um2) in the placed netlist, and
 from ``final_1`` on in the final netlist, without fill and taps. Sign-off read +31.4 ps of setup
 and +15.3 ps of hold on ``final_1``.
+
+13-tap speed grade
+------------------
+
+The same conditions, on the ``keila_dnp_13taps`` level. Area counts the cells and macros of
+the placed netlist, and of the final netlist for the sign-off runs.
+
+=================== ================ ========= ======== ========= ========= ===== ============ =========================
+Run                 Stage reached    WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC   Area (um2)   Record
+=================== ================ ========= ======== ========= ========= ===== ============ =========================
+taps13_place_1      placement        -67.1     -125.0   -9.1      n/a       n/a   25,508       ``taps13_placement.rst``
+taps13_place_2      placement        +11.0     0.0      -7.7      n/a       n/a   25,496       ``taps13_placement.rst``
+taps13_flow_1       final            +40.6     0.0      +15.1     0         0     26,731       ``taps13_placement.rst``
+taps13_signoff_1    sign-off, cut    +43.2     0.0      +14.6     0         n/a   26,731       ``taps13_power_grid.rst``
+taps13_flow_2       final            +21.1     0.0      +15.4     0         0     n/a          ``taps13_rate.rst``
+taps13_signoff_2    sign-off, cut    n/a       n/a      n/a       0         n/a   n/a          ``taps13_power_grid.rst``
+taps13_flow_3       final            +21.2     0.0      +15.3     0         0     26,637       ``taps13_power_grid.rst``
+taps13_signoff_3    sign-off         +22.4     0.0      +14.9     0         0     26,637       ``taps13_power_grid.rst``
+=================== ================ ========= ======== ========= ========= ===== ============ =========================
+
+``taps13_flow_2`` is built from the RTL with the drain's third skid entry, and
+``taps13_flow_3`` adds the 13-tap M8 strap offset. Both sign-off runs marked as cut were
+stopped when the RTL or the grid changed under them. The first had passed every check it had
+reached, IR drop among them at 2.46% on ``VDD``.
+
