@@ -34,7 +34,9 @@ def read_run(logs, case):
     if os.path.exists(wall):
         with open(wall) as handle:
             # the time tool puts an exit status line ahead of the time
-            result["seconds"] = float(handle.read().split()[-1])
+            words = handle.read().split()
+        if words:
+            result["seconds"] = float(words[-1])
     return result
 
 
