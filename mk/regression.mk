@@ -36,12 +36,13 @@ rate: $(TB_BINARY)
 	@$(call compare_rates,$(RATE_CASES),$(REGRESSION_DIR)/rate.txt)
 
 # LONG REGRESSION
-# Every legal width in 32-row frames, the tallest frames and the 1,024 x 1,024 format, each run
-# checked against the model's pairs and each pair of runs against the schedule model. A level
-# takes about 20 minutes on four runs at a time, most of it in the two 1,024 x 1,024 runs, so
-# it stays outside CI. Larger cases start first to keep the four runs busy to the end.
+# Every legal width in 32-row frames, the tallest frames, the 1,024 x 1,024 format and narrow
+# frames that end on a partial level-0 tile, each run checked against the model's pairs and each
+# pair of runs against the schedule model. A level takes about 20 minutes on four runs at a
+# time, most of it in the two 1,024 x 1,024 runs, so it stays outside CI. Larger cases start
+# first to keep the four runs busy to the end.
 REGRESSION_CASES = $(patsubst tests/cases/%_l0.hex,%,\
-  $(shell ls -S tests/cases/long/*_l0.hex tests/cases/sweep/*_l0.hex))
+  $(shell ls -S tests/cases/long/*_l0.hex tests/cases/sweep/*_l0.hex tests/cases/partial/*_l0.hex))
 
 regression:
 	@status=0; for level in $(LEVELS); do \

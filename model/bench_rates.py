@@ -50,7 +50,7 @@ def main():
     parser.add_argument("cases", nargs="+")
     args = parser.parse_args()
 
-    failed = 0
+    misses = []
 
     # RUNS
     print(f"{'run':24s} {'verdict':12s} {'cycles':>9s} {'wall (s)':>9s}")
@@ -60,7 +60,8 @@ def main():
         run = read_run(args.logs, case)
         runs[case] = run
         passed = run["verdict"] == "BENCH PASS" and not run["errors"]
-        failed += not passed
+        if not passed:
+            misses.append(f"run {case}: {run['verdict']}")
         cycles = "-" if run["cycles"] is None else str(run["cycles"])
         seconds = "-" if run["seconds"] is None else f"{run['seconds']:.1f}"
         print(f"{case:24s} {'pass' if passed else 'FAIL':12s} {cycles:>9s} {seconds:>9s}")
@@ -91,7 +92,7 @@ def main():
         if None in cycles:
             print(f"{name:24s} {few}, {many:<3d} {'-':>13s} {'-':>14s} {model_rate:7.1f}"
                   f" {args.limit:6d}  FAIL (no cycles)")
-            failed += 1
+            misses.append(f"rate {name}: no cycles")
             continue
         extra = cycles[1] - cycles[0]
         measured = 1000 * extra / pixels
@@ -100,16 +101,23 @@ def main():
             problems.append("over the limit")
         if abs(measured - model_rate) > args.tolerance / 100 * model_rate:
             problems.append(f"more than {args.tolerance:g}% from the model")
-        failed += bool(problems)
+        if problems:
+            misses.append(f"rate {name}: {measured:.1f} against {model_rate:.1f} from the model"
+                          f" and {args.limit} allowed, " + ", ".join(problems))
         verdict = "FAIL (" + ", ".join(problems) + ")" if problems else "pass"
         print(f"{name:24s} {few}, {many:<3d} {extra:13d} {measured:14.1f} {model_rate:7.1f}"
               f" {args.limit:6d}  {verdict}")
 
+    # FAILURES
+    # A long report scrolls its few failing lines away, so they are repeated
+    # by name at its end.
     print()
     print(f"{args.taps} taps: {len(runs)} runs, {len([f for f in formats.values() if len(f) == 2])}"
-          f" rates, {failed} failed")
-    print("RATES PASS" if failed == 0 else "RATES FAIL")
-    sys.exit(1 if failed else 0)
+          f" rates, {len(misses)} failed")
+    for miss in misses:
+        print(f"  {miss}")
+    print("RATES PASS" if not misses else "RATES FAIL")
+    sys.exit(1 if misses else 0)
 
 
 if __name__ == "__main__":

@@ -17,6 +17,12 @@ SWEEP_HEIGHT = 32
 # format gets one extra frame where the others get two.
 LONG_FORMATS = [(64, 1024, 3), (208, 388, 3), (1024, 1024, 2)]
 
+# Below 192 pixels at 13 taps every row takes five cycles a pair, so a frame
+# change that finds the level-0 tile buffer full costs a period over the
+# limit. These heights end each frame on a partial level-0 tile.
+PARTIAL_WIDTHS = (80, 112, 144, 176)
+PARTIAL_HEIGHTS = (12, 20, 28, 36, 44)
+
 
 def frames(folder, width, height, count):
     run = Run(f"{folder}/{width}x{height}_{count}")
@@ -39,7 +45,14 @@ def long_frames():
             yield frames("long", width, height, frame_count)
 
 
-GROUPS = {"sweep": sweep, "long": long_frames}
+def partial_tiles():
+    for width in PARTIAL_WIDTHS:
+        for height in PARTIAL_HEIGHTS:
+            for count in (1, 3):
+                yield frames("partial", width, height, count)
+
+
+GROUPS = {"sweep": sweep, "long": long_frames, "partial": partial_tiles}
 
 
 def main():
