@@ -5,13 +5,18 @@ set corner_names {ss}
 set sdc_mode func
 source flow/settings.tcl
 source flow/corners.tcl
+source flow/views_cell.tcl
 
 file mkdir $work_dir
 read_db $::env(VIEWS_DB)
+set block [ord::get_db_block]
+set design [$block getName]
 
 # NETLISTS
-write_verilog -remove_cells {TAPCELL* FILLER*} $out_dir/keila_dnp.v
-write_verilog $out_dir/keila_dnp_physical.v
+write_verilog -remove_cells {TAPCELL* FILLER*} $work_dir/netlist.v
+write_verilog $work_dir/netlist_physical.v
+copy_renamed $work_dir/netlist.v $out_dir/$views_cell.v {^module (\S+) } $design
+copy_renamed $work_dir/netlist_physical.v $out_dir/${views_cell}_physical.v {^module (\S+) } $design
 
 # ABSTRACT
 # The occupied-layers abstract blocks every layer over the whole die, M8 and M9 and the implant
@@ -19,7 +24,6 @@ write_verilog $out_dir/keila_dnp_physical.v
 # and M8 is blocked where the block has straps, so the top can run its own M8 between them.
 write_abstract_lef -bloat_occupied_layers $work_dir/occupied.lef
 
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set outline [format "%.3f %.3f %.3f %.3f" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
@@ -55,6 +59,9 @@ close $channel
 if {![regsub {\n  OBS\n.*?\n  END\n} $text "\n$obstructions" text]} {
     error "views: no OBS section in the written abstract"
 }
-set channel [open $out_dir/keila_dnp.lef w]
+if {[regsub -all -line "^(MACRO|END|  FOREIGN) $design\\M" $text "\\1 $views_cell" text] != 3} {
+    error "views: the written abstract does not name $design three times"
+}
+set channel [open $out_dir/$views_cell.lef w]
 puts -nonewline $channel $text
 close $channel

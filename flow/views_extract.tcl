@@ -5,6 +5,7 @@
 set out_dir $::env(VIEWS_OUT)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 source flow/extraction.tcl
+source flow/views_cell.tcl
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
@@ -17,6 +18,8 @@ read_def $::env(VIEWS_DEF)
 
 extract_wires 0
 write_spef $out_dir/work/extracted.spef
-foreach corner {ss tt ff} {
-    file copy -force $out_dir/work/extracted.spef $out_dir/keila_dnp_$corner.spef
+copy_renamed $out_dir/work/extracted.spef $out_dir/${views_cell}_ss.spef {^\*DESIGN "(\S+)"$} \
+    [[ord::get_db_block] getName]
+foreach corner {tt ff} {
+    file copy -force $out_dir/${views_cell}_ss.spef $out_dir/${views_cell}_$corner.spef
 }

@@ -1,6 +1,7 @@
 # PORT SLACK ON THE VIEWS
 set views_dir $::env(VIEWS_OUT)
 set corner $::env(VIEWS_CORNER)
+set cell $::env(VIEWS_CELL)
 set corner_names [list $corner]
 set sdc_mode func
 source flow/settings.tcl
@@ -9,10 +10,10 @@ file mkdir $views_dir/ports
 
 # WRAPPER
 # The wrapper of the abstract readback, bound to the model of this corner alone.
-read_lef $views_dir/keila_dnp.lef
-read_liberty -corner $corner $views_dir/keila_dnp_$corner.lib
-read_verilog $views_dir/readback/keila_dnp_wrapper.v
-link_design keila_dnp_wrapper
+read_lef $views_dir/$cell.lef
+read_liberty -corner $corner $views_dir/${cell}_$corner.lib
+read_verilog $views_dir/readback/${cell}_wrapper.v
+link_design ${cell}_wrapper
 source $views_dir/work/reference_$corner.tcl
 
 # CONSTRAINTS
@@ -20,7 +21,7 @@ source $views_dir/work/reference_$corner.tcl
 # models carry derated setup and hold checks but plain delays on their clock-to-output arcs, so
 # the wrapper must apply the derates as the top would. The clock ports stay without a driver,
 # because the models were written that way.
-set channel [open $views_dir/keila_dnp_func.sdc]
+set channel [open $views_dir/${cell}_func.sdc]
 set handoff_sdc [read $channel]
 close $channel
 set clock_ports {clk_core clk_in}

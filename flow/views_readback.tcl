@@ -2,12 +2,13 @@
 set views_dir $::env(VIEWS_OUT)
 set readback_dir $views_dir/readback
 set step $::env(READBACK_STEP)
+set cell $::env(VIEWS_CELL)
 source flow/settings.tcl
 file mkdir $readback_dir
 
 # PORTS OF THE BLOCK
 # The netlist view is flat and declares its ports ahead of its wires.
-set channel [open $views_dir/keila_dnp.v]
+set channel [open $views_dir/$cell.v]
 set header [read $channel 200000]
 close $channel
 set header [string range $header 0 [string first "\n wire " $header]]
@@ -26,7 +27,7 @@ foreach {line direction range name} [regexp -all -inline -line {^\s*(input|outpu
     }
 }
 if {[llength $port_bits] == 0} {
-    error "readback: no ports declared in $views_dir/keila_dnp.v"
+    error "readback: no ports declared in $views_dir/$cell.v"
 }
 
 # ABSTRACT AND TIMING MODELS
@@ -35,13 +36,14 @@ if {$step eq "abstract"} {
     set corner_names {ss tt ff}
     set platform_dir $::env(FLOW_HOME)/platforms/asap7
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-    read_lef $views_dir/keila_dnp.lef
+    read_lef $views_dir/$cell.lef
 
     # Outline of the routed die, signal pins on their floorplan edge and layer, supply pins on the
     # supply pin layer alone, and M1 to M7 blocked over the whole block.
-    set master [[ord::get_db] findMaster keila_dnp]
+    set master [[ord::get_db] findMaster $cell]
     if {$master eq "NULL"} {
-        error "readback: the abstract defines no macro keila_dnp"
+        set macros [lmap library [[ord::get_db] getLibs] {lmap master [$library getMasters] {$master getName}}]
+        error "readback: the abstract defines no macro $cell but [concat {*}$macros]"
     }
     set channel [open $::env(READBACK_DEF)]
     set def_header [read $channel 20000]
@@ -139,20 +141,20 @@ if {$step eq "abstract"} {
         [llength $signal_pins] signal pins on their edges, supply on $supply_pin_layer, M1 to M7 blocked"
 
     # WRAPPER
-    set wrapper $readback_dir/keila_dnp_wrapper.v
+    set wrapper $readback_dir/${cell}_wrapper.v
     set channel [open $wrapper w]
-    puts $channel "module keila_dnp_wrapper ([join $port_names {, }]);"
+    puts $channel "module ${cell}_wrapper ([join $port_names {, }]);"
     puts $channel [join $declarations \n]
-    puts $channel "  keila_dnp u_block ([join [lmap name $port_names {format .%s(%s) $name $name}] {, }]);"
+    puts $channel "  $cell u_block ([join [lmap name $port_names {format .%s(%s) $name $name}] {, }]);"
     puts $channel "endmodule"
     close $channel
 
     define_corners {*}$corner_names
     foreach corner $corner_names {
-        read_liberty -corner $corner $views_dir/keila_dnp_$corner.lib
+        read_liberty -corner $corner $views_dir/${cell}_$corner.lib
     }
     read_verilog $wrapper
-    link_design keila_dnp_wrapper
+    link_design ${cell}_wrapper
     if {![[[[ord::get_db_block] findInst u_block] getMaster] isBlock]} {
         error "readback: u_block is not bound to the abstract"
     }
@@ -163,7 +165,10 @@ if {$step eq "abstract"} {
     set_input_delay 0 -clock clk_core [all_inputs -no_clocks]
     set_output_delay 0 -clock clk_core [all_outputs]
     foreach corner $corner_names {
-        set pins [get_lib_pins keila_dnp_$corner/keila_dnp/*]
+        set pins [get_lib_pins -quiet ${cell}_$corner/$cell/*]
+        if {[llength $pins] == 0} {
+            error "readback: model $corner has no cell $cell in library ${cell}_$corner"
+        }
         set names [lmap pin $pins {get_name $pin}]
         set missing [lmap bit $port_bits {expr {$bit in $names ? [continue] : $bit}}]
         if {[llength $missing] > 0} {
@@ -190,7 +195,7 @@ if {$step eq "netlist"} {
     source flow/checks.tcl
     set netlist $::env(READBACK_NETLIST)
     read_verilog $netlist
-    link_design keila_dnp
+    link_design $cell
     set insts [[ord::get_db_block] getInsts]
     if {[llength $insts] == 0} {
         error "readback: $netlist links to an empty design"
@@ -206,6 +211,14 @@ if {$step eq "netlist"} {
     puts "readback: [file tail $netlist] linked, [llength $insts] instances of [llength $masters] masters"
 
     if {[info exists ::env(READBACK_SDC)] && $::env(READBACK_SDC) ne ""} {
+        set channel [open $::env(READBACK_SDC)]
+        set constraints [read $channel]
+        close $channel
+        foreach {- name} [regexp -all -inline -line {^current_design\s+(\S+)\s*$} $constraints] {
+            if {$name ne $cell} {
+                error "readback: $::env(READBACK_SDC) names the design $name, not $cell"
+            }
+        }
         proc load_constraints {} {
             read_sdc $::env(READBACK_SDC)
         }

@@ -1,4 +1,4 @@
-lassign $argv handoff_path signoff_path tolerance
+lassign $argv handoff_path signoff_path tolerance cell
 
 # TOTALS
 # They are summed from each net's capacitors and resistors rather than from the net headers, so
@@ -31,13 +31,26 @@ proc spef_totals {path} {
     return [list $nets [expr {$capacitance * $to_femtofarad}] $resistance]
 }
 
+# DESIGN NAME
+set channel [open $handoff_path]
+set header [read $channel 2000]
+close $channel
+if {![regexp -line {^\*DESIGN "([^"]*)"} $header -> design]} {
+    puts "readback: $handoff_path names no design"
+    exit 1
+}
+if {$design ne $cell} {
+    puts "readback: $handoff_path names the design $design, not $cell"
+    exit 1
+}
+
 # COMPARISON
 lassign [spef_totals $handoff_path] handoff_nets handoff_capacitance handoff_resistance
 lassign [spef_totals $signoff_path] signoff_nets signoff_capacitance signoff_resistance
 set capacitance_change [expr {100.0 * ($handoff_capacitance / $signoff_capacitance - 1.0)}]
 set resistance_change [expr {100.0 * ($handoff_resistance / $signoff_resistance - 1.0)}]
-puts [format "readback: %s against sign-off's %s: %d and %d nets, %.1f and %.1f fF (%+.3f%%),\
-    %.0f and %.0f ohm (%+.3f%%), tolerance %s%%" [file tail $handoff_path] $signoff_path \
+puts [format "readback: %s of %s against sign-off's %s: %d and %d nets, %.1f and %.1f fF (%+.3f%%),\
+    %.0f and %.0f ohm (%+.3f%%), tolerance %s%%" [file tail $handoff_path] $design $signoff_path \
     $handoff_nets $signoff_nets $handoff_capacitance $signoff_capacitance $capacitance_change \
     $handoff_resistance $signoff_resistance $resistance_change $tolerance]
 

@@ -17,10 +17,13 @@ set corner [lindex $corner_names 0]
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/checks.tcl
+source flow/views_cell.tcl
 
 file mkdir $work_dir
 read_db $::env(VIEWS_DB)
-read_spef $out_dir/keila_dnp_$corner.spef
+read_spef $out_dir/${views_cell}_$corner.spef
+set block [ord::get_db_block]
+set design [$block getName]
 set ::clock_tree_built 1
 
 # Hold at FF is timed with the grade's aging on clock cells, which the SDC adds when this is set.
@@ -32,7 +35,8 @@ set ::sdc_fast_clock_aging [expr {$corner eq "ff"}]
 if {$step eq "sdc"} {
     read_constraints_strictly
     set_propagated_clock [all_clocks]
-    write_sdc $out_dir/keila_dnp_$sdc_mode.sdc
+    write_sdc $work_dir/$sdc_mode.sdc
+    copy_renamed $work_dir/$sdc_mode.sdc $out_dir/${views_cell}_$sdc_mode.sdc {^current_design (\S+)$} $design
 }
 
 # TIMING MODEL
@@ -46,7 +50,7 @@ if {$step eq "model"} {
     rename views_set_driving_cell set_driving_cell
     set_propagated_clock [all_clocks]
 
-    set model_sdc $work_dir/keila_dnp_model_$corner.sdc
+    set model_sdc $work_dir/model_$corner.sdc
     write_sdc $model_sdc
     set channel [open $model_sdc]
     set model_constraints [read $channel]
@@ -79,19 +83,30 @@ if {$step eq "model"} {
     }
     close $channel
 
-    set library_file $out_dir/keila_dnp_$corner.lib
-    write_timing_model -corner $corner -library_name keila_dnp_$corner $library_file
+    set model_file $work_dir/model_$corner.lib
+    write_timing_model -corner $corner -library_name ${views_cell}_$corner -cell_name $views_cell $model_file
 
     # The SRAM macros have typical timing only, derated by the grade at every corner, so the
     # library comment marks the model as an estimate.
     set note "Estimate at [string toupper $corner]: the SRAM macros inside have typical timing only,\
         with the grade's SRAM derate at every corner."
-    set channel [open $library_file]
+    set channel [open $model_file]
     set text [read $channel]
     close $channel
     if {![regsub {\n  comment : "[^"\n]*";} $text "\n  comment : \"$note\";" text]} {
-        error "views: no library comment in $library_file"
+        error "views: no library comment in $model_file"
     }
+
+    # The timer writes the area of the cells inside, but the top reserves the whole die for the
+    # block, so the cell takes the die area.
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+    set pattern [string map [list CELL $views_cell] {(\n  cell \("CELL"\) \{\n    area : )[0-9.]+;}]
+    if {![regsub $pattern $text "\\1$area;" text]} {
+        error "views: no area of cell $views_cell in $model_file"
+    }
+    set library_file $out_dir/${views_cell}_$corner.lib
     set channel [open $library_file w]
     puts -nonewline $channel $text
     close $channel
