@@ -534,25 +534,35 @@ sign-off command, and ``VIEWS_FLOW_DIR`` points it at another layout folder that
 them in the extraction. ``make views-tests`` damages one view at a time and passes only if
 every readback then fails.
 
+Each grade hands off the block under its level's name, ``keila_dnp`` at 9 taps and
+``keila_dnp_13taps`` at 13 taps. The name is that of the files and of the cell inside them: the
+module of both netlists, the LEF macro, the GDS top cell, the Liberty cell and library, the SPEF
+design and the SDC's ``current_design``. The two outlines differ, so a chip that took one
+grade's abstract with the other's layout or models would otherwise see no clash. The layout
+databases keep the RTL's top name, and the views are renamed as they are written. In the table
+``CELL`` stands for the level's name.
+
 ======================================= =========================================================
 File                                    Contents
 ======================================= =========================================================
-``keila_dnp.gds``                       Merged routed layout. The SRAM macros are empty cells.
-``keila_dnp.v``                         Final netlist without fill and tap cells, for timing
+``CELL.gds``                            Merged routed layout. The SRAM macros are empty cells.
+``CELL.v``                              Final netlist without fill and tap cells, for timing
                                         and simulation.
-``keila_dnp_physical.v``                Final netlist with fill and tap cells, for LVS.
-``keila_dnp.lef``                       Abstract with a 245.106 x 176.310 um outline (252.666 x
+``CELL_physical.v``                     Final netlist with fill and tap cells, for LVS.
+``CELL.lef``                            Abstract with a 245.106 x 176.310 um outline (252.666 x
                                         181.710 um at 13 taps) and 223 signal pins. The input
                                         stream is on the west edge (M4), the output stream on
                                         the east edge (M4), and clocks, resets and scan on the
                                         south edge (M5). VDD and VSS are the M9 straps. M1 to
                                         M7 are blocked over the whole block, and M8 only on the
                                         supply straps.
-``keila_dnp_ss.lib``, ``_tt``, ``_ff``  Timing model of the functional mode, one corner each.
-``keila_dnp_ss.spef``, ``_tt``, ``_ff`` Parasitics of the final DEF from sign-off's extractor,
+``CELL_ss.lib``, ``_tt``, ``_ff``       Timing model of the functional mode, one corner each.
+                                        The cell area is the die area (43,214.639 um2, and
+                                        45,911.939 um2 at 13 taps).
+``CELL_ss.spef``, ``_tt``, ``_ff``      Parasitics of the final DEF from sign-off's extractor,
                                         rules and via resistances, coupling included.
-``keila_dnp_func.sdc``,                 Constraints of each mode as the timer writes them,
-``keila_dnp_shift.sdc``                 for the netlist view.
+``CELL_func.sdc``,                      Constraints of each mode as the timer writes them,
+``CELL_shift.sdc``                      for the netlist view.
 ======================================= =========================================================
 
 The SDC files name each port delay's reference pin and need no other file. Times are in ps and
@@ -624,12 +634,17 @@ target fails and names it, for example::
 Readback checks
 ~~~~~~~~~~~~~~~
 
+Every readback expects the level's own name, so a view that carries the other grade's name
+fails.
+
 - The abstract is read under a wrapper that instantiates the block, and held to the routed die,
   the netlist's ports, each pin's edge and layer, the supply layer and the blocked layers.
 - Each timing model is read under the same wrapper and must give setup and hold paths.
 - Both netlists are linked against the kit's cells and the SRAM views.
 - Each SDC is read on the netlist, and a name that matches nothing is an error.
-- The GDS is opened in KLayout and its cell count printed.
+- The GDS is opened in KLayout and must hold one top cell.
+- The LEF ``SIZE``, the bounding box of the GDS top cell and the area of each model must equal
+  the die of the level's floorplan settings, within 0.0005 um and 0.001 um2.
 - The SS SPEF must have sign-off's net count, and its total capacitance and total resistance
   must lie within 0.5% of sign-off's SS extraction. The totals are summed from each net's
   capacitors and resistors, not from the net headers. The TT and FF files must be byte copies
@@ -640,10 +655,19 @@ Readback checks
   driver and the port budgets moved by that corner's reference arrivals. Each port group's
   worst setup and hold slack must lie within 10 ps of sign-off's at the same corner.
 
-``make views-tests`` scales every capacitor of a copy of the SS SPEF by 1.01, and the parasitics
-readback then fails::
+``make views-tests`` scales every capacitor of a copy of the SS SPEF by 1.01, names a copy of the
+LEF after the other grade and gives a copy of the SS model the area that the timer writes. At 9
+taps the readbacks then fail with::
 
+   caught other LEF: Error: views_readback.tcl, 186 readback: the abstract defines no macro keila_dnp but keila_dnp_13taps
    caught scaled SPEF: readback: parasitics FAIL against sign-off's: capacitance +1.000%
+   caught model area: readback: outline FAIL against the die 245.106 x 176.310 um (43214.639 um2): Liberty SS area 24789.032
+
+Both levels were last read back by ``make views views-tests`` at commit ``24e46b4``, on the 9-tap
+layout against ``build/signoff/views_slack_9`` and on the 13-tap layout against its whole
+sign-off run. Every readback and every test case passed. Apart from the SPEF date and the model
+area, the 9-tap views are byte-identical to those written before the renaming, and the 13-tap
+views differ from theirs only in the name and the model area.
 
 Port slack against sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
