@@ -119,13 +119,19 @@ foreach macro $macros {
 
     # The cells on the macro's own data nets lie mostly on its pin side. Clock nets and nets shared
     # with other loads, such as an address bus into several macros, say nothing of the pin edge.
+    # The seed table's write data is left out too: it is configuration from the ingress, written
+    # only between frames, and the plan turns that macro toward its address and read registers.
     set middle [expr {([$box xMin] + [$box xMax]) / 2}]
     set front 0
     set behind 0
+    set seed_table [string match *u_seed* $name]
     foreach iterm [$macro getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getSigType] eq "CLOCK"
             || [llength [$net getITerms]] > 4} {
+            continue
+        }
+        if {$seed_table && [string match wd_in* [[$iterm getMTerm] getName]]} {
             continue
         }
         foreach other [$net getITerms] {

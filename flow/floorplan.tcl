@@ -81,10 +81,10 @@ macro_at *u_window*u_row1*u_macro $filter_west $filter_bottom MY
 macro_at *u_window*u_row2*u_macro $filter_east $filter_top R0
 macro_at *u_window*u_row3*u_macro $filter_east $filter_bottom R0
 
-# Seed table at the centre of the shared unit, pins west toward its address register.
+# Seed table at the centre of the shared unit, pins toward its read registers.
 lassign [macro_size *u_shared*u_seed*u_macro] seed_width seed_height
 macro_at *u_shared*u_seed*u_macro [expr {$core_width / 2 - $seed_width / 2}] \
-    [expr {$core_height / 2 - $seed_height / 2}] R0
+    [expr {$core_height / 2 - $seed_height / 2}] $seed_orientation
 
 # Level rows along the north edge, east of the seed. Level 0 faces level 1 across a channel, and
 # level 2 faces the channel behind level 1. They sit half a micron below the core edge because

@@ -12,6 +12,7 @@ switch $level {
         set core_height 171.990             ;# um, 637 rows
         set reset_sync_centred 0
         set supply_row_offset 2.0           ;# um, first M8 strap pair above the core edge
+        set seed_orientation R0             ;# pins west
     }
     keila_dnp_13taps {
         set core_width 248.346              ;# um, 4,599 sites; die 252.666 x 181.710 um
@@ -23,6 +24,9 @@ switch $level {
         # level-row macros draw their current, and sign-off read 2.46% of static drop on VDD
         # against 1.73% on VSS. This offset puts a strap of each rail within 3.6 um of the edge.
         set supply_row_offset 1.0
+        # The 13-tap filter fills more of the west half, and the placer put the seed table's
+        # read registers east of it, behind a west-facing pin edge (32 of 74 cells).
+        set seed_orientation MY
     }
     default {
         error "settings: unknown level $level"
