@@ -1,9 +1,9 @@
 Plan review
 ===========
 
-The plan was reviewed twice against the requirements before design work, by
-readers who had only the requirements and the plan, each working concrete
-cases through it. Every finding below was shown with a failing case. The fix
+The plan was reviewed twice against the requirements before design work, and
+again after each change to the architecture, by readers who had only the
+requirements and the plan, each working concrete cases through it. Every finding below was shown with a failing case. The fix
 is now in the plan or the interface specification, and the last column names
 the test or run that covers it. Runs named ``test=...`` are runs of the
 top-level testbench (``tb/keila_dnp_tb.sv``) at the built 9 taps.
@@ -73,7 +73,7 @@ First review
      - A pixel takes two cycles at 13 taps and three at 9 to 12, with
        periods to match.
      - ``test=workload`` at 9 taps (2,997 cycles per kilopixel) and at 13
-       taps in ``make sim-all-13`` (2,463); the rate table of
+       taps in ``make sim-all-13`` (2,461); the rate table of
        ``model/schedule.py`` for 9 to 13 taps
    * - 7
      - With single-pixel bubbles an odd column can take slot 0, and its
@@ -176,9 +176,9 @@ Second review
      - Rows 4k+2 use a four-cycle period when no level-2 normal is pending,
        with a pause at each period change, and the last level-2 row's normals
        overlap the next frame's first rows.
-     - ``test=workload`` at 13 taps in ``make sim-all-13`` (2,463 cycles per
-       kilopixel against 2,464 from ``model/schedule.py``), and the other
-       eight runs there, each of which switches period
+     - ``test=workload`` at 13 taps in ``make sim-all-13`` (2,461 cycles per
+       kilopixel against 2,464 from ``model/schedule.py``), and ``gaps`` and
+       ``backpressure`` there, which also switch period
    * - 18
      - After a core reset alone the next frame opens with a cleared width and
        height of zero.
@@ -241,8 +241,11 @@ arithmetic were worked through without a fault.
      - low
      - The rule is written as T_new ≥ T_last + 50.
      - ``make sim-all-13``: the nine runs at 13 taps with the slot
-       assertion compiled in. A pause one cycle shorter fails all nine there
-       (the 9-tap runs never change period)
+       assertion compiled in. Since 4-cycle rows need frames 192 pixels
+       wide, only ``workload``, ``gaps`` and ``backpressure`` change period
+       (96, 4 and 2 switches). A pause one cycle shorter fails ``workload``
+       and ``gaps`` on the shared unit's collision assertion, and the other
+       seven pass (the 9-tap runs never change period)
    * - 23
      - The output clamp of the normal can never act, and the upper 32 bits of
        the rsqrt operand are always zero after the reduction.
@@ -307,3 +310,143 @@ reader who had no part in them.
      - medium
      - The directed case of finding 24 was added.
      - ``test=backpressure``
+
+Review of the 13-tap speed grade
+--------------------------------
+
+The 13-tap grade changes the sizing, the outline and the schedule, so it was
+reviewed twice against the requirements and the plan with its section on the
+grade, each time by a reader who had no part in it. The first reading worked
+the grade's budgets and found rows 28 to 30. The second worked the schedule,
+the tile buffers, the frame changes, the outline and the timing of the built
+grade, and found rows 31 to 36. Runs named ``make rate`` and ``make
+regression`` are described in the verification notes, and ``LEVEL=`` selects
+the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 28
+     - The top's default is 9 taps and the sign-off bench cannot set a
+       parameter, so a 13-tap level read through the released design
+       description would run its bench at 9 taps (2,997 cycles per
+       kilopixel against 2,500), prove a 13-tap netlist against 9-tap RTL and
+       take its power windows from a 9-tap run.
+     - high
+     - The level has its own design description, naming a copy of the top
+       with ``FILTER_TAPS`` 13 that make writes from the one RTL, and every
+       check of the level, the own checks included, reads that copy.
+     - the 13-tap level's sign-off bench (workload 2,461 cycles per
+       kilopixel) and its equivalence and RTL checks on the 13-tap netlist
+   * - 29
+     - With 4-cycle rows at every width a pixel takes 2.375 + 22.75/W cycles
+       at 13 taps: 2,730 cycles per kilopixel at 64 wide, 2,553 at 128 and
+       2,504 at 176.
+     - medium
+     - 4-cycle rows are used only in frames at least 192 pixels wide, in the
+       RTL, the schedule model and the plan. At 9 taps the synthesized
+       netlist is unchanged.
+     - ``make LEVEL=keila_dnp_13taps rate`` (64, 176 and 192 wide) and the
+       model's table of every legal width; the same runs with 4-cycle rows
+       forced from 64 wide read 2,730.5 and fail
+   * - 30
+     - The release 1.0 notes give the chip 2.5% less the block's drop. About
+       a fifth more activity at 13 taps raises the block's drop, so with the
+       published chip share the cells would see more than 2.5%.
+     - medium
+     - Each grade's integration notes give its own drop and the chip's share
+       that follows from it, and say that the shares differ.
+     - sign-off's IR figures of each level and the integration notes
+   * - 31
+     - Three back-to-back 112 x 20 frames at 13 taps. The last level-0 tile
+       of each frame is partial, so its unused places are charged at once,
+       and the drain, reading a level-1 tile at half rate, returns no
+       level-0 place for 57 cycles. The next frame's first pair waits, and
+       the frames run at 2,524.6 cycles per kilopixel (144 x 12 at 2,531.8).
+     - medium
+     - At 13 taps the drain has a third skid entry and reads a tile at one
+       pair a cycle. The wait falls to one period per frame change, and
+       112 x 20 runs at 2,502.2 and 144 x 12 at 2,502.9. The rest is listed
+       as an open item, because a tile on the output stream cannot be
+       interrupted and the level-1 tile starts before the level-0 tile
+       completes.
+     - 13-tap runs of the rate cases at widths 80 to 176 and heights 12 to
+       44 in ``make regression``; open item in ``signoff/pending``
+   * - 32
+     - The bench does not judge the rate, so a change of the width rule
+       (4-cycle rows from 64 wide) passes all nine runs.
+     - medium
+     - Rate runs outside the bench compare each format with the schedule
+       model and the specification's limit.
+     - ``make rate``, which fails on the 4-cycle rows forced from 64 wide
+   * - 33
+     - Placed slack of +11 ps at SS with ideal clocks in the filter taps
+       leaves less than the 40 ps of clock OCV that the stage budget holds
+       back.
+     - medium
+     - None in the plan's gate, which is 5% of the period at placement. The
+       slack after the tree and routing decides, and no filter stage was
+       added, so the request offsets stay as they are.
+     - flow after routing and sign-off slack of the 13-tap level
+   * - 34
+     - The width rule changes RTL that the frozen 9-tap block is built from,
+       so its signed-off runs would no longer describe what make builds.
+     - low
+     - The freeze note records the change as the second exception. The
+       synthesized 9-tap netlist of the changed RTL is byte-identical to that
+       of ``d61be30``, and so is the 9-tap placement and final layout.
+     - 9-tap ``make signoff`` from a clean checkout (release 1.1 run)
+   * - 35
+     - The interface specification and the plan state the 4-cycle rule
+       without the width condition, and give no 2,500 limit, so a bench
+       written from them would expect 4-cycle rows at 64 wide.
+     - low
+     - The specification's rate section states the width condition, the
+       limit of each grade and the frame-change loss, and the plan's period
+       table gives the width.
+     - ``make rate``
+   * - 36
+     - Both grades hand off a cell named ``keila_dnp``, with outlines of
+       245.106 x 176.310 and 252.666 x 181.710 um, so a chip that mixed one
+       grade's LEF with the other's GDS or Liberty would see no name clash.
+     - low
+     - The 13-tap grade's views name the cell ``keila_dnp_13taps`` in every
+       file (netlists, LEF, GDS top cell, Liberty, SPEF, SDC), and the
+       9-tap views keep ``keila_dnp``. The RTL top keeps one name.
+     - ``make views`` readback of each level (name and die outline of every
+       view), and ``make views-tests``, which fails on a LEF with the other
+       grade's name
+   * - 37
+     - Shared-unit slots at 4- and 5-cycle periods, with switches, tails and
+       back-pressure: the 13-tap offsets are distinct modulo 5 and 4, and
+       the 50-cycle switch pause puts every old request before every new
+       one.
+     - not a fault
+     - none
+     - nine runs at 13 taps with the slot assertion
+   * - 38
+     - Tile room on 4-cycle rows, where ``u_tile0`` is busy in every cycle:
+       with whole tiles the level-0 count stays below 256.
+     - not a fault
+     - none
+     - ``test=workload`` at 13 taps
+   * - 39
+     - Outline, utilization and pins: 53.03% at the start, a die 1.7% under
+       the 46,700 um2 allowed, and 69, 133 and 21 signal pins on the west,
+       east and south edges.
+     - not a fault
+     - none
+     - floorplan and scan check of the 13-tap level
+   * - 40
+     - The core reset synchronizer locked at the core's centre: the farthest
+       reset endpoint comes from about 365 to about 212 um, and the reset
+       lengths do not change.
+     - not a fault
+     - none
+     - placement and sign-off slack of the 13-tap level
