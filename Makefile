@@ -14,8 +14,8 @@ SIGNOFF_CHECKS_CI := lock,design,bench,coverage,mutants
 
 # CONTINUOUS INTEGRATION
 # The same command runs on every landing. Each level takes its bench checks through sign-off,
-# the flow through global placement, the placed netlist against its RTL, the constraints before
-# routing and the floorplan targets. The two levels run side by side, each with its own log, and
+# its rate runs, the flow through global placement, the placed netlist against its RTL, the
+# constraints before routing and the floorplan targets. The two levels run side by side, each with its own log, and
 # the 9-tap level also runs the nine runs at 13 taps against the schedule model and the flow's
 # own fault cases.
 CI_DIR := build/ci
@@ -32,7 +32,7 @@ ci: grade
 	  else failed=$$((failed + 1)); echo "$$level: CI FAIL"; fi; \
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-ci-level: signoff-ci place equivalence early check-floorplan $(if $(LEVEL_FILTER_TAPS),,sim-all-13 flow-tests)
+ci-level: signoff-ci rate place equivalence early check-floorplan $(if $(LEVEL_FILTER_TAPS),,sim-all-13 flow-tests)
 
 signoff-ci: grade $(LEVEL_FILE_LIST)
 	signoff run $(LEVEL_CONFIG) --only $(SIGNOFF_CHECKS_CI) --out build/signoff/$(LEVEL).ci
