@@ -15,13 +15,16 @@ fails. The commands of the simulator and of the layout tool are listed under
 Running them
 ------------
 
-``make -f mk/own.mk own-checks`` runs all five, and ``own-tests`` runs each of
-them once on a bad input. By default they read the placed design. For the
-final layout we set the netlist and DEF:
+``make own-checks`` runs all five, and ``own-tests`` runs each of them once
+on a bad input. ``LEVEL`` selects the grade (``keila_dnp`` by default, or
+``keila_dnp_13taps``), and every default below is under that level's build
+folder. By default they read the placed design. For the final layout we set
+the netlist and DEF:
 
 .. code-block:: sh
 
-   make -f mk/own.mk own-checks OWN_NETLIST=build/flow/final.v OWN_DEF=build/flow/final.def
+   make LEVEL=keila_dnp_13taps own-checks OWN_NETLIST=build/keila_dnp_13taps/flow/final.v \
+       OWN_DEF=build/keila_dnp_13taps/flow/final.def
 
 .. list-table::
    :header-rows: 1
@@ -30,23 +33,24 @@ final layout we set the netlist and DEF:
      - default
      - used by
    * - ``OWN_NETLIST``
-     - ``build/flow/3_place.v``
+     - ``build/LEVEL/flow/3_place.v``
      - scan-shift, xcheck, slvt-share, idle-power (the netlist of ``OWN_DEF``)
    * - ``OWN_DEF``
-     - ``build/flow/3_place.def``
+     - ``build/LEVEL/flow/3_place.def``
      - idle-power, utilization-clocks
    * - ``OWN_SPEF``
      - empty (placement estimates)
      - idle-power, utilization-clocks
    * - ``OWN_SCAN_RECORD``
-     - ``build/flow/3_place.log``
+     - ``build/LEVEL/flow/3_place.log``
      - scan-shift (the stitch lines ``scan: chain N``)
    * - ``OWN_RTL_DIR``
      - the checkout
-     - idle-power (RTL, testbench and cases of the workload)
+     - idle-power (RTL, testbench and cases of the workload, read through
+       the level's file list)
 
-Outputs go to ``build/own/``. Make decides by file dates, so after a change of
-``OWN_RTL_DIR`` we remove ``build/own/power`` first.
+Outputs go to ``build/LEVEL/own/``. Make decides by file dates, so after a change of
+``OWN_RTL_DIR`` we remove ``build/LEVEL/own/power`` first.
 
 Checks
 ------
@@ -63,7 +67,7 @@ QN, so a chain of odd length returns the pattern inverted. The lengths are
 taken from the stitch record in the placement log, not from the netlist, so a
 lost, shortened or cut chain shows as a miss.
 
-The kit's RVT cell models are copied at run time into ``build/own/cells`` once
+The kit's RVT cell models are copied at run time into ``build/LEVEL/own/cells`` once
 per threshold flavour, with 10 ps from clock to output on every flop and
 latch. Without that delay a zero-delay run races wherever a clock gate or a
 tree buffer delays one flop's clock by a few delta cycles against its

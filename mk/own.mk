@@ -1,4 +1,7 @@
+include mk/level.mk
 include tools/own.mk
+
+FLOW_DIR ?= $(LEVEL_DIR)/flow
 
 OWN_DIR := $(LEVEL_DIR)/own
 OWN_NETLIST ?= $(FLOW_DIR)/3_place.v
