@@ -824,6 +824,31 @@ schedule model has no tile buffers, so it reads 2,500.0 for them, and only
 144 x 12 is also more than 0.1% away from it. The formats that the run
 record lists read the same there.
 
+We then ran the whole regression again on commit 0b4cd0d,
+``make LEVEL=keila_dnp TB_DIR=build/verif2/tb9 regression-level`` and the
+same for ``keila_dnp_13taps`` in ``build/verif2/tb13``, one after the other
+at a load average of 10 to 16. Every run of the sweep, long and partial cases
+gave the same cycles as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - 9 taps
+     - 13 taps
+   * - runs passed
+     - 168 of 168
+     - 168 of 168
+   * - rates passed
+     - 84 of 84
+     - 80 of 84
+   * - wall time of the runs
+     - 19 min 13 s
+     - 15 min 15 s
+   * - sum of the run times
+     - 4,606 s
+     - 3,659 s
+
 The four formats stay in the regression as listed misses, and the comparison
 is not relaxed for them. ``make regression`` therefore ends with RATES FAIL
 and a nonzero status at 13 taps until the loss is removed. The interface
@@ -831,7 +856,7 @@ specification gives the limit in its section "Rate", and ``signoff/pending``
 holds it as the open item ``rate_partial_tiles``. The report names them at
 its end::
 
-    13 taps: 40 runs, 20 rates, 4 failed
+    13 taps: 168 runs, 84 rates, 4 failed
       rate partial/112x20: 2502.2 against 2500.0 from the model and 2500 allowed, over the limit
       rate partial/144x12: 2502.9 against 2500.0 from the model and 2500 allowed, over the limit, more than 0.1% from the model
       rate partial/144x44: 2500.8 against 2500.0 from the model and 2500 allowed, over the limit
@@ -884,10 +909,11 @@ Running
 Results
 -------
 
-All nine runs pass on the current RTL in Verilator (``make sim-all``) and in
-the sign-off ``bench`` check (with the lock, design, coverage and mutant
-checks, ``-j 4``), and both give the cycles below, which are ``clk_core``
-cycles at a rate of 2,997. The times are wall-clock seconds on the shared
+All nine runs pass on the current RTL (commit 2c0d474) in Verilator with
+the build of ``make sim-all``, and passed in the sign-off ``bench`` check of
+release 1.0 (with the lock, design, coverage and mutant checks, ``-j 4``).
+Both give the cycles below, which are ``clk_core`` cycles at a rate of 2,997.
+The 9-tap sign-off checks have not been run on the current RTL. The times are wall-clock seconds on the shared
 build machine, of one sign-off ``bench`` check and of the four-state
 simulator on four threads. They were measured on the RTL before the
 frame-change rules (rate 3,014, about 0.3% more cycles) and were not
@@ -1100,21 +1126,25 @@ holds the numerator flag mutant.
   the first of these frames.
 * Level-1 slot count of the schedule (``since_odd + 1`` with bit 0 stuck at
   1). The count runs at twice the rate, so the level-2 grants after an odd
-  row start at *T*\ :sub:`last` + 38 instead of + 74. Only the grant at + 38
-  meets a level-1 entry, that of the row's last pair, and the downsampler
-  never enters a deferred normal beside a level-1 entry, so that grant goes
-  unused. The normals granted at + 44 to + 68 reach the shared unit at
-  + 76 or later, after the last level-1 request at + 70, in a slot that no
-  other requester uses. No two requests meet and every pair is unchanged.
-  Only the completion time of a level-2 tile moves, and the order between
-  levels is free. A monitor of the schedule, built outside the bench, counted
-  20 to 360 such early grants with deferred normals waiting in each of the
-  nine runs, and the mutant passes all of them. The grant at + 38 can only
-  find a normal of an older level-2 row, which needs the level-2 tile buffer
-  out of room during row 4\ *k* + 4. The monitor saw that in no cycle of any
-  run, including ``backpressure``. The drain sends the earliest completed
-  tile first, so a level-2 tile always leaves before the level-0 tiles that
-  hold issue back. Not observable.
+  row may start at *T*\ :sub:`last` + 38 instead of + 74. Only the grant at
+  + 38 meets a level-1 entry, that of the row's last pair, and the
+  downsampler never enters a deferred normal beside a level-1 entry, so that
+  grant goes unused. The normals of a new level-2 row become pending at
+  *T*\ :sub:`last` + 45 of row 4\ *k* + 3, so the grants at + 38 and + 44
+  can only find a normal of an older level-2 row, which needs the level-2
+  tile buffer out of room during row 4\ *k* + 4. The normals granted at + 50
+  to + 68 reach the shared unit at + 82 to + 100, after the last level-1
+  request at + 70, in a slot that no other requester uses. No two requests
+  meet and every pair is unchanged. Only the completion time of a level-2
+  tile moves (the workload ends at 156,108 cycles against 156,132), and the
+  order between levels is free. The drain sends the earliest completed tile
+  first, so a level-2 tile always leaves before the level-0 tiles that hold
+  issue back. The monitor of the 13-tap answer below, built into a 9-tap
+  scratch copy of the current RTL, counted 20 to 256 early grants in each
+  of the nine runs, every one between + 50 and + 68 and each entering a
+  deferred normal, no normal pending at + 38, and no cycle in which a filter
+  and a normal request met at the shared unit, ``backpressure`` included.
+  The mutant passes all nine runs. Not observable.
 * First stage of the ``clk_in`` reset synchronizer without reset
   (``u_rst_in.stage1_q``). The input side leaves reset one ``clk_in`` edge
   early, so after an input reset alone the first beat is taken 14.3 to
@@ -1128,8 +1158,9 @@ holds the numerator flag mutant.
   are 6 cycles, so from the first reset on the wanted period always equals
   the period in force and ``switching`` is 0. It differs only before the
   first reset, where the period register is not yet set and no output is
-  defined. Not observable at 9 taps. The term acts at 13 taps, where
-  ``backpressure`` catches it (below).
+  defined. A 9-tap scratch copy of the current RTL with the term stuck
+  passed all nine runs with unchanged cycles. Not observable at 9 taps. The
+  term acts at 13 taps, where ``backpressure`` catches it (below).
 * Reset of the numerator flag delay line (``n4_flags`` stages 1 to 8,
   control). These stages shift on every gated edge from stage 0, which is
   still cleared, so eight edges in reset empty them. The minimum reset of
