@@ -3,16 +3,19 @@ keila-dnp integration notes
 
 keila_dnp is a flat hard block on ASAP7 with eleven SRAM macros inside. It takes depth frames
 and configuration on a 64-bit AXI4-Stream clocked by ``clk_in`` and returns the vertex and
-normal pyramid on a 128-bit AXI4-Stream clocked by ``clk_core``. The die is 245.106 x 176.310
-um, with the core 2.16 um (eight rows) inside the die edge on every side. The block is built
-with 9 filter taps, so a pixel takes three ``clk_core`` cycles. The workload measures 2,997
-cycles per kilopixel, about 354 Mpixel/s at 1.06 GHz.
+normal pyramid on a 128-bit AXI4-Stream clocked by ``clk_core``. It comes in two grades built
+from the same RTL. ``keila_dnp`` has 9 filter taps, so a pixel takes three ``clk_core`` cycles,
+and the workload measures 2,997 cycles per kilopixel, about 354 Mpixel/s at 1.06 GHz. Its die is
+245.106 x 176.310 um, with the core 2.16 um (eight rows) inside the die edge on every side.
+``keila_dnp_13taps`` is the speed grade with 13 taps, described in `13-tap speed grade`_ at the
+end of these notes. Everything before that section is true of the 9-tap block.
 
-The block is signed off. Run ``final_7`` was built by ``make signoff`` from a clean checkout of
-commit ``5ddaffd``, which holds the signed tile room count and the clock tree's limit of 32
-sinks a leaf, and gave SIGNOFF PASS. Every one of our own checks and every view readback passed
-in the same run. Figures that come from a layout are those of ``final_7``, and figures that rest
-on the SRAM macros' typical-only models are marked as estimates.
+Both grades are signed off. The release 1.1 run (``release_1_1``, ``make signoff`` from a clean
+checkout of commit ``50e3913``) gave SIGNOFF PASS for both levels, and every one of our own
+checks and every view readback passed. The 9-tap layout of that run is byte-identical to that of
+run ``final_7`` (release 1.0), and every figure below that comes from a layout is that of
+``final_7`` and was read again, equal, in ``release_1_1``. Figures that rest on the SRAM macros'
+typical-only models are marked as estimates.
 
 Pins
 ----
@@ -849,8 +852,10 @@ are short and most of their delay is in cells.
 Open items
 ----------
 
-The block is signed off on ``final_7`` and ``signoff/pending`` is empty. The points below still
-hold for the signed-off layout.
+Both grades are signed off in ``release_1_1``. ``signoff/pending`` holds one item of our own,
+the 13-tap rate at narrow frames with a partial last tile (see `13-tap speed grade`_). The
+points below hold for the 9-tap layout, and for the 13-tap layout with the figures of its
+section.
 
 - Every figure that depends on the SRAM macros is an estimate, because the macros have
   typical-only models. This covers the timing of paths through the macros, the macro power and
@@ -872,3 +877,329 @@ hold for the signed-off layout.
   their LEF pins. Its DRC ran on 90 of the die's 450 windows and did not judge 41,600 markers in
   16 rules that stock blocks also break. Its equivalence compared the design with ``scan_en`` at
   0 and left the ``scan_out`` pins out, which our scan test covers.
+
+13-tap speed grade
+------------------
+
+``keila_dnp_13taps`` is the faster grade of the block, built from the same RTL with 13 filter
+taps instead of 9. It runs the workload at about 431 Mpixel/s at 1.06 GHz. The clocks, modes,
+port budgets, resets, clock gating, macros, pin sides, abstract rules and grade are those of the
+9-tap block, and the hand-off views carry the level's name (see `Hand-off views`_).
+
+Figures that come from a layout are those of the release run ``release_1_1``, built by ``make
+signoff`` from a clean checkout of commit ``50e3913``. Sign-off gave SIGNOFF PASS on this level,
+with a worst setup slack of +16.9 ps and a worst hold slack of +13.7 ps
+over every mode and corner. Figures that rest on the SRAM macros' typical-only models are
+marked as estimates.
+
+Differences from the 9-tap block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline was derived once from the first 13-tap netlist by the plan's rule (53% utilization
+at 1.4:1) and is fixed in the flow's settings. Apart from the taps, three layout settings and
+the drain's skid depth changed for this grade alone, each after a miss of the 13-tap grade.
+None of them moves the 9-tap layout.
+
+- The seed table is mirrored (MY) so that its pins face east. The larger filter fills more of the
+  west half, and the placer had put the seed table's read registers east of the macro.
+- The two flops of the core reset synchronizer are locked at the core's centre, in the row
+  below the seed table's halo. Where the placer left them, in the north-west, their reset tree
+  reached the drain 67 ps late at placement (``taps13_place_1``).
+- The M8 strap pairs start 1.0 um above the core edge instead of 2.0 um, which puts a strap of
+  each rail within 3.6 um of the north edge beside the level-row macros. At the 9-tap offset
+  the static drop on ``VDD`` was 2.46% (``taps13_signoff_1``).
+- The drain has three output skid entries instead of two, so it reads a tile at one pair a
+  cycle. With two, the next frame's first pair could wait 57 cycles behind a level-1 tile at
+  112 x 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - 
+     - ``keila_dnp``
+     - ``keila_dnp_13taps``
+   * - filter taps
+     - 9
+     - 13
+   * - ``clk_core`` cycles per pixel pair
+     - 6
+     - 5, or 4 on level-0 rows 4\ *k* + 2 of frames at least 192 pixels wide
+   * - workload (cycles per kilopixel)
+     - 2,997
+     - 2,461
+   * - specification's limit (cycles per kilopixel)
+     - 3,000
+     - 2,500
+   * - die (um)
+     - 245.106 x 176.310
+     - 252.666 x 181.710
+   * - core (um)
+     - 240.786 x 171.990 (637 rows)
+     - 248.346 x 177.390 (657 rows)
+   * - M9 straps (``VDD``, ``VSS``)
+     - 11, 12
+     - 12, 12
+   * - cells from synthesis
+     - 74,186
+     - 82,496
+   * - registers from synthesis
+     - 19,386
+     - 21,181
+   * - placed cells, without fill and taps
+     - 112,336
+     - 124,115
+   * - utilization (cells, taps and macros over the core)
+     - 60.7%
+     - 60.7%
+
+One rate limit remains open. A frame narrower than 192 pixels whose last level-0 tile is
+partial loses one period at each frame change, and 144 x 12 frames run at 2,502.9 cycles per
+kilopixel against the limit of 2,500 (interface specification, section Rate). It stays on
+sign-off's pending list.
+
+Pin positions
+~~~~~~~~~~~~~
+
+The positions count from the die's lower left corner along the edge and were read from the
+final DEF with ``tclsh scripts/pin_map.tcl``. Shapes, pitch and layers are those of the 9-tap
+block. The input stream's five control pins lie among its data pins, and ``scan_en`` lies among
+the scan outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 8 8 8 22
+
+   * - pin
+     - direction
+     - count
+     - side
+     - layer
+     - position along the edge (um)
+   * - ``s_axis_tdata[63:0]``
+     - in
+     - 64
+     - west
+     - M4
+     - 138.97 to 152.03
+   * - ``s_axis_tlast``, ``s_axis_tready`` (out), ``s_axis_tuser[1:0]``, ``s_axis_tvalid``
+     - in
+     - 5
+     - west
+     - M4
+     - 147.61 to 149.15
+   * - ``m_axis_tdata[127:0]``
+     - out
+     - 128
+     - east
+     - M4
+     - 18.20 to 42.59
+   * - ``m_axis_tdest[1:0]``, ``m_axis_tlast``, ``m_axis_tready`` (in), ``m_axis_tvalid``
+     - out
+     - 5
+     - east
+     - M4
+     - 42.78 to 43.55
+   * - ``clk_in``
+     - in
+     - 1
+     - south
+     - M5
+     - 15.52
+   * - ``rst_in_n``
+     - in
+     - 1
+     - south
+     - M5
+     - 20.51
+   * - ``scan_in[7:0]``
+     - in
+     - 8
+     - south
+     - M5
+     - 50.65 to 52.00
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     - south
+     - M5
+     - 112.09 to 113.63
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - M5
+     - 113.24
+   * - ``clk_core``
+     - in
+     - 1
+     - south
+     - M5
+     - 119.58
+   * - ``rst_core_n``
+     - in
+     - 1
+     - south
+     - M5
+     - 120.92
+   * - ``VDD``, ``VSS``
+     - supply
+     - 2
+     - top
+     - M9
+     - straps over the die
+
+The LEF abstract follows the rules of `Abstract`_, but its M8 blockages sit on the 13-tap
+straps. The tracks that the top can use on M8 over the block therefore differ from those over
+the 9-tap block.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Insertion delay at SS without derates, on the extracted layout of ``release_1_1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - earliest sink (ps)
+     - latest sink (ps)
+     - note
+   * - ``clk_core``
+     - 238.7
+     - 374.5
+     - both at SRAM clock pins (``u_tiles.u_tile1.u_macro`` and ``u_window.u_row1.u_macro``)
+   * - ``clk_in``
+     - 154.9
+     - 167.9
+     - FIFO registers
+
+At SS the mean clock arrival at the port registers is 308.0 ps on ``clk_core``
+(542 registers, none more than 30.8 ps from the mean)
+and 164.0 ps on ``clk_in`` (545 registers, within
+1.5 ps). The port budgets count from these arrivals.
+
+The top applies the following reference arrivals to the 13-tap timing models (see
+`Timing model`_). They come from the views of the same run, without a clock port driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` early (ps)
+     - ``clk_core`` late (ps)
+     - ``clk_in`` early (ps)
+     - ``clk_in`` late (ps)
+   * - SS
+     - 255.2
+     - 312.5
+     - 129.6
+     - 156.6
+   * - TT
+     - 186.7
+     - 227.6
+     - 97.6
+     - 117.6
+   * - FF
+     - 147.2
+     - 182.9
+     - 79.2
+     - 97.0
+
+Scan chains
+~~~~~~~~~~~
+
+The eight chains are stitched and used as in the 9-tap block. At 13 taps every ``clk_core``
+chain has an odd length, so all seven return their pattern inverted. The lengths are those of
+the stitch record of the placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ``scan_in`` / ``scan_out`` bit
+     - clock
+     - flops
+     - returns the pattern
+   * - 0 to 6
+     - 0 to 6
+     - ``clk_core``
+     - 2,945 each
+     - inverted
+   * - 7
+     - 7
+     - ``clk_in``
+     - 560
+     - as shifted in
+
+Idle and full-load power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power is measured as for the 9-tap block, at TT on the final netlist and layout with sign-off's
+TT extraction, on the two windows of the workload run. Full load covers 76.1 us of two
+back-to-back 256 x 64 frames, and idle is 5 us with both clocks running and no frame. The
+gate-level figures are the ones to use, and the RTL figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - activity
+     - window
+     - standard cells (mW)
+     - of which clock network (mW)
+     - macros (mW, estimate)
+     - total (mW, estimate)
+   * - gate level
+     - full load
+     - 62.10
+     - 11.79
+     - 32.86
+     - 94.97
+   * - gate level
+     - idle
+     - 4.43
+     - 1.40
+     - 9.98
+     - 14.40
+   * - RTL
+     - full load
+     - 74.15
+     - 11.79
+     - 32.86
+     - 107.01
+   * - RTL
+     - idle
+     - 4.43
+     - 1.40
+     - 9.98
+     - 14.40
+
+Idle standard-cell power is 7.1% of full load on gate-level activity
+(6.0% on RTL activity), against the specification's limit of 15%. The sign-off
+run's own figure for the full-load window is 110.7 mW, with the specification's
+per-macro figures added to the macros' Liberty power.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The grid is that of the 9-tap block on the larger core, with the M8 offset and the M9 straps
+given in the table above. The drop was read as for the 9-tap block, at TT with ideal supplies
+at the M9 pins and the specification's figure per macro, so it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop
+     - worst at
+   * - ``VDD``
+     - 1.81% (12.7 mV)
+     - ``u_down.u_lvl1_row.u_macro``
+   * - ``VSS``
+     - 1.65% (11.6 mV)
+     - ``u_down.u_lvl1_row.u_macro``
+
+By the rule of `Supply and IR drop`_, the chip's grid may drop at most 0.69%
+(4.8 mV) on ``VDD`` and 0.85% (6.0 mV) on ``VSS`` at the
+13-tap block's straps. These shares differ from those of the 9-tap block, so a chip grid that
+must carry either grade has to meet the smaller share on each rail.

@@ -518,14 +518,15 @@ holds both changes, and the make flow builds that design. The runs in
 built from the frame-change RTL without the signed count, and ``final_7`` on
 is built from ``d61be30``.
 
-The schedule rule for frames narrower than 192 pixels (`Rate and schedule`_)
-is the second exception. It was made in the RTL for the 13-tap grade, because
-the plan review showed that 4-cycle rows at every width miss 2,500 cycles per
-kilopixel up to 176 pixels wide (Plan review, section "Review of the 13-tap
-speed grade"). At 9 taps both
-periods are six cycles, and the synthesized 9-tap netlist of the changed RTL
-is byte-identical to that of ``d61be30``, so the released block's layout is
-rebuilt unchanged.
+Two changes for the 13-tap grade are the other exceptions, both made in the
+RTL itself and both reviewed (Plan review, section "Review of the 13-tap
+speed grade"). The schedule rule for frames narrower than 192 pixels (`Rate
+and schedule`_) followed from the review's finding that 4-cycle rows at every
+width miss 2,500 cycles per kilopixel up to 176 pixels wide. The drain's third
+skid entry at 13 taps (`13-tap speed grade`_) followed from its finding on
+frame changes with a partial last tile. At 9 taps neither changes the logic,
+and the synthesized 9-tap netlist of the changed RTL is byte-identical to that
+of ``d61be30``, so the released block's layout is rebuilt unchanged.
 
 13-tap speed grade
 ------------------
@@ -556,16 +557,43 @@ that wide, 4,599 sites (248.346 um). The eight-row margin gives a die of
 252.666 x 181.710 um, or 45,912 um2, under the 46,700 um2 that the
 specification allows the grade.
 
-Floorplan
-~~~~~~~~~
+Floorplan of the grade
+~~~~~~~~~~~~~~~~~~~~~~
 
 The same script places the macros and pins by query on the larger core, so
 the arrangement of `Floorplan`_ holds with the same halos, channels and pin
-sides. One setting differs. The core reset synchronizer is locked in the row
-below the seed macro's halo, at the core's centre, because at placement the
-placer had left it in the north-west and its synchronous-reset tree reached
-the drain in the east strip 67 ps late. From the centre the tree reaches
-every corner, and placed timing at SS came to +11.0 ps, with the worst paths
-inside the filter taps. The 9-tap block keeps its placer-chosen
-synchronizer, which met timing there, so its layout is unchanged.
+sides. Three settings differ, each set after a miss of the grade, and none
+moves the 9-tap layout.
 
+* The core reset synchronizer is locked in the row below the seed macro's
+  halo, at the core's centre. At placement the placer had left it in the
+  north-west, and its synchronous-reset tree reached the drain in the east
+  strip 67 ps late. From the centre the tree reaches every corner.
+* The M8 strap pairs start 1.0 um above the core edge instead of 2.0 um. On
+  the taller core the last ``VDD`` strap otherwise lies 21.6 um below the
+  north edge, where the level-row macros draw their current, and the static
+  drop on ``VDD`` read 2.46% against 1.81% with the strap moved.
+* The seed table faces east. The larger filter fills more of the west half,
+  and the placer puts the seed table's read registers east of the macro
+  whichever way it faces, so its address, control and read pins face them.
+  Its write data, which carries configuration from the ingress between
+  frames, arrives from the west.
+
+Drain
+~~~~~
+
+At 13 taps the drain has a third output skid entry, so it reads a tile at
+one pair a cycle. With two entries it read about 0.6 pairs a cycle, and a
+frame whose last level-0 tile is partial held the next frame's first pair
+for up to 57 cycles behind a level-1 tile (2,531.8 cycles per kilopixel at
+144 x 12). With three the hold costs one period per frame change, and
+frames narrower than 192 pixels with a partial last tile still read up to
+2,502.9, which stays an open item. At 9 taps the drain keeps two entries.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The grade draws 62.1 mW of standard-cell power at full load on gate-level
+activity, against 54.1 mW at 9 taps, and its static drop reads 1.81% on
+``VDD`` and 1.65% on ``VSS`` (release 1.1 run), so the chip's share of the
+2.5% differs between the grades. The integration notes give both.

@@ -1080,7 +1080,7 @@ equivalent and replaced by the check itself.
      - lines
      - branches
    * - 9 taps
-     - ``final_7`` (release 1.0)
+     - ``release_1_1``
      - 28 of 30 (93%)
      - 19 of 20 (95%)
      - 99.7%
@@ -1099,11 +1099,12 @@ equivalent and replaced by the check itself.
      - 90%
 
 ``taps13_signoff_3`` read the RTL of commit 2c0d474, which is the current
-RTL. The 9-tap figures are those of release 1.0 (commit 722db22), and the
-9-tap checks have not been run since. Commits be0d4e0 and 2c0d474 changed
-the shared RTL for the 13-tap grade, and the synthesized 9-tap netlist of
-each is byte-identical to the release's, but the mutant check draws from the
-RTL, so the current 9-tap draw is not known.
+RTL. The 9-tap figures are those of the release 1.1 run (``release_1_1``,
+``make signoff`` from a clean checkout of commit 50e3913), on the same RTL.
+Its draw is release 1.0's, with the same three survivors (the level-1 slot
+count, the ``clk_in`` reset synchronizer's first stage and ``!switching`` in
+``launch``), although commits be0d4e0 and 2c0d474 changed the shared RTL for
+the 13-tap grade.
 
 9 taps
 ~~~~~~

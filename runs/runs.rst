@@ -35,6 +35,7 @@ closure_flow_3      ECO              +25.5     0.0      +14.3     0         0   
 closure_flow_4      final            +21.6     0.0      +15.6     0         0     24,977       ``clock_slew_hold.rst``
 final_7             sign-off         +24.6     0.0      +14.7     0         0     24,977       ``signoff_7.rst``
 release_1           sign-off         +24.6     0.0      +14.7     0         0     24,977       ``release_1_0.rst``
+release_1_1         sign-off         +24.6     0.0      +14.7     0         0     24,977       ``release_1_1.rst``
 =================== ================ ========= ======== ========= ========= ===== ============ =========================
 
 Area counts every standard cell and the eleven macros (8,788 um2) in the placed netlist, and
@@ -58,10 +59,15 @@ taps13_flow_2       final            +21.1     0.0      +15.4     0         0   
 taps13_signoff_2    sign-off, cut    n/a       n/a      n/a       0         n/a   n/a          ``taps13_power_grid.rst``
 taps13_flow_3       final            +21.2     0.0      +15.3     0         0     26,637       ``taps13_power_grid.rst``
 taps13_signoff_3    sign-off         +22.4     0.0      +14.9     0         0     26,637       ``taps13_power_grid.rst``
+taps13_place_4      placement        +9.8      0.0      -2.8      n/a       n/a   25,558       ``release_1_1.rst``
+taps13_flow_4       final            +12.5     0.0      +15.1     0         0     26,547       ``release_1_1.rst``
+release_1_1_13      sign-off         +16.9     0.0      +13.7     0         0     26,547       ``release_1_1.rst``
 =================== ================ ========= ======== ========= ========= ===== ============ =========================
 
-``taps13_flow_2`` is built from the RTL with the drain's third skid entry, and
-``taps13_flow_3`` adds the 13-tap M8 strap offset. Both sign-off runs marked as cut were
+``taps13_flow_2`` is built from the RTL with the drain's third skid entry,
+``taps13_flow_3`` adds the 13-tap M8 strap offset, and ``taps13_flow_4`` turns the seed table
+east, which the floorplan check asked for. ``release_1_1_13`` is the 13-tap level of the release
+1.1 run, whose layout is byte-identical to ``taps13_flow_4``. Both sign-off runs marked as cut were
 stopped when the RTL or the grid changed under them. The first had passed every check it had
 reached, IR drop among them at 2.46% on ``VDD``.
 

@@ -24,16 +24,16 @@ keila_dnp_13taps,bench_idle_end_ns,122271
 keila_dnp_13taps,bench_idle_start_ns,117271
 keila_dnp_13taps,bench_load_end_ns,114940
 keila_dnp_13taps,bench_load_start_ns,38885
-keila_dnp_13taps,cell_area_um2,17848.6
+keila_dnp_13taps,cell_area_um2,17758.4
 keila_dnp_13taps,core_area_um2,44054.1
 keila_dnp_13taps,die_area_um2,45911.9
 keila_dnp_13taps,excepted_endpoints,332
 keila_dnp_13taps,exceptions,7
-keila_dnp_13taps,hold_slack_ns,0.014906
+keila_dnp_13taps,hold_slack_ns,0.013683
 keila_dnp_13taps,max_delays_ns,10.943
 keila_dnp_13taps,period_ns,0.943
-keila_dnp_13taps,power_mw,111.575
-keila_dnp_13taps,setup_slack_ns,0.022411
+keila_dnp_13taps,power_mw,110.722
+keila_dnp_13taps,setup_slack_ns,0.016929
 keila_dnp_13taps,synth_cells,82496
 keila_dnp_13taps,timed_endpoints,86418
-keila_dnp_13taps,wire_length_um,555354
+keila_dnp_13taps,wire_length_um,552094
