@@ -439,15 +439,19 @@ third skid entry at 13 taps. All 18 runs passed.
      - 7,491
 
 We checked that the runs catch a schedule fault that acts only at 13 taps.
-In a scratch copy of the RTL the switch pause of ``dnp_schedule`` was one
-cycle short (``SWITCH_GAP`` set to ``switch_gap(FILTER_TAPS) - 1``, so the
-schedule's own pause assertion moved with it). All nine runs failed on the
-shared unit's slot assertion, which fires when two requests meet in one
-cycle, the earliest in ``basic`` at 1.39 µs. At 9 taps both periods are six
-cycles and the constant has no effect after reset.
-A pause 20 cycles too long keeps every request apart, so all nine runs
-passed. The workload read 2,502 cycles per kilopixel, 1.5% over the model, and
-the rate check failed the target.
+In a scratch copy of the RTL the switch pause was one cycle short
+(``switch_gap`` in ``dnp_pkg`` one less, so the schedule's own pause
+assertion moved with it). Since 4-cycle rows need frames at least 192 pixels
+wide, only ``workload``, ``gaps`` and ``backpressure`` change period at 13
+taps (96, 4 and 2 switches). On the RTL of commit 2c0d474 the short pause
+failed ``workload`` (at 4.19 µs) and ``gaps`` (at 27.6 µs) on the shared
+unit's assertion that fires when two requests meet in one cycle, and the
+other seven runs passed. Before the width rule every run changed period and
+all nine failed. At 9 taps both periods are six cycles and the constant has
+no effect after reset. A pause 20 cycles too long, tried before the width
+rule, kept every request apart, so all nine runs passed, and the workload
+read 2,502 cycles per kilopixel, 1.5% over the model, so the rate check
+failed the target.
 
 Rate at other formats
 ---------------------

@@ -86,8 +86,9 @@ Open, and written down where it belongs:
   cycles per kilopixel and 112 x 20 at 2,502.2, against 2,500
   (`signoff/pending`, `runs/taps13_rate.rst`, interface specification,
   section Rate).
-- The cell counts are 1.5 to 1.6 times the estimate at synthesis, and 2.2 to
-  2.5 times with scan, clock, repair and hold cells after placement.
+- The cell counts are 1.5 (9 taps) and 1.65 (13 taps) times the estimate at
+  synthesis, and 2.2 and 2.5 times with scan, clock, repair and hold cells
+  after placement.
 - The SRAM macros have typical-only models, so every figure that rests on
   them is an estimate.
 - The 9-tap bench took 50 s inside the release run, against the command's
@@ -123,13 +124,13 @@ of every make target. The test command, which CI runs, is
     make ci
 
 It runs, for both levels side by side, the sign-off command's lock, design,
-bench, coverage and mutant checks, synthesis and the flow through global
+bench, coverage and mutant checks, the rate runs, synthesis and the flow through global
 placement, the equivalence of the placed netlist with the RTL, the
 constraint checks before routing (`signoff run --early`) and the floorplan
 and scan check; for the 9-tap level also the nine bench runs at 13 taps
 against the schedule model and the checks' own fault cases. `make sim-all`
 runs the testbench, `make rate` the rate runs, `make regression` the long
-regression (about 40 minutes), `make views` the hand-off views, and
+regression (about 35 minutes), `make views` the hand-off views, and
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off, the
 own checks and the views of each, one level after the other (about
 110 minutes on this machine).
