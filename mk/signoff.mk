@@ -87,10 +87,12 @@ check-trunk-layers: $(FLOW_DIR)/final.odb
 clock-checks: check-clock-slew check-trunk-layers
 
 # Each check is run on a deliberately wrong copy of the final layout and passes only if the check
-# fails. The weak buffers keep the wires, so the parasitics of the last slew check serve.
-clock-check-tests: $(FLOW_DIR)/final.odb
+# fails. The weak buffers keep the wires, so the parasitics of the slew check on the real layout
+# serve. Without them the check extracts the wrong copy itself, and one such extraction wrote a
+# SPEF that the timer could not read, so that slew check runs first.
+clock-check-tests: check-clock-slew
 	@mkdir -p $(CHECK_DIR)/tests
-	$(call open_layout_script,tests/cases/clock_faults.tcl,$(CHECK_DIR)/tests/faults.log)
+	FLOW_OUT_DIR=$(FLOW_DIR) $(call open_layout_script,tests/cases/clock_faults.tcl,$(CHECK_DIR)/tests/faults.log)
 	@grep "^fault:" $(CHECK_DIR)/tests/faults.log
 	@if CHECK_DEF=$(CHECK_DIR)/tests/trunk_on_m3.def CHECK_OUT=$(CHECK_DIR)/tests \
 	  $(call open_layout_script,flow/check_trunk_layers.tcl,$(CHECK_DIR)/tests/trunk_layers.log); \

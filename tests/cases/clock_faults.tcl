@@ -2,7 +2,7 @@
 # and every buffer of the clock trees becomes a BUFx2, which cannot hold the 60 ps slew.
 source flow/clock_nets.tcl
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set flow_dir build/flow
+set flow_dir $::env(FLOW_OUT_DIR)
 set out_dir $flow_dir/checks/tests
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
