@@ -191,6 +191,14 @@ takes it from ``tests/cases``, and passes only if the check fails on it.
 The xcheck case must fail on ``m_axis_tvalid``, which the real netlist keeps
 known, so that it cannot pass on the miss described below.
 
+On the 13-tap level's final layout of the release 1.1 run, ``make
+LEVEL=keila_dnp_13taps own-tests`` (with the final netlist, DEF and sign-off's
+TT parasitics) saw each check fail on its bad input: one of eight chains
+missed its pattern, ``m_axis_tvalid`` was unknown on all 400 edges with the
+reset synchronizer cut, 96.4% SLVT, idle at 1,348.7% of full load, the RTL
+activity refused as gate-level, and the missing DEF. ``clock-check-tests`` and
+``flow-tests`` failed every check on its wrong input at that level too.
+
 Results
 -------
 
