@@ -4,6 +4,9 @@ module dnp_bilateral #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         issue,
   input  logic [9:0]   issue_row,
   input  logic [9:0]   issue_col,

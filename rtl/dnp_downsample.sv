@@ -6,6 +6,9 @@ module dnp_downsample
 ) (
   input  logic        clk,
   input  logic        rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        issue,
   input  logic [9:0]  issue_row,
   input  logic [9:0]  issue_col,

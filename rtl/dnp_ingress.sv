@@ -6,6 +6,9 @@ module dnp_ingress (
   input  logic         core_rst_in,         // rst_core_n synchronized into clk_in
   input  logic         rst,
   input  logic         in_rst_core,         // rst_in_n synchronized into clk_core
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // INPUT STREAM
   input  logic [63:0]  s_axis_tdata,

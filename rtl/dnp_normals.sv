@@ -6,6 +6,9 @@ module dnp_normals
 ) (
   input  logic         clk,
   input  logic         rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         nin_valid,
   input  logic [1:0]   nin_level,
   input  logic [9:0]   nin_col,

@@ -3,6 +3,9 @@ module dnp_tiles (
   input  logic         clk,
   input  logic         gclk,
   input  logic         rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         issue,
   input  logic [9:0]   issue_row,
   input  logic         nin_valid,

@@ -4,6 +4,9 @@ module dnp_window #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         scan_en,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         grp_valid,
   output logic         grp_ready,
   input  logic [63:0]  grp_data,

@@ -156,6 +156,7 @@ module keila_dnp #(
     .core_rst_in      (core_rst_in),
     .rst              (rst),
     .in_rst_core      (in_rst_core),
+    .scan_en          (scan_en),
     .s_axis_tdata     (s_axis_tdata),
     .s_axis_tuser     (s_axis_tuser),
     .s_axis_tlast     (s_axis_tlast),
@@ -210,6 +211,7 @@ module keila_dnp #(
   ) u_window (
     .clk          (clk_window),
     .rst          (rst),
+    .scan_en      (scan_en),
     .grp_valid    (grp_valid),
     .grp_ready    (grp_ready),
     .grp_data     (grp_data),
@@ -235,6 +237,7 @@ module keila_dnp #(
   ) u_filter (
     .clk             (clk_window),
     .rst             (rst),
+    .scan_en         (scan_en),
     .issue           (issue),
     .issue_row       (issue_row),
     .issue_col       (issue_col),
@@ -287,6 +290,7 @@ module keila_dnp #(
   ) u_down (
     .clk          (clk_down),
     .rst          (rst),
+    .scan_en      (scan_en),
     .issue        (issue),
     .issue_row    (issue_row),
     .issue_col    (issue_col),
@@ -321,6 +325,7 @@ module keila_dnp #(
   ) u_normals (
     .clk          (clk_normals),
     .rst          (rst),
+    .scan_en      (scan_en),
     .nin_valid    (nin_valid),
     .nin_level    (nin_level),
     .nin_col      (nin_col),
@@ -358,6 +363,7 @@ module keila_dnp #(
     .clk           (clk_core),
     .gclk          (clk_tiles),
     .rst           (rst),
+    .scan_en       (scan_en),
     .issue         (issue),
     .issue_row     (issue_row),
     .nin_valid     (nin_valid),
