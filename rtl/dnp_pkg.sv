@@ -48,4 +48,12 @@ package dnp_pkg;
     return off_level1(taps) - OFF_FILT_A + 1;
   endfunction
 
+  // BANK CLOCK GATES
+  // ICGx4 reaches the clock slew aim at SS with about 16 flop clock pins on its net, and the
+  // smaller cells in proportion. A bank above 16 flops keeps ICGx4 and the tree stage puts a
+  // buffer below its gate.
+  function automatic int gate_drive(input int flops);
+    return (flops <= 8) ? 2 : (flops <= 12) ? 3 : 4;
+  endfunction
+
 endpackage
