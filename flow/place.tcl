@@ -12,10 +12,12 @@ set_routing_layers -signal [join $signal_layers -]
 
 # GLOBAL PLACEMENT
 # The chains are stitched by location once the first placement stands, and the placement is then
-# refined with the scan nets in place.
-global_placement -timing_driven -density $place_density
+# refined with the scan nets in place. Timing still weights the nets, but the buffers that the
+# timed passes plan are dropped again, because they split off loads of paths that meet with room
+# to spare. Slew, load and fanout limits are repaired below.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize
 scan_stitch
-global_placement -timing_driven -incremental -density $place_density
+global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow $place_keep_resize
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
@@ -23,6 +25,12 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_design
+
+# Setup repair adds buffers along every path that it touches, so it runs only where the placement
+# misses the clock (the 13-tap grade, by 60.6 ps without it).
+if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 0
+}
 detailed_placement
 check_placement -verbose
 global_connect

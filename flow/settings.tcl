@@ -38,6 +38,7 @@ set output_strip 20.0                       ;# east of the last tile, for the dr
 
 # PLACEMENT
 set place_density 0.60
+set place_keep_resize 0                     ;# overflow below which timed placement keeps its buffers
 set tap_distance 25
 
 # CLOCK TREE
