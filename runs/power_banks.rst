@@ -129,8 +129,8 @@ driver that is not a buffer:
 - 19,416 hang on the outputs of scan flops, and 16,787 on nets with 2 to 4 loads, typically a
   scan-in pin and two logic pins;
 - 2,149 buffer ``scan_en`` (19,385 loads), which the design rules need in shift mode;
-- no slew, capacitance or fanout limit was broken on the nets before they were split, and the
-  placed worst slack was +33.2 ps.
+- without them the first design rule repair finds 4,548 slew violations and buffers 5,722 nets
+  with 9,286 buffers, so about a third of the rebuffers stand in for buffers that a limit needs.
 
 The timed passes split the scan-in load (untimed in func mode) and other light loads off paths
 that met. Placement now keeps the net weights of timing-driven placement and drops its buffers
