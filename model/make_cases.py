@@ -2,9 +2,11 @@ import argparse
 import os
 import sys
 
+import numpy as np
+
 from seed_table import seed_table, seed_words
-from dnp import HEADER, PAYLOAD
-from stream import (BOTH, CORE, FAR, INPUT, LOW, NOISE, RANDOM, READY, SCENE, ZERO,
+from dnp import HEADER, PAYLOAD, Config, pyramid
+from stream import (BOTH, CORE, FAR, INPUT, LOW, NOISE, RANDOM, READY, SCENE, TARGETS, ZERO,
                     ENTRY_END, Run, default_config, entry_word, generated_depth,
                     intrinsics_words, range_words, weights_word)
 
@@ -18,6 +20,28 @@ def other_seed_words():
     table = [(entry & 0xFFFF) - 3 * (index % 9) | ((entry >> 16) + index % 5) << 16
              for index, entry in enumerate(seed_table())]
     return seed_words(table)
+
+
+def registers(config):
+    cfg = Config()
+    for name in ("intrinsics", "format", "weights", "range"):
+        for index, word in enumerate(config[name]):
+            cfg.write(TARGETS[name], index, word)
+    return cfg
+
+
+def seed_entries(words):
+    return [half for word in words for half in (word & 0xFFFFFFFF, word >> 32)]
+
+
+def require_change(case, what, depth, config, seeds, other_config, other_seeds):
+    # A test of a table change is only as good as the change's effect on the output.
+    ours = pyramid(depth, registers(config), np.array(seed_entries(seeds), dtype=np.int64))
+    theirs = pyramid(depth, registers(other_config),
+                     np.array(seed_entries(other_seeds), dtype=np.int64))
+    for level in range(3):
+        if all(np.array_equal(a, b) for a, b in zip(ours[level], theirs[level])):
+            raise ValueError(f"{case}: {what} leaves level {level} unchanged")
 
 
 # WORKLOAD
@@ -407,7 +431,133 @@ def reset_both():
     return run
 
 
-RUNS = [workload, basic, borders, backpressure, gaps, inframe, reset_core, reset_in, reset_both]
+# TABLES CHANGED BETWEEN FRAMES
+
+def config_change():
+    run = Run("config_change")
+    first = default_config(64, 8)
+    run.configure(first)
+    run.frame(64, 8, SCENE, 0xA1)
+
+    # every table changes behind the frame, where the headers wait for idle
+    second = {
+        "intrinsics": intrinsics_words(239675, 262144, 568, 116),
+        "format": [80 | 12 << 16],
+        "weights": [weights_word([24, 56, 48, 36, 30, 18], 2)],
+        "range": range_words([255 - 8 * k for k in range(32)]),
+    }
+    seeds = other_seed_words()[:80] + seed_words()[80:]
+    for name in ("weights", "range", "intrinsics", "format"):
+        run.packet(name, second[name])
+    run.packet("seed", seeds[:80])
+    run.frame(80, 12, SCENE, 0xA2)
+
+    # Frame 2 must differ at every level from what frame 1's tables would give,
+    # for each table on its own and for all of them at once, at the new format.
+    depth = generated_depth(80, 12, SCENE, 0xA2)
+    for name in ("weights", "range", "intrinsics"):
+        require_change(run.name, name, depth, second, seeds,
+                       dict(second, **{name: first[name]}), seeds)
+    require_change(run.name, "seed", depth, second, seeds, second, seed_words())
+    require_change(run.name, "all tables", depth, second, seeds,
+                   dict(first, format=second["format"]), seed_words())
+
+    # first tables again, loaded with every clock gate closed
+    run.wait()
+    run.idle(120)
+    run.configure(first)
+    run.generated(64, 8, SCENE, 0xA1)
+    return run
+
+
+# EACH RESET AT ITS MINIMUM LENGTH
+
+def reset_min():
+    run = Run("reset_min")
+    config = default_config(64, 8)
+    run.configure(config)
+    run.generated(64, 8, SCENE, 0xB1)
+
+    # BETWEEN FRAMES
+    # Each reset comes after the clock gates have closed, and the bench offers
+    # the next beat at its release, a beat that the decoder must discard.
+
+    # input reset inside a range-kernel packet
+    kernel = range_words([255 - 8 * k for k in range(32)])
+    run.wait()
+    run.beat(4 | 4 << 16, HEADER)
+    run.beat(kernel[0], PAYLOAD)
+    run.beat(kernel[1], PAYLOAD)
+    run.idle(120)
+    run.reset(INPUT, delay_ps=0)
+    run.beat(kernel[2], PAYLOAD)
+    run.beat(kernel[3], PAYLOAD, True)
+    run.beat(0x0C80_0C80_0C80_0C80, last=True)
+    run.frame(64, 8, SCENE, 0xB2)
+
+    depth = generated_depth(64, 8, SCENE, 0xB2)
+    kept = dict(config, range=kernel[:2] + config["range"][2:])
+    require_change(run.name, "kernel words 0 and 1", depth, kept, seed_words(), config, seed_words())
+    require_change(run.name, "kernel words 2 and 3", depth, kept, seed_words(),
+                   dict(config, range=kernel), seed_words())
+
+    # Core reset, then a frame before the format and one before the intrinsics.
+    # A stray payload beat goes between each wait and reset, or the model would
+    # place the reset ahead of the wait.
+    run.wait()
+    run.beat(config["weights"][0], PAYLOAD, True)
+    run.idle(120)
+    run.reset(CORE, delay_ps=250)
+    run.beat(weights_word([255] * 6, 0), PAYLOAD, True)
+    run.frame(64, 8, NOISE, 0xB3)
+    for name in ("format", "weights", "range"):
+        run.packet(name, config[name])
+    run.frame(64, 8, SCENE, 0xB4)
+    run.packet("intrinsics", config["intrinsics"])
+
+    # both resets, then a full load without the seed table, which they keep
+    run.wait()
+    run.beat(config["weights"][0], PAYLOAD, True)
+    run.idle(120)
+    run.reset(BOTH, delay_ps=500)
+    run.beat(weights_word([255] * 6, 0), PAYLOAD, True)
+    run.configure(config, seed=False)
+    run.generated(64, 8, SCENE, 0xB5)
+
+    # MID-FRAME
+
+    # input reset with pairs held in the tiles, which must all leave
+    run.wait()
+    run.sink(LOW, cycles=1200)
+    depth = generated_depth(64, 8, NOISE, 0xB6)
+    run.frame_beats(depth, stop=16 * 5 + 6)
+    run.reset(INPUT, delay_ps=750, before=16)
+    run.frame_beats(depth, start=16 * 5 + 6)
+    run.generated(64, 8, SCENE, 0xB7)
+
+    # core reset with pairs held in the tiles, which are lost
+    run.wait()
+    run.sink(LOW, cycles=1200)
+    depth = generated_depth(64, 8, SCENE, 0xB8)
+    run.frame_beats(depth, stop=16 * 6 + 3)
+    run.reset(CORE, delay_ps=1000)
+    run.frame_beats(depth, start=16 * 6 + 3)
+    run.configure(config, seed=False)
+    run.generated(64, 8, NOISE, 0xB9)
+
+    # both resets
+    run.wait()
+    depth = generated_depth(64, 8, NOISE, 0xBA)
+    run.frame_beats(depth, stop=16 * 3 + 9)
+    run.reset(BOTH, delay_ps=1300)
+    run.frame_beats(depth, start=16 * 3 + 9)
+    run.configure(config, seed=False)
+    run.generated(64, 8, SCENE, 0xBB)
+    return run
+
+
+RUNS = [workload, basic, borders, backpressure, gaps, inframe, reset_core, reset_in, reset_both,
+        config_change, reset_min]
 
 
 def write(path, words, width, header=HEADER_LINE):
