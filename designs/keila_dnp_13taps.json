@@ -71,7 +71,9 @@
       "+test=inframe",
       "+test=reset_core",
       "+test=reset_in",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=config_change",
+      "+test=reset_min"
     ]
   },
   "spec": "doc/interface.rst",
