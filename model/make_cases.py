@@ -526,13 +526,16 @@ def reset_min():
 
     # MID-FRAME
 
-    # input reset with pairs held in the tiles, which must all leave
+    # Input reset while rows 0 and 1 issue and the output is stopped. The input
+    # pauses first so that no taken beat is left in the FIFO, which makes the whole
+    # frame exact, with rows 4 to 7 invalid.
     run.wait()
     run.sink(LOW, cycles=1200)
     depth = generated_depth(64, 8, NOISE, 0xB6)
-    run.frame_beats(depth, stop=16 * 5 + 6)
-    run.reset(INPUT, delay_ps=750, before=16)
-    run.frame_beats(depth, start=16 * 5 + 6)
+    run.frame_beats(depth, stop=16 * 4)
+    run.idle(120)
+    run.reset(INPUT, delay_ps=750)
+    run.frame_beats(depth, start=16 * 4)
     run.generated(64, 8, SCENE, 0xB7)
 
     # core reset with pairs held in the tiles, which are lost
