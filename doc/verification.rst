@@ -33,7 +33,7 @@ The model is plain Python with NumPy.
    * - ``model/stream.py``
      - run builder, synthetic depth generator, command and entry encoding
    * - ``model/make_cases.py``
-     - the nine runs, written to ``tests/cases``
+     - the bench runs, written to ``tests/cases``
    * - ``model/make_regression.py``
      - the cases of the rate runs and the long regression, written to
        ``tests/cases/sweep``, ``tests/cases/long`` and ``tests/cases/partial``
@@ -241,12 +241,185 @@ Runs
      - both resets in mid-frame followed at once by a header, both while the
        input keeps streaming, both in a seed packet followed by a full load
      - Resets, finding 9
+   * - ``config_change``
+     - a frame, then new weights, range kernel, intrinsics, format (80 x 12)
+       and 80 seed words behind it, a frame, and the first tables again after
+       the clock gates have closed, with frame 1 repeated; exact for frames 1
+       and 2
+     - Configuration, register clock gating
+   * - ``reset_min``
+     - each reset alone and both together at the minimum length, between
+       frames with every clock gate closed and in mid-frame, each followed by
+       the load that the reset needs and a frame; exact where a reset decides
+       the output
+     - Resets, Input beats, register clock gating
 
 The slot assertion of findings 5 and 7 sits in the RTL. Any run in which two
 shared-unit requests meet fails through it when assertions are compiled in.
 ``make sim`` builds with ``--assert`` and the four-state simulator always
 evaluates them. The sign-off Verilator build leaves them out, so there a
 collision shows only as a wrong pair.
+
+Table changes and minimum resets
+--------------------------------
+
+From release 1.2 many register banks hold their value behind clock gates of
+their own, and the configuration banks load only on configuration writes. Two
+runs check the port behaviour that this must keep. Their outputs and cycles
+must stay as they are from release 1.1 on.
+
+``config_change`` loads the default configuration and sends a 64 x 8 frame.
+Right behind it come packets that change the spatial weights and range
+shift, the range kernel, the intrinsics, the frame format (to 80 x 12) and
+seed words 0 to 79. The headers wait at the FIFO head until the frame has
+left the datapath, and the second frame must then use every new table. The
+run ends with the first tables loaded again after the clock gates have
+closed and frame 1 sent once more, which must give frame 1's output.
+
+A table change only proves something if the output shows it, so
+``make_cases.py`` evaluates frame 2 with each changed table put back to its
+frame-1 value, and with all of them put back at the new format. It stops with
+an error if any level is then unchanged. The counts of pairs that differ are
+below (frame 2 has 960, 240 and 60 pairs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame 2 evaluated with frame 1's
+     - level 0
+     - level 1
+     - level 2
+   * - weights and range shift
+     - 894
+     - 214
+     - 41
+   * - range kernel
+     - 841
+     - 191
+     - 33
+   * - intrinsics
+     - 943
+     - 240
+     - 60
+   * - seed words 0 to 79
+     - 889
+     - 230
+     - 55
+   * - all of these
+     - 943
+     - 240
+     - 60
+
+``reset_min`` holds every reset for exactly the minimum length of the
+specification (length 0 in the reset command, 15.088 ns at 943 ps). The bench
+offers the next beat at the instant of the release, and in every case that
+beat must be discarded.
+
+* Between frames, with the output complete and the input paused, so that all
+  five root clock gates have closed:
+
+  * ``rst_in_n`` inside a range-kernel packet after words 0 and 1. Words 2
+    and 3 follow the reset and must be discarded, then a stray pixel beat.
+    No configuration is sent, and the next frame must use the kept format and
+    tables with the new words 0 and 1 (62, 18 and 4 pairs differ from the old
+    kernel, and 39, 11 and 5 from one with all four new words).
+  * ``rst_core_n`` followed by a payload beat and a frame, both dropped
+    because the format-valid flag is clear, then format, weights and range
+    kernel without intrinsics. That frame must have X = Y = 0 and no valid
+    normal. The intrinsics follow.
+  * Both resets, followed by a payload beat and every table but the seed
+    table, which the resets keep.
+
+* In mid-frame:
+
+  * ``rst_in_n`` after rows 0 to 3 of a frame, while rows 0 and 1 issue and
+    the output is stopped for 1,200 cycles. The input pauses for 120
+    ``clk_in`` cycles first, so that no taken beat is left in the FIFO and
+    the ended frame is exact, rows 4 to 7 invalid. The rest of the frame
+    follows the reset and must be discarded up to the next SOF. Its pairs
+    must all leave, and the next frame needs no configuration.
+  * ``rst_core_n`` in row 6 with the output stopped. The frame's pairs are
+    lost, the rest of its beats are dropped, and a full load without the
+    seed table precedes the next frame.
+  * Both resets in row 3, then the same.
+
+The assertions land at 0, 250, 500, 750, 1,000 and 1,300 ps after a
+``clk_in`` falling edge. We checked the premises in a scratch copy of the
+bench, which is not kept, that printed the root gates' enables and the output
+at each assertion. All five enables were low at the three resets between
+frames and high at the three in mid-frame. Pairs were waiting at the
+mid-frame core reset at both tap counts and at the mid-frame input reset at
+13 taps, with 462 to 708 cycles of the stop left. The first beat after each
+reset was taken 16.066 to 17.482 ns after the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - pairs (levels 0/1/2)
+     - cycles at 9 taps
+     - cycles at 13 taps
+   * - ``config_change``
+     - 1,984 / 496 / 124
+     - 8,791
+     - 7,591
+   * - ``reset_min``
+     - 4,096 / 1,024 / 256 (part lost to resets)
+     - 19,510
+     - 16,763
+
+Both runs pass on the current RTL (commit 2c0d474) with
+``make -f mk/tb.mk sim`` at each level, in 1.5 s and 3.6 s at 9 taps and
+1.5 s and 3.0 s at 13 taps, build excluded, at a load average of about 10.
+
+Bad inputs
+~~~~~~~~~~
+
+We ran the 9-tap bench on cases written from a wrong model or against a
+wrong RTL, both in scratch folders that are not kept. Wrong expectations were
+written with the real command file beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - bad input
+     - run
+     - first error, verdict
+   * - frame 2 expected with frame 1's weights
+     - ``config_change``
+     - level 0 entry 521 (u 9, v 0), BENCH FAIL
+   * - the same with frame 1's range kernel, intrinsics or seed table, or all
+       of them
+     - ``config_change``
+     - entry 521 (u 9, v 0), for the seed table entry 523 (u 11, v 0),
+       BENCH FAIL
+   * - model in which ``rst_core_n`` keeps the configuration
+     - ``reset_min``
+     - level 0 entry 517 (u 0, v 0), a pair of the dropped frame, met the
+       first pair of the frame behind it, BENCH FAIL
+   * - model in which ``rst_in_n`` leaves the packet open (kernel words 2
+       and 3 written)
+     - ``reset_min``
+     - level 0 entry 34 (u 30, v 0), the first pixel whose window reaches the
+       depth step, BENCH FAIL
+   * - model in which ``rst_in_n`` leaves the frame open
+     - ``reset_min``
+     - level 0 entry 1,211 (u 49, v 2), BENCH FAIL
+   * - RTL whose range-kernel words load only while they are zero
+     - all eleven
+     - ``config_change`` at entry 521 (u 9, v 0) and ``reset_min`` at entry
+       21 (u 17, v 0) fail, as do ``borders`` and ``inframe``. The other
+       seven pass.
+
+The reset runs did not catch every fault of a shortened reset. With the root
+enable flop of the tile writers or of the window cleared to 0 in reset
+instead of 1, so that the unit gets no clock edge during a core reset, every
+run tried passed (all eleven for the tile writers, and ``basic``, the four
+reset runs and ``config_change`` for the window). ``reset_min`` with every
+reset cut to 1 ns and to 3 ns also passed. These faults were not seen at the
+ports in any of these runs, and the minimum length is not shown to be needed
+by a port test.
 
 Rate
 ----
@@ -873,7 +1046,8 @@ These were not run:
   gaps, at other seeds, or in the four-state simulator
 * partial last tiles at other heights or at widths of 192 pixels and more,
   where the 4-cycle rows leave a margin below 2,500
-* the sign-off build of the bench, which runs only the nine runs
+* the sign-off build of the bench, which runs only the runs of the design
+  description
 
 Running
 -------
@@ -1062,6 +1236,40 @@ the run failed at column 4 of the first row of that frame. Where a pixel beat
 left the open packet as it was, so that the kernel's words 2 and 3 were
 written, it failed at column 30 of the first row of the frame behind it, the
 first pixel whose window reaches a depth step.
+
+``config_change`` and ``reset_min`` add 28,301 cycles at 9 taps and 24,354
+at 13. We ran the sign-off ``lock``, ``design`` and ``bench`` checks of both
+levels with all eleven runs, and every check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off run
+     - runs in all (s)
+     - ``config_change`` (s)
+     - ``reset_min`` (s)
+   * - 9 taps, alone
+     - 50
+     - 1.2
+     - 2.8
+   * - 13 taps, alone
+     - 43
+     - 3.8
+     - 6.4
+   * - 9 taps, beside the 13-tap run
+     - 60
+     - 1.6
+     - 3.0
+   * - 13 taps, beside the 9-tap run
+     - 49
+     - 1.1
+     - 2.2
+
+The first two rows are from ``reset_min`` before its mid-frame input reset
+was given a pause in the input, which left its cycles unchanged.
+The run times are the simulator's wall times, at load averages of 7 to 20 on
+the machine, so they move by a factor of two between runs. The total stays
+over the 40 s guideline, as it often was with nine runs.
 
 Mutants
 -------
@@ -1254,7 +1462,7 @@ Open points
 * The bench time stays close to the 40 s guideline on a loaded machine, and
   the workload cannot get shorter.
 * The sweep over every legal width from 64 to 1,024 runs only in the long
-  regression, for the same reason. In the nine runs the gaps run covers 64,
+  regression, for the same reason. In the bench runs the gaps run covers 64,
   80, 96, 112, 128 and 208.
 * At 13 taps every frame narrower than 192 pixels runs at exactly 2,500, the
   limit, so any lost issue slot in such a frame is a miss. Four of the 20
@@ -1264,5 +1472,7 @@ Open points
 * The bench holds each reset for 15.088 ns, the minimum of the Resets
   section at the nominal clocks (16 ``clk_core`` cycles), and never longer in
   the minimum-length cases.
+* ``config_change`` and ``reset_min`` have not been run in the four-state
+  simulator or from a random start state.
 * Random start states of the whole design are left to the simulators'
   options. The bench itself starts every run from a reset at time zero.
