@@ -16,7 +16,7 @@ SIGNOFF_CHECKS_CI := lock,design,bench,coverage,mutants
 # The same command runs on every landing. Each level takes its bench checks through sign-off,
 # its rate runs, the flow through global placement, the placed netlist against its RTL, the
 # constraints before routing and the floorplan targets. The two levels run side by side, each with its own log, and
-# the 9-tap level also runs the nine runs at 13 taps against the schedule model and the flow's
+# the 9-tap level also runs the bench runs at 13 taps against the schedule model and the flow's
 # own fault cases.
 CI_DIR := build/ci
 

@@ -7,7 +7,7 @@ TB_PERIOD_NS ?= 0.943
 TB_SEED ?= 1
 
 TB_DIR ?= $(LEVEL_DIR)/tb
-TB_RUNS := workload basic borders backpressure gaps inframe reset_core reset_in reset_both
+TB_RUNS := workload basic borders backpressure gaps inframe reset_core reset_in reset_both config_change reset_min
 TB_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TB_BINARY := $(TB_DIR)/obj/Vkeila_dnp_tb
 RUN ?= basic
@@ -52,7 +52,7 @@ sim-all: $(TB_BINARY)
 	done; exit $$status
 
 # 13-TAP RUNS
-# The nine runs at 13 taps, the only simulation of the 4- and 5-cycle periods and the switch
+# The bench runs at 13 taps, the only simulation of the 4- and 5-cycle periods and the switch
 # pause. They run TB_JOBS at a time to stay short enough for CI, and each verdict is printed
 # after all have ended. The workload must also read the schedule model's 13-tap rate within
 # the tolerance.
