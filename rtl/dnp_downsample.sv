@@ -6,9 +6,7 @@ module dnp_downsample
 ) (
   input  logic        clk,
   input  logic        rst,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        issue,
   input  logic [9:0]  issue_row,
   input  logic [9:0]  issue_col,
@@ -94,7 +92,16 @@ module dnp_downsample
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic clk_read0_queue;
+
+  dnp_clock_gate #(.DRIVE(gate_drive(36))) u_cg_read0_queue (
+    .clk         (clk),
+    .enable      (word_start | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_read0_queue)
+  );
+
+  always_ff @(posedge clk_read0_queue) begin
     if (word_start) begin
       read0_queue[read0_put[1:0]] <= {issue_row == 10'd0, issue_col[9:2]};
     end
@@ -117,10 +124,17 @@ module dnp_downsample
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read0_q[1]) begin
-      up0_word <= level0_rdata;
-    end
+  logic clk_up0_word;
+
+  dnp_clock_gate #(.DRIVE(gate_drive(64))) u_cg_up0_word (
+    .clk         (clk),
+    .enable      (read0_q[1] | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_up0_word)
+  );
+
+  always_ff @(posedge clk_up0_word) begin
+    up0_word <= level0_rdata;
   end
 
   // Current row words
@@ -128,15 +142,30 @@ module dnp_downsample
   logic [7:0]  write0_addr;
   logic        write0;
 
-  // Each lane is written under its own decoded enable. A part-select at a
-  // variable offset on the left becomes a shift by a negative amount in the
-  // netlist, which the simulator reads as no shift at all.
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (filt_valid && filt_col[1:0] == 2'(lane)) begin
-        level0_word[16*lane +: 16] <= filt_depth;
-      end
+  // Each lane has its own gate, and lane 3 also clocks the word address.
+  // A part-select at a variable offset on the left becomes a shift by a
+  // negative amount in the netlist, which the simulator reads as no shift at
+  // all, so every lane is written at a constant offset.
+  logic [3:0] level0_load;
+  logic [3:0] clk_level0_lane;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_level0_lane
+    assign level0_load[lane] = filt_valid & (filt_col[1:0] == 2'(lane));
+
+    dnp_clock_gate #(.DRIVE(gate_drive((lane == 3) ? 24 : 16))) u_cg_level0_lane (
+      .clk         (clk),
+      .enable      (level0_load[lane] | rst),
+      .scan_enable (scan_en),
+      .gated_clock (clk_level0_lane[lane])
+    );
+
+    logic [15:0] lane_depth;
+
+    always_ff @(posedge clk_level0_lane[lane]) begin
+      lane_depth <= filt_depth;
     end
+
+    assign level0_word[16*lane +: 16] = lane_depth;
   end
 
   // A write waits one cycle when it meets the up-word read
@@ -152,10 +181,8 @@ module dnp_downsample
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (filt_valid && filt_col[1:0] == 2'd3) begin
-      write0_addr <= filt_col[9:2];
-    end
+  always_ff @(posedge clk_level0_lane[3]) begin
+    write0_addr <= filt_col[9:2];
   end
 
   always_comb begin
@@ -183,12 +210,18 @@ module dnp_downsample
   logic [15:0] pair_a_depth;
   logic [15:0] pair_a_up;
   logic        mean1_in_valid;
+  logic        clk_pair_a;
 
-  always_ff @(posedge clk) begin
-    if (filt_valid && !filt_col[0]) begin
-      pair_a_depth <= filt_depth;
-      pair_a_up    <= up0_depth;
-    end
+  dnp_clock_gate #(.DRIVE(gate_drive(32))) u_cg_pair_a (
+    .clk         (clk),
+    .enable      ((filt_valid & ~filt_col[0]) | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_pair_a)
+  );
+
+  always_ff @(posedge clk_pair_a) begin
+    pair_a_depth <= filt_depth;
+    pair_a_up    <= up0_depth;
   end
 
   assign mean1_in_valid = filt_valid & filt_col[0] & filt_row[0];
@@ -202,6 +235,7 @@ module dnp_downsample
   dnp_depth_mean u_mean1 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (mean1_in_valid),
     .in_depth0 (pair_a_depth),
     .in_depth1 (filt_depth),
@@ -249,10 +283,17 @@ module dnp_downsample
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read1_q[1]) begin
-      up1_word <= level1_rdata;
-    end
+  logic clk_up1_word;
+
+  dnp_clock_gate #(.DRIVE(gate_drive(64))) u_cg_up1_word (
+    .clk         (clk),
+    .enable      (read1_q[1] | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_up1_word)
+  );
+
+  always_ff @(posedge clk_up1_word) begin
+    up1_word <= level1_rdata;
   end
 
   // Current level-1 row words
@@ -260,12 +301,26 @@ module dnp_downsample
   logic [6:0] write1_addr;
   logic       write1;
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      if (level1_valid && level1_col[1:0] == 2'(lane)) begin
-        level1_word[16*lane +: 16] <= level1_depth;
-      end
+  logic [3:0] level1_load;
+  logic [3:0] clk_level1_lane;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_level1_lane
+    assign level1_load[lane] = level1_valid & (level1_col[1:0] == 2'(lane));
+
+    dnp_clock_gate #(.DRIVE(gate_drive((lane == 3) ? 23 : 16))) u_cg_level1_lane (
+      .clk         (clk),
+      .enable      (level1_load[lane] | rst),
+      .scan_enable (scan_en),
+      .gated_clock (clk_level1_lane[lane])
+    );
+
+    logic [15:0] lane_depth;
+
+    always_ff @(posedge clk_level1_lane[lane]) begin
+      lane_depth <= level1_depth;
     end
+
+    assign level1_word[16*lane +: 16] = lane_depth;
   end
 
   assign write1 = write1_pending & ~read1;
@@ -280,10 +335,8 @@ module dnp_downsample
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (level1_valid && level1_col[1:0] == 2'd3) begin
-      write1_addr <= level1_col[8:2];
-    end
+  always_ff @(posedge clk_level1_lane[3]) begin
+    write1_addr <= level1_col[8:2];
   end
 
   always_comb begin
@@ -321,6 +374,7 @@ module dnp_downsample
       logic [15:0] delay_up;
       logic [9:0]  delay_col;
       logic [9:0]  delay_row;
+      logic        clk_entry1;
 
       always_ff @(posedge clk) begin
         if (rst) begin
@@ -330,7 +384,14 @@ module dnp_downsample
         end
       end
 
-      always_ff @(posedge clk) begin
+      dnp_clock_gate #(.DRIVE(gate_drive(72))) u_cg_entry1 (
+        .clk         (clk),
+        .enable      (level1_valid | rst),
+        .scan_enable (scan_en),
+        .gated_clock (clk_entry1)
+      );
+
+      always_ff @(posedge clk_entry1) begin
         delay_depth <= level1_depth;
         delay_up    <= level1_up;
         delay_col   <= level1_col;
@@ -352,11 +413,17 @@ module dnp_downsample
   // Two level-1 pixels of an odd level-1 row and the two above them
   logic [15:0] left1_depth;
   logic        mean2_in_valid;
+  logic        clk_left1;
 
-  always_ff @(posedge clk) begin
-    if (level1_valid && !level1_col[0]) begin
-      left1_depth <= level1_depth;
-    end
+  dnp_clock_gate #(.DRIVE(gate_drive(16))) u_cg_left1 (
+    .clk         (clk),
+    .enable      ((level1_valid & ~level1_col[0]) | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_left1)
+  );
+
+  always_ff @(posedge clk_left1) begin
+    left1_depth <= level1_depth;
   end
 
   assign mean2_in_valid = level1_valid & level1_col[0] & level1_row[0];
@@ -370,6 +437,7 @@ module dnp_downsample
   dnp_depth_mean u_mean2 (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (mean2_in_valid),
     .in_depth0 (left1_depth),
     .in_depth1 (level1_depth),
@@ -414,12 +482,27 @@ module dnp_downsample
     width2_last <= 8'(cfg_width[10:2] - 9'd1);
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 2; lane++) begin
-      if (level2_valid && level2_col[0] == 1'(lane)) begin
-        level2_word[16*lane +: 16] <= level2_depth;
-      end
+  // Lane 1 also clocks the row write's address and row
+  logic [1:0] level2_load;
+  logic [1:0] clk_level2_lane;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_level2_lane
+    assign level2_load[lane] = level2_valid & (level2_col[0] == 1'(lane));
+
+    dnp_clock_gate #(.DRIVE(gate_drive((lane == 1) ? 32 : 16))) u_cg_level2_lane (
+      .clk         (clk),
+      .enable      (level2_load[lane] | rst),
+      .scan_enable (scan_en),
+      .gated_clock (clk_level2_lane[lane])
+    );
+
+    logic [15:0] lane_depth;
+
+    always_ff @(posedge clk_level2_lane[lane]) begin
+      lane_depth <= level2_depth;
     end
+
+    assign level2_word[16*lane +: 16] = lane_depth;
   end
 
   always_ff @(posedge clk) begin
@@ -430,12 +513,10 @@ module dnp_downsample
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (level2_valid && level2_col[0]) begin
-      write2_addr    <= level2_col[7:1];
-      write2_row_end <= level2_col[7:0] == width2_last;
-      write2_row     <= level2_row[7:0];
-    end
+  always_ff @(posedge clk_level2_lane[1]) begin
+    write2_addr    <= level2_col[7:1];
+    write2_row_end <= level2_col[7:0] == width2_last;
+    write2_row     <= level2_row[7:0];
   end
 
   // DEFERRED LEVEL-2 NORMALS
@@ -467,12 +548,19 @@ module dnp_downsample
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_done) begin
-      pending_base  <= write_base;
-      pending_first <= write2_row == 8'd0;
-      pending_row   <= write2_row;
-    end
+  logic clk_pending;
+
+  dnp_clock_gate #(.DRIVE(gate_drive(10))) u_cg_pending (
+    .clk         (clk),
+    .enable      (row_done | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_pending)
+  );
+
+  always_ff @(posedge clk_pending) begin
+    pending_base  <= write_base;
+    pending_first <= write2_row == 8'd0;
+    pending_row   <= write2_row;
   end
 
   // Fetch ahead: a word of the pending row, then the same word of the row above
@@ -514,24 +602,43 @@ module dnp_downsample
     read2_phase_q <= {read2_phase_q[0], fetch_phase};
   end
 
-  always_ff @(posedge clk) begin
-    if (read2_q[1] && !read2_phase_q[1]) begin
-      fetch_current <= level2_rdata;
-    end
+  logic clk_fetch_current;
+
+  dnp_clock_gate #(.DRIVE(gate_drive(32))) u_cg_fetch_current (
+    .clk         (clk),
+    .enable      ((read2_q[1] & ~read2_phase_q[1]) | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_fetch_current)
+  );
+
+  always_ff @(posedge clk_fetch_current) begin
+    fetch_current <= level2_rdata;
   end
 
   assign word_push = read2_q[1] & read2_phase_q[1];
 
   // Words ready for entry, two at most
-  logic [63:0] word_queue [2];    // {row above, pending row}
+  logic [1:0][63:0] word_queue;    // {row above, pending row}
   logic        word_put;
   logic        word_take;
   logic [63:0] word_head;
+  logic [1:0]  clk_word_entry;
 
-  always_ff @(posedge clk) begin
-    if (word_push) begin
-      word_queue[word_put] <= {pending_first ? 32'd0 : level2_rdata, fetch_current};
+  for (genvar entry = 0; entry < 2; entry++) begin : g_word_entry
+    dnp_clock_gate #(.DRIVE(gate_drive(64))) u_cg_word_entry (
+      .clk         (clk),
+      .enable      ((word_push & (word_put == 1'(entry))) | rst),
+      .scan_enable (scan_en),
+      .gated_clock (clk_word_entry[entry])
+    );
+
+    logic [63:0] entry_word;
+
+    always_ff @(posedge clk_word_entry[entry]) begin
+      entry_word <= {pending_first ? 32'd0 : level2_rdata, fetch_current};
     end
+
+    assign word_queue[entry] = entry_word;
   end
 
   always_ff @(posedge clk) begin
