@@ -1,11 +1,11 @@
 // Tile buffers of the three levels, their writers and the place credits.
-module dnp_tiles (
+module dnp_tiles
+  import dnp_pkg::*;
+(
   input  logic         clk,
   input  logic         gclk,
   input  logic         rst,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         issue,
   input  logic [9:0]   issue_row,
   input  logic         nin_valid,
@@ -43,8 +43,9 @@ module dnp_tiles (
   logic        frame_end;         // last pair of its level in the frame
 
   // Frame sizes per level, registered because the configuration only
-  // changes while the block is idle
-  always_ff @(posedge clk) begin
+  // changes while the block is idle. They run on the gated clock, which opens
+  // before the start of frame, because nothing reads them between frames.
+  always_ff @(posedge gclk) begin
     for (int l = 0; l < 3; l++) begin
       last_col[l] <= 10'((cfg_width >> l) - 11'd1);
       last_row[l] <= 10'((cfg_height >> l) - 11'd1);
@@ -62,8 +63,18 @@ module dnp_tiles (
   assign pair_row     = pair_data[119:110];
   assign frame_end    = (pair_col == last_col[pair_level]) & (pair_row == last_row[pair_level]);
 
+  // Write places
+  logic clk_place;
+
+  dnp_clock_gate #(.DRIVE(gate_drive(24))) u_cg_place (
+    .clk         (gclk),
+    .enable      (pair_valid | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_place)
+  );
+
   // A tile closed by the frame's last pair sends the writer to the other half
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk_place) begin
     if (rst) begin
       for (int l = 0; l < 3; l++) begin
         write_place[l] <= '0;
