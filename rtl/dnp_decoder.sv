@@ -1,7 +1,10 @@
 // Packet decoder, frame and row handling and clock-gate enables.
-module dnp_decoder (
+module dnp_decoder
+  import dnp_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        in_rst_core,
 
   // FIFO head
@@ -208,13 +211,20 @@ module dnp_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      grp_data  <= zero_group ? 64'd0 : head_data;
-      grp_row   <= start_group ? 11'd0 : row_q;
-      grp_index <= start_group ? 8'd0 : col_q;
-      grp_first <= start_group;
-    end
+  logic clk_group;
+
+  dnp_clock_gate #(.DRIVE(gate_drive(84))) u_cg_group (
+    .clk         (clk),
+    .enable      (emit | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_group)
+  );
+
+  always_ff @(posedge clk_group) begin
+    grp_data  <= zero_group ? 64'd0 : head_data;
+    grp_row   <= start_group ? 11'd0 : row_q;
+    grp_index <= start_group ? 8'd0 : col_q;
+    grp_first <= start_group;
   end
 
   assign grp_valid = grp_valid_q;
@@ -269,11 +279,18 @@ module dnp_decoder (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (seed_write) begin
-      seed_addr  <= {word_q[6:0], half_q};
-      seed_wdata <= half_q ? head_data[63:32] : head_data[31:0];
-    end
+  logic clk_seed;
+
+  dnp_clock_gate #(.DRIVE(gate_drive(40))) u_cg_seed (
+    .clk         (clk),
+    .enable      (seed_write | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_seed)
+  );
+
+  always_ff @(posedge clk_seed) begin
+    seed_addr  <= {word_q[6:0], half_q};
+    seed_wdata <= half_q ? head_data[63:32] : head_data[31:0];
   end
 
   assign seed_we = seed_we_q;

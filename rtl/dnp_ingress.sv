@@ -6,9 +6,7 @@ module dnp_ingress (
   input  logic         core_rst_in,         // rst_core_n synchronized into clk_in
   input  logic         rst,
   input  logic         in_rst_core,         // rst_in_n synchronized into clk_core
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // INPUT STREAM
   input  logic [63:0]  s_axis_tdata,
@@ -78,6 +76,7 @@ module dnp_ingress (
   dnp_decoder u_decoder (
     .clk              (clk_core),
     .rst              (rst),
+    .scan_en          (scan_en),
     .in_rst_core      (in_rst_core),
     .head_valid       (head_valid),
     .head_data        (head_data),
@@ -108,6 +107,7 @@ module dnp_ingress (
   dnp_config u_config (
     .clk             (clk_core),
     .rst             (rst),
+    .scan_en         (scan_en),
     .write           (cfg_write),
     .target          (cfg_target),
     .word            (cfg_word),
