@@ -4,9 +4,7 @@ module dnp_window #(
 ) (
   input  logic         clk,
   input  logic         rst,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         grp_valid,
   output logic         grp_ready,
   input  logic [63:0]  grp_data,
@@ -26,6 +24,8 @@ module dnp_window #(
   output logic         l2_grant,
   output logic         idle
 );
+
+  import dnp_pkg::*;
 
   logic        accept;
   logic        queue_room;
@@ -98,6 +98,14 @@ module dnp_window #(
   logic        frame_end;
   logic [1:0]  open_frames;
 
+  logic        head_load;
+  logic        clk_write;
+  logic        clk_fill;
+  logic        clk_head;
+  logic        clk_spare;
+  logic        clk_current;
+  logic        clk_pair;
+
   // GROUP INPUT
   // Groups of input rows 0 and 1 only fill the memories, so they need no
   // queue place. Accepting them early lets a new frame load while the last
@@ -166,7 +174,9 @@ module dnp_window #(
   end
 
   // The input registers load on grp_valid alone, which keeps grp_ready off
-  // their enable path. read_valid decides whether the group is used.
+  // their enable path. read_valid decides whether the group is used. They
+  // stay on the unit clock because a waiting group holds grp_valid high in
+  // most cycles of a frame.
   always_ff @(posedge clk) begin
     if (flush_start) begin
       read_data <= '0;
@@ -185,12 +195,41 @@ module dnp_window #(
       read_first <= grp_first;
       read_flush <= 1'b0;
     end
+  end
+
+  // The later stages load only behind a valid group, since the memories and
+  // the queue ignore them otherwise. A gated bank takes its input at every
+  // edge that passes its gate, so the load condition appears only in the
+  // enable. Banks without a reset also load during reset, when nothing reads
+  // them.
+  dnp_clock_gate #(
+    .DRIVE (gate_drive(64 + 11 + 8 + 3))
+  ) u_cg_write (
+    .clk         (clk),
+    .enable      (read_valid | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_write)
+  );
+
+  always_ff @(posedge clk_write) begin
     write_data <= read_data;
     write_row <= read_row;
     write_index <= read_index;
     write_queued <= read_queued;
     write_last <= read_last;
     write_flush <= read_flush;
+  end
+
+  dnp_clock_gate #(
+    .DRIVE (gate_drive(64 + 11 + 8 + 2))
+  ) u_cg_fill (
+    .clk         (clk),
+    .enable      (write_valid | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_fill)
+  );
+
+  always_ff @(posedge clk_fill) begin
     fill_data <= write_data;
     fill_row <= write_row;
     fill_index <= write_index;
@@ -278,24 +317,45 @@ module dnp_window #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign head_load = push_head || pop;
+
+  dnp_clock_gate #(
+    .DRIVE (gate_drive(5 * 64 + 10 + 8 + 1))
+  ) u_cg_head (
+    .clk         (clk),
+    .enable      (head_load | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_head)
+  );
+
+  always_ff @(posedge clk_head) begin
     if (push_head) begin
       head_rows <= fill_rows;
       head_centre <= 10'(fill_row - 11'd2);
       head_index <= fill_index;
       head_last <= fill_last;
-    end else if (pop) begin
+    end else begin
       head_rows <= spare_rows;
       head_centre <= spare_centre;
       head_index <= spare_index;
       head_last <= spare_last;
     end
-    if (push_spare) begin
-      spare_rows <= fill_rows;
-      spare_centre <= 10'(fill_row - 11'd2);
-      spare_index <= fill_index;
-      spare_last <= fill_last;
-    end
+  end
+
+  dnp_clock_gate #(
+    .DRIVE (gate_drive(5 * 64 + 10 + 8 + 1))
+  ) u_cg_spare (
+    .clk         (clk),
+    .enable      (push_spare | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_spare)
+  );
+
+  always_ff @(posedge clk_spare) begin
+    spare_rows <= fill_rows;
+    spare_centre <= 10'(fill_row - 11'd2);
+    spare_index <= fill_index;
+    spare_last <= fill_last;
   end
 
   // NEXT PAIR
@@ -332,55 +392,80 @@ module dnp_window #(
       half <= 1'b0;
       border <= 1'b0;
       issue <= 1'b0;
-      issue_row <= '0;
-      issue_col <= '0;
     end else begin
       issue <= launch;
       if (launch) begin
         half <= !half;
-        issue_row <= pair_row;
         if (half) begin
           border <= 1'b0;
-          issue_col <= {current_index, 2'b10};
         end else begin
           border <= head_last;
-          issue_col <= {head_index, 2'b00};
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      current_row <= head_centre;
-      current_index <= head_index;
-    end
+  dnp_clock_gate #(
+    .DRIVE (gate_drive(10 + 8))
+  ) u_cg_current (
+    .clk         (clk),
+    .enable      (pop | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_current)
+  );
+
+  always_ff @(posedge clk_current) begin
+    current_row <= head_centre;
+    current_index <= head_index;
   end
 
   // WINDOW REGISTER
-  always_ff @(posedge clk) begin
-    if (launch) begin
-      for (int row = 0; row < 5; row++) begin
-        if (pair_first) begin
-          window[row][0] <= '0;
-          window[row][1] <= '0;
-          for (int column = 2; column < 6; column++) begin
-            window[row][column] <= head_rows[row][16 * (column - 2) +: 16];
-          end
+  // launch comes straight from the schedule and the tile credits in the
+  // cycle of the load, so it opens the gate without a register.
+  dnp_clock_gate #(
+    .DRIVE (gate_drive(5 * 6 * 16 + 10 + 10))
+  ) u_cg_pair (
+    .clk         (clk),
+    .enable      (launch | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_pair)
+  );
+
+  always_ff @(posedge clk_pair) begin
+    if (rst) begin
+      issue_row <= '0;
+      issue_col <= '0;
+    end else begin
+      issue_row <= pair_row;
+      if (half) begin
+        issue_col <= {current_index, 2'b10};
+      end else begin
+        issue_col <= {head_index, 2'b00};
+      end
+    end
+  end
+
+  always_ff @(posedge clk_pair) begin
+    for (int row = 0; row < 5; row++) begin
+      if (pair_first) begin
+        window[row][0] <= '0;
+        window[row][1] <= '0;
+        for (int column = 2; column < 6; column++) begin
+          window[row][column] <= head_rows[row][16 * (column - 2) +: 16];
+        end
+      end else begin
+        for (int column = 0; column < 4; column++) begin
+          window[row][column] <= window[row][column + 2];
+        end
+        if (!half) begin
+          window[row][4] <= head_rows[row][47:32];
+          window[row][5] <= head_rows[row][63:48];
+        end else if (border) begin
+          window[row][4] <= '0;
+          window[row][5] <= '0;
         end else begin
-          for (int column = 0; column < 4; column++) begin
-            window[row][column] <= window[row][column + 2];
-          end
-          if (!half) begin
-            window[row][4] <= head_rows[row][47:32];
-            window[row][5] <= head_rows[row][63:48];
-          end else if (border) begin
-            window[row][4] <= '0;
-            window[row][5] <= '0;
-          end else begin
-            window[row][4] <= head_rows[row][15:0];
-            window[row][5] <= head_rows[row][31:16];
-          end
+          window[row][4] <= head_rows[row][15:0];
+          window[row][5] <= head_rows[row][31:16];
         end
       end
     end
