@@ -4,9 +4,7 @@ module dnp_bilateral #(
 ) (
   input  logic         clk,
   input  logic         rst,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         issue,
   input  logic [9:0]   issue_row,
   input  logic [9:0]   issue_col,
@@ -88,6 +86,7 @@ module dnp_bilateral #(
   localparam int SIDE_DELAY = N_READY - D_READY - 1;
   localparam int N4_DELAY = RESULT - N_READY - 2;
   localparam int IDLE_COUNT = OFF_FILT_OUT + 2;
+  localparam int LINE_DELAY = (D_DELAY > SIDE_DELAY) ? D_DELAY : SIDE_DELAY;
 
   typedef struct packed {
     logic       active;
@@ -167,6 +166,15 @@ module dnp_bilateral #(
   logic [2:0]          ring_read;
   logic [5:0]          quiet;
 
+  logic                clk_config;
+  logic                line_load [0:LINE_DELAY];
+  logic                clk_line [0:LINE_DELAY];
+  logic                clk_operand;
+  logic                clk_scale1;
+  logic                clk_scale2;
+  logic                output_load;
+  logic                clk_output;
+
   function automatic logic [36:0] majority37(input logic [36:0] a, input logic [36:0] b, input logic [36:0] c);
     return (a & b) | (a & c) | (b & c);
   endfunction
@@ -222,10 +230,24 @@ module dnp_bilateral #(
     end
   end
 
+  // CONFIGURATION COPIES
+  // The copies reload only while the filter is idle. Configuration writes
+  // wait for an idle datapath and come while this clock is stopped, so the
+  // copies take the new values in the warm-up cycles before a frame's first
+  // issue.
+  dnp_clock_gate #(
+    .DRIVE (gate_drive(6 * 8 + 6 * 10 + 4 * TAPS))
+  ) u_cg_config (
+    .clk         (clk),
+    .enable      (idle | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_config)
+  );
+
   // SPATIAL WEIGHTS
   // The weights and 3 ws are copied into local registers, so the kernel
   // product stage starts from flops and not from the configuration block.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_config) begin
     for (int class_index = 0; class_index < 6; class_index++) begin
       spatial_q[class_index] <= cfg_ws[8 * class_index +: 8];
       spatial3_q[class_index] <= 10'(cfg_ws[8 * class_index +: 8]) + {1'b0, cfg_ws[8 * class_index +: 8], 1'b0};
@@ -246,9 +268,13 @@ module dnp_bilateral #(
   end
 
   // TAPS
+  // The tap stages and the sum trees stay on the unit clock, because the
+  // parts of a pair keep them busy in every cycle of a row at 9 taps and in
+  // four of five at 13.
   for (genvar slot = 0; slot < TAPS; slot++) begin : g_tap
     dnp_bilateral_tap u_tap (
       .clk             (clk),
+      .clk_config      (clk_config),
       .tap_depth       (tap_q[slot]),
       .centre_depth    (centre_q),
       .range_shift     (cfg_range_shift),
@@ -394,13 +420,48 @@ module dnp_bilateral #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    request_valid[0] <= weight_pixel.valid;
-    request_value[0] <= weight_pixel.value;
-    for (int stage = 1; stage <= D_DELAY; stage++) begin
-      request_valid[stage] <= request_valid[stage - 1];
-      request_value[stage] <= request_value[stage - 1];
+  // A stage of the request line and the same stage of the exponent line take
+  // the same pixel, so they share a gate. The exponent line is at most one
+  // stage longer, so request_exists gives the flag of every stage before.
+  if (SIDE_DELAY > D_DELAY + 1) begin : g_line_check
+    $error("dnp_bilateral: exponent line too long for the request flags");
+  end
+
+  assign line_load[0] = weight_pixel.exists;
+
+  for (genvar stage = 1; stage <= LINE_DELAY; stage++) begin : g_line_load
+    assign line_load[stage] = request_exists[stage - 1];
+  end
+
+  for (genvar stage = 0; stage <= LINE_DELAY; stage++) begin : g_line
+    dnp_clock_gate #(
+      .DRIVE (gate_drive((stage <= D_DELAY ? 22 : 0) + (stage <= SIDE_DELAY ? 5 : 0)))
+    ) u_cg_line (
+      .clk         (clk),
+      .enable      (line_load[stage] | rst),
+      .scan_enable (scan_en),
+      .gated_clock (clk_line[stage])
+    );
+  end
+
+  for (genvar stage = 0; stage <= D_DELAY; stage++) begin : g_request
+    logic        valid_q;
+    logic [20:0] value_q;
+
+    if (stage == 0) begin : g_first
+      always_ff @(posedge clk_line[0]) begin
+        valid_q <= weight_pixel.valid;
+        value_q <= weight_pixel.value;
+      end
+    end else begin : g_next
+      always_ff @(posedge clk_line[stage]) begin
+        valid_q <= request_valid[stage - 1];
+        value_q <= request_value[stage - 1];
+      end
     end
+
+    assign request_valid[stage] = valid_q;
+    assign request_value[stage] = value_q;
   end
 
   always_ff @(posedge clk) begin
@@ -431,11 +492,20 @@ module dnp_bilateral #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    side_exponent[0] <= exponent;
-    for (int stage = 1; stage <= SIDE_DELAY; stage++) begin
-      side_exponent[stage] <= side_exponent[stage - 1];
+  for (genvar stage = 0; stage <= SIDE_DELAY; stage++) begin : g_side
+    logic [4:0] exponent_q;
+
+    if (stage == 0) begin : g_first
+      always_ff @(posedge clk_line[0]) begin
+        exponent_q <= exponent;
+      end
+    end else begin : g_next
+      always_ff @(posedge clk_line[stage]) begin
+        exponent_q <= side_exponent[stage - 1];
+      end
     end
+
+    assign side_exponent[stage] = exponent_q;
   end
 
   assign side_exists = side_flags[SIDE_DELAY][1];
@@ -457,11 +527,36 @@ module dnp_bilateral #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    n4_value[0] <= n4_next;
-    for (int stage = 1; stage <= N4_DELAY; stage++) begin
-      n4_value[stage] <= n4_value[stage - 1];
+  // Each stage is gated by the exists flag of the pixel that it takes.
+  for (genvar stage = 0; stage <= N4_DELAY; stage++) begin : g_n4
+    logic        load;
+    logic        clk_n4;
+    logic [20:0] value_q;
+
+    if (stage == 0) begin : g_first
+      assign load = side_exists;
+
+      always_ff @(posedge clk_n4) begin
+        value_q <= n4_next;
+      end
+    end else begin : g_next
+      assign load = n4_flags[stage - 1][1];
+
+      always_ff @(posedge clk_n4) begin
+        value_q <= n4_value[stage - 1];
+      end
     end
+
+    dnp_clock_gate #(
+      .DRIVE (gate_drive(21))
+    ) u_cg_n4 (
+      .clk         (clk),
+      .enable      (load | rst),
+      .scan_enable (scan_en),
+      .gated_clock (clk_n4)
+    );
+
+    assign n4_value[stage] = value_q;
   end
 
   always_ff @(posedge clk) begin
@@ -474,7 +569,16 @@ module dnp_bilateral #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  dnp_clock_gate #(
+    .DRIVE (gate_drive(21 + 23))
+  ) u_cg_operand (
+    .clk         (clk),
+    .enable      (n4_flags[N4_DELAY][1] | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_operand)
+  );
+
+  always_ff @(posedge clk_operand) begin
     operand_n4 <= n4_value[N4_DELAY];
     operand_n4x3 <= 23'(n4_value[N4_DELAY]) + {1'b0, n4_value[N4_DELAY], 1'b0};
   end
@@ -502,7 +606,16 @@ module dnp_bilateral #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  dnp_clock_gate #(
+    .DRIVE (gate_drive(33 + 24 + 28 + 23))
+  ) u_cg_scale1 (
+    .clk         (clk),
+    .enable      (operand_exists | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_scale1)
+  );
+
+  always_ff @(posedge clk_scale1) begin
     scale_a_q <= scale_level2[0][32:0];
     scale_b_q <= scale_level2[1][27:4];
     scale_c_q <= scale_level2[2][36:9];
@@ -520,7 +633,16 @@ module dnp_bilateral #(
     scale_level4[2] = scale_level3[3];
   end
 
-  always_ff @(posedge clk) begin
+  dnp_clock_gate #(
+    .DRIVE (gate_drive(37 + 31))
+  ) u_cg_scale2 (
+    .clk         (clk),
+    .enable      (scale1_flags[1] | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_scale2)
+  );
+
+  always_ff @(posedge clk_scale2) begin
     scale_sum_q <= scale_level4[0] ^ scale_level4[1] ^ scale_level4[2];
     scale_carry_q <= 31'(majority37(scale_level4[0], scale_level4[1], scale_level4[2]) >> 5);
   end
@@ -541,10 +663,27 @@ module dnp_bilateral #(
   assign clamped = quotient[16] ? 16'hffff : (quotient[15:0] == 16'd0) ? 16'd1 : quotient[15:0];
 
   // PAIR POSITIONS
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      pair_ring[ring_write] <= {issue_row, issue_col[9:1]};
+  for (genvar entry = 0; entry < 8; entry++) begin : g_ring
+    logic        load;
+    logic        clk_ring;
+    logic [18:0] position_q;
+
+    assign load = issue && ring_write == 3'(entry);
+
+    dnp_clock_gate #(
+      .DRIVE (gate_drive(19))
+    ) u_cg_ring (
+      .clk         (clk),
+      .enable      (load | rst),
+      .scan_enable (scan_en),
+      .gated_clock (clk_ring)
+    );
+
+    always_ff @(posedge clk_ring) begin
+      position_q <= {issue_row, issue_col[9:1]};
     end
+
+    assign pair_ring[entry] = position_q;
   end
 
   always_ff @(posedge clk) begin
@@ -567,9 +706,21 @@ module dnp_bilateral #(
     end
   end
 
-  // The output fields are loaded every cycle and cleared whenever no pixel
-  // leaves, so they need no reset of their own.
-  always_ff @(posedge clk) begin
+  // The output fields are cleared whenever no pixel leaves, so they need no
+  // reset of their own. The gate opens once more after the last pixel to
+  // clear them, and they then hold zero as before.
+  assign output_load = scale2_flags[1] || filt_valid;
+
+  dnp_clock_gate #(
+    .DRIVE (gate_drive(16 + 10 + 10))
+  ) u_cg_output (
+    .clk         (clk),
+    .enable      (output_load | rst),
+    .scan_enable (scan_en),
+    .gated_clock (clk_output)
+  );
+
+  always_ff @(posedge clk_output) begin
     if (scale2_flags[1]) begin
       filt_depth <= scale2_flags[0] ? clamped : 16'd0;
       filt_row <= pair_ring[ring_read][18:9];

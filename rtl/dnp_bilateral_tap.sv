@@ -1,6 +1,7 @@
 // One tap of the bilateral filter, from depth difference to weighted depth.
 module dnp_bilateral_tap (
   input  logic         clk,
+  input  logic         clk_config,        // gated clock of the configuration copies
   input  logic [15:0]  tap_depth,
   input  logic [15:0]  centre_depth,
   input  logic [3:0]   range_shift,
@@ -63,7 +64,7 @@ module dnp_bilateral_tap (
   // RANGE INDEX
   // Each tap keeps its own copy of the shift, so that the four select lines
   // of the shifter start from a nearby flop with a small fan-out.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_config) begin
     shift_q <= range_shift;
   end
 
