@@ -48,6 +48,7 @@ module dnp_downsample
 
   dnp_sram_256x64 u_lvl0_row (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (level0_ce),
     .we    (level0_we),
     .addr  (level0_addr),
@@ -259,6 +260,7 @@ module dnp_downsample
 
   dnp_sram_128x64 u_lvl1_row (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (level1_ce),
     .we    (level1_we),
     .addr  (level1_addr),
@@ -461,6 +463,7 @@ module dnp_downsample
 
   dnp_sram_256x32 u_lvl2_row (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (level2_ce),
     .we    (level2_we),
     .addr  (level2_addr),

@@ -132,8 +132,11 @@ module dnp_recip_rsqrt (
   assign seed_ce = seed_we | stage_valid[2];
   assign seed_port_addr = seed_we ? seed_addr : s2_seed_index;
 
-  dnp_sram_256x32 u_seed (
+  dnp_sram_256x32 #(
+    .GATED_OUTPUT (1'b0)
+  ) u_seed (
     .clk   (clk),
+    .scan_en (1'b0),
     .ce    (seed_ce),
     .we    (seed_we),
     .addr  (seed_port_addr),

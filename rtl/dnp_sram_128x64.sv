@@ -1,6 +1,9 @@
 // 128-word by 64-bit SRAM with a registered read port.
-module dnp_sram_128x64 (
+module dnp_sram_128x64 #(
+  parameter bit GATED_OUTPUT = 1'b1        // output register on a clock gate of its own
+) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [6:0]  addr,
@@ -27,9 +30,28 @@ module dnp_sram_128x64 (
     read_q <= ce & ~we;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_q) begin
+  // The output register sits on a gate of its own, opened by read_q, except where the memory is
+  // read in nearly every cycle.
+  if (GATED_OUTPUT) begin : g_rdata_gate
+    logic clk_rdata;
+
+    dnp_clock_gate #(
+      .DRIVE (dnp_pkg::gate_drive($bits(rdata)))
+    ) u_cg_rdata (
+      .clk         (clk),
+      .enable      (read_q),
+      .scan_enable (scan_en),
+      .gated_clock (clk_rdata)
+    );
+
+    always_ff @(posedge clk_rdata) begin
       rdata <= macro_rdata;
+    end
+  end else begin : g_rdata_free
+    always_ff @(posedge clk) begin
+      if (read_q) begin
+        rdata <= macro_rdata;
+      end
     end
   end
 

@@ -117,6 +117,7 @@ module dnp_tiles
 
   dnp_sram_256x128 u_tile0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (tile_ce[0]),
     .we    (write_hit[0]),
     .addr  (tile_addr[0]),
@@ -126,6 +127,7 @@ module dnp_tiles
 
   dnp_sram_256x128 u_tile1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (tile_ce[1]),
     .we    (write_hit[1]),
     .addr  (tile_addr[1]),
@@ -135,6 +137,7 @@ module dnp_tiles
 
   dnp_sram_256x128 u_tile2 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (tile_ce[2]),
     .we    (write_hit[2]),
     .addr  (tile_addr[2]),

@@ -249,6 +249,7 @@ module dnp_window #(
   // ROW MEMORIES
   dnp_sram_256x64 u_row0 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (row_ce[0]),
     .we    (row_we[0]),
     .addr  (row_addr),
@@ -258,6 +259,7 @@ module dnp_window #(
 
   dnp_sram_256x64 u_row1 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (row_ce[1]),
     .we    (row_we[1]),
     .addr  (row_addr),
@@ -267,6 +269,7 @@ module dnp_window #(
 
   dnp_sram_256x64 u_row2 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (row_ce[2]),
     .we    (row_we[2]),
     .addr  (row_addr),
@@ -276,6 +279,7 @@ module dnp_window #(
 
   dnp_sram_256x64 u_row3 (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (row_ce[3]),
     .we    (row_we[3]),
     .addr  (row_addr),
