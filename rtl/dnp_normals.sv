@@ -6,9 +6,7 @@ module dnp_normals
 ) (
   input  logic         clk,
   input  logic         rst,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         nin_valid,
   input  logic [1:0]   nin_level,
   input  logic [9:0]   nin_col,
@@ -388,16 +386,55 @@ module dnp_normals
     logic [15:0] depth;
   } entry_t;
 
-  // ENTRY DELAY LINE
-  // Every delay stage stores the complement of the one before it. The flops
-  // have only an inverted output, which then drives the next stage directly
-  // without an inverter. The *_pipe arrays hold the stored values and the
-  // *_at arrays the true ones.
-  logic   [STAGE_PAIR-1:1] stage_valid;
-  entry_t              entry_pipe [1:STAGE_PAIR-1];
-  entry_t              entry_at [1:STAGE_PAIR-1];
-  logic   [15:0]       up_depth_pipe [1:STAGE_VERTEX];
-  logic   [15:0]       up_depth_at [1:STAGE_VERTEX];
+  // STAGE CLOCKS
+  // Registers of stage k load only when the item that they take is valid
+  // (stage_load[k]) and hold otherwise. The gates are also open during rst,
+  // which clears the output word as the free clock did.
+
+  // flops of each stage bank, for the gate drive
+  function automatic int stage_flops(input int k);
+    int total;
+    total = 0;
+    if (k < STAGE_PAIR) total += $bits(entry_t);
+    if (k <= STAGE_VERTEX) total += 16;
+    if (k >= STAGE_VERTEX && k < STAGE_PAIR) total += 2 * 18;
+    if (k >= STAGE_REDUCED && k < STAGE_RESULT) total += 3 * 16;
+    if (k > STAGE_RESULT && k < STAGE_PAIR) total += 4;
+    case (k)
+      STAGE_OFFSET: total += 2 * $bits(digits_t);
+      STAGE_OFFSET + 1: total += 2 * PROJECT_BITS1;
+      STAGE_OFFSET + 2: total += 2 * PROJECT_BITS2;
+      STAGE_OFFSET + 3: total += 2 * PROJECT_BITS3;
+      STAGE_PROJECT: total += 24 + 37;
+      STAGE_ANGLE: total += 3 * 24 + 2 * $bits(digits_t);
+      STAGE_ANGLE + 1: total += 4 * VERTEX_BITS1;
+      STAGE_ANGLE + 2: total += 4 * VERTEX_BITS2;
+      STAGE_VERTEX: total += 2 * 18;
+      STAGE_EDGES: total += 3 * 16 + 3 * $bits(digits_t);
+      STAGE_EDGES + 1: total += 3 * CROSS_BITS1;
+      STAGE_EDGES + 2: total += 3 * CROSS_BITS2;
+      STAGE_EDGES + 3: total += 3 * CROSS_BITS3;
+      STAGE_NORMAL: total += 3 * 32;
+      STAGE_LARGEST: total += 31 + 3 * 32;
+      STAGE_SHIFT: total += 3 * 5 + 3 * 32;
+      STAGE_REDUCED + 1: total += SQUARE_BITS1;
+      STAGE_REDUCED + 2: total += SQUARE_BITS2;
+      STAGE_REDUCED + 3: total += SQUARE_BITS3;
+      STAGE_REDUCED + 4: total += SQUARE_BITS4;
+      STAGE_REQUEST: total += 32;
+      STAGE_RESULT: total += 3 * $bits(digits_t);
+      STAGE_RESULT + 1: total += 3 * SCALE_BITS1;
+      STAGE_RESULT + 2: total += 3 * SCALE_BITS2;
+      STAGE_RESULT + 3: total += 3 * 30;
+      STAGE_PAIR: total += 122 + 2;
+      default: ;
+    endcase
+    return total;
+  endfunction
+
+  logic [STAGE_PAIR-1:1] stage_valid;
+  logic [STAGE_PAIR:1]   stage_load;
+  logic [STAGE_PAIR:1]   clk_stage;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -407,13 +444,42 @@ module dnp_normals
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign stage_load = {stage_valid, nin_valid};
+
+  for (genvar k = 1; k <= STAGE_PAIR; k++) begin : g_stage
+    dnp_clock_gate #(
+      .DRIVE (gate_drive(stage_flops(k)))
+    ) u_cg_stage (
+      .clk         (clk),
+      .enable      (stage_load[k] | rst),
+      .scan_enable (scan_en),
+      .gated_clock (clk_stage[k])
+    );
+  end
+
+  // ENTRY DELAY LINE
+  // Every delay stage stores the complement of the one before it. The flops
+  // have only an inverted output, which then drives the next stage directly
+  // without an inverter. The *_pipe arrays hold the stored values and the
+  // *_at arrays the true ones.
+  entry_t              entry_pipe [1:STAGE_PAIR-1];
+  entry_t              entry_at [1:STAGE_PAIR-1];
+  logic   [15:0]       up_depth_pipe [1:STAGE_VERTEX];
+  logic   [15:0]       up_depth_at [1:STAGE_VERTEX];
+
+  always_ff @(posedge clk_stage[1]) begin
     entry_pipe[1] <= ~{nin_level, nin_col, nin_row, nin_depth};
     up_depth_pipe[1] <= ~nin_up_depth;
-    for (int k = 2; k < STAGE_PAIR; k++) begin
+  end
+
+  for (genvar k = 2; k < STAGE_PAIR; k++) begin : g_entry
+    always_ff @(posedge clk_stage[k]) begin
       entry_pipe[k] <= ~entry_pipe[k-1];
     end
-    for (int k = 2; k <= STAGE_VERTEX; k++) begin
+  end
+
+  for (genvar k = 2; k <= STAGE_VERTEX; k++) begin : g_up_depth
+    always_ff @(posedge clk_stage[k]) begin
       up_depth_pipe[k] <= ~up_depth_pipe[k-1];
     end
   end
@@ -459,7 +525,7 @@ module dnp_normals
   assign offset_u = signed'({1'b0, col_scaled}) - signed'({2'b0, cfg_cx});
   assign offset_v = signed'({1'b0, row_scaled}) - signed'({2'b0, cfg_cy});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage[STAGE_OFFSET]) begin
     offset_u_digits <= booth_encode(ROW_BITS'(offset_u), 18);
     offset_v_digits <= booth_encode(ROW_BITS'(offset_v), 18);
   end
@@ -478,10 +544,20 @@ module dnp_normals
     project_rows[1][9][16] = offset_v_digits[8][2];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage[STAGE_OFFSET + 1]) begin
     for (int p = 0; p < 2; p++) begin
       project_stage1[p] <= PROJECT_BITS1'(pack(compress_twice(project_rows[p], PROJECT_ROWS, PROJECT_WIDTH), PROJECT_SHAPE1));
+    end
+  end
+
+  always_ff @(posedge clk_stage[STAGE_OFFSET + 2]) begin
+    for (int p = 0; p < 2; p++) begin
       project_stage2[p] <= PROJECT_BITS2'(pack(compress_twice(unpack(packed_t'(project_stage1[p]), PROJECT_SHAPE1), rows_after(PROJECT_ROWS, 2), PROJECT_WIDTH), PROJECT_SHAPE2));
+    end
+  end
+
+  always_ff @(posedge clk_stage[STAGE_OFFSET + 3]) begin
+    for (int p = 0; p < 2; p++) begin
       project_stage3[p] <= PROJECT_BITS3'(pack(compress(unpack(packed_t'(project_stage2[p]), PROJECT_SHAPE2), rows_after(PROJECT_ROWS, 4), PROJECT_WIDTH), PROJECT_SHAPE3));
     end
   end
@@ -513,7 +589,7 @@ module dnp_normals
   assign project_u = 41'(project_sum[0][0] + project_sum[0][1]);
   assign project_v = 41'(project_sum[1][0] + project_sum[1][1]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage[STAGE_PROJECT]) begin
     angle_u_early <= angle_clamp(30'(project_u >>> 12));
     project_v_high <= project_v[40:4];
   end
@@ -529,7 +605,7 @@ module dnp_normals
 
   assign project_up_high = 38'(project_v_high) - signed'({8'd0, up_step});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage[STAGE_ANGLE]) begin
     angle_u <= angle_u_early;
     angle_v <= angle_clamp(30'(project_v_high >>> 8));
     angle_up <= angle_clamp(30'(project_up_high >>> 8));
@@ -545,7 +621,7 @@ module dnp_normals
   rows_t                     vertex_sum [4];
   logic signed [39:0]        vertex_product [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage[STAGE_ANGLE]) begin
     depth_digits <= booth_encode(ROW_BITS'(entry_at[STAGE_ANGLE-1].depth), 17);
     up_depth_digits <= booth_encode(ROW_BITS'(up_depth_at[STAGE_ANGLE-1]), 17);
   end
@@ -557,9 +633,14 @@ module dnp_normals
     vertex_rows[3] = booth_rows('0, 0, ROW_BITS'(angle_up), 24, up_depth_digits, 9, 1'b0, VERTEX_WIDTH);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage[STAGE_ANGLE + 1]) begin
     for (int p = 0; p < 4; p++) begin
       vertex_stage1[p] <= VERTEX_BITS1'(pack(compress_twice(vertex_rows[p], VERTEX_ROWS, VERTEX_WIDTH), VERTEX_SHAPE1));
+    end
+  end
+
+  always_ff @(posedge clk_stage[STAGE_ANGLE + 2]) begin
+    for (int p = 0; p < 4; p++) begin
       vertex_stage2[p] <= VERTEX_BITS2'(pack(compress_twice(unpack(packed_t'(vertex_stage1[p]), VERTEX_SHAPE1), rows_after(VERTEX_ROWS, 2), VERTEX_WIDTH), VERTEX_SHAPE2));
     end
   end
@@ -586,12 +667,15 @@ module dnp_normals
   logic signed [17:0] up_x;
   logic signed [17:0] up_y;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage[STAGE_VERTEX]) begin
     vertex_x[STAGE_VERTEX] <= coordinate_clamp(vertex_product[0][39:16]);
     vertex_y[STAGE_VERTEX] <= coordinate_clamp(vertex_product[1][39:16]);
     up_x <= coordinate_clamp(vertex_product[2][39:16]);
     up_y <= coordinate_clamp(vertex_product[3][39:16]);
-    for (int k = STAGE_VERTEX + 1; k < STAGE_PAIR; k++) begin
+  end
+
+  for (genvar k = STAGE_VERTEX + 1; k < STAGE_PAIR; k++) begin : g_vertex
+    always_ff @(posedge clk_stage[k]) begin
       vertex_x[k] <= ~vertex_x[k-1];
       vertex_y[k] <= ~vertex_y[k-1];
     end
@@ -608,21 +692,37 @@ module dnp_normals
   // The previous entry of the same level is the left neighbour. Two entries
   // of one level can be one cycle apart, so the held vertex is written in the
   // cycle that the entry reads it and the next entry sees the new value.
+  localparam int LEFT_FLOPS = 18 + 18 + 16;
+
   entry_t             here;
   logic [1:0]         side;
   logic signed [17:0] left_x [3];
   logic signed [17:0] left_y [3];
   logic        [15:0] left_z [3];
   logic        [2:0]  left_valid;
+  logic        [2:0]  left_load;
+  logic        [2:0]  clk_left;
 
   assign here = entry_at[STAGE_VERTEX];
   assign side = (here.level == 2'd3) ? 2'd2 : here.level;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[STAGE_VERTEX]) begin
-      left_x[side] <= vertex_x[STAGE_VERTEX];
-      left_y[side] <= vertex_y[STAGE_VERTEX];
-      left_z[side] <= here.depth;
+  // Each level holds its own vertex, so each has its own gate
+  for (genvar s = 0; s < 3; s++) begin : g_left
+    assign left_load[s] = stage_valid[STAGE_VERTEX] && side == 2'(s);
+
+    dnp_clock_gate #(
+      .DRIVE (gate_drive(LEFT_FLOPS))
+    ) u_cg_left (
+      .clk         (clk),
+      .enable      (left_load[s] | rst),
+      .scan_enable (scan_en),
+      .gated_clock (clk_left[s])
+    );
+
+    always_ff @(posedge clk_left[s]) begin
+      left_x[s] <= vertex_x[STAGE_VERTEX];
+      left_y[s] <= vertex_y[STAGE_VERTEX];
+      left_z[s] <= here.depth;
     end
   end
 
@@ -649,7 +749,7 @@ module dnp_normals
 
   assign normal_ok = here.col != 10'd0 && here.row != 10'd0 && here.depth != 16'd0 && up_depth_at[STAGE_VERTEX] != 16'd0 && left_valid[side];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage[STAGE_EDGES]) begin
     edge_a[0] <= difference_clamp(19'(vertex_x[STAGE_VERTEX]) - 19'(left_x[side]));
     edge_a[1] <= difference_clamp(19'(vertex_y[STAGE_VERTEX]) - 19'(left_y[side]));
     edge_a[2] <= difference_clamp(signed'({3'd0, here.depth}) - signed'({3'd0, left_z[side]}));
@@ -681,10 +781,20 @@ module dnp_normals
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage[STAGE_EDGES + 1]) begin
     for (int c = 0; c < 3; c++) begin
       cross_stage1[c] <= CROSS_BITS1'(pack(compress_twice(cross_rows[c], CROSS_ROWS, CROSS_WIDTH), CROSS_SHAPE1));
+    end
+  end
+
+  always_ff @(posedge clk_stage[STAGE_EDGES + 2]) begin
+    for (int c = 0; c < 3; c++) begin
       cross_stage2[c] <= CROSS_BITS2'(pack(compress_twice(unpack(packed_t'(cross_stage1[c]), CROSS_SHAPE1), rows_after(CROSS_ROWS, 2), CROSS_WIDTH), CROSS_SHAPE2));
+    end
+  end
+
+  always_ff @(posedge clk_stage[STAGE_EDGES + 3]) begin
+    for (int c = 0; c < 3; c++) begin
       cross_stage3[c] <= CROSS_BITS3'(pack(compress_twice(unpack(packed_t'(cross_stage2[c]), CROSS_SHAPE2), rows_after(CROSS_ROWS, 4), CROSS_WIDTH), CROSS_SHAPE3));
     end
   end
@@ -695,7 +805,7 @@ module dnp_normals
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage[STAGE_NORMAL]) begin
     for (int c = 0; c < 3; c++) begin
       normal_n[c] <= 32'(cross_sum[c][0] + cross_sum[c][1]);
     end
@@ -714,7 +824,7 @@ module dnp_normals
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage[STAGE_LARGEST]) begin
     largest <= magnitude_or;
     for (int c = 0; c < 3; c++) begin
       normal_held[c] <= ~normal_n[c];     // stored complemented
@@ -736,7 +846,7 @@ module dnp_normals
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage[STAGE_SHIFT]) begin
     for (int c = 0; c < 3; c++) begin
       reduce_shift[c] <= (top_bit > 5'd14) ? top_bit - 5'd14 : 5'd0;
     end
@@ -745,11 +855,14 @@ module dnp_normals
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage[STAGE_REDUCED]) begin
     for (int c = 0; c < 3; c++) begin
       reduced[STAGE_REDUCED][c] <= 16'(normal_shift_held[c] >>> reduce_shift[c]);
     end
-    for (int k = STAGE_REDUCED + 1; k < STAGE_RESULT; k++) begin
+  end
+
+  for (genvar k = STAGE_REDUCED + 1; k < STAGE_RESULT; k++) begin : g_reduced
+    always_ff @(posedge clk_stage[k]) begin
       for (int c = 0; c < 3; c++) begin
         reduced[k][c] <= ~reduced[k-1][c];
       end
@@ -764,7 +877,7 @@ module dnp_normals
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage[STAGE_RESULT]) begin
     for (int c = 0; c < 3; c++) begin
       reduced_digits[c] <= booth_encode(ROW_BITS'(reduced_at[STAGE_RESULT-1][c]), 16);
     end
@@ -799,10 +912,19 @@ module dnp_normals
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage[STAGE_REDUCED + 1]) begin
     square_stage1 <= SQUARE_BITS1'(pack(compress_twice(square_rows, SQUARE_ROWS, SQUARE_WIDTH), SQUARE_SHAPE1));
+  end
+
+  always_ff @(posedge clk_stage[STAGE_REDUCED + 2]) begin
     square_stage2 <= SQUARE_BITS2'(pack(compress_twice(unpack(packed_t'(square_stage1), SQUARE_SHAPE1), rows_after(SQUARE_ROWS, 2), SQUARE_WIDTH), SQUARE_SHAPE2));
+  end
+
+  always_ff @(posedge clk_stage[STAGE_REDUCED + 3]) begin
     square_stage3 <= SQUARE_BITS3'(pack(compress_twice(unpack(packed_t'(square_stage2), SQUARE_SHAPE2), rows_after(SQUARE_ROWS, 4), SQUARE_WIDTH), SQUARE_SHAPE3));
+  end
+
+  always_ff @(posedge clk_stage[STAGE_REDUCED + 4]) begin
     square_stage4 <= SQUARE_BITS4'(pack(compress(unpack(packed_t'(square_stage3), SQUARE_SHAPE3), rows_after(SQUARE_ROWS, 6), SQUARE_WIDTH), SQUARE_SHAPE4));
   end
 
@@ -826,7 +948,7 @@ module dnp_normals
 
   assign request_valid = stage_valid[STAGE_REQUEST-1] & normal_live[STAGE_REQUEST-1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage[STAGE_REQUEST]) begin
     request_x <= 32'(square_sum[0] + square_sum[1]);
   end
 
@@ -857,13 +979,22 @@ module dnp_normals
     end
   end
 
-  always_ff @(posedge clk) begin
+  // res_y and res_e belong to the item at STAGE_RESULT, a fixed latency after its request
+  always_ff @(posedge clk_stage[STAGE_RESULT + 1]) begin
     for (int c = 0; c < 3; c++) begin
       scale_stage1[c] <= SCALE_BITS1'(pack(compress_twice(scale_rows[c], SCALE_ROWS, SCALE_WIDTH), SCALE_SHAPE1));
-      scale_stage2[c] <= SCALE_BITS2'(pack(compress_twice(unpack(packed_t'(scale_stage1[c]), SCALE_SHAPE1), rows_after(SCALE_ROWS, 2), SCALE_WIDTH), SCALE_SHAPE2));
     end
     scale_k[STAGE_RESULT+1] <= res_e[4:1];
-    for (int k = STAGE_RESULT + 2; k < STAGE_PAIR; k++) begin
+  end
+
+  always_ff @(posedge clk_stage[STAGE_RESULT + 2]) begin
+    for (int c = 0; c < 3; c++) begin
+      scale_stage2[c] <= SCALE_BITS2'(pack(compress_twice(unpack(packed_t'(scale_stage1[c]), SCALE_SHAPE1), rows_after(SCALE_ROWS, 2), SCALE_WIDTH), SCALE_SHAPE2));
+    end
+  end
+
+  for (genvar k = STAGE_RESULT + 2; k < STAGE_PAIR; k++) begin : g_scale_k
+    always_ff @(posedge clk_stage[k]) begin
       scale_k[k] <= scale_k[k-1];
     end
   end
@@ -874,7 +1005,7 @@ module dnp_normals
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage[STAGE_RESULT + 3]) begin
     for (int c = 0; c < 3; c++) begin
       scale_product[c] <= 30'((scale_sum[c][0] + scale_sum[c][1]) >> 2);
     end
@@ -911,7 +1042,8 @@ module dnp_normals
     end
   end
 
-  always_ff @(posedge clk) begin
+  // pair_data keeps the last word between pairs, and the tile writer reads it only with pair_valid
+  always_ff @(posedge clk_stage[STAGE_PAIR]) begin
     word_q <= word;
     pair_level <= stage_valid[STAGE_PAIR-1] ? last.level : 2'd0;
   end
