@@ -391,9 +391,13 @@ and two gated edges then apply the synchronous resets, which is four
 The plain synchronizer into ``clk_in`` needs at least two ``clk_in`` edges
 while the input is stable plus one for metastability, which is three cycles.
 ``rst_in_n`` needs three ``clk_in`` cycles for its own synchronizer and three
-``clk_core`` cycles for the crossing. We specify 16 ``clk_core`` and 8
-``clk_in`` cycles, whichever is longer, for both resets, which is twice the
-longest of these needs.
+``clk_core`` cycles for the crossing. A bank gate adds no cycle to this. Its
+enable is ORed with the synchronizer's output, and its latch is transparent
+while its root-gated clock is low, so it is open before the first root-gated
+edge and the bank takes the same two gated edges as the rest of its unit. The
+configuration banks below the free clock take the free edges. We specify 16
+``clk_core`` and 8 ``clk_in`` cycles, whichever is longer, for both resets,
+which is twice the longest of these needs.
 
 ASAP7 has no scan flop with an asynchronous reset, so only the reset
 synchronizers and the two port handshake registers (``s_axis_tready``,
@@ -418,6 +422,117 @@ A frame that is open at the ingress keeps every frame enable on, so a frame
 whose first rows were written before the previous frame's last pair keeps its
 clocks through a pause in its input.
 While ``rst_core_n`` is asserted every enable is forced on.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 gated clocks only at the five root gates, so inside a frame every
+register of a gated unit was clocked in every cycle, loaded or not. On the
+release 1.1 layouts at TT with gate-level activity the standard cells drew
+54.15 mW at full load at 9 taps (62.10 mW at 13), of which the flops took
+29.5 mW (33.1 mW) and the clock tree 10.8 mW (11.8 mW). A pair issues once in
+six cycles at 9 taps and once in five at 13, so most pipeline stages behind
+the filter's taps hold a valid item in well under half of their cycles. From
+release 1.2 the clocks of register banks that hold their value are gated, in
+both grades, with every output and every cycle count unchanged. The power
+report is the reason for this change after freeze. The run record of power by
+register bank gives the figures and each bank's estimated saving.
+
+A bank gets a gate of its own when it has a load condition, at least 8 flops
+and a busy fraction well under one. Each gate is an explicit instance of
+``dnp_clock_gate`` inside its unit, below the unit's root gate, so there are
+two levels of gating. Synthesis infers none, because the kit's dont-use list
+bars ICG cells and the grade may only tighten it. The gate's enable is the
+bank's existing load condition, ORed with the unit's synchronous reset, and a
+load is never moved by a cycle. The wrapper takes its drive from the bank's
+size (``gate_drive`` in the package): ICGx2 up to 8 flops, ICGx3 up to 12 and
+ICGx4 above, where the clock tree stage puts a buffer below the gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates (9 / 13 taps)
+     - flops gated (9 / 13 taps)
+     - banks and enables
+   * - ``u_normals``
+     - 48 / 46
+     - 8,199 of 8,273 / 8,091 of 8,163
+     - one gate a pipeline stage, enabled by the valid bit of the item that
+       the stage takes (busy 0.44 / 0.53), and one a level for the held left
+       vertex, enabled by its write
+   * - ``u_window``
+     - 10 / 10
+     - 1,623 of 1,767
+     - window registers on the issue, head and spare rows on their push and
+       pop, row write and fill registers on their valid bits, and the read
+       registers of the four row SRAMs on ``read_q``
+   * - ``u_filter``
+     - 25 / 27
+     - 812 of 4,745 / 871 of 6,571
+     - the normalization stages and the numerator delay line on their valid
+       bits, the pair-position ring on its write, and the configuration
+       copies while the filter is idle
+   * - ``u_down``
+     - 35 / 34
+     - 1,433 of 1,526 / 1,381 of 1,473
+     - every stage of both depth means, the row words, lanes and queues on
+       their writes, and the read registers of the three level-row SRAMs
+   * - ``u_tiles``
+     - 4 / 4
+     - 408 of 605
+     - the write places on ``pair_valid``, and the read registers of the three
+       tile SRAMs on ``read_q``, below the free clock
+   * - ``u_ingress``
+     - 10 / 10
+     - 529 of 1,224
+     - each configuration group on its write strobe, the decoder's group
+       registers on their emit and the seed write registers, all below the
+       free clock
+
+The flop counts come from the synthesized netlists of both grades. In all,
+132 gates (131 at 13 taps) clock 13,004 of 19,386 flops (12,903 of 21,181).
+
+What is left on the free or root-gated clock, and why:
+
+* Valid bits, counters, pointers, synchronizers, handshake and state-machine
+  state, which load in nearly every cycle or have few flops.
+* The shared unit, busy in 0.74 of its cycles at 9 taps and 0.90 at 13, and
+  the seed table's read register, which loads in nearly every such cycle.
+* The filter's tap stages, sum trees and accumulators (about 3,800 flops at
+  9 taps and 5,700 at 13), busy in 0.995 of the frame's cycles at 9 taps and
+  0.81 at 13.
+* The window's input registers, whose load condition is true in 0.90 of the
+  cycles while a group waits.
+* Port registers: the FIFO storage, the drain's skid entries and the input
+  and output registers. A gate delay of about 40 ps at SS would put them
+  outside the 30 ps of port skew that sign-off allows around the mean
+  arrival of their clock.
+
+Three banks needed more than a plain valid bit. The filter's output fields
+(``filt_depth``, ``filt_row``, ``filt_col``) are read by the downsampler
+outside ``filt_valid``, so their gate stays open for one cycle after the last
+pixel and clears them as before. The filter's configuration copies load while
+the filter is idle, which covers every configuration write, because a header
+waits for an idle datapath and the window's root gate opens three cycles
+before a frame's first group. The tile writers' per-level frame sizes moved
+from the free clock to the tile writers' root-gated clock, because they are
+read only inside a frame. The normals' request operand (``nrq_x``) and its
+output pair (``pair_data``, ``pair_level``) now hold their last value between
+items; the shared unit masks the operand with ``nrq_valid`` and the tiles
+write only on ``pair_valid``.
+
+The ``rst_in_n`` abort ends a frame by flushing its remaining rows as
+invalid pixels. These enter the window as ordinary groups and every stage
+behind it as ordinary valid items, so every bank that the flush writes is
+enabled by it. In ``shift`` every gate is open through SE on ``scan_en``.
+
+The clock pin of every bank gate is fed by a net that reaches no flop or
+macro, so every net into a gate is a trunk on M6 and M7, and the bank's leaves
+start at the gate or at the buffer below it. Root gates are found by their
+instance names and stay beside the ``clk_core`` pin. Bank gates are placed
+beside the flops that they clock, and the floorplan check holds them there.
+The clock slew limit of 60 ps applies at every pin of every gate.
 
 Floorplan
 ---------
