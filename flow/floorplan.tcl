@@ -5,6 +5,7 @@ source flow/settings.tcl
 source flow/setup.tcl
 source flow/checks.tcl
 source flow/scan.tcl
+source flow/netlist.tcl
 
 read_verilog $::env(FLOW_NETLIST)
 link_design keila_dnp
@@ -156,5 +157,5 @@ if {$reset_sync_centred} {
 
 # RESULTS
 write_def $out_dir/2_floorplan.def
-write_verilog -remove_cells {TAPCELL*} $out_dir/2_floorplan.v
+write_logical_netlist $out_dir/2_floorplan.v
 write_db $out_dir/2_floorplan.odb

@@ -6,6 +6,7 @@ set sdc_mode func
 source flow/settings.tcl
 source flow/corners.tcl
 source flow/views_cell.tcl
+source flow/netlist.tcl
 
 file mkdir $work_dir
 read_db $::env(VIEWS_DB)
@@ -13,7 +14,7 @@ set block [ord::get_db_block]
 set design [$block getName]
 
 # NETLISTS
-write_verilog -remove_cells {TAPCELL* FILLER*} $work_dir/netlist.v
+write_logical_netlist $work_dir/netlist.v
 write_verilog $work_dir/netlist_physical.v
 copy_renamed $work_dir/netlist.v $out_dir/$views_cell.v {^module (\S+) } $design
 copy_renamed $work_dir/netlist_physical.v $out_dir/${views_cell}_physical.v {^module (\S+) } $design

@@ -193,6 +193,7 @@ if {$step eq "netlist"} {
     set sdc_mode func
     source flow/corners.tcl
     source flow/checks.tcl
+    source flow/netlist.tcl
     set netlist $::env(READBACK_NETLIST)
     read_verilog $netlist
     link_design $cell
@@ -202,7 +203,7 @@ if {$step eq "netlist"} {
     }
     set masters [lsort -unique [lmap inst $insts {[$inst getMaster] getName}]]
     set untimed [lmap master $masters {
-        expr {[string match TAPCELL* $master] || [string match FILLER* $master]
+        expr {[is_physical_only [[ord::get_db] findMaster $master]]
             || [llength [get_lib_cells -quiet */$master]] > 0 ? [continue] : $master}
     }]
     if {[llength $untimed] > 0} {

@@ -25,7 +25,7 @@ views_session = VIEWS_OUT=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB)
 .PHONY: views views-tests views-reference
 
 # LAYOUT VIEWS
-$(VIEWS_LAYOUT) &: $(VIEWS_INPUTS) flow/views.tcl flow/views_cell.tcl
+$(VIEWS_LAYOUT) &: $(VIEWS_INPUTS) flow/views.tcl flow/views_cell.tcl flow/netlist.tcl
 	@mkdir -p $(VIEWS_LOG_DIR)
 	$(views_session) $(call place_and_route,flow/views.tcl,$(VIEWS_DIR),$(VIEWS_LOG_DIR)/layout.log)
 
