@@ -2,6 +2,7 @@
 # Holds the placed DEF and the flow's settings to the floorplan and scan targets. Every fault is
 # listed, and the run ends with FLOORPLAN PASS or FLOORPLAN FAIL.
 source flow/settings.tcl
+source flow/clock_nets.tcl
 if {[info exists ::env(FLOW_SETTINGS_CASE)]} {
     source $::env(FLOW_SETTINGS_CASE)
 }
@@ -223,6 +224,59 @@ foreach net [$block getNets] {
         break
     }
 }
+
+# CLOCK GATES
+# Root gates stand beside the clk_core pin. A bank gate stands within bank_gate_reach of the
+# centroid of the flops that its tree reaches.
+proc cell_centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set clock_pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set clock_pin_x [expr {([$clock_pin_box xMin] + [$clock_pin_box xMax]) / 2}]
+set clock_pin_y [expr {([$clock_pin_box yMin] + [$clock_pin_box yMax]) / 2}]
+set root_found {}
+set bank_count 0
+foreach gate [clock_gates] {
+    set name [clock_gate_instance $gate]
+    lassign [cell_centre $gate] x y
+    if {[is_root_gate $gate]} {
+        lappend root_found $name
+        set distance [expr {double(abs($x - $clock_pin_x) + abs($y - $clock_pin_y)) / $dbu}]
+        if {$distance > $root_gate_reach} {
+            fault [format "root gate %s lies %.1f um from the clk_core pin, over %.0f um" $name $distance $root_gate_reach]
+        }
+        continue
+    }
+    incr bank_count
+    set flops [clock_gate_flops $gate]
+    if {[llength $flops] == 0} {
+        fault "bank gate $name clocks no flop"
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $flops {
+        lassign [cell_centre $flop] flop_x flop_y
+        set sum_x [expr {$sum_x + $flop_x}]
+        set sum_y [expr {$sum_y + $flop_y}]
+    }
+    set centre_x [expr {$sum_x / [llength $flops]}]
+    set centre_y [expr {$sum_y / [llength $flops]}]
+    set distance [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / $dbu}]
+    puts [format "bank gate %s: %d flops, %.1f um from their centroid" $name [llength $flops] $distance]
+    if {$distance > $bank_gate_reach} {
+        fault [format "bank gate %s lies %.1f um from the centroid of its %d flops, over %.0f um" \
+            $name $distance [llength $flops] $bank_gate_reach]
+    }
+}
+foreach name $root_gates {
+    if {$name ni $root_found} {
+        fault "root gate $name not found"
+    }
+}
+puts "clock gates: [llength $root_found] root gates, $bank_count bank gates"
 
 # SCAN CHAINS
 # Each chain is followed from its scan_in port through SI and QN to its scan_out port.

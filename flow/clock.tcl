@@ -1,18 +1,34 @@
+source flow/clock_nets.tcl
+
 # ROOT CLOCK GATES
 # Each root gate and its enable flop are locked in a cluster just north of the clk_core pin, so
 # that the enable path from the flop to the gate stays short and the gates sit at the tree's root.
+# Root gates are found by their instance names, whatever the drive of their cell. Every other
+# clock gate is a bank gate and is left to the placer beside its bank.
 proc place_root_gates {} {
+    global root_gates
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
     set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 
-    set gates [lsort [lmap inst [$block getInsts] {
-        expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
-    }]]
-    if {[llength $gates] == 0} {
-        error "clock: no root clock gates found"
+    set names [lmap inst [$block getInsts] {$inst getName}]
+    set cells [dict create]
+    foreach inst [clock_gates] {
+        dict set cells [clock_gate_instance $inst] $inst
+    }
+    set gates {}
+    foreach gate $root_gates {
+        if {![dict exists $cells $gate]} {
+            error "clock: no clock gate cell found for the root gate $gate"
+        }
+        set cell [dict get $cells $gate]
+        set enables [lsearch -all -inline -glob $names ${gate}_en_q*]
+        if {[llength $enables] == 0} {
+            error "clock: no enable flop found for $gate"
+        }
+        lappend gates [list $cell $enables]
     }
 
     # Two rows above the core edge that span the pin, gates in the lower one and flops above.
@@ -31,24 +47,52 @@ proc place_root_gates {} {
     set gap [expr {4 * $site}]
 
     set gate_width 0
-    foreach name $gates {
-        incr gate_width [expr {[[[$block findInst $name] getMaster] getWidth] + $gap}]
+    foreach item $gates {
+        incr gate_width [expr {[[[lindex $item 0] getMaster] getWidth] + $gap}]
     }
     set gate_x [expr {$pin_x - $gate_width / 2}]
     set flop_x $gate_x
-    foreach name $gates {
-        set gate [$block findInst $name]
-        set unit [lindex [split $name ./] 0]
-        set enables [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] ${unit}_en*]
-        if {[llength $enables] == 0} {
-            error "clock: no enable flop found for $name"
-        }
-        set gate_x [root_gate_slot $gate $gate_row $gate_x $site $gap]
+    foreach item $gates {
+        lassign $item cell enables
+        set gate_x [root_gate_slot $cell $gate_row $gate_x $site $gap]
         foreach enable_name $enables {
             set flop_x [root_gate_slot [$block findInst $enable_name] $flop_row $flop_x $site $gap]
         }
     }
-    puts "clock: [llength $gates] root gates locked north of clk_core"
+
+    set bank_gates [expr {[llength [clock_gates]] - [llength $gates]}]
+    puts "clock: [llength $gates] root gates locked north of clk_core, $bank_gates bank gates left to the placer"
+}
+
+# BANK CLOCK GATES
+# The placer leaves a bank gate beside the logic of its enable, since the gate's clock nets are
+# not pulled on before the tree: the first placement put two bank gates of the normals unit 66
+# and 71 um from their banks. Each bank gate is moved to the centroid of the flops that it
+# clocks, and a detailed placement must follow.
+proc place_bank_gates {} {
+    set moved 0
+    foreach gate [clock_gates] {
+        if {[is_root_gate $gate] || [$gate getPlacementStatus] in {LOCKED FIRM}} {
+            continue
+        }
+        set flops [clock_gate_flops $gate]
+        if {[llength $flops] == 0} {
+            error "clock: bank gate [clock_gate_instance $gate] clocks no flop"
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach flop $flops {
+            set box [$flop getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set master [$gate getMaster]
+        $gate setLocation [expr {round($sum_x / [llength $flops] - [$master getWidth] / 2.0)}] \
+            [expr {round($sum_y / [llength $flops] - [$master getHeight] / 2.0)}]
+        $gate setPlacementStatus PLACED
+        incr moved
+    }
+    puts "clock: $moved bank gates moved to their banks"
 }
 
 proc root_gate_slot {inst row x site gap} {

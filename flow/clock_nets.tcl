@@ -1,7 +1,53 @@
+# CLOCK GATES
+# A clock gate is any cell with a GCLK output. The wrapper puts its cell at g_cell.u_icg, so the
+# wrapper's instance path is the cell's name without that suffix.
+proc is_clock_gate {inst} {
+    expr {[[$inst getMaster] findMTerm GCLK] ne "NULL"}
+}
+
+proc clock_gates {} {
+    lmap inst [[ord::get_db_block] getInsts] {expr {[is_clock_gate $inst] ? $inst : [continue]}}
+}
+
+proc clock_gate_instance {inst} {
+    regsub {\.g_cell\.u_icg$} [string map {\\ {}} [$inst getName]] {}
+}
+
+proc is_root_gate {inst} {
+    expr {[clock_gate_instance $inst] in $::root_gates}
+}
+
+# Registers that a gate clocks, traced through buffers and inverters but not through other gates.
+proc clock_gate_flops {gate} {
+    set flops {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![is_clock_gate $inst]} {
+                lappend flops $inst
+            }
+        }
+    }
+    return $flops
+}
+
 # CLOCK NETS
 # The nets of each clock tree, traced from the clock ports through buffers, inverters and the
-# CLK to GCLK arc of clock gates. A leaf net reaches the clock pin of a register or a macro,
-# and every other net of the tree is a trunk. Returns {trunks leaves} as lists of dbNet.
+# CLK to GCLK arc of clock gates. A leaf net reaches the clock pin of a register or a macro. Every
+# other net of the tree is a trunk, and so is every net that loads a clock gate, since a gate
+# heads a tree of its own. A net that loads both a gate and a register or macro clock pin is
+# also listed as mixed. Returns {trunks leaves mixed} as lists of dbNet.
 proc clock_tree_nets {ports} {
     set block [ord::get_db_block]
     set front {}
@@ -15,6 +61,7 @@ proc clock_tree_nets {ports} {
     set seen [dict create]
     set trunks {}
     set leaves {}
+    set mixed {}
     while {[llength $front] > 0} {
         set net [lindex $front 0]
         set front [lrange $front 1 end]
@@ -22,7 +69,8 @@ proc clock_tree_nets {ports} {
             continue
         }
         dict set seen [$net getName] 1
-        set reaches_sink 0
+        set sinks 0
+        set gates 0
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} {
                 continue
@@ -31,26 +79,35 @@ proc clock_tree_nets {ports} {
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
             if {[[$inst getMaster] isBlock]} {
-                set reaches_sink 1
+                incr sinks
             } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
                 foreach output [$inst getITerms] {
                     if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
                         lappend front [$output getNet]
                     }
                 }
-            } elseif {[string match ICG* $master] && $pin eq "CLK"} {
-                lappend front [[$inst findITerm GCLK] getNet]
+            } elseif {[is_clock_gate $inst] && $pin eq "CLK"} {
+                incr gates
+                set gated [[$inst findITerm GCLK] getNet]
+                if {$gated ne "NULL"} {
+                    lappend front $gated
+                }
             } elseif {$pin eq "CLK"} {
-                set reaches_sink 1
+                incr sinks
             }
         }
-        if {$reaches_sink} {
+        if {$gates > 0} {
+            lappend trunks $net
+            if {$sinks > 0} {
+                lappend mixed $net
+            }
+        } elseif {$sinks > 0} {
             lappend leaves $net
         } else {
             lappend trunks $net
         }
     }
-    return [list $trunks $leaves]
+    return [list $trunks $leaves $mixed]
 }
 
 # CLOCK DRIVER SIZING
@@ -105,4 +162,76 @@ proc size_clock_drivers {nets aim {estimate placement}} {
         }
     }
     return $resized
+}
+
+# GATES OFF MIXED NETS
+# The tree builder takes a bank gate's CLK pin as one more sink and may cluster it with registers
+# under one leaf buffer. Each gate on such a net is moved up to the input net of that buffer,
+# which is a trunk, so the gate's clock arrives a stage before its flops'. Where the driver is no
+# buffer, or its input net reaches registers too, the registers get a buffer of their own below
+# the net instead. Returns the count of nets mended.
+proc separate_clock_gates {mixed buffer_master} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set mended 0
+    foreach net $mixed {
+        set gates {}
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {[is_clock_gate $inst] && $pin eq "CLK"} {
+                lappend gates $iterm
+            } elseif {[[$inst getMaster] isBlock] || $pin eq "CLK"} {
+                lappend sinks $iterm
+            }
+        }
+
+        set upper NULL
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            set upper [[[$driver getInst] findITerm A] getNet]
+            foreach iterm [$upper getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm getIoType] eq "INPUT" && ([[$inst getMaster] isBlock]
+                    || ([[$iterm getMTerm] getName] eq "CLK" && ![is_clock_gate $inst]))} {
+                    set upper NULL
+                    break
+                }
+            }
+        }
+        if {$upper ne "NULL"} {
+            foreach iterm $gates {
+                $iterm disconnect
+                $iterm connect $upper
+            }
+            puts "clock gates: [llength $gates] gates moved from [$net getName] up to [$upper getName]"
+        } else {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach iterm $sinks {
+                set box [$iterm getBBox]
+                set sum_x [expr {$sum_x + [$box xMin]}]
+                set sum_y [expr {$sum_y + [$box yMin]}]
+            }
+            set name [$net getName]_registers
+            set buffer [odb::dbInst_create $block $master ${name}_buffer]
+            set output [odb::dbNet_create $block $name]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            foreach iterm $sinks {
+                $iterm disconnect
+                $iterm connect $output
+            }
+            $buffer setLocation [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]
+            $buffer setPlacementStatus PLACED
+            puts "clock gates: [llength $sinks] register clock pins of [$net getName] moved below a new buffer"
+        }
+        incr mended
+    }
+    return $mended
 }

@@ -6,7 +6,9 @@ source flow/corners.tcl
 source flow/checks.tcl
 source flow/sram_clock.tcl
 source flow/clock_nets.tcl
+source flow/clock.tcl
 source flow/reports.tcl
+source flow/netlist.tcl
 
 read_db $out_dir/3_place.odb
 set_dont_use $grade_dont_use
@@ -18,11 +20,17 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_lay
 # of the first routed run came out 30 ps slower than estimated.
 set_wire_rc -clock -layers {M2 M3}
 
+# BANK GATES
+place_bank_gates
+detailed_placement
+
 # TREES
 set detached [sram_clock_detach]
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew \
     -sink_clustering_max_diameter $clock_cluster_diameter -sink_clustering_size $clock_cluster_size
 sram_clock_attach $detached $sram_tap_buffer $sram_tap_levels $sram_tap_reach
+lassign [clock_tree_nets {clk_core clk_in}] trunks leaves mixed
+puts "clock gates: [separate_clock_gates $mixed $sram_tap_buffer] mixed nets mended"
 detailed_placement
 report_cts -out_file $out_dir/4_cts_tree.txt
 
@@ -120,6 +128,7 @@ estimate_parasitics -placement
 report_corner_timing $out_dir/4_cts_timing.txt {ss ff}
 report_clock_summary $out_dir/4_cts_clocks.txt {ss ff}
 report_clock_pin_slew $out_dir/4_cts_clock_slew.txt [concat $trunks $leaves] $clock_size_aim
+report_clock_gates $out_dir/4_cts_gates.txt
 set channel [open $out_dir/4_cts_timing.txt a]
 puts $channel "hold buffers at macro inputs $macro_hold_buffers"
 puts $channel "cells added by hold repair [expr {[llength [$block getInsts]] - [llength $before_hold]}]"
@@ -130,5 +139,5 @@ report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 > $out_d
 
 # RESULTS
 write_def $out_dir/4_cts.def
-write_verilog -remove_cells {TAPCELL*} $out_dir/4_cts.v
+write_logical_netlist $out_dir/4_cts.v
 write_db $out_dir/4_cts.odb

@@ -72,3 +72,56 @@ proc report_clock_pin_slew {path nets aim} {
         $highest $highest_pin $over [llength $pins] $aim]
     close $channel
 }
+
+# CLOCK GATES
+# For each gate: the enable's setup slack and its hold slack with the fast corner's clock aging,
+# the slew at CLK and GCLK, how far the gate's clock leads its flops, and for a bank gate the
+# offset of its flops' mean arrival from that of the free flops of its unit (those under its
+# root gate alone).
+proc mean_arrival {flops} {
+    if {[llength $flops] == 0} {
+        return 0.0
+    }
+    set sum 0.0
+    foreach flop $flops {
+        set sum [expr {$sum + [get_property [sta::db_to_sta_pin [$flop findITerm CLK]] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $flops]}]
+}
+
+proc report_clock_gates {path} {
+    set channel [open $path w]
+    puts $channel [format "%-26s %-18s %6s %8s %8s %7s %7s %7s %8s" gate cell flops "setup" "hold" \
+        "CLK" "GCLK" "lead" "to free"]
+    foreach gate [clock_gates] {
+        set enable [sta::db_to_sta_pin [$gate findITerm ENA]]
+        set setup [get_property $enable slack_max]
+        set_fast_clock_aging 1
+        set hold [get_property $enable slack_min]
+        set_fast_clock_aging 0
+        set clock_pin [sta::db_to_sta_pin [$gate findITerm CLK]]
+        set flops [clock_gate_flops $gate]
+        set lead [expr {[mean_arrival $flops] - [get_property $clock_pin arrival_max_rise]}]
+
+        set to_free ""
+        if {![is_root_gate $gate]} {
+            set net [[$gate findITerm CLK] getNet]
+            set root NULL
+            while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+                set driver [[$net getFirstOutput] getInst]
+                if {[is_clock_gate $driver]} {
+                    set root $driver
+                    break
+                }
+                set net [[$driver findITerm A] getNet]
+            }
+            if {$root ne "NULL"} {
+                set to_free [format %.1f [expr {[mean_arrival $flops] - [mean_arrival [clock_gate_flops $root]]}]]
+            }
+        }
+        puts $channel [format "%-26s %-18s %6d %8.1f %8.1f %7.1f %7.1f %7.1f %8s" [clock_gate_instance $gate] \
+            [[$gate getMaster] getName] [llength $flops] $setup $hold [get_property $clock_pin slew_max] \
+            [get_property [sta::db_to_sta_pin [$gate findITerm GCLK]] slew_max] $lead $to_free]
+    }
+    close $channel
+}

@@ -41,6 +41,11 @@ set place_density 0.60
 set tap_distance 25
 
 # CLOCK TREE
+set root_gates {u_cg_window u_cg_shared u_cg_normals u_cg_down u_cg_tiles}
+set root_gate_reach 10                      ;# um from the clk_core pin, the five gates in one row
+# A bank gate should stand where a leaf buffer of its own bank would, so it may lie no farther
+# from the centroid of its flops than one leaf cluster is wide.
+set bank_gate_reach 30                      ;# um, equal to clock_cluster_diameter
 set clock_max_skew 40                       ;# ps, the whole tree with its routing reserve
 set clock_max_slew 50                       ;# ps aim of the tree builder at SS
 set clock_size_aim 45                       ;# ps at SS on estimates after the SRAM taps, for 55 ps extracted

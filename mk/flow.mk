@@ -10,7 +10,7 @@ STAMP_DIR := $(LEVEL_DIR)/stamps
 FLOW_FILE_LIST := $(LEVEL_FILE_LIST)
 PLACED_PICTURE := doc/images/placed$(LEVEL_PICTURE_SUFFIX).png
 
-FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/scan.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/netlist.tcl
 CONSTRAINTS := constraints/keila_dnp.sdc
 
 .PHONY: grade synth floorplan place picture equivalence early check-floorplan flow-tests FORCE_STAMP
@@ -23,7 +23,7 @@ STAMP_grade := flow/grade.tcl flow/grade_targets.tcl $(FLOW_HOME)/platforms/asap
 STAMP_synth := $(FLOW_FILE_LIST) $(LEVEL_RTL) tools/synth.tcl \
 	$(CONSTRAINTS) $(GRADE_DIR)/grade.tcl flow/cell_count.tcl
 STAMP_floorplan := $(SYNTH_DIR)/keila_dnp.v $(FLOW_SCRIPTS) flow/floorplan.tcl flow/power_grid.tcl \
-	flow/clock.tcl $(CONSTRAINTS) $(GRADE_DIR)/grade.tcl
+	flow/clock.tcl flow/clock_nets.tcl $(CONSTRAINTS) $(GRADE_DIR)/grade.tcl
 STAMP_place := $(FLOW_DIR)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/unit_timing.tcl \
 	$(CONSTRAINTS)
 STAMP_picture := $(FLOW_DIR)/3_place.def flow/picture.tcl
@@ -112,4 +112,10 @@ flow-tests: $(FLOW_DIR)/3_place.odb
 	  $(call open_layout_script,flow/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan_wrong.log); \
 	  then echo "check-floorplan accepted wrong settings"; exit 1; \
 	  else grep "FLOORPLAN FAIL" $(FLOW_DIR)/check_floorplan_wrong.log; fi
+	@if FLOW_DEF=$(FLOW_DIR)/gate_moved.def FLOW_FLOORPLAN_DEF=$(FLOW_DIR)/2_floorplan.def \
+	  $(call open_layout_script,flow/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan_gate.log); \
+	  then echo "check-floorplan accepted a clock gate away from its place"; exit 1; \
+	  elif ! grep -qE "^fault: (bank|root) gate .* lies" $(FLOW_DIR)/check_floorplan_gate.log; \
+	  then echo "check-floorplan failed, but not on the moved clock gate"; exit 1; \
+	  else grep -E "^fault: (bank|root) gate" $(FLOW_DIR)/check_floorplan_gate.log; fi
 	@echo "flow-tests: every check failed on its wrong input"

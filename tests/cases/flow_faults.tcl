@@ -5,6 +5,7 @@ set sdc_mode func
 source flow/settings.tcl
 source flow/setup.tcl
 source flow/checks.tcl
+source flow/clock_nets.tcl
 read_db $out_dir/3_place.odb
 set missed 0
 
@@ -47,6 +48,25 @@ $macro setPlacementStatus LOCKED
 set victim [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] u_normals.*] 0]
 [[$block findInst $victim] findITerm VDD] disconnect
 expect_failure unconnected_supply {check_supplies $out_dir}
+
+# A clock gate moved away from its bank, or a root gate away from the clock pin, in a DEF for the
+# floorplan check.
+set gate ""
+foreach inst [clock_gates] {
+    if {$gate eq "" || [string first . [clock_gate_instance $inst]] >= 0} {
+        set gate $inst
+    }
+}
+lassign [$gate getLocation] x y
+set shift [expr {round(3 * $bank_gate_reach * [$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set status [$gate getPlacementStatus]
+$gate setPlacementStatus PLACED
+$gate setLocation [expr {$x + $shift < [$core xMax] ? $x + $shift : $x - $shift}] $y
+write_def $out_dir/gate_moved.def
+puts "planted [clock_gate_instance $gate] moved [expr {3 * $bank_gate_reach}] um"
+$gate setLocation $x $y
+$gate setPlacementStatus $status
 
 if {$missed > 0} {
     puts "FLOW FAULTS: $missed fault(s) passed unnoticed"
