@@ -44,9 +44,31 @@ lassign [clock_tree_nets {clk_core clk_in}] trunks leaves
 set pins [get_pins -of_objects [get_nets [lmap net [concat $trunks $leaves] {$net getName}]]]
 set limit $grade_max_transition_clock
 
+# Every clock gate's CLK and GCLK pins must be among them, or a gate hangs off the traced trees.
+set pin_names [dict create]
+foreach pin $pins {
+    dict set pin_names [get_full_name $pin] 1
+}
+set gate_pins [dict create]
+set missing {}
+foreach gate [clock_gates] {
+    foreach terminal {CLK GCLK} {
+        set name [get_full_name [sta::db_to_sta_pin [$gate findITerm $terminal]]]
+        dict set gate_pins $name 1
+        if {![dict exists $pin_names $name]} {
+            lappend missing $name
+        }
+    }
+}
+if {[dict size $gate_pins] == 0 || [llength $missing] > 0} {
+    puts "CLOCK SLEW FAIL: [llength $missing] of [dict size $gate_pins] clock gate pins are off the clock trees, such as [lindex $missing 0]"
+    exit 1
+}
+
 # SLEWS
 # The worst of rise and fall, on the late side, at each corner.
 set worst [dict create]
+set gate_worst [dict create]
 set faults {}
 set report [open $out_dir/clock_slew_$sdc_mode.txt w]
 foreach corner $corner_names {
@@ -55,6 +77,8 @@ foreach corner $corner_names {
     set scenes [sta::parse_scenes_or_all keys]
     set highest 0.0
     set highest_pin ""
+    set gate_highest 0.0
+    set gate_highest_pin ""
     set over 0
     foreach pin $pins {
         set slew 0.0
@@ -67,6 +91,10 @@ foreach corner $corner_names {
             set highest $slew
             set highest_pin [get_full_name $pin]
         }
+        if {$slew > $gate_highest && [dict exists $gate_pins [get_full_name $pin]]} {
+            set gate_highest $slew
+            set gate_highest_pin [get_full_name $pin]
+        }
         if {$slew > $limit} {
             incr over
             puts $report [format "over %-3s %7.2f ps %s" $corner $slew [get_full_name $pin]]
@@ -77,6 +105,9 @@ foreach corner $corner_names {
     }
     puts $report [format "%-3s %s: %d pins, highest %.2f ps at %s, %d over %s ps" $corner $sdc_mode \
         [llength $pins] $highest $highest_pin $over $limit]
+    puts $report [format "%-3s %s: %d clock gate pins, highest %.2f ps at %s" $corner $sdc_mode \
+        [dict size $gate_pins] $gate_highest $gate_highest_pin]
+    dict set gate_worst $corner $gate_highest
     dict set worst $corner $highest
 }
 close $report
@@ -86,8 +117,9 @@ if {[llength $pins] < 1000 || [llength $leaves] == 0} {
     exit 1
 }
 set summary [join [lmap {corner value} $worst {format "%s %.1f" $corner $value}] ", "]
+set gate_summary [join [lmap {corner value} $gate_worst {format "%s %.1f" $corner $value}] ", "]
 if {[llength $faults] > 0} {
     puts "CLOCK SLEW FAIL: $sdc_mode, limit $limit ps, worst $summary ps, such as [join $faults {; }] ($spef_dir)"
     exit 1
 }
-puts "CLOCK SLEW PASS: $sdc_mode, [llength $pins] clock pins within $limit ps, worst $summary ps ($spef_dir)"
+puts "CLOCK SLEW PASS: $sdc_mode, [llength $pins] clock pins within $limit ps, worst $summary ps, at [dict size $gate_pins] clock gate pins $gate_summary ps ($spef_dir)"

@@ -1,6 +1,7 @@
 # TRUNK LAYER CHECK
 # Reads CHECK_DEF, classes the clock nets with the flow's own tracing and fails on any trunk wire
-# off M6 and M7 or any leaf wire off M2 to M5. Cell clock pins lie on M1 and the ports on M4 and
+# off M6 and M7, any leaf wire off M2 to M5, and any net that loads a clock gate together with a
+# register or macro clock pin. Cell clock pins lie on M1 and the ports on M4 and
 # M5, so a wire off those layers counts as pin access when both its ends lie within
 # access_reach of a pin of its own net and it is no longer than twice that. A trunk that has no
 # wire at all fails too, since its layers can't be judged.
@@ -20,7 +21,7 @@ foreach master {fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeram_256x128} 
 read_def $def_path
 
 # CLOCK NET CLASSES
-lassign [clock_tree_nets {clk_core clk_in}] trunks leaves
+lassign [clock_tree_nets {clk_core clk_in}] trunks leaves mixed
 set class [dict create]
 foreach net $trunks {
     dict set class [$net getName] trunk
@@ -126,6 +127,30 @@ close $channel
 
 # VERDICT
 set faults {}
+foreach net $mixed {
+    set gates 0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] ni {CLK clk}} {
+            continue
+        }
+        if {[is_clock_gate [$iterm getInst]]} {
+            incr gates
+        } else {
+            incr sinks
+        }
+    }
+    lappend faults "[$net getName]: trunk loads $gates clock gates and $sinks register or macro clock pins"
+}
+set gate_trunks 0
+foreach net $trunks {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [is_clock_gate [$iterm getInst]]} {
+            incr gate_trunks
+            break
+        }
+    }
+}
 set totals [dict create]
 dict for {name kind} $class {
     if {![dict exists $wired $name]} {
@@ -149,7 +174,7 @@ dict for {name kind} $class {
 }
 
 set report [open $out_dir/trunk_layers.txt w]
-puts $report "clock nets: [llength $trunks] trunks, [llength $leaves] leaves"
+puts $report "clock nets: [llength $trunks] trunks ($gate_trunks into clock gates, [llength $mixed] mixed), [llength $leaves] leaves"
 foreach key [lsort [dict keys $totals]] {
     puts $report [format "%-22s %10.2f um" $key [dict get $totals $key]]
 }
@@ -163,7 +188,7 @@ if {[llength $trunks] == 0 || [llength $leaves] == 0} {
     exit 1
 }
 if {[llength $faults] > 0} {
-    puts "TRUNK LAYERS FAIL: [llength $faults] clock nets off their layers, such as [lindex $faults 0] (see $out_dir/trunk_layers.txt)"
+    puts "TRUNK LAYERS FAIL: [llength $faults] clock net faults, such as [lindex $faults 0] (see $out_dir/trunk_layers.txt)"
     exit 1
 }
-puts "TRUNK LAYERS PASS: [llength $trunks] trunks on [join $clock_trunk_layers " and "], [llength $leaves] leaves on [join $clock_leaf_layers " to "]"
+puts "TRUNK LAYERS PASS: [llength $trunks] trunks on [join $clock_trunk_layers " and "] ($gate_trunks into [llength [clock_gates]] clock gates), [llength $leaves] leaves on [join $clock_leaf_layers " to "]"

@@ -4,14 +4,14 @@ SIGNOFF_FLAGS ?=
 ROUTED_PICTURE := doc/images/routed$(LEVEL_PICTURE_SUFFIX).png
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_MACROS := fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeram_256x128
-LAYOUT_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/checks.tcl flow/reports.tcl flow/clock_nets.tcl \
+LAYOUT_SCRIPTS := flow/settings.tcl flow/corners.tcl flow/checks.tcl flow/reports.tcl flow/clock_nets.tcl flow/netlist.tcl \
 	flow/extraction.tcl $(CONSTRAINTS) $(GRADE_DIR)/grade.tcl
 
 .PHONY: cts route eco final gds routed-picture clock-checks check-clock-slew check-trunk-layers \
 	clock-check-tests signoff signoff-level
 
 # CONTENT STAMPS
-STAMP_cts := $(FLOW_DIR)/3_place.odb $(LAYOUT_SCRIPTS) flow/sram_clock.tcl flow/clock_nets.tcl flow/cts.tcl
+STAMP_cts := $(FLOW_DIR)/3_place.odb $(LAYOUT_SCRIPTS) flow/sram_clock.tcl flow/clock_nets.tcl flow/clock.tcl flow/cts.tcl
 STAMP_route := $(FLOW_DIR)/4_cts.odb $(LAYOUT_SCRIPTS) flow/clock_nets.tcl tools/route_hooks.tcl flow/route.tcl
 STAMP_eco := $(FLOW_DIR)/5_route.odb $(LAYOUT_SCRIPTS) flow/eco.tcl
 STAMP_final := $(FLOW_DIR)/6_eco.odb $(LAYOUT_SCRIPTS) flow/final.tcl
@@ -98,6 +98,13 @@ clock-check-tests: check-clock-slew
 	  $(call open_layout_script,flow/check_trunk_layers.tcl,$(CHECK_DIR)/tests/trunk_layers.log); \
 	  then echo "trunk layer check accepted a trunk wire on M3"; exit 1; \
 	  else grep "^TRUNK LAYERS FAIL" $(CHECK_DIR)/tests/trunk_layers.log; fi
+	@mkdir -p $(CHECK_DIR)/tests/mixed
+	@if CHECK_DEF=$(CHECK_DIR)/tests/mixed_clock_net.def CHECK_OUT=$(CHECK_DIR)/tests/mixed \
+	  $(call open_layout_script,flow/check_trunk_layers.tcl,$(CHECK_DIR)/tests/mixed/trunk_layers.log); \
+	  then echo "trunk layer check accepted a flop on the net into a clock gate"; exit 1; \
+	  elif ! grep -q "^fault: .*clock gates and [1-9]" $(CHECK_DIR)/tests/mixed/trunk_layers.txt; \
+	  then echo "trunk layer check failed, but not on the mixed net"; exit 1; \
+	  else grep "^TRUNK LAYERS FAIL" $(CHECK_DIR)/tests/mixed/trunk_layers.log; fi
 	@spef_dir=$(SIGNOFF_DIR)/parasitics; \
 	  if [ ! $$spef_dir/SS.spef -nt $(FLOW_DIR)/final.def ]; then spef_dir=$(CHECK_DIR)/parasitics; fi; \
 	  if CHECK_MODE=func CHECK_DEF=$(CHECK_DIR)/tests/weak_clock_buffer.def CHECK_SPEF_DIR=$$spef_dir \

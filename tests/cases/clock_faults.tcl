@@ -1,5 +1,6 @@
-# Two wrong copies of the final layout for the clock checks: one trunk gets a 20 um wire on M3,
-# and every buffer of the clock trees becomes a BUFx2, which cannot hold the 60 ps slew.
+# Three wrong copies of the final layout for the clock checks: one trunk gets a 20 um wire on M3,
+# one flop's clock pin moves onto the net into a bank gate, and every buffer of the clock trees
+# becomes a BUFx2, which cannot hold the 60 ps slew.
 source flow/clock_nets.tcl
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set flow_dir $::env(FLOW_OUT_DIR)
@@ -47,6 +48,25 @@ while {[gets $input line] >= 0} {
 close $input
 close $output
 puts "fault: [$trunk getName] gets a wire on M3 from ($x $y) to ($x $end_y)"
+
+# FLOP ON A GATE'S CLOCK NET
+# The first flop of the bank gate's own bank is moved onto the net that feeds the gate, which the
+# trunk check must then find mixed. A root gate serves where the design has no bank gate.
+set gate ""
+foreach inst [clock_gates] {
+    if {$gate eq "" || [string first . [clock_gate_instance $inst]] >= 0} {
+        set gate $inst
+    }
+}
+set gate_net [[$gate findITerm CLK] getNet]
+set flop_pin [[lindex [clock_gate_flops $gate] 0] findITerm CLK]
+set flop_net [$flop_pin getNet]
+$flop_pin disconnect
+$flop_pin connect $gate_net
+write_def $out_dir/mixed_clock_net.def
+puts "fault: [[$flop_pin getInst] getName] clocked from [$gate_net getName], the net into [$gate getName]"
+$flop_pin disconnect
+$flop_pin connect $flop_net
 
 # WEAK CLOCK BUFFERS
 set weak [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
