@@ -39,9 +39,10 @@ if {$::env(OWN_SPEF) ne ""} {
 # ACTIVITY
 # OWN_ACTIVITY names the run that wrote the SAIF. From an RTL run, ports and macro pins are read
 # directly. Every flop's output takes its register's activity by name (the synthesized flop is
-# the register's name with a $_ suffix), and each root clock gate passes its gated_clock to
-# every pin of its tree down to the clock pins. The remaining pins get the tool's propagation
-# through the cell functions, so the figures are estimates without glitches. From a gate-level
+# the register's name with a $_ suffix). Each clock gate, root or bank, passes the gated_clock
+# of its wrapper (the cell's name without g_cell.u_icg) to every pin of its tree, down to the
+# register clock pins and the clock pins of the gates below it. The remaining pins get the
+# tool's propagation through the cell functions, so the figures are estimates without glitches. From a gate-level
 # run of the same netlist, every net is in the file and each of its pins takes that activity.
 set activity_source $::env(OWN_ACTIVITY)
 if {$activity_source ni {rtl gate}} {
@@ -158,7 +159,7 @@ if {$activity_source eq "gate"} {
                     annotate [sta::db_to_sta_pin $iterm] [dict get $activity_of $key] 0
                 }
             }
-        } elseif {[string match ICG* $master]} {
+        } elseif {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
             lappend gates $inst
         }
     }
@@ -166,7 +167,7 @@ if {$activity_source eq "gate"} {
     # GATED CLOCK TREES
     set gated_pins 0
     foreach gate $gates {
-        set key [regsub {\.[^.]+$} [string map {\\ {}} [$gate getName]] {}].gated_clock
+        set key [regsub {\.g_cell\.u_icg$} [string map {\\ {}} [$gate getName]] {}].gated_clock
         if {![dict exists $activity_of $key]} {
             puts "ERROR: no activity for the clock gate output $key"
             exit 1
