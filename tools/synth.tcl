@@ -50,7 +50,8 @@ foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeram_256x128} {
 set ::env(SDC_MODE) func
 read_sdc -read_dir /opt/signoff -read_dir build/grade constraints/keila_dnp.sdc
 
-# Root clock gates are instantiated and must survive even where an enable looks constant.
+# Clock gates, root and bank, are instantiated and must survive even where an enable looks
+# constant. Every wrapper puts its cell at g_cell.u_icg.
 set_dont_touch [get_cells -hierarchical *u_icg*]
 
 # BUILD
