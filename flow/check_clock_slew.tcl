@@ -47,13 +47,13 @@ set limit $grade_max_transition_clock
 # Every clock gate's CLK and GCLK pins must be among them, or a gate hangs off the traced trees.
 set pin_names [dict create]
 foreach pin $pins {
-    dict set pin_names [get_full_name $pin] 1
+    dict set pin_names [string map {\\ {}} [get_full_name $pin]] 1
 }
 set gate_pins [dict create]
 set missing {}
 foreach gate [clock_gates] {
     foreach terminal {CLK GCLK} {
-        set name [get_full_name [sta::db_to_sta_pin [$gate findITerm $terminal]]]
+        set name [string map {\\ {}} [$gate getName]]/$terminal
         dict set gate_pins $name 1
         if {![dict exists $pin_names $name]} {
             lappend missing $name
@@ -91,7 +91,7 @@ foreach corner $corner_names {
             set highest $slew
             set highest_pin [get_full_name $pin]
         }
-        if {$slew > $gate_highest && [dict exists $gate_pins [get_full_name $pin]]} {
+        if {$slew > $gate_highest && [dict exists $gate_pins [string map {\\ {}} [get_full_name $pin]]]} {
             set gate_highest $slew
             set gate_highest_pin [get_full_name $pin]
         }
