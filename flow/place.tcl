@@ -5,6 +5,8 @@ source flow/settings.tcl
 source flow/setup.tcl
 source flow/checks.tcl
 source flow/scan.tcl
+source flow/clock.tcl
+source flow/netlist.tcl
 
 read_db $out_dir/2_floorplan.odb
 read_constraints_strictly
@@ -18,6 +20,9 @@ set_routing_layers -signal [join $signal_layers -]
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize
 scan_stitch
 global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow $place_keep_resize
+
+# Left to the placer, a bank gate settles beside its enable logic, up to 90 um from its flops.
+place_bank_gates
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
@@ -52,5 +57,5 @@ report_unit_timing $out_dir/3_place_units.txt [expr {0.05 * [get_property [get_c
 
 # RESULTS
 write_def $out_dir/3_place.def
-write_verilog -remove_cells {TAPCELL*} $out_dir/3_place.v
+write_logical_netlist $out_dir/3_place.v
 write_db $out_dir/3_place.odb

@@ -24,7 +24,7 @@ STAMP_synth := $(FLOW_FILE_LIST) $(LEVEL_RTL) tools/synth.tcl \
 	$(CONSTRAINTS) $(GRADE_DIR)/grade.tcl flow/cell_count.tcl
 STAMP_floorplan := $(SYNTH_DIR)/keila_dnp.v $(FLOW_SCRIPTS) flow/floorplan.tcl flow/power_grid.tcl \
 	flow/clock.tcl flow/clock_nets.tcl $(CONSTRAINTS) $(GRADE_DIR)/grade.tcl
-STAMP_place := $(FLOW_DIR)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/unit_timing.tcl \
+STAMP_place := $(FLOW_DIR)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/clock.tcl flow/unit_timing.tcl \
 	$(CONSTRAINTS)
 STAMP_picture := $(FLOW_DIR)/3_place.def flow/picture.tcl
 STAMP_equivalence := $(FLOW_DIR)/3_place.v $(FLOW_FILE_LIST) $(LEVEL_RTL) \
