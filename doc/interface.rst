@@ -410,8 +410,9 @@ Resets
 
 Each reset is asserted asynchronously and must be held low for its minimum
 length (derived in the plan): 16 cycles of ``clk_core`` and 8 cycles of
-``clk_in``, whichever is longer (15.1 ns at the nominal clocks). Both clocks
-must run during a reset.
+``clk_in``, whichever is longer (15.1 ns at the nominal clocks). The length
+covers both levels of clock gating, the root gates and the register bank
+gates below them. Both clocks must run during a reset.
 
 .. list-table::
    :header-rows: 1
