@@ -450,3 +450,102 @@ the grade.
      - not a fault
      - none
      - placement and sign-off slack of the 13-tap level
+
+Review of register clock gating
+-------------------------------
+
+The plan's section on register clock gates was read against the requirements,
+the release 1.1 flow scripts and RTL, and the kit's figures for the gate and
+flop cells. Nothing was run for the review itself. Rows 41 to 44 are its four
+findings, and rows 45 to 48 its lesser points and one added by us.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 41
+     - The floorplan script locked every ICG in one row north of the
+       ``clk_core`` pin and looked for an enable flop named after the first
+       part of the gate's name. The first bank gate found no such flop and
+       stopped the floorplan, and with matching names some 178 gates would
+       have stood 100 to 200 um from their banks.
+     - medium
+     - Root gates are found by their five instance names and locked as
+       before. Every other gate is a bank gate, moved beside the flops that
+       it clocks after global placement, and the floorplan check holds root
+       gates within 10 um of the pin and each bank gate within 30 um of its
+       flops.
+     - floorplan and scan check of each grade, and ``make flow-tests``, which
+       plants a bank gate 90 um from its flops
+   * - 42
+     - The trunk classifier called a net a leaf once it reached one flop or
+       macro clock pin, so a net that fed a bank gate and the unit's free
+       valid bits would be routed on M2 to M5 and pass the trunk check.
+     - high
+     - Every net into a gate's clock pin is a trunk, routed on M6 and M7, and
+       a net that mixes gate and flop or macro loads fails the check. The
+       tree stage mends such a net if the tree builder leaves one.
+     - trunk check of each grade, and ``make clock-check-tests``, which moves
+       a flop onto the net into a bank gate
+   * - 43
+     - An enable registered a cycle before the bank's load cannot be met for
+       the window's combinational issue, the shared unit's requests or the
+       FIFO's handshake, and port registers behind a gate (about 40 ps at
+       SS) would lag the other port registers of their clock by more than
+       the 30 ps of port skew.
+     - medium
+     - Each bank's enable is its existing load condition, timed to its gate
+       like any path. Port registers stay ungated.
+     - every bench run and the rate runs with release 1.1's cycles, the long
+       regression, and sign-off's port-skew items of each grade
+   * - 44
+     - The wrapper was fixed at ICGx4 and the tree sized only buffers, so a
+       bank larger than about 22 flop clock pins would break the 60 ps clock
+       slew limit with nothing to mend it.
+     - medium
+     - The wrapper takes its drive from the bank's size, and the tree stage
+       puts a buffer below every gate of a bank above 16 flops.
+     - own clock slew check at every gate pin at SS, TT and FF in both modes
+   * - 45
+     - A bank that loads on a configuration write must see that write's
+       edge, but its root gate is shut between frames.
+     - medium
+     - The configuration groups and the decoder's seed registers are gated
+       directly below the free clock on their write strobes. The filter's
+       configuration copies load while the filter is idle, after the window's
+       root gate has opened for the frame.
+     - ``test=config_change`` (weights, range kernel, intrinsics, format and
+       seed words changed between two frames) at both tap counts
+   * - 46
+     - The kit's decap cells have no Liberty or Verilog model, so a netlist
+       that lists them cannot be simulated or proved.
+     - low
+     - The fill places the decap cells ahead of the plain fillers, and every
+       netlist that the flow writes leaves out physical-only cells, found as
+       masters without a signal pin.
+     - sign-off's gate-level simulation and equivalence on the final netlist
+       of each grade
+   * - 47
+     - At 13 taps the normals are busy in 52% of their cycles and the shared
+       unit in about 92%, so a gate there saves less than at 9 taps.
+     - low
+     - Each bank's saving was estimated from its flop count and busy
+       fraction in each grade before it was gated, and the shared unit is
+       left on its root gate in both grades.
+     - the run record of power by register bank, and the before-and-after
+       power of each grade
+   * - 48
+     - With two levels of gating the minimum reset length must also cover the
+       bank gate's latch.
+     - low
+     - None needed. The bank enable is ORed with the reset synchronizer's
+       output, and its latch is open while the root-gated clock is low, so
+       the bank takes the same two gated edges as the rest of its unit. The
+       specification keeps 16 ``clk_core`` and 8 ``clk_in`` cycles.
+     - ``test=reset_min`` (each reset alone and both at the minimum length,
+       in mid-frame and between frames) at both tap counts
