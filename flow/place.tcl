@@ -21,6 +21,46 @@ global_placement -timing_driven -density $place_density -keep_resize_below_overf
 scan_stitch
 global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow $place_keep_resize
 
+# READ REGISTERS AT THE MACROS
+# A macro's read data goes straight into a register in front of its pin edge. Once the read
+# registers sat behind a clock gate, the placer drew those of u_tile1 to the drain in the east
+# strip, across the back of u_tile2, and 75 of its 128 read nets crossed both macros. Each
+# register that takes a macro output is moved in front of that output's pin, and legalization
+# then spreads them in the channel.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+        continue
+    }
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set pin_box [$iterm getBBox]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set west [expr {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]}]
+        foreach load [$net getITerms] {
+            set register [$load getInst]
+            if {$register eq $macro || ![regexp {^(DFF|SDF)} [[$register getMaster] getName]]} {
+                continue
+            }
+            set width [[$register getMaster] getWidth]
+            if {$west} {
+                set x [expr {[$box xMin] - round(($macro_halo + 1.0) * $dbu) - $width}]
+            } else {
+                set x [expr {[$box xMax] + round(($macro_halo + 1.0) * $dbu)}]
+            }
+            $register setLocation $x $pin_y
+            incr moved
+        }
+    }
+}
+puts "place: $moved read registers moved in front of their macros' pins"
+
 # Left to the placer, a bank gate settles beside its enable logic, up to 90 um from its flops.
 place_bank_gates
 
