@@ -2,8 +2,8 @@ Power by register bank, and placement buffers
 =============================================
 
 Release 1.1 gates the clock only at the five root gates, so inside a frame every register of a
-gated unit is clocked in every cycle. Before bank gates are added (design description, section
-Register clock gating) we measured where the standard-cell power of the release layouts goes and
+gated unit is clocked in every cycle. Before bank gates are added (plan, section Register clock
+gates) we measured where the standard-cell power of the release layouts goes and
 what each register bank would save behind a gate of its own. The same layouts also carry about
 30,000 buffers from timing-driven placement and 7,900 hold buffers, and we traced both to their
 cause.
