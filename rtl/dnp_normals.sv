@@ -386,6 +386,12 @@ module dnp_normals
     logic [15:0] depth;
   } entry_t;
 
+  // Named signed element types keep each element of the packed delay lines signed. Packed
+  // arrays are used because each stage is written on its own gated clock, and an unpacked
+  // array written from several clocks is read as one memory by the formal tools.
+  typedef logic signed [17:0] coordinate_t;
+  typedef logic signed [15:0] component_t;
+
   // STAGE CLOCKS
   // Registers of stage k load only when the item that they take is valid
   // (stage_load[k]) and hold otherwise. The gates are also open during rst,
@@ -462,9 +468,9 @@ module dnp_normals
   // have only an inverted output, which then drives the next stage directly
   // without an inverter. The *_pipe arrays hold the stored values and the
   // *_at arrays the true ones.
-  entry_t              entry_pipe [1:STAGE_PAIR-1];
+  entry_t [1:STAGE_PAIR-1] entry_pipe;
   entry_t              entry_at [1:STAGE_PAIR-1];
-  logic   [15:0]       up_depth_pipe [1:STAGE_VERTEX];
+  logic   [1:STAGE_VERTEX][15:0] up_depth_pipe;
   logic   [15:0]       up_depth_at [1:STAGE_VERTEX];
 
   always_ff @(posedge clk_stage[1]) begin
@@ -660,8 +666,8 @@ module dnp_normals
     return shifted[23] ? 18'sh20000 : 18'sh1ffff;
   endfunction
 
-  logic signed [17:0] vertex_x [STAGE_VERTEX:STAGE_PAIR-1];
-  logic signed [17:0] vertex_y [STAGE_VERTEX:STAGE_PAIR-1];
+  coordinate_t [STAGE_VERTEX:STAGE_PAIR-1] vertex_x;
+  coordinate_t [STAGE_VERTEX:STAGE_PAIR-1] vertex_y;
   logic signed [17:0] vertex_x_at [STAGE_VERTEX:STAGE_PAIR-1];
   logic signed [17:0] vertex_y_at [STAGE_VERTEX:STAGE_PAIR-1];
   logic signed [17:0] up_x;
@@ -696,9 +702,9 @@ module dnp_normals
 
   entry_t             here;
   logic [1:0]         side;
-  logic signed [17:0] left_x [3];
-  logic signed [17:0] left_y [3];
-  logic        [15:0] left_z [3];
+  coordinate_t [0:2]        left_x;
+  coordinate_t [0:2]        left_y;
+  logic        [0:2][15:0]  left_z;
   logic        [2:0]  left_valid;
   logic        [2:0]  left_load;
   logic        [2:0]  clk_left;
@@ -835,7 +841,7 @@ module dnp_normals
   logic        [4:0]  top_bit;
   logic        [4:0]  reduce_shift [3];    // one copy per component for fan-out
   logic signed [31:0] normal_shift_held [3];
-  logic signed [15:0] reduced [STAGE_REDUCED:STAGE_RESULT-1][3];
+  component_t [STAGE_REDUCED:STAGE_RESULT-1][0:2] reduced;
   logic signed [15:0] reduced_at [STAGE_REDUCED:STAGE_RESULT-1][3];
   digits_t            reduced_digits [3];
 
@@ -970,7 +976,7 @@ module dnp_normals
   logic [SCALE_BITS2-1:0]   scale_stage2 [3];
   rows_t                    scale_sum [3];
   logic signed [29:0]       scale_product [3];    // product >> 2
-  logic [3:0]               scale_k [STAGE_RESULT+1:STAGE_PAIR-1];
+  logic [STAGE_RESULT+1:STAGE_PAIR-1][3:0] scale_k;
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
