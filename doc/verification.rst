@@ -421,6 +421,86 @@ reset cut to 1 ns and to 3 ns also passed. These faults were not seen at the
 ports in any of these runs, and the minimum length is not shown to be needed
 by a port test.
 
+Register clock gating
+---------------------
+
+A gated bank holds its value where it used to take a don't-care, so every
+run must give release 1.1's pairs and cycles. We ran the eleven runs at both
+tap counts on the gated RTL of commit 33a0049 (``make -f mk/tb.mk sim-all``
+and ``sim-all-13``) and compared each run's ``FIGURE cycles`` and ``pairs per
+level`` lines with the bench logs of the release 1.1 sign-off run
+(``release_1_1``). All 22 runs pass, and the nine runs that release 1.1 had
+print the same lines at both tap counts. The two runs added for this release
+print the cycles of the table above at both tap counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles at 9 taps
+     - cycles at 13 taps
+   * - ``workload``
+     - 156,132
+     - 129,662
+   * - ``basic``
+     - 15,020
+     - 12,885
+   * - ``borders``
+     - 55,576
+     - 46,941
+   * - ``backpressure``
+     - 62,118
+     - 54,684
+   * - ``gaps``
+     - 33,282
+     - 31,203
+   * - ``inframe``
+     - 17,878
+     - 15,127
+   * - ``reset_core``
+     - 13,551
+     - 12,012
+   * - ``reset_in``
+     - 17,397
+     - 14,924
+   * - ``reset_both``
+     - 7,491
+     - 6,500
+
+The workload reads 2,997 cycles per kilopixel at 9 taps and 2,461 at 13, as
+before. Each RTL change was also seen to matter to the bench. In scratch
+copies that are not kept, the normals' stage 20 clocked one cycle late failed
+``basic`` on a tile assertion, the held left vertices gated without their
+level failed on data, stage 42 clocked one cycle early against the shared
+unit's result failed on data, and the downsampler's stage 3 enabled one cycle
+late failed ``basic`` on a downsampler assertion.
+
+Mutants of the gated RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off mutant check of CI on commit 33a0049 caught 27 of 30 and 18 of
+20 at 9 taps, and 27 of 30 and 19 of 20 at 13 taps (bars 26 and 14), with
+99.7% of lines and 98.3% and 98.7% of branches covered. Four survivors are
+those answered above for release 1.1: the level-1 slot count, the ``clk_in``
+reset synchronizer's first stage, ``!switching`` at 9 taps and the reset of
+the numerator flag delay line, which the 13-tap draw now holds as well. One
+is new in both draws.
+
+* ``u_down.u_lvl1_row.read_q`` stuck at 1 (``rtl/dnp_sram_128x64.sv``). The
+  read register's gate stays open and the register takes the macro output on
+  every edge. Its only reader is ``up1_word``, whose gate opens on
+  ``read1_q[1]``, so it takes the read register on the edge after the read
+  register was loaded from a read, which the mutant does not change. In every
+  other cycle the read register changes while nothing reads it. The mutant
+  only holds a gate open, and no port can show it. Not observable.
+
+The first draws on the gated RTL (before commit 33a0049) held a sixth
+survivor, a term of the normals' row projection, which the check had proved
+equivalent in release 1.1. The normals' delay lines had become memories with
+one write clock a stage, which the check's prover cannot model, so it tried
+no survivor. With the delay lines as packed arrays the proof runs again and
+replaces that mutant.
+
 Rate
 ----
 
