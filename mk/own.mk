@@ -12,7 +12,7 @@ OWN_CELLS := $(OWN_DIR)/cells/asap7.v
 OWN_MACRO_MODELS := $(wildcard tb/models/*.v)
 OWN_IDLE_POWER_MAX_PCT ?= 15
 
-.PHONY: own-checks scan-shift xcheck slvt-share idle-power utilization-clocks own-tests
+.PHONY: own-checks scan-shift xcheck slvt-share idle-power utilization-clocks own-tests power-banks
 .DELETE_ON_ERROR:
 
 own-checks: scan-shift xcheck slvt-share idle-power utilization-clocks
@@ -143,6 +143,19 @@ $(OWN_GATE_IDLE): $(OWN_GATE_RUN)_idle.saif $(OWN_DEF) scripts/power.tcl
 idle-power: $(OWN_POWER_LOAD) $(OWN_POWER_IDLE) $(OWN_GATE_LOAD) $(OWN_GATE_IDLE)
 	@tclsh scripts/power_ratio.tcl $(OWN_POWER_DIR)/windows.log $(OWN_IDLE_POWER_MAX_PCT) $^ \
 	  > $(OWN_POWER_DIR)/idle_power.txt; status=$$?; cat $(OWN_POWER_DIR)/idle_power.txt; exit $$status
+
+# POWER BY UNIT, CLASS AND BANK
+# Standard-cell power of the full-load window on gate-level activity, split by unit, by class
+# and by register bank, with each bank's busy fraction from the RTL run of the same window.
+OWN_BANKS := $(OWN_POWER_DIR)/$(basename $(notdir $(OWN_DEF)))_banks.txt
+
+$(OWN_BANKS): $(OWN_GATE_RUN)_load.saif $(OWN_POWER_DIR)/load.saif $(OWN_DEF) scripts/power.tcl \
+	  scripts/power_banks.tcl
+	OWN_DEF=$(OWN_DEF) OWN_SPEF=$(OWN_SPEF) OWN_SAIF=$< OWN_RTL_SAIF=$(OWN_POWER_DIR)/load.saif \
+	  OWN_OUT=$(@:_banks.txt=_banks_total.txt) OWN_BANKS_OUT=$@ \
+	  $(call layout_report,scripts/power_banks.tcl,$(@:.txt=.log))
+
+power-banks: $(OWN_BANKS)
 
 # UTILIZATION AND CLOCKS
 utilization-clocks: $(OWN_DEF)
