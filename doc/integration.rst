@@ -290,6 +290,16 @@ frame. It falls when the frame's last pair is written and the pipeline is idle. 
 forced on while ``rst_core_n`` is asserted, and the gates' SE pins take ``scan_en``, so every
 gated clock runs during shift. The top sees no gated clock at the pins.
 
+From release 1.2 a second level of gates sits below the root gates. Each gates one register
+bank, with the bank's own load condition as enable, so the bank is clocked only in the cycles
+in which it loads. There are 132 of them at 9 taps and 131 at 13, found by their instance names
+(``u_<unit>.<...>.u_cg_<bank>``), and the plan's section on register clock gates lists them by
+unit. The configuration registers, the decoder's group and seed registers and the tile SRAMs'
+read registers are gated below the free clock. The port registers (FIFO storage, drain skid
+entries, the input and output registers) stay ungated. Every bank enable is forced on while
+its unit's synchronous reset is asserted, and every gate's SE pin takes ``scan_en``. The top
+sees no difference at the pins, and the minimum reset length is unchanged.
+
 Supply and IR drop
 ------------------
 

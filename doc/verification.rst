@@ -475,6 +475,15 @@ level failed on data, stage 42 clocked one cycle early against the shared
 unit's result failed on data, and the downsampler's stage 3 enabled one cycle
 late failed ``basic`` on a downsampler assertion.
 
+The long regression (``make regression``, three runs at a time) was run on
+the RTL of release 1.1 (commit 50e3913) and on the gated RTL of commit
+33a0049, and each of the 336 runs was compared line by line on its ``FIGURE
+cycles``, ``pairs per level`` and verdict lines. All 336 are equal. The rate
+comparison gives 84 of 84 rates at 9 taps and 80 of 84 at 13 taps on both
+RTLs, with the same four partial-tile formats over 2,500 (112 x 20, 144 x 12,
+144 x 44 and 176 x 36), which stay listed in ``signoff/pending``. The gated
+RTL took 17 minutes at 9 taps and 15 at 13.
+
 Mutants of the gated RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

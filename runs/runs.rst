@@ -71,3 +71,26 @@ east, which the floorplan check asked for. ``release_1_1_13`` is the 13-tap leve
 stopped when the RTL or the grid changed under them. The first had passed every check it had
 reached, IR drop among them at 2.46% on ``VDD``.
 
+Release 1.2: register clock gating
+----------------------------------
+
+The same conditions, on both levels, from the RTL with bank clock gates. Area counts the cells
+and macros of the final netlist. ``release_1_2_record`` is the whole sign-off run that recorded
+the figures of release 1.2.
+
+=================== ================ ========= ======== ========= ========= ===== ============ =========================
+Run                 Stage reached    WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC   Area (um2)   Record
+=================== ================ ========= ======== ========= ========= ===== ============ =========================
+gating_flow_1       final, 9 taps    +22.0     0.0      +9.6      0         0     n/a          ``register_gating.rst``
+gating_flow_1_13    final, 13 taps   +16.1     0.0      +10.1     0         0     n/a          ``register_gating.rst``
+gating_flow_2       final, 9 taps    +18.7     0.0      +9.2      0         0     n/a          ``register_gating.rst``
+gating_flow_2_13    final, 13 taps   +37.3     0.0      +9.8      0         0     n/a          ``register_gating.rst``
+gating_flow_3       final, 9 taps    +13.2     0.0      +9.9      0         0     25,101       ``register_gating.rst``
+gating_flow_3_13    final, 13 taps   +29.6     0.0      +10.0     0         0     27,005       ``register_gating.rst``
+release_1_2_record  sign-off         +17.6     0.0      +9.2      0         0     25,101       ``release_1_2.rst``
+=================== ================ ========= ======== ========= ========= ===== ============ =========================
+
+``gating_flow_1`` failed the floorplan check on the orientation of one tile macro in each
+grade, and ``gating_flow_2`` moved the macros' read registers to their pins. ``gating_flow_3``
+is built from the RTL whose normals delay lines are packed arrays, and the record run signs it
+off.
