@@ -10,12 +10,56 @@ and the workload measures 2,997 cycles per kilopixel, about 354 Mpixel/s at 1.06
 ``keila_dnp_13taps`` is the speed grade with 13 taps, described in `13-tap speed grade`_ at the
 end of these notes. Everything before that section is true of the 9-tap block.
 
-Both grades are signed off. The release 1.1 run (``release_1_1``, ``make signoff`` from a clean
-checkout of commit ``50e3913``) gave SIGNOFF PASS for both levels, and every one of our own
-checks and every view readback passed. The 9-tap layout of that run is byte-identical to that of
-run ``final_7`` (release 1.0), and every figure below that comes from a layout is that of
-``final_7`` and was read again, equal, in ``release_1_1``. Figures that rest on the SRAM macros'
-typical-only models are marked as estimates.
+Both grades are signed off as release 1.1. The release 1.1 run (``release_1_1``, ``make signoff``
+from a clean checkout of commit ``50e3913``) gave SIGNOFF PASS for both levels, and every one of
+our own checks and every view readback passed. The 9-tap layout of that run is byte-identical to
+that of run ``final_7`` (release 1.0), and every figure below that comes from a layout is that of
+``final_7`` and was read again, equal, in ``release_1_1``, unless `Release 1.2 candidate`_ gives
+it anew. Figures that rest on the SRAM macros' typical-only models are marked as estimates.
+
+Release 1.2 candidate
+---------------------
+
+The release 1.2 candidate adds register clock gating (`Clock gating`_) and keeps the pins, the
+outlines, the port budgets, the resets and the scan ports of release 1.1. Its record run
+(``release_1_2_record``, SIGNOFF PASS for both levels with every own check and view readback)
+changes these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``keila_dnp``
+     - ``keila_dnp_13taps``
+   * - mean clock arrival at the ``clk_core`` port registers, SS / TT / FF (ps)
+     - 370.7 / 264.6 / 206.9
+     - 410.6 / 293.3 / 229.6
+   * - mean clock arrival at the ``clk_in`` port registers, SS (ps)
+     - 203.4
+     - 205.1
+   * - port register skew, worst over corners (ps)
+     - 17.9 (limit 47.2)
+     - 27.2 (limit 47.2)
+   * - full-load standard-cell power, TT, gate level (mW)
+     - 35.70 (was 54.15)
+     - 46.36 (was 62.10)
+   * - idle standard-cell power, TT (mW)
+     - 2.50 (was 4.20)
+     - 2.85 (was 4.43)
+   * - sign-off workload power, total (mW, estimate)
+     - 85.0 (was 102.9)
+     - 95.4 (was 110.7)
+   * - static drop, ``VDD`` / ``VSS`` (estimate)
+     - 1.67% / 1.75%
+     - 1.71% / 1.58%
+   * - drop left to the chip's grid, ``VDD`` / ``VSS``
+     - 0.83% / 0.75%
+     - 0.79% / 0.92%
+
+The chip's share is the specification's 2.5% less the block's own drop on each rail, as for
+release 1.1, and it differs between the grades. The scan chains keep their ports and count,
+eight chains with chain 7 on ``clk_in``, and every bank gate is open in shift through SE on
+``scan_en``. The hand-off views of both levels were written and read back in the record run.
 
 Pins
 ----

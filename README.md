@@ -14,36 +14,52 @@ RTL: `keila_dnp`, the released block with 9 filter taps a cycle, and
 
 ## Status
 
-**Release 1.1** is commit `50e3913`. `make signoff SIGNOFF_FLAGS=--record`,
-started from a clean checkout of that commit with `build/` empty, ended
-**SIGNOFF PASS** for both levels, and every own check and view readback
-passed (run `release_1_1`, record in `runs/release_1_1.rst`). The figures
-below come from that run. The commits after it change documents, run
-records, the recorded figures and the wording of the pending list, add the
-rate runs to CI and let the own-check rules run on their own; none changes
-what `make signoff` builds or checks. `signoff/pending` holds one open item
-of our own, described below.
+**Release 1.1** (commit `50e3913`, run `release_1_1`, record in
+`runs/release_1_1.rst`) is the signed-off release of both grades.
+
+main holds the **release 1.2 candidate**, which gates the clocks of register
+banks that hold their value (132 bank gates below the five root gates at 9
+taps, 131 at 13) with every output and cycle count of release 1.1 unchanged.
+The record run `release_1_2_record` (`make signoff SIGNOFF_FLAGS=--record`
+on the flow and RTL of commit `33a0049`, record in `runs/release_1_2.rst`)
+ended **SIGNOFF PASS** for both levels, and every own check and view
+readback passed. The figures below come from that run. Release 1.2 is
+declared only on a clean-checkout run that compares every recorded figure.
+`signoff/pending` holds one open item of our own, described below.
 
 | target | limit | `keila_dnp` | `keila_dnp_13taps` | source |
 |---|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV and 3% aging, func and shift | >= 0 | +24.6 ps | +16.9 ps | sign-off slack |
-| hold, SS and FF, 3% more late derate on FF clocks | >= 0 | +14.7 ps | +13.7 ps | sign-off slack (FF, with aging) |
-| max transition, data / clock at TT | 90 / 60 ps | met / 32.3 ps | met / 34.0 ps | sign-off electrical and clocks |
-| clock slew at every tree pin, SS, TT and FF | 60 ps | 50.7 ps at SS (46.8 TT, 45.8 FF) | 49.8 ps at SS (42.8 TT, 40.8 FF) | own check |
-| clock trunks on M6 and M7 only | all | 95 trunks, 0 off-layer | 107 trunks, 0 off-layer | own check |
-| SLVT share | 35% | 4.1% | 1.6% | own check |
-| idle over full-load standard-cell power | 15% | 7.8% (gate-level activity), 6.6% (RTL) | 7.1% (gate-level activity), 6.0% (RTL) | own check |
-| static IR drop per rail | 2.5% | 1.80% VDD, 1.88% VSS (estimate) | 1.81% VDD, 1.65% VSS (estimate) | sign-off ir |
+| setup, SS 0.63 V 100 C, 5% OCV and 3% aging, func and shift | >= 0 | +17.6 ps | +35.1 ps | sign-off slack |
+| hold, SS and FF, 3% more late derate on FF clocks | >= 0 | +9.2 ps | +8.7 ps | sign-off slack (FF, with aging) |
+| max transition, data / clock at TT | 90 / 60 ps | met / 44.8 ps | met / 31.1 ps | sign-off electrical and clocks |
+| clock slew at every tree pin, gates included, SS, TT and FF | 60 ps | 57.5 ps at SS (49.4 TT, 46.6 FF) | 49.8 ps at SS (39.2 TT, 38.1 FF) | own check |
+| clock trunks on M6 and M7 only | all | 565 trunks, 0 off-layer | 743 trunks, 0 off-layer | own check |
+| SLVT share | 35% | 1.2% | 1.4% | own check |
+| idle over full-load standard-cell power | 15% | 7.0% (gate-level activity), 5.8% (RTL) | 6.2% (gate-level activity), 5.1% (RTL) | own check |
+| static IR drop per rail | 2.5% | 1.67% VDD, 1.75% VSS (estimate) | 1.71% VDD, 1.58% VSS (estimate) | sign-off ir |
 | DRC, LVS, router markers | none | pass, pass, 0 | pass, pass, 0 | sign-off |
 | cycles per kilopixel (workload) | 3,000 / 2,500 | 2,997 | 2,461 | sign-off goals |
 | die area | 43,215 / 46,700 um2 | 43,214.6 um2 (245.106 x 176.310 um) | 45,911.9 um2 (252.666 x 181.710 um) | sign-off goals |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 28 / 19 | 28 / 20 | sign-off mutants |
-| cells | about 50,000 (estimate) | 74,186 synthesized, 112,336 placed | 82,496 synthesized, 124,115 placed | sign-off size |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 18 | 27 / 19 | sign-off mutants |
+| cells | about 50,000 (estimate) | 69,035 synthesized, 112,020 placed | 77,431 synthesized, 125,814 placed | sign-off size |
 
-Figures that depend on the SRAM macros rest on their typical-only models and
-are estimates: macro timing, macro power, the IR drop and the power totals.
-The cell counts stay off the specification's estimate of about 50,000; they
-are reported, not padded or cut. The routed 13-tap layout is in
+Power of release 1.1 and of the release 1.2 candidate, standard cells at TT
+with gate-level activity of the workload on each final netlist (own check;
+`runs/release_1_2.rst` has the split by unit and class):
+
+| figure | `keila_dnp` 1.1 | `keila_dnp` 1.2 | `keila_dnp_13taps` 1.1 | `keila_dnp_13taps` 1.2 |
+|---|---|---|---|---|
+| full load, standard cells | 54.15 mW | 35.70 mW (-34.1%) | 62.10 mW | 46.36 mW (-25.3%) |
+| of it, clock network | 10.77 mW | 8.04 mW | 11.79 mW | 10.45 mW |
+| idle, standard cells | 4.20 mW | 2.50 mW | 4.43 mW | 2.85 mW |
+| sign-off workload power, total (estimate) | 102.9 mW | 85.0 mW | 110.7 mW | 95.4 mW |
+
+The aim of the release was full-load standard-cell power at least 15% below
+release 1.1's in each grade with idle power no higher, and both grades meet
+it. Figures that depend on the SRAM macros rest on their typical-only models
+and are estimates: macro timing, macro power, the IR drop and the power
+totals. The cell counts stay off the specification's estimate of about
+50,000; they are reported, not padded or cut. The routed 13-tap layout is in
 `doc/images/routed_13taps.png`.
 
 ## Hand-off
@@ -68,33 +84,47 @@ committed.
 
 ## Closed and open
 
-Closed in this release: the 13-tap speed grade at 2,461 cycles per
-kilopixel on the workload, with its own level, outline, sign-off and views;
-4-cycle rows only in frames at least 192 pixels wide, which holds every
-legal width at or below 2,500 on whole tiles (`runs/taps13_rate.rst`); a
-drain that reads a tile at one pair a cycle at 13 taps; a power grid that
-keeps the 13-tap drop near the 9-tap figure (`runs/taps13_power_grid.rst`);
-hand-off parasitics equal to sign-off's, and each grade's views under its own
-name; the long regression at both tap counts, with the 1,024 x 1,024 frame
-and every legal width (`doc/verification.rst`); the 13-tap mutant draw
-answered survivor by survivor.
+Closed in the release 1.2 candidate: register clock gating in both grades,
+with every bench run, the rate runs and the long regression giving release
+1.1's pairs and cycles (`doc/verification.rst`, section Register clock
+gating); full-load standard-cell power 34.1% lower at 9 taps and 25.3% at 13,
+idle power 40% and 36% lower; root gates found by name and bank gates placed
+beside their flops, held by the floorplan check; a trunk check that counts
+every net into a gate as a trunk and fails a net that mixes gate and flop
+loads; the clock slew check at every gate pin; decap cells in the fill and
+netlists without physical-only cells; placement without the buffers of its
+timed passes (29,798 to 15,137 placement buffers at 9 taps); two new bench
+runs, `config_change` and `reset_min` (`runs/power_banks.rst`,
+`runs/register_gating.rst`, `runs/release_1_2.rst`).
 
 Open, and written down where it belongs:
 
+- Release 1.2 is not declared yet: the clean-checkout run without
+  `--record`, whose record check compares every recorded figure, is the
+  next step.
 - At 13 taps, frames narrower than 192 pixels whose last level-0 tile is
   partial lose one period at each frame change: 144 x 12 runs at 2,502.9
   cycles per kilopixel and 112 x 20 at 2,502.2, against 2,500
   (`signoff/pending`, `runs/taps13_rate.rst`, interface specification,
-  section Rate).
-- The cell counts are 1.5 (9 taps) and 1.65 (13 taps) times the estimate at
+  section Rate). The gated RTL gives the same figures.
+- The hold buffers more than doubled with the bank gates (7,881 to 17,057 at
+  9 taps, 8,131 to 18,585 at 13): scan hops between banks and delay-line
+  hops between stage gates have no logic and their clocks part at the
+  gates. Stitching the chains bank by bank was not tried
+  (`runs/register_gating.rst`).
+- The 9-tap clock slew reads 57.5 ps at SS against the 60 ps limit, with
+  less margin than release 1.1's 50.7 ps.
+- No port test shows that the minimum reset length is needed: a root enable
+  cleared in reset, and resets of 1 and 3 ns, passed every run tried
+  (`doc/verification.rst`, section Table changes and minimum resets).
+- The cell counts are 1.4 (9 taps) and 1.55 (13 taps) times the estimate at
   synthesis, and 2.2 and 2.5 times with scan, clock, repair and hold cells
   after placement.
 - The SRAM macros have typical-only models, so every figure that rests on
   them is an estimate.
-- The 9-tap bench took 50 s inside the release run, against the command's
-  40 s guideline (a note, not a failure); the 13-tap bench took 34 s.
-- Drawn mutants survive with written reasons: three of the 9-tap draw and two
-  of the 13-tap draw (`doc/verification.rst`).
+- Drawn mutants survive with written reasons: three over all modules and two
+  in control logic at 9 taps, three and one at 13 taps
+  (`doc/verification.rst`).
 - The timing models leave out the crossing bounds inside the block, and the
   top must apply the grade's derates to the block instance
   (`doc/integration.rst`).
@@ -127,8 +157,9 @@ It runs, for both levels side by side, the sign-off command's lock, design,
 bench, coverage and mutant checks, the rate runs, synthesis and the flow through global
 placement, the equivalence of the placed netlist with the RTL, the
 constraint checks before routing (`signoff run --early`) and the floorplan
-and scan check; for the 9-tap level also the nine bench runs at 13 taps
-against the schedule model and the checks' own fault cases. `make sim-all`
+and scan check; for the 9-tap level also the eleven bench runs at 13 taps
+against the schedule model and the checks' own fault cases. `make
+power-banks` splits a layout's power by unit, class and register bank. `make sim-all`
 runs the testbench, `make rate` the rate runs, `make regression` the long
 regression (about 35 minutes), `make views` the hand-off views, and
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off, the
