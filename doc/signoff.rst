@@ -155,6 +155,45 @@ early on purpose, and that the SRAM clocks are tapped ahead of their
 registers. The latency spread is therefore wider than the skew between
 registers. The report fails only when its inputs are missing.
 
+Clock checks (``clock-checks``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more checks read the final layout and run in ``make signoff`` after the
+sign-off command, whose parasitics they reuse. The clock slew check
+(``check-clock-slew``) reads the slew at every pin of both clock trees
+(buffers, inverters, root and bank clock gates, and the clock pins of
+registers and macros) at SS, TT and FF in each mode, and fails any pin over
+60 ps. It also fails when a gate's CLK or GCLK pin is not on a traced tree,
+so that a gate cannot drop out of the check unseen. The trunk check
+(``check-trunk-layers``) traces the trees from the clock ports through
+buffers and gates. A trunk is every clock net above the last level to flops
+and macros, and every net that feeds a gate's clock pin. It fails a trunk
+wire off M6 and M7, a leaf wire off M2 to M5, a trunk without wire, and a net
+that loads a clock gate together with a register or macro clock pin.
+
+On the record run of release 1.2 (``release_1_2_record``):
+
+.. code-block:: text
+
+   CLOCK SLEW PASS: func, 22835 clock pins within 60 ps, worst ss 57.5, tt 49.4, ff 46.6 ps, at 274 clock gate pins ss 47.9, tt 31.2, ff 24.5 ps
+   TRUNK LAYERS PASS: 565 trunks on M6 and M7 (61 into 137 clock gates), 1156 leaves on M2 to M5
+   CLOCK SLEW PASS: func, 25012 clock pins within 60 ps, worst ss 49.8, tt 39.2, ff 38.1 ps, at 272 clock gate pins ss 47.3, tt 30.9, ff 26.1 ps
+   TRUNK LAYERS PASS: 743 trunks on M6 and M7 (89 into 136 clock gates), 1169 leaves on M2 to M5
+
+The first two lines are the 9-tap level's and the last two the 13-tap
+level's. The shift mode reads the same figures. ``make clock-check-tests``
+runs both checks on three wrong copies of the final layout: a trunk with a
+20 um wire on M3, a flop moved onto the net that feeds a bank gate, and every
+clock buffer made a BUFx2. On the 9-tap layout of the record run each check failed on
+each of its wrong copies:
+
+.. code-block:: text
+
+   TRUNK LAYERS FAIL: 1 clock net faults, such as _2366_: trunk wire of 20.00 um on M3
+   TRUNK LAYERS FAIL: 1 clock net faults, such as clknet_leaf_5__2366_: trunk loads 1 clock gates and 1 register or macro clock pins
+   CLOCK SLEW FAIL: func, limit 60 ps, worst ss 227.0, tt 145.1, ff 102.9 ps
+   clock-check-tests: every check failed on its wrong input
+
 Bad inputs
 ----------
 
