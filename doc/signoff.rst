@@ -238,6 +238,13 @@ reset synchronizer cut, 96.4% SLVT, idle at 1,348.7% of full load, the RTL
 activity refused as gate-level, and the missing DEF. ``clock-check-tests`` and
 ``flow-tests`` failed every check on its wrong input at that level too.
 
+On the 9-tap layout of the release 1.2 record run (``release_1_2_record``),
+``make own-tests`` with the final netlist, DEF and sign-off's TT parasitics
+saw each check fail again: one of eight chains missed its pattern,
+``m_axis_tvalid`` was unknown on all 400 edges with the reset synchronizer
+cut, 97.6% SLVT, idle at 2,334.5% of full load on RTL activity, the RTL
+activity refused as gate-level, and the missing DEF.
+
 Results
 -------
 
