@@ -38,8 +38,11 @@ scan-shift: $(OWN_CELLS) $(OWN_NETLIST) $(OWN_SCAN_RECORD)
 	@$(call scan_shift,$(OWN_NETLIST),$(OWN_DIR)/scan/scan_shift.log)
 
 # FOUR-STATE RESET
+# The clock gates of the netlist under test are listed for the testbench, which fails on any
+# gate output that is unknown after reset.
 # $(call xcheck,NETLIST,LOG)
-xcheck = $(call simulate_netlist,$(OWN_CELLS) $(OWN_MACRO_MODELS) $(1) scripts/xcheck_tb.sv,xcheck_tb,$(2),); \
+xcheck = tclsh scripts/xcheck_gates.tcl $(1) $(2:.log=_gates.sv) > /dev/null || exit 1; \
+	$(call simulate_netlist,$(OWN_CELLS) $(OWN_MACRO_MODELS) $(1) $(2:.log=_gates.sv) scripts/xcheck_tb.sv,xcheck_tb,$(2),); \
 	status=$$?; sed -n '/^output /,$$p' $(2); \
 	test $$status -eq 0 && grep -q "^XCHECK PASS" $(2)
 
@@ -182,6 +185,13 @@ own-tests: $(OWN_CELLS) $(OWN_NETLIST) $(OWN_POWER_LOAD)
 	  elif ! grep -qE "^m_axis_tvalid +[0-9]+ +[1-9]" $(OWN_TEST_DIR)/reset_cut.log; \
 	  then echo "xcheck failed, but not on m_axis_tvalid"; exit 1; \
 	  else grep -E "^m_axis_tvalid|XCHECK FAIL" $(OWN_TEST_DIR)/reset_cut.log; fi
+	@tclsh tests/cases/own_gate_unknown.tcl $(OWN_NETLIST) $(OWN_TEST_DIR)/gate_unknown.v
+	@if ( $(call xcheck,$(OWN_TEST_DIR)/gate_unknown.v,$(OWN_TEST_DIR)/gate_unknown.log) ) > /dev/null; \
+	  then echo "xcheck accepted a clock gate with an undriven enable"; exit 1; \
+	  elif ! grep -q "^xcheck: first unknown clock gate output at u_normals.g_stage.1..u_cg_stage" \
+	    $(OWN_TEST_DIR)/gate_unknown.log; \
+	  then echo "xcheck failed, but not on the gate with the undriven enable"; exit 1; \
+	  else grep -E "^clock gates|^xcheck: first unknown|XCHECK FAIL" $(OWN_TEST_DIR)/gate_unknown.log; fi
 	@tclsh tests/cases/own_slvt_swap.tcl $(OWN_NETLIST) $(OWN_TEST_DIR)/slvt_swap.v
 	@if ( $(call slvt_share,$(OWN_TEST_DIR)/slvt_swap.v,$(OWN_TEST_DIR)/slvt_swap.txt) ) > /dev/null; \
 	  then echo "slvt-share accepted a netlist above the cap"; exit 1; \

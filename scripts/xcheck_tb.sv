@@ -95,6 +95,28 @@ module xcheck_tb;
     end
   end
 
+  // CLOCK GATE OUTPUTS
+  // Every root and bank gate's output is read on both edges of clk_core from the release on.
+  // The gate list comes from the netlist under test (scripts/xcheck_gates.tcl).
+  xcheck_gates u_gates ();
+
+  int gate_samples = 0;
+  int unknown_gates = 0;
+  string first_unknown_gate = "";
+
+  always @(clk_core) begin
+    if (released) begin
+      gate_samples++;
+      for (int g = 0; g < u_gates.COUNT; g++) begin
+        if ($isunknown(u_gates.gated_clock[g])) begin
+          if (unknown_gates == 0)
+            first_unknown_gate = u_gates.name[g];
+          unknown_gates++;
+        end
+      end
+    end
+  end
+
   // VERDICT
   initial begin
     int unknown;
@@ -106,11 +128,16 @@ module xcheck_tb;
     $display("m_axis_tlast   %7d  %7d  %b", core_edges, unknown_tlast, m_axis_tlast);
     $display("m_axis_tdest   %7d  %7d  %b", core_edges, unknown_tdest, m_axis_tdest);
     $display("s_axis_tready  %7d  %7d  %b", in_edges, unknown_tready, s_axis_tready);
-    unknown = unknown_tvalid + unknown_tlast + unknown_tdest + unknown_tready;
-    if (unknown == 0 && core_edges >= IDLE_CYCLES && in_edges > 0)
-      $display("XCHECK PASS: no unknown control output in %0d clk_core cycles after reset", core_edges);
+    $display("clock gates    %7d  %7d  (%0d gates, both clk_core edges)", gate_samples, unknown_gates,
+             u_gates.COUNT);
+    if (unknown_gates > 0)
+      $display("xcheck: first unknown clock gate output at %s", first_unknown_gate);
+    unknown = unknown_tvalid + unknown_tlast + unknown_tdest + unknown_tready + unknown_gates;
+    if (unknown == 0 && core_edges >= IDLE_CYCLES && in_edges > 0 && u_gates.COUNT > 0)
+      $display("XCHECK PASS: no unknown control output or clock gate output in %0d clk_core cycles after reset",
+               core_edges);
     else
-      $error("XCHECK FAIL: %0d edges with an unknown control output after reset", unknown);
+      $error("XCHECK FAIL: %0d edges with an unknown control or clock gate output after reset", unknown);
     $finish;
   end
 
