@@ -87,6 +87,13 @@ released, and then 400 ``clk_core`` cycles run with idle inputs and
 ``m_axis_tlast``, ``m_axis_tdest`` (on ``clk_core``) and ``s_axis_tready`` (on
 ``clk_in``) must be known.
 
+From release 1.2 the output of every clock gate, root and bank, must also be
+known on both edges of ``clk_core`` after the release. The gates are listed
+from the netlist under test by ``scripts/xcheck_gates.tcl`` (137 at 9 taps and
+136 at 13), and the testbench reads each gate's GCLK pin by its hierarchical
+name. On the netlists of the release 1.2 record run every gate output was
+known in all 800 samples.
+
 Limit: one reset sequence from one all-X start. Other resets and random starts
 are the testbench's runs.
 
@@ -214,6 +221,11 @@ takes it from ``tests/cases``, and passes only if the check fails on it.
      - ``own_reset_cut.tcl``: asynchronous pins of ``u_rst_core`` tied
        inactive
      - ``m_axis_tvalid`` unknown on 400 of 400 edges, XCHECK FAIL
+   * - xcheck
+     - ``own_gate_unknown.tcl``: the enable of the normals' first stage gate
+       left undriven
+     - that gate's output unknown in 3 of 800 samples, every port known,
+       XCHECK FAIL (release 1.2 record layout, 9 taps)
    * - slvt-share
      - ``own_slvt_swap.tcl``: every RVT cell taken as SLVT
      - 97.1% SLVT, SLVT FAIL
