@@ -91,7 +91,8 @@ gating); full-load standard-cell power 34.1% lower at 9 taps and 25.3% at 13,
 idle power 40% and 36% lower; root gates found by name and bank gates placed
 beside their flops, held by the floorplan check; a trunk check that counts
 every net into a gate as a trunk and fails a net that mixes gate and flop
-loads; the clock slew check at every gate pin; decap cells in the fill and
+loads; the clock slew check at every gate pin; the four-state check of
+every clock gate's output after reset; decap cells in the fill and
 netlists without physical-only cells; placement without the buffers of its
 timed passes (29,798 to 15,137 placement buffers at 9 taps); two new bench
 runs, `config_change` and `reset_min` (`runs/power_banks.rst`,
