@@ -72,6 +72,15 @@ the standard cells and the macros of the final netlist.
 Clock tree and hold
 -------------------
 
+The clock tree stage reports every gate's enable path and its offset from the free flops of
+its unit (``4_cts_gates.txt``, on placement estimates after the tree, ``gating_flow_3``). At 9
+taps the tightest enable setup is 78.1 ps (``u_down.g_level2_lane[1]``) and the tightest enable
+hold 60.1 ps at FF (``u_tiles.u_cg_place``); at 13 taps 34.4 ps (``u_ingress.u_decoder.u_cg_group``)
+and 61.2 ps. The flops below a bank gate reach their clock 15.6 ps earlier to 30.4 ps later than
+the free flops of their unit at 9 taps, and 19.7 ps earlier to 14.0 ps later at 13. The slew at
+a gate pin is at most 49.3 ps at 9 taps and 50.2 ps at 13 on these estimates.
+
+
 Every bank gate adds a stage to its flops' clock, and the tree builder balances the other
 flops against it, so the latency of ``clk_core`` rose by about 70 ps in the 9-tap grade and
 100 ps in the 13-tap grade. Each bank also gets a subtree of its own below its gate, and the
