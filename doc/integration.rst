@@ -10,17 +10,18 @@ and the workload measures 2,997 cycles per kilopixel, about 354 Mpixel/s at 1.06
 ``keila_dnp_13taps`` is the speed grade with 13 taps, described in `13-tap speed grade`_ at the
 end of these notes. Everything before that section is true of the 9-tap block.
 
-Both grades are signed off as release 1.1. The release 1.1 run (``release_1_1``, ``make signoff``
+Both grades are signed off as release 1.2 (run ``release_1_2``, ``make signoff`` from a clean
+checkout of commit ``0ecd7b4``, SIGNOFF PASS for both levels with every own check and view
+readback). `Release 1.2`_ gives what changed against release 1.1. The release 1.1 run (``release_1_1``, ``make signoff``
 from a clean checkout of commit ``50e3913``) gave SIGNOFF PASS for both levels, and every one of
 our own checks and every view readback passed. The 9-tap layout of that run is byte-identical to
 that of run ``final_7`` (release 1.0), and every figure below that comes from a layout is that of
-``final_7`` and was read again, equal, in ``release_1_1``, unless `Release 1.2 candidate`_ gives
-it anew. Figures that rest on the SRAM macros' typical-only models are marked as estimates.
+``final_7`` and was read again, equal, in ``release_1_1``, unless `Release 1.2`_ gives it anew. Figures that rest on the SRAM macros' typical-only models are marked as estimates.
 
-Release 1.2 candidate
----------------------
+Release 1.2
+-----------
 
-The release 1.2 candidate adds register clock gating (`Clock gating`_) and keeps the pins, the
+Release 1.2 adds register clock gating (`Clock gating`_) and keeps the pins, the
 outlines, the port budgets, the resets and the scan ports of release 1.1. Its record run
 (``release_1_2_record``, SIGNOFF PASS for both levels with every own check and view readback)
 changes these figures:

@@ -2,11 +2,12 @@ Release 1.2 runs
 ================
 
 Release 1.2 adds register clock gating to both grades (plan, section Register clock gates). The
-record run was ``make signoff SIGNOFF_FLAGS=--record`` in the working tree at commit
-``a5bacb8``, whose RTL and flow are those of commit ``33a0049``, with the layouts of
-``gating_flow_3``. It ran, for each level in turn, the sign-off command at ``-j 6``, our own
-clock checks, the own checks and the hand-off views with their readback, and wrote each level's
-figures to ``runs/signoff.csv``.
+record run, ``release_1_2_record``, was ``make signoff SIGNOFF_FLAGS=--record`` in the working
+tree at commit ``33a0049``, with the layouts of ``gating_flow_3``. The commits made while it ran
+changed documents and added a make rule that ``make signoff`` does not call. It ran, for each
+level in turn, the sign-off command at ``-j 6``, our own clock checks, the own checks and the
+hand-off views with their readback, and wrote each level's figures to ``runs/signoff.csv``. It
+took 119 minutes.
 
 Verdicts::
 
@@ -26,6 +27,22 @@ Own checks, 9 taps and then 13 taps::
 
 Every own check of each level passed (scan shift through all eight chains, four-state reset,
 SLVT share, idle power, utilization and clocks), and so did every view readback.
+
+Release run
+-----------
+
+Release 1.2 was declared on run ``release_1_2``: ``make signoff`` without ``--record`` in a
+fresh clone of commit ``0ecd7b4`` beside the lock, with ``build/`` empty. It rebuilt both levels
+from synthesis to GDS, and its synthesized netlists and final DEFs are byte-identical to the
+record run's. The record check compared every recorded figure with ``runs/signoff.csv``::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS keila_dnp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS keila_dnp_13taps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check and view readback of both levels passed in it, with the figures of the record
+run below. The whole run took 143 minutes.
 
 Power before and after
 ----------------------

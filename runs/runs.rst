@@ -88,9 +88,13 @@ gating_flow_2_13    final, 13 taps   +37.3     0.0      +9.8      0         0   
 gating_flow_3       final, 9 taps    +13.2     0.0      +9.9      0         0     25,101       ``register_gating.rst``
 gating_flow_3_13    final, 13 taps   +29.6     0.0      +10.0     0         0     27,005       ``register_gating.rst``
 release_1_2_record  sign-off         +17.6     0.0      +9.2      0         0     25,101       ``release_1_2.rst``
+release_1_2_rec_13  sign-off, 13     +35.1     0.0      +8.7      0         0     27,005       ``release_1_2.rst``
+release_1_2         sign-off         +17.6     0.0      +9.2      0         0     25,101       ``release_1_2.rst``
+release_1_2_13      sign-off, 13     +35.1     0.0      +8.7      0         0     27,005       ``release_1_2.rst``
 =================== ================ ========= ======== ========= ========= ===== ============ =========================
 
 ``gating_flow_1`` failed the floorplan check on the orientation of one tile macro in each
 grade, and ``gating_flow_2`` moved the macros' read registers to their pins. ``gating_flow_3``
 is built from the RTL whose normals delay lines are packed arrays, and the record run signs it
-off.
+off. ``release_1_2`` is the clean-checkout run that declared release 1.2, with layouts
+byte-identical to the record run's.

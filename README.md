@@ -14,18 +14,21 @@ RTL: `keila_dnp`, the released block with 9 filter taps a cycle, and
 
 ## Status
 
-**Release 1.1** (commit `50e3913`, run `release_1_1`, record in
-`runs/release_1_1.rst`) is the signed-off release of both grades.
-
-main holds the **release 1.2 candidate**, which gates the clocks of register
+**Release 1.2** is commit `0ecd7b4`. `make signoff`, started from a clean
+checkout of that commit with `build/` empty, ended **SIGNOFF PASS** for both
+levels with the record check comparing every recorded figure (21 of 21 items
+at each level), and every own check and view readback passed (run
+`release_1_2`, record in `runs/release_1_2.rst`). Its layouts are
+byte-identical to those of the record run `release_1_2_record`
+(`make signoff SIGNOFF_FLAGS=--record`), whose figures are committed in
+`runs/signoff.csv` and given below. Release 1.2 gates the clocks of register
 banks that hold their value (132 bank gates below the five root gates at 9
 taps, 131 at 13) with every output and cycle count of release 1.1 unchanged.
-The record run `release_1_2_record` (`make signoff SIGNOFF_FLAGS=--record`
-on the flow and RTL of commit `33a0049`, record in `runs/release_1_2.rst`)
-ended **SIGNOFF PASS** for both levels, and every own check and view
-readback passed. The figures below come from that run. Release 1.2 is
-declared only on a clean-checkout run that compares every recorded figure.
-`signoff/pending` holds one open item of our own, described below.
+The commits after `0ecd7b4` change documents and run records, add the
+four-state check of every clock gate's output (run on the release netlists of
+both levels, passing) and the power-by-bank make rule, and add tool notes;
+none changes what `make signoff` builds. `signoff/pending` holds one open
+item of our own, described below.
 
 | target | limit | `keila_dnp` | `keila_dnp_13taps` | source |
 |---|---|---|---|---|
@@ -43,7 +46,7 @@ declared only on a clean-checkout run that compares every recorded figure.
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 18 | 27 / 19 | sign-off mutants |
 | cells | about 50,000 (estimate) | 69,035 synthesized, 112,020 placed | 77,431 synthesized, 125,814 placed | sign-off size |
 
-Power of release 1.1 and of the release 1.2 candidate, standard cells at TT
+Power of releases 1.1 (run `release_1_1`) and 1.2 (run `release_1_2_record`), standard cells at TT
 with gate-level activity of the workload on each final netlist (own check;
 `runs/release_1_2.rst` has the split by unit and class):
 
@@ -84,7 +87,7 @@ committed.
 
 ## Closed and open
 
-Closed in the release 1.2 candidate: register clock gating in both grades,
+Closed in release 1.2: register clock gating in both grades,
 with every bench run, the rate runs and the long regression giving release
 1.1's pairs and cycles (`doc/verification.rst`, section Register clock
 gating); full-load standard-cell power 34.1% lower at 9 taps and 25.3% at 13,
@@ -100,9 +103,6 @@ runs, `config_change` and `reset_min` (`runs/power_banks.rst`,
 
 Open, and written down where it belongs:
 
-- Release 1.2 is not declared yet: the clean-checkout run without
-  `--record`, whose record check compares every recorded figure, is the
-  next step.
 - At 13 taps, frames narrower than 192 pixels whose last level-0 tile is
   partial lose one period at each frame change: 144 x 12 runs at 2,502.9
   cycles per kilopixel and 112 x 20 at 2,502.2, against 2,500
