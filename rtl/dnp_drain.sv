@@ -1,6 +1,7 @@
 // Completed-tile queue, tile reads and the output stream.
 module dnp_drain #(
-  parameter int SKID_ENTRIES = 2   // three give one read a cycle
+  parameter int SKID_ENTRIES = 2,  // three give one read a cycle
+  parameter bit RING = 1'b0        // tiles follow each other round each buffer
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -27,21 +28,25 @@ module dnp_drain #(
   // ==========================================================================
 
   // Tiles complete at most one a cycle, so the queue keeps their order and
-  // two levels never tie. Each ring holds two tiles, so six entries suffice.
-  logic [9:0] tile_queue [8];     // {level, half, last index}
-  logic [3:0] queue_put;
-  logic [3:0] queue_take;
-  logic       queue_empty;
-  logic [9:0] queue_head;
+  // two levels never tie. Buffers in halves hold two tiles each, so six
+  // entries suffice. A ring can also hold short last tiles of two frames,
+  // and its queue has sixteen entries.
+  localparam int QUEUE_BITS = RING ? 4 : 3;
+
+  logic [9:0] tile_queue [2**QUEUE_BITS];   // {level, half, last index}
+  logic [QUEUE_BITS:0]   queue_put;
+  logic [QUEUE_BITS:0]   queue_take;
+  logic                  queue_empty;
+  logic [9:0]            queue_head;
 
   always_ff @(posedge clk) begin
     if (tile_done) begin
-      tile_queue[queue_put[2:0]] <= {tile_level, tile_half, tile_last};
+      tile_queue[queue_put[QUEUE_BITS-1:0]] <= {tile_level, tile_half, tile_last};
     end
   end
 
   assign queue_empty = queue_put == queue_take;
-  assign queue_head  = tile_queue[queue_take[2:0]];
+  assign queue_head  = tile_queue[queue_take[QUEUE_BITS-1:0]];
 
   // Tile being read
   logic       current_valid;
@@ -63,10 +68,10 @@ module dnp_drain #(
       queue_take <= '0;
     end else begin
       if (tile_done) begin
-        queue_put <= queue_put + 4'd1;
+        queue_put <= queue_put + (QUEUE_BITS + 1)'(1);
       end
       if (load_tile) begin
-        queue_take <= queue_take + 4'd1;
+        queue_take <= queue_take + (QUEUE_BITS + 1)'(1);
       end
     end
   end
@@ -88,6 +93,36 @@ module dnp_drain #(
   always_ff @(posedge clk) begin
     if (load_tile) begin
       {current_level, current_half, current_last} <= queue_head;
+    end
+  end
+
+  // Ring read places. Each level's next tile starts where its last one
+  // ended, and a tile that follows one of its own level at once takes the
+  // place past the read in flight.
+  logic [7:0] read_place [3];     // first unread place of each ring
+  logic [7:0] current_place;
+  logic [7:0] next_place;
+  logic [7:0] head_place;
+
+  assign next_place = current_place + 8'd1;
+  assign head_place = (tile_finished && queue_head[9:8] == current_level)
+                    ? next_place : read_place[queue_head[9:8]];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int l = 0; l < 3; l++) begin
+        read_place[l] <= '0;
+      end
+    end else if (tile_finished) begin
+      read_place[current_level] <= next_place;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_tile) begin
+      current_place <= head_place;
+    end else if (accepted) begin
+      current_place <= next_place;
     end
   end
 
@@ -115,7 +150,7 @@ module dnp_drain #(
 
   assign read_request  = current_valid & (occupancy < 3'(SKID_ENTRIES + 1));
   assign read_level    = current_level;
-  assign read_address  = {current_half, current_index};
+  assign read_address  = RING ? current_place : {current_half, current_index};
   assign read_tile_end = current_index == current_last;
 
   always_ff @(posedge clk) begin
@@ -226,7 +261,7 @@ module dnp_drain #(
   // ==========================================================================
 
   assert property (@(posedge clk) disable iff (rst)
-    (queue_put - queue_take) <= 4'd6);
+    (queue_put - queue_take) <= (RING ? (QUEUE_BITS + 1)'(16) : (QUEUE_BITS + 1)'(6)));
 
   // Read credits keep the skid entries from overflowing
   assert property (@(posedge clk) disable iff (rst)

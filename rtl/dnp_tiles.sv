@@ -1,7 +1,9 @@
 // Tile buffers of the three levels, their writers and the place credits.
 module dnp_tiles
   import dnp_pkg::*;
-(
+#(
+  parameter bit RING = 1'b0   // tiles follow each other round each buffer
+) (
   input  logic         clk,
   input  logic         gclk,
   input  logic         rst,
@@ -41,6 +43,8 @@ module dnp_tiles
   logic [9:0]  last_col [3];
   logic [9:0]  last_row [3];
   logic        frame_end;         // last pair of its level in the frame
+  logic [6:0]  open_pairs [3];    // pairs written to the open tile of each ring
+  logic        tile_full;
 
   // Frame sizes per level, registered because the configuration only
   // changes while the block is idle. They run on the gated clock, which opens
@@ -73,7 +77,8 @@ module dnp_tiles
     .gated_clock (clk_place)
   );
 
-  // A tile closed by the frame's last pair sends the writer to the other half
+  // In halves, a tile closed by the frame's last pair sends the writer to the
+  // other half. In a ring the next tile starts at the next place.
   always_ff @(posedge clk_place) begin
     if (rst) begin
       for (int l = 0; l < 3; l++) begin
@@ -82,7 +87,7 @@ module dnp_tiles
     end else begin
       for (int l = 0; l < 3; l++) begin
         if (write_hit[l]) begin
-          if (frame_end) begin
+          if (frame_end && !RING) begin
             write_place[l] <= {~write_place[l][7], 7'd0};
           end else begin
             write_place[l] <= write_place[l] + 8'd1;
@@ -92,10 +97,26 @@ module dnp_tiles
     end
   end
 
-  assign tile_done  = pair_valid & (frame_end | (place[6:0] == 7'd127));
+  // Open tiles
+  always_ff @(posedge clk_place) begin
+    if (rst) begin
+      for (int l = 0; l < 3; l++) begin
+        open_pairs[l] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < 3; l++) begin
+        if (write_hit[l]) begin
+          open_pairs[l] <= frame_end ? 7'd0 : open_pairs[l] + 7'd1;
+        end
+      end
+    end
+  end
+
+  assign tile_full  = RING ? open_pairs[pair_level] == 7'd127 : place[6:0] == 7'd127;
+  assign tile_done  = pair_valid & (frame_end | tile_full);
   assign tile_level = pair_level;
   assign tile_half  = place[7];
-  assign tile_last  = place[6:0];
+  assign tile_last  = RING ? open_pairs[pair_level] : place[6:0];
 
   // ==========================================================================
   // TILE MEMORIES
@@ -205,13 +226,14 @@ module dnp_tiles
   // ==========================================================================
 
   // Free places count down on each reservation and up on each drain read.
-  // A frame's last reservation at a level also charges the unused places of
-  // its last tile, which the writer skips, and the drain's read of that
-  // tile's last pair returns them. Charging at the reservation rather than
-  // at the write lets the next frame issue behind the last pair at once.
+  // In halves, a frame's last reservation at a level also charges the unused
+  // places of its last tile, which the writer skips, and the drain's read of
+  // that tile's last pair returns them. Charging at the reservation rather
+  // than at the write lets the next frame issue behind the last pair at once.
   // The count is signed because that charge can take it below zero when the
   // tile two back is still draining, and a negative count holds reservations
-  // until the drain has returned the places.
+  // until the drain has returned the places. A ring skips no places, so it
+  // charges nothing and every read returns one place.
   logic signed [9:0] free_places [3];
   logic [8:0] in_flight [3];      // reserved, not yet written
   logic [6:0] reserved_place [3]; // place of the next reservation within its tile
@@ -232,13 +254,13 @@ module dnp_tiles
     reserve[2] = 2'(entry2);
     for (int l = 0; l < 3; l++) begin
       if (read_accept && read_level == 2'(l)) begin
-        release_count[l] = read_tile_end ? 8'd128 - 8'(read_address[6:0]) : 8'd1;
+        release_count[l] = (read_tile_end && !RING) ? 8'd128 - 8'(read_address[6:0]) : 8'd1;
       end else begin
         release_count[l] = 8'd0;
       end
       reserved_next[l] = reserved_place[l] + 7'(reserve[l]);
       frame_close[l] = frame_last[l] && reserve[l] != 2'd0;
-      if (frame_close[l]) begin
+      if (frame_close[l] && !RING) begin
         charge[l] = 7'd0 - reserved_next[l];
       end else begin
         charge[l] = 7'd0;
@@ -281,9 +303,18 @@ module dnp_tiles
     end
   end
 
+  // Between frames a ring's write places can stand anywhere, so idle reads the
+  // open tiles' pair counts.
+  logic [2:0] tile_open;
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      tile_open[l] = RING ? open_pairs[l] != 7'd0 : write_place[l][6:0] != 7'd0;
+    end
+  end
+
   assign idle = (in_flight[0] == 9'd0) & (in_flight[1] == 9'd0) & (in_flight[2] == 9'd0)
-              & (write_place[0][6:0] == 7'd0) & (write_place[1][6:0] == 7'd0)
-              & (write_place[2][6:0] == 7'd0);
+              & ~|tile_open;
 
   // ==========================================================================
   // ASSERTIONS
@@ -308,5 +339,66 @@ module dnp_tiles
 
   assert property (@(posedge clk) disable iff (rst)
     places_in_range);
+
+  // Free count of a ring
+  assert property (@(posedge clk) disable iff (rst)
+    !RING || ((free_places[0] >= 10'sd0) && (free_places[1] >= 10'sd0) && (free_places[2] >= 10'sd0)));
+
+  // Written and completed places not yet read. Places are written and read in
+  // order round each buffer, so a write while 256 places are unread would
+  // overwrite one, and a read with no completed place left would read an open
+  // tile.
+  logic [8:0] unread_places [3];
+  logic [8:0] complete_places [3];
+  logic [2:0] read_hit;
+
+  always_comb begin
+    for (int l = 0; l < 3; l++) begin
+      read_hit[l] = read_accept & (read_level == 2'(l));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int l = 0; l < 3; l++) begin
+        unread_places[l]   <= '0;
+        complete_places[l] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < 3; l++) begin
+        unread_places[l] <= unread_places[l] + 9'(write_hit[l]) - 9'(read_hit[l]);
+        complete_places[l] <= complete_places[l] - 9'(read_hit[l])
+                            + ((tile_done && tile_level == 2'(l)) ? 9'(tile_last) + 9'd1 : 9'd0);
+      end
+    end
+  end
+
+  // A ring is read in the order it was written
+  logic [7:0] oldest_place [3];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int l = 0; l < 3; l++) begin
+        oldest_place[l] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < 3; l++) begin
+        if (read_hit[l]) begin
+          oldest_place[l] <= oldest_place[l] + 8'd1;
+        end
+      end
+    end
+  end
+
+  for (genvar l = 0; l < 3; l++) begin : g_order
+    assert property (@(posedge clk) disable iff (rst)
+      !RING || !read_hit[l] || read_address == oldest_place[l]);
+
+    assert property (@(posedge clk) disable iff (rst)
+      !write_hit[l] || unread_places[l] < 9'd256);
+
+    assert property (@(posedge clk) disable iff (rst)
+      !read_hit[l] || complete_places[l] != 9'd0);
+  end
 
 endmodule

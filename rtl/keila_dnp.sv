@@ -359,7 +359,9 @@ module keila_dnp #(
   logic [127:0] read_data;
   logic         tiles_idle;
 
-  dnp_tiles u_tiles (
+  dnp_tiles #(
+    .RING ((FILTER_TAPS == 13))
+  ) u_tiles (
     .clk           (clk_core),
     .gclk          (clk_tiles),
     .rst           (rst),
@@ -388,10 +390,12 @@ module keila_dnp #(
   );
 
   // At 13 taps a third skid entry lets the drain read a tile at one pair a
-  // cycle, which a frame change with a partial last tile needs to keep the
-  // level-0 credit from holding the next frame's first pair.
+  // cycle, and ring-addressed tile buffers charge a partial last tile only
+  // its own places. Both keep the level-0 credit from holding the next
+  // frame's first pair at a frame change.
   dnp_drain #(
-    .SKID_ENTRIES ((FILTER_TAPS == 13) ? 3 : 2)
+    .SKID_ENTRIES ((FILTER_TAPS == 13) ? 3 : 2),
+    .RING         ((FILTER_TAPS == 13))
   ) u_drain (
     .clk           (clk_core),
     .rst           (rst),
