@@ -108,21 +108,30 @@ module dnp_drain #(
   assign head_place = (tile_finished && queue_head[9:8] == current_level)
                     ? next_place : read_place[queue_head[9:8]];
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int l = 0; l < 3; l++) begin
-        read_place[l] <= '0;
+  if (RING) begin : g_ring
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        for (int l = 0; l < 3; l++) begin
+          read_place[l] <= '0;
+        end
+      end else if (tile_finished) begin
+        read_place[current_level] <= next_place;
       end
-    end else if (tile_finished) begin
-      read_place[current_level] <= next_place;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (load_tile) begin
-      current_place <= head_place;
-    end else if (accepted) begin
-      current_place <= next_place;
+    always_ff @(posedge clk) begin
+      if (load_tile) begin
+        current_place <= head_place;
+      end else if (accepted) begin
+        current_place <= next_place;
+      end
+    end
+  end else begin : g_halves
+    always_comb begin
+      for (int l = 0; l < 3; l++) begin
+        read_place[l] = '0;
+      end
+      current_place = '0;
     end
   end
 

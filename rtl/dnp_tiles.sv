@@ -98,16 +98,24 @@ module dnp_tiles
   end
 
   // Open tiles
-  always_ff @(posedge clk_place) begin
-    if (rst) begin
-      for (int l = 0; l < 3; l++) begin
-        open_pairs[l] <= '0;
-      end
-    end else begin
-      for (int l = 0; l < 3; l++) begin
-        if (write_hit[l]) begin
-          open_pairs[l] <= frame_end ? 7'd0 : open_pairs[l] + 7'd1;
+  if (RING) begin : g_open
+    always_ff @(posedge clk_place) begin
+      if (rst) begin
+        for (int l = 0; l < 3; l++) begin
+          open_pairs[l] <= '0;
         end
+      end else begin
+        for (int l = 0; l < 3; l++) begin
+          if (write_hit[l]) begin
+            open_pairs[l] <= frame_end ? 7'd0 : open_pairs[l] + 7'd1;
+          end
+        end
+      end
+    end
+  end else begin : g_no_open
+    always_comb begin
+      for (int l = 0; l < 3; l++) begin
+        open_pairs[l] = '0;
       end
     end
   end
@@ -303,18 +311,14 @@ module dnp_tiles
     end
   end
 
-  // Between frames a ring's write places can stand anywhere, so idle reads the
-  // open tiles' pair counts.
-  logic [2:0] tile_open;
-
-  always_comb begin
-    for (int l = 0; l < 3; l++) begin
-      tile_open[l] = RING ? open_pairs[l] != 7'd0 : write_place[l][6:0] != 7'd0;
-    end
-  end
-
-  assign idle = (in_flight[0] == 9'd0) & (in_flight[1] == 9'd0) & (in_flight[2] == 9'd0)
-              & ~|tile_open;
+  // Between frames a ring's write places can stand anywhere, so its idle
+  // reads the open tiles' pair counts.
+  assign idle = RING
+              ? (in_flight[0] == 9'd0) & (in_flight[1] == 9'd0) & (in_flight[2] == 9'd0)
+                & (open_pairs[0] == 7'd0) & (open_pairs[1] == 7'd0) & (open_pairs[2] == 7'd0)
+              : (in_flight[0] == 9'd0) & (in_flight[1] == 9'd0) & (in_flight[2] == 9'd0)
+                & (write_place[0][6:0] == 7'd0) & (write_place[1][6:0] == 7'd0)
+                & (write_place[2][6:0] == 7'd0);
 
   // ==========================================================================
   // ASSERTIONS
@@ -347,14 +351,19 @@ module dnp_tiles
   // Written and completed places not yet read. Places are written and read in
   // order round each buffer, so a write while 256 places are unread would
   // overwrite one, and a read with no completed place left would read an open
-  // tile.
+  // tile. The counters are left out of synthesis, which would keep them as
+  // registers.
+`ifndef SYNTHESIS
   logic [8:0] unread_places [3];
   logic [8:0] complete_places [3];
+  logic [7:0] written_pairs [3];  // of the open tile, counted apart from the writer
+  logic [2:0] tile_written;
   logic [2:0] read_hit;
 
   always_comb begin
     for (int l = 0; l < 3; l++) begin
-      read_hit[l] = read_accept & (read_level == 2'(l));
+      read_hit[l]     = read_accept & (read_level == 2'(l));
+      tile_written[l] = write_hit[l] & (frame_end | (written_pairs[l] == 8'd127));
     end
   end
 
@@ -363,12 +372,16 @@ module dnp_tiles
       for (int l = 0; l < 3; l++) begin
         unread_places[l]   <= '0;
         complete_places[l] <= '0;
+        written_pairs[l]   <= '0;
       end
     end else begin
       for (int l = 0; l < 3; l++) begin
         unread_places[l] <= unread_places[l] + 9'(write_hit[l]) - 9'(read_hit[l]);
         complete_places[l] <= complete_places[l] - 9'(read_hit[l])
-                            + ((tile_done && tile_level == 2'(l)) ? 9'(tile_last) + 9'd1 : 9'd0);
+                            + (tile_written[l] ? 9'(written_pairs[l]) + 9'd1 : 9'd0);
+        if (write_hit[l]) begin
+          written_pairs[l] <= tile_written[l] ? 8'd0 : written_pairs[l] + 8'd1;
+        end
       end
     end
   end
@@ -400,5 +413,6 @@ module dnp_tiles
     assert property (@(posedge clk) disable iff (rst)
       !read_hit[l] || complete_places[l] != 9'd0);
   end
+`endif
 
 endmodule
