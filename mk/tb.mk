@@ -18,7 +18,7 @@ TB_SOURCES := $(TB_RTL) $(wildcard tb/models/*.v) tb/keila_dnp_tb.sv
 TAPS13_DIR := build/keila_dnp_13taps/tb
 TAPS13_RATE_TOLERANCE_PCT := 1
 
-.PHONY: model cases sim sim-all sim-13 sim-all-13 tb-clean
+.PHONY: model cases sim sim-all sim-13 sim-all-13 ring-probes tb-clean
 
 # MODEL
 model:
@@ -82,6 +82,14 @@ sim-all-13:
 	      "more than $(TAPS13_RATE_TOLERANCE_PCT)% apart"; status=1; \
 	  fi; \
 	  if [ $$status -eq 0 ]; then echo "13 TAPS PASS"; else echo "13 TAPS FAIL"; fi; exit $$status
+
+# RING ASSERTIONS
+# Each planted fault of the 13-tap tile ring must make an assertion fail in a bench run.
+ring-probes:
+	@$(MAKE) $(TAPS13) $(TAPS13_DIR)/obj/Vkeila_dnp_tb
+	$(PYTHON) scripts/ring_probes.py --probes tests/cases/ring_probes.json \
+	  --file-list build/keila_dnp_13taps/rtl/files.f --out $(TAPS13_DIR)/probes --verilator $(VERILATOR) \
+	  $(wildcard tb/models/*.v) $(TB_CELLS) tb/keila_dnp_tb.sv
 
 tb-clean:
 	rm -rf $(TB_DIR)
