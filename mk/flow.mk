@@ -100,6 +100,14 @@ check-floorplan: $(FLOW_DIR)/3_place.odb
 	  $(call open_layout_script,flow/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log)
 	@tail -3 $(FLOW_DIR)/check_floorplan.log
 
+# Worst paths of the tile ring's groups at placement and global routing (13-tap grade)
+ring-paths: $(FLOW_DIR)/3_place.odb $(FLOW_DIR)/5_route.odb
+	@for stage in 3_place 5_route; do \
+	  FLOW_OUT_DIR=$(FLOW_DIR) RING_DB=$(FLOW_DIR)/$$stage.odb RING_OUT=$(FLOW_DIR)/$${stage}_ring_paths.txt \
+	    $(call place_and_route,flow/ring_paths.tcl,$(FLOW_DIR),$(FLOW_DIR)/$${stage}_ring_paths.log) || exit 1; \
+	  echo "$$stage:"; cat $(FLOW_DIR)/$${stage}_ring_paths.txt; \
+	done
+
 # Each of these runs a check on a deliberately wrong input and passes only if the check fails.
 flow-tests: $(FLOW_DIR)/3_place.odb
 	FLOW_OUT_DIR=$(FLOW_DIR) $(call place_and_route,tests/cases/flow_faults.tcl,$(FLOW_DIR),$(FLOW_DIR)/flow_faults.log)
