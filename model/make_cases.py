@@ -5,7 +5,7 @@ import sys
 import numpy as np
 
 from seed_table import seed_table, seed_words
-from dnp import HEADER, PAYLOAD, Config, pyramid
+from dnp import HEADER, PAYLOAD, Config, Entry, pyramid
 from stream import (BOTH, CORE, FAR, INPUT, LOW, NOISE, RANDOM, READY, SCENE, TARGETS, ZERO,
                     ENTRY_END, Run, default_config, entry_word, generated_depth,
                     intrinsics_words, range_words, weights_word)
@@ -559,8 +559,260 @@ def reset_min():
     return run
 
 
+# PARTIAL TILES IN THE RING
+# From the ring-addressed tile buffers on, a tile takes the places after the
+# previous tile of its level, modulo 256, so partial last tiles move every later
+# tile of the level off the halves. Each run comes in two forms: output always
+# ready, and random stalls with stops placed on the partial tiles.
+
+RING_PLACES = 256
+
+# TREADY in a quarter of the cycles, about the rate at which the three levels
+# write pairs at 13 taps, so the rings run full.
+RING_STALL = 64
+
+
+def frame_tiles(model, level):
+    # tile lengths of each frame of a level, in output order
+    frames = []
+    tiles = []
+    pairs = 0
+    for entry in model.entries[level]:
+        if entry.kind == Entry.MARK:
+            continue
+        pairs += entry.length if entry.kind == Entry.SIGNATURE else 1
+        if entry.last:
+            tiles.append(pairs)
+            pairs = 0
+        if entry.frame_last:
+            frames.append(tiles)
+            tiles = []
+    return frames
+
+
+def wrapping_tiles(tiles):
+    # tiles that run from place 255 to place 0 when laid end to end from place 0
+    place = 0
+    count = 0
+    for length in tiles:
+        if place % RING_PLACES + length > RING_PLACES:
+            count += 1
+        place += length
+    return count
+
+
+def require_tiles(run, last_tiles, wraps=False):
+    # The model, not the format arithmetic, must give the partial tiles that
+    # the run is named for.
+    model = run.evaluate()[1]
+    for level, lengths in last_tiles.items():
+        found = [tiles[-1] for tiles in frame_tiles(model, level)]
+        if found != lengths:
+            raise ValueError(f"{run.name}: level-{level} last tiles {found}, expected {lengths}")
+    if wraps:
+        tiles = [length for frame in frame_tiles(model, 0) for length in frame]
+        if not wrapping_tiles(tiles):
+            raise ValueError(f"{run.name}: no level-0 tile wraps from place 255 to 0")
+
+
+def stop(run, cycles):
+    # a stop of the output, then the random stalls again
+    run.sink(LOW, cycles=cycles)
+    run.sink(RANDOM, RING_STALL)
+
+
+def ring_wrap(stalls):
+    # Level 0 of a 112 x 20 frame holds 2,240 pairs, 17 tiles and one of 64, so
+    # each frame moves the level's next place by 192 in a ring of 256. Frame 1
+    # ends at place 191, and two frames are enough: the first tile of frame 2
+    # runs from place 192 over 255 to 63. Four frames start at places 0, 192,
+    # 128 and 64, and every other tile of frames 2 and 4 wraps.
+    run = Run("ring/wrap_stalls" if stalls else "ring/wrap")
+    run.configure(default_config(112, 20))
+    if stalls:
+        # stop with frame 2's first tile drained up to place 255
+        run.sink(RANDOM, RING_STALL)
+        run.trigger(0, 2240 + 64, 1500)
+    # Stops from the end of the input of frames 2 and 3 fill the ring while
+    # the frame's last rows and its partial tiles are still to be written.
+    for index, seed in enumerate((0xC1, 0xC2, 0xC3, 0xC4)):
+        run.generated(112, 20, NOISE if index % 2 else SCENE, seed)
+        if stalls and index in (1, 2):
+            stop(run, 2500)
+    require_tiles(run, {0: [64] * 4, 1: [48] * 4, 2: [12] * 4}, wraps=True)
+    return run
+
+
+def ring_level1(stalls):
+    # level-1 last tiles of 16 pairs (176 x 12) and 112 pairs (80 x 12)
+    run = Run("ring/level1_stalls" if stalls else "ring/level1")
+    run.configure(default_config(176, 12))
+    if stalls:
+        run.sink(RANDOM, RING_STALL)
+        run.trigger(1, 512 + 8, 1500)
+    for seed in (0xC5, 0xC6, 0xC7):
+        run.generated(176, 12, SCENE, seed)
+    if stalls:
+        run.wait()
+        run.trigger(1, 128 + 56, 1500)
+    narrow = default_config(80, 12)
+    run.packet("format", narrow["format"])
+    run.packet("intrinsics", narrow["intrinsics"])
+    for seed in (0xC8, 0xC9, 0xCA):
+        run.generated(80, 12, SCENE, seed)
+    require_tiles(run, {1: [16] * 3 + [112] * 3})
+    return run
+
+
+def ring_level2(stalls):
+    # level-2 last tiles of 124 pairs (112 x 36) and 4 pairs (176 x 12)
+    run = Run("ring/level2_stalls" if stalls else "ring/level2")
+    run.configure(default_config(112, 36))
+    if stalls:
+        run.sink(RANDOM, RING_STALL)
+        run.trigger(2, 128 + 62, 1500)
+    for seed in (0xCB, 0xCC, 0xCD):
+        run.generated(112, 36, NOISE, seed)
+    if stalls:
+        run.wait()
+        run.trigger(2, 128 + 2, 1500)
+    wide = default_config(176, 12)
+    run.packet("format", wide["format"])
+    run.packet("intrinsics", wide["intrinsics"])
+    for seed in (0xCE, 0xCF):
+        run.generated(176, 12, SCENE, seed)
+    require_tiles(run, {2: [124] * 3 + [4] * 2})
+    return run
+
+
+def ring_config(stalls):
+    # Each packet follows a frame whose last tile is partial at every level, and
+    # its header waits for idle, which needs every open tile count at zero. The
+    # frame behind each packet is exact and shows the packet at every level.
+    run = Run("ring/config_stalls" if stalls else "ring/config")
+    first = default_config(176, 12)
+    run.configure(first)
+    if stalls:
+        run.sink(RANDOM, RING_STALL)
+    seeds = seed_words()
+    changes = [
+        (176, 12, {"weights": [weights_word([24, 56, 48, 36, 30, 18], 2)]}),
+        (80, 12, {"range": range_words([255 - 8 * k for k in range(32)])}),
+        (112, 36, {"weights": first["weights"], "range": first["range"]}),
+    ]
+    config = dict(first)
+    for number, (width, height, change) in enumerate(changes):
+        if width != config["format"][0] & 0xFFFF:
+            shape = default_config(width, height)
+            run.packet("format", shape["format"])
+            run.packet("intrinsics", shape["intrinsics"])
+            config = dict(config, format=shape["format"], intrinsics=shape["intrinsics"])
+        run.generated(width, height, SCENE, 0xD0 + 2 * number)
+        if stalls:
+            stop(run, 2000)
+        for name, words in change.items():
+            run.packet(name, words)
+        changed = dict(config, **change)
+        depth = generated_depth(width, height, NOISE, 0xD1 + 2 * number)
+        require_change(run.name, "the packet behind the partial tiles", depth, changed, seeds,
+                       config, seeds)
+        run.generated(width, height, NOISE, 0xD1 + 2 * number, compact=False)
+        config = changed
+    require_tiles(run, {0: [64] * 6, 1: [16, 16, 112, 112, 112, 112],
+                        2: [4, 4, 60, 60, 124, 124]})
+    return run
+
+
+def ring_resets(stalls):
+    # Each reset alone and each abort comes in mid-frame with a level-0 tile
+    # open, after a whole 112 x 20 frame has moved the level-0 ring 192 places
+    # off the halves. Every ended frame ends on partial tiles at every level.
+    run = Run("ring/resets_stalls" if stalls else "ring/resets")
+    config = default_config(112, 20)
+    run.configure(config)
+    if stalls:
+        run.sink(RANDOM, RING_STALL)
+    run.generated(112, 20, SCENE, 0xE1)
+
+    # Core reset in row 9, which loses the pairs in the tiles. With stalls the
+    # output stops a row ahead, so the ring is full when the reset comes.
+    depth = generated_depth(112, 20, NOISE, 0xE2)
+    cut = 28 * 9 + 13
+    run.frame_beats(depth, stop=cut - 28, compact=True)
+    if stalls:
+        run.sink(LOW, cycles=3000)
+    run.frame_beats(depth, start=cut - 28, stop=cut)
+    run.reset(CORE, delay_ps=600)
+    run.frame_beats(depth, start=cut)
+    run.configure(config, seed=False)
+    if stalls:
+        run.sink(RANDOM, RING_STALL)
+    run.generated(112, 20, SCENE, 0xE3)
+
+    # Input reset in row 11. The input pauses first until the FIFO is empty,
+    # since its beats would be lost, and the output stops near the end of the pause.
+    depth = generated_depth(112, 20, SCENE, 0xE4)
+    cut = 28 * 11 + 20
+    run.frame_beats(depth, stop=cut, compact=True)
+    run.idle(500)
+    if stalls:
+        stop(run, 1500)
+    run.idle(100)
+    run.reset(INPUT, delay_ps=800)
+    run.frame_beats(depth, start=cut)
+    run.generated(112, 20, NOISE, 0xE5)
+
+    # SOF in row 8
+    run.frame_beats(generated_depth(112, 20, SCENE, 0xE6), stop=28 * 8 + 20, compact=True)
+    if stalls:
+        stop(run, 1500)
+    run.generated(112, 20, NOISE, 0xE7)
+
+    # header in row 14, a new table, and a frame that shows it
+    run.frame_beats(generated_depth(112, 20, NOISE, 0xE8), stop=28 * 14 + 3, compact=True)
+    if stalls:
+        stop(run, 1500)
+    weights = [weights_word([40, 40, 30, 20, 10, 5], 2)]
+    run.packet("weights", weights)
+    depth = generated_depth(112, 20, SCENE, 0xE9)
+    require_change(run.name, "weights after the abort", depth, dict(config, weights=weights),
+                   seed_words(), config, seed_words())
+    run.generated(112, 20, SCENE, 0xE9)
+    require_tiles(run, {0: [64] * 9, 1: [48] * 9, 2: [12] * 9})
+    return run
+
+
+def ring_compact():
+    # Partial tiles at every level (176 x 12 gives 64, 16 and 4 pairs), frame 2
+    # wrapping at level 0, random stalls with a stop in a 16-pair level-1 tile
+    # and another behind frame 2, and a packet right behind frame 2.
+    run = Run("ring/compact")
+    config = default_config(176, 12)
+    run.configure(config)
+    run.sink(RANDOM, RING_STALL)
+    run.trigger(1, 512 + 8, 1000)
+    run.generated(176, 12, SCENE, 0xEA)
+    run.generated(176, 12, NOISE, 0xEB)
+    stop(run, 1200)
+    weights = [weights_word([24, 56, 48, 36, 30, 18], 2)]
+    run.packet("weights", weights)
+    depth = generated_depth(176, 12, SCENE, 0xEC)
+    require_change(run.name, "weights", depth, dict(config, weights=weights), seed_words(),
+                   config, seed_words())
+    run.generated(176, 12, SCENE, 0xEC, compact=False)
+    require_tiles(run, {0: [64] * 3, 1: [16] * 3, 2: [4] * 3}, wraps=True)
+    return run
+
+
+def ring_runs():
+    for build in (ring_wrap, ring_level1, ring_level2, ring_config, ring_resets):
+        for stalls in (False, True):
+            yield lambda build=build, stalls=stalls: build(stalls)
+    yield ring_compact
+
+
 RUNS = [workload, basic, borders, backpressure, gaps, inframe, reset_core, reset_in, reset_both,
-        config_change, reset_min]
+        config_change, reset_min] + list(ring_runs())
 
 
 def write(path, words, width, header=HEADER_LINE):
