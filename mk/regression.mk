@@ -10,7 +10,6 @@ RATE_TOLERANCE_PCT ?= 0.1
 RATE_MODEL_FLAGS ?=
 RATE_WIDTHS := 64 176 192
 RATE_CASES := $(foreach width,$(RATE_WIDTHS),sweep/$(width)x32_1 sweep/$(width)x32_3)
-TIME ?= /usr/bin/time
 
 REGRESSION_TAPS := $(or $(LEVEL_FILTER_TAPS),\
   $(shell sed -nE 's/^ *parameter int FILTER_TAPS = ([0-9]+)$$/\1/p' rtl/keila_dnp.sv))
@@ -38,11 +37,13 @@ rate: $(TB_BINARY)
 # LONG REGRESSION
 # Every legal width in 32-row frames, the tallest frames, the 1,024 x 1,024 format and narrow
 # frames that end on a partial level-0 tile, each run checked against the model's pairs and each
-# pair of runs against the schedule model. A level takes about 20 minutes on four runs at a
+# pair of runs against the schedule model. The ring cases, with partial tiles at every level
+# and output stalls, run too and give no rate. A level takes about 20 minutes on four runs at a
 # time, most of it in the two 1,024 x 1,024 runs, so it stays outside CI. Larger cases start
 # first to keep the four runs busy to the end.
 REGRESSION_CASES = $(patsubst tests/cases/%_l0.hex,%,\
-  $(shell ls -S tests/cases/long/*_l0.hex tests/cases/sweep/*_l0.hex tests/cases/partial/*_l0.hex))
+  $(shell ls -S tests/cases/long/*_l0.hex tests/cases/sweep/*_l0.hex tests/cases/partial/*_l0.hex \
+  tests/cases/ring/*_l0.hex))
 
 regression:
 	@status=0; for level in $(LEVELS); do \

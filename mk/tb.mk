@@ -5,6 +5,7 @@ VERILATOR ?= verilator
 TB_JOBS ?= 4
 TB_PERIOD_NS ?= 0.943
 TB_SEED ?= 1
+TIME ?= /usr/bin/time
 
 TB_DIR ?= $(LEVEL_DIR)/tb
 TB_RUNS := workload basic borders backpressure gaps inframe reset_core reset_in reset_both config_change reset_min
@@ -18,7 +19,7 @@ TB_SOURCES := $(TB_RTL) $(wildcard tb/models/*.v) tb/keila_dnp_tb.sv
 TAPS13_DIR := build/keila_dnp_13taps/tb
 TAPS13_RATE_TOLERANCE_PCT := 1
 
-.PHONY: model cases sim sim-all sim-13 sim-all-13 tb-clean
+.PHONY: model cases sim sim-all sim-13 sim-all-13 sim-ring ring-runs tb-clean
 
 # MODEL
 model:
@@ -82,6 +83,43 @@ sim-all-13:
 	      "more than $(TAPS13_RATE_TOLERANCE_PCT)% apart"; status=1; \
 	  fi; \
 	  if [ $$status -eq 0 ]; then echo "13 TAPS PASS"; else echo "13 TAPS FAIL"; fi; exit $$status
+
+# PARTIAL TILE RUNS
+# The ring cases end frames on partial tiles at every level and run at both tap counts,
+# TB_JOBS at a time, with the RTL assertions compiled in. ring-runs takes the benches from
+# RING_BENCH_9 and RING_BENCH_13 as they are, so a release's build can be run on them too. A
+# run passes on BENCH PASS with no simulator error, and the table gives cycles and wall times.
+RING_CASES = $(patsubst tests/cases/%_l0.hex,%,$(wildcard tests/cases/ring/*_l0.hex))
+RING_DIR ?= build/ring
+RING_BENCH_9 ?= build/keila_dnp/tb/obj/Vkeila_dnp_tb
+RING_BENCH_13 ?= $(TAPS13_DIR)/obj/Vkeila_dnp_tb
+
+sim-ring:
+	@$(MAKE) --no-print-directory -f mk/tb.mk LEVEL=keila_dnp $(RING_BENCH_9)
+	@$(MAKE) $(TAPS13) $(RING_BENCH_13)
+	@$(MAKE) --no-print-directory -f mk/tb.mk ring-runs
+
+ring-runs:
+	@test -x $(RING_BENCH_9) -a -x $(RING_BENCH_13) || { echo "ring: bench not built"; exit 1; }
+	@rm -rf $(RING_DIR); mkdir -p $(RING_DIR)/9/ring $(RING_DIR)/13/ring
+	@for run in $(RING_CASES); do echo "9 $(RING_BENCH_9) $$run"; echo "13 $(RING_BENCH_13) $$run"; done \
+	  | xargs -P $(TB_JOBS) -n 3 sh -c '$(TIME) -f %e -o $(RING_DIR)/$$0/$$2.time \
+	      $$1 +test=$$2 +seed=$(TB_SEED) +period_ns=$(TB_PERIOD_NS) > $(RING_DIR)/$$0/$$2.log 2>&1; true'
+	@status=0; printf '%-20s %5s %-11s %9s %9s\n' run taps verdict cycles "wall (s)" > $(RING_DIR)/table.txt; \
+	  for run in $(RING_CASES); do for taps in 9 13; do \
+	    log=$(RING_DIR)/$$taps/$$run.log; \
+	    verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+	    cycles=$$(awk '/^FIGURE cycles / {print $$3}' $$log); \
+	    seconds=$$(tail -1 $(RING_DIR)/$$taps/$$run.time); \
+	    if [ "$$verdict" = "BENCH PASS" ] && ! grep -q -e "%Error" -e "BENCH FAIL" $$log; then result=pass; \
+	    else result=FAIL; status=1; fi; \
+	    printf '%-20s %5s %-11s %9s %9s\n' $$run $$taps $$result "$${cycles:--}" "$${seconds:--}" \
+	      >> $(RING_DIR)/table.txt; \
+	    if [ $$result = FAIL ]; then \
+	      echo "$$taps taps $$run: $${verdict:-no verdict}"; grep -m3 -E "^(ERROR|%Error)" $$log; fi; \
+	  done; done; \
+	  cat $(RING_DIR)/table.txt; \
+	  if [ $$status -eq 0 ]; then echo "RING PASS"; else echo "RING FAIL"; fi; exit $$status
 
 tb-clean:
 	rm -rf $(TB_DIR)
