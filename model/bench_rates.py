@@ -4,7 +4,8 @@ import re
 import sys
 from collections import defaultdict
 
-from schedule import SHORT_MIN_WIDTH, rate
+from schedule import SHORT_MIN_WIDTH, run_rate
+from tiles import RULES, default_rule
 
 CASE_NAME = re.compile(r"(.*/)?(\d+)x(\d+)_(\d+)$")
 
@@ -46,11 +47,14 @@ def main():
     parser.add_argument("--limit", type=int, required=True, help="cycles per kilopixel")
     parser.add_argument("--tolerance", type=float, default=1.0, help="percent of the model's rate")
     parser.add_argument("--short-min-width", type=int, default=SHORT_MIN_WIDTH)
+    parser.add_argument("--tiles", choices=RULES,
+                        help="tile place rule of the model, ring at 13 taps and halves below unless given")
     parser.add_argument("--logs", required=True)
     parser.add_argument("cases", nargs="+")
     args = parser.parse_args()
 
     misses = []
+    tiles = args.tiles or default_rule(args.taps)
 
     # RUNS
     print(f"{'run':24s} {'verdict':12s} {'cycles':>9s} {'wall (s)':>9s}")
@@ -77,7 +81,8 @@ def main():
     # The two runs of a format are equal up to the end of the first frame, so
     # the extra frames of the longer run cost the difference of their cycles.
     print()
-    print(f"{'format':24s} {'frames':>6s} {'extra cycles':>13s} {'cycles/kpixel':>14s}"
+    print(f"model with {tiles} tiles")
+    print(f"{'format':24s} {'frames':>6s} {'extra cycles':>13s} {'model':>7s} {'cycles/kpixel':>14s}"
           f" {'model':>7s} {'limit':>6s}  verdict")
     for (folder, width, height), counted in sorted(formats.items()):
         name = f"{folder}{width}x{height}"
@@ -85,12 +90,10 @@ def main():
             continue
         (few, short_case), (many, long_case) = sorted(counted)
         pixels = (many - few) * width * height
-        model = rate(args.taps, width, height, many, args.short_min_width)
-        ends = model["frame_ends"]
-        model_rate = 1000 * (ends[many - 1] - ends[few - 1]) / pixels
+        model_rate, model_extra = run_rate(args.taps, width, height, few, many, args.short_min_width, tiles)
         cycles = [runs[short_case]["cycles"], runs[long_case]["cycles"]]
         if None in cycles:
-            print(f"{name:24s} {few}, {many:<3d} {'-':>13s} {'-':>14s} {model_rate:7.1f}"
+            print(f"{name:24s} {few}, {many:<3d} {'-':>13s} {model_extra:7d} {'-':>14s} {model_rate:7.1f}"
                   f" {args.limit:6d}  FAIL (no cycles)")
             misses.append(f"rate {name}: no cycles")
             continue
@@ -105,7 +108,7 @@ def main():
             misses.append(f"rate {name}: {measured:.1f} against {model_rate:.1f} from the model"
                           f" and {args.limit} allowed, " + ", ".join(problems))
         verdict = "FAIL (" + ", ".join(problems) + ")" if problems else "pass"
-        print(f"{name:24s} {few}, {many:<3d} {extra:13d} {measured:14.1f} {model_rate:7.1f}"
+        print(f"{name:24s} {few}, {many:<3d} {extra:13d} {model_extra:7d} {measured:14.1f} {model_rate:7.1f}"
               f" {args.limit:6d}  {verdict}")
 
     # FAILURES
