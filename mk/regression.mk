@@ -7,6 +7,8 @@
 REGRESSION_DIR := $(TB_DIR)/regression
 REGRESSION_JOBS ?= 4
 RATE_TOLERANCE_PCT ?= 0.1
+# The model takes the tile rule of the level's tap count. RATE_MODEL_FLAGS="--tiles halves"
+# holds runs of release 1.2's RTL to the rule of that release.
 RATE_MODEL_FLAGS ?=
 RATE_WIDTHS := 64 176 192
 RATE_CASES := $(foreach width,$(RATE_WIDTHS),sweep/$(width)x32_1 sweep/$(width)x32_3)

@@ -24,6 +24,7 @@ TAPS13_RATE_TOLERANCE_PCT := 1
 model:
 	$(PYTHON) model/check_model.py
 	$(PYTHON) model/schedule.py
+	$(PYTHON) model/check_schedule.py
 
 cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
