@@ -109,9 +109,9 @@ class Block:
 
     # DEFERRED LEVEL-2 ENTRY
     def enter_level2(self, cycle):
-        frame, frame_row = self.level2_row
+        frame, last_row = self.level2_row
         self.level2_left -= 1
-        frame_last = frame_row and self.level2_left == 0
+        frame_last = last_row and self.level2_left == 0
         self.buffers.reserve(2, 1, frame_last)
         self.enter(cycle, (2, frame, frame_last))
         self.last_entry = cycle
