@@ -549,3 +549,92 @@ findings, and rows 45 to 48 its lesser points and one added by us.
        specification keeps 16 ``clk_core`` and 8 ``clk_in`` cycles.
      - ``test=reset_min`` (each reset alone and both at the minimum length,
        in mid-frame and between frames) at both tap counts
+
+Review of the ring-addressed tile buffers
+-----------------------------------------
+
+This review read the plan's ring before the RTL was written and worked cases
+through it by hand, without a run. Each finding was then covered by a run of
+the ring RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 49
+     - The tile buffers were idle only while every level's write place was at
+       the start of a half. In a ring a 64 x 8 frame leaves the level-2
+       writer at place 32, so idle stays low and a configuration packet after
+       the frame waits for ever.
+     - high
+     - Each level counts the pairs of its open tile. The count marks the
+       128th pair, and idle needs the three counts and the three reservation
+       counts at zero.
+     - ``test=config_change`` and ``test=backpressure`` at both tap counts;
+       ``ring/config`` and ``ring/config_stalls`` (a packet right behind
+       frames with partial tiles at every level, then a frame that must show
+       it) and ``ring/compact`` in ``make -f mk/tb.mk sim-ring``
+   * - 50
+     - The schedule model had no places, drain or output, so it read 2,500.0
+       where the RTL read 2,502.2 and 2,502.9, and a model check of the ring
+       could not fail.
+     - medium
+     - The model runs cycle by cycle with per-level place counts, the tile
+       queue in completion order, the drain's read rule and the output, for
+       the tile buffers in halves and in a ring.
+     - run record "13-tap grade: tile ring" (the model at the halves rule
+       gives release 1.2's extra cycles on every rate of the long
+       regression, and with the ring every rate reads 2,500 or less);
+       ``make regression`` holds each measured rate to the model within
+       0.1%
+   * - 51
+     - Once a frame's first pair issues earlier, every later pair moves, and
+       under output back-pressure the issue may run ahead where release 1.2
+       held it, so equal cycle counts cannot hold on every run.
+     - medium
+     - Pairs, tile boundaries and ``m_axis_tlast`` of every level are
+       compared on every run. Cycle counts must be equal on always-ready
+       runs whose frames end on whole tiles and no higher on the others.
+     - every bench run, the ring cases and the long regression at both tap
+       counts against release 1.2 (run record "13-tap grade: tile ring")
+   * - 52
+     - Last tiles of 1 and 127 pairs cannot be built from legal formats,
+       since widths are multiples of 16 and heights of 4.
+     - low
+     - Partial tiles are tested at lengths that occur: a level-0 tile that
+       wraps from place 255 to 0, level-1 last tiles of 16 and 112 pairs and
+       level-2 last tiles of 4 and 124 pairs, each with and without output
+       back-pressure.
+     - ``ring/wrap``, ``ring/level1``, ``ring/level2`` and their
+       ``_stalls`` runs at both tap counts; the case generator checks each
+       last-tile length and the wrap in the model
+   * - 53
+     - The read of a tile's last pair returned 128 less its index. In a ring
+       a full tile that ends at place 63 would return 65 places, and
+       undrained places would be overwritten.
+     - medium
+     - Every accepted read returns one place, the last pair's included.
+     - RTL assertions that a ring place is never written before the drain
+       has read it and that the free count stays within 0 to 256, each seen
+       failing on a planted fault (``make -f mk/tb.mk ring-probes``)
+   * - 54
+     - A first place in each queue entry would add flops and an adder in
+       front of the tile macros' address pins.
+     - low
+     - The drain keeps a read place for each level and a current place that
+       drives the address from a register.
+     - ``make ring-paths`` at 13 taps (address pins and drain read places at
+       placement and global routing); the read-order assertion in
+       ``make -f mk/tb.mk ring-probes``
+   * - 55
+     - The plan called the 13-tap schedule change the grade's one RTL change,
+       which no longer held.
+     - low
+     - The plan's RTL freeze section lists the three 13-tap changes and the
+       reason for each.
+     - the plan, sections RTL freeze and Tile ring

@@ -373,6 +373,12 @@ by ``m_axis_tdest`` and must not assume an order between levels.
 pixels while any tile buffer that they would reach lacks room, so no pair is
 lost and nothing deadlocks once ``m_axis_tready`` rises.
 
+Each level has a tile buffer of 256 places, one pair a place, and a place is
+free again once its pair has been sent. In the 9-tap block a frame's partial
+last tile holds the room of a whole tile, 128 places, until it is sent. In the
+13-tap grade the tiles of a level follow each other round its buffer, so a
+partial last tile holds only the places of its pairs.
+
 Rate
 ----
 
@@ -394,10 +400,9 @@ Other formats are measured the same way, from the cycles that two more
 back-to-back frames of that format add to a run. At 13 taps the schedule gives
 2,500 to a frame narrower than 192 pixels and less to a wider one. A frame
 change adds nothing unless the next frame's first pair finds the level-0 tile
-buffer full, which can happen when the last level-0 tile of a frame is
-partial and the drain is still sending a tile of another level. It then costs
-one period. Below 192 pixels there is no margin for it, and 112 × 20 runs at
-2,502.2 and 144 × 12 at 2,502.9. This is a known limit of the 13-tap grade.
+buffer full. With the output always ready this was measured on no format in
+either grade, and every format of the long regression reads at most 3,000 at
+9 taps and 2,500 at 13 taps.
 
 The workload run also names two windows for power: full load, from the last
 level-0 pair of the first frame to the last level-0 pair of the third, and

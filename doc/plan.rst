@@ -338,9 +338,9 @@ Memories
    * - ``u_tiles.u_tile0`` .. ``u_tile2``
      - fakeram_256x128
      - 16.72 x 84.0
-     - one level each, a ring of 256 places in two tile halves; a partial last
-       tile charges its unused places to the room count until the drain has
-       passed them
+     - one level each, 256 places. At 9 taps two tile halves, where a partial
+       last tile charges its unused places to the room count until the drain
+       has passed them. At 13 taps a ring (`Tile ring`_)
 
 Each macro sits behind a wrapper (``dnp_sram_256x64`` and the like) with the
 macro's ports and a registered read output: data read in cycle *t* is on
@@ -633,15 +633,19 @@ holds both changes, and the make flow builds that design. The runs in
 built from the frame-change RTL without the signed count, and ``final_7`` on
 is built from ``d61be30``.
 
-Two changes for the 13-tap grade are the other exceptions, both made in the
-RTL itself and both reviewed (Plan review, section "Review of the 13-tap
-speed grade"). The schedule rule for frames narrower than 192 pixels (`Rate
+Three changes for the 13-tap grade are the other exceptions, all made in the
+RTL itself. The schedule rule for frames narrower than 192 pixels (`Rate
 and schedule`_) followed from the review's finding that 4-cycle rows at every
 width miss 2,500 cycles per kilopixel up to 176 pixels wide. The drain's third
 skid entry at 13 taps (`13-tap speed grade`_) followed from its finding on
-frame changes with a partial last tile. At 9 taps neither changes the logic,
-and the synthesized 9-tap netlist of the changed RTL is byte-identical to that
-of ``d61be30``, so the released block's layout is rebuilt unchanged.
+frame changes with a partial last tile. Both were reviewed (Plan review,
+section "Review of the 13-tap speed grade"). The tile ring (`Tile ring`_)
+followed from the rate misses of the long regression at 13 taps that the
+third entry left, and was reviewed as a plan (Plan review, section "Review
+of the ring-addressed tile buffers"). At 9 taps none of them changes the
+logic. The synthesized 9-tap netlist with the first two was byte-identical
+to that of ``d61be30``, and with the ring it is byte-identical to release
+1.2's, so the released block's layout is rebuilt unchanged each time.
 
 13-tap speed grade
 ------------------
@@ -701,9 +705,57 @@ At 13 taps the drain has a third output skid entry, so it reads a tile at
 one pair a cycle. With two entries it read about 0.6 pairs a cycle, and a
 frame whose last level-0 tile is partial held the next frame's first pair
 for up to 57 cycles behind a level-1 tile (2,531.8 cycles per kilopixel at
-144 x 12). With three the hold costs one period per frame change, and
+144 x 12). With three the hold cost one period per frame change, and
 frames narrower than 192 pixels with a partial last tile still read up to
-2,502.9, which stays an open item. At 9 taps the drain keeps two entries.
+2,502.9. The tile ring below removes that period. At 9 taps the drain keeps
+two entries.
+
+Tile ring
+~~~~~~~~~
+
+At 13 taps each tile buffer is a ring of 256 places. A tile takes 128
+consecutive places, or as many as its pairs for a frame's last tile, and
+starts where the previous tile of its level ended, modulo 256. A partial
+tile therefore takes only the places of its pairs, and nothing is charged
+at the frame's last reservation.
+
+* Writers. Each level's write place steps by one on every pair, across
+  tile and frame ends. Each level counts the pairs of its open tile. The
+  count marks the 128th pair, gives the tile's last index to the drain's
+  queue, and returns to zero at a tile end, which is the 128th pair or the
+  level's last pair of the frame.
+* Room. The free count of a level is 256 less its reserved and undrained
+  places. It drops on each reservation and rises by one on each accepted
+  read, the last pair of a tile included, so it stays within 0 to 256. The
+  credits keep their rules (two places at level 0, one at levels 1 and 2).
+* Reads. The drain keeps a read place for each level and a current place
+  for the tile being read, which drives the tile macros' address pins from a
+  register as the half and index did. A tile that follows one of its own
+  level at once starts past the read in flight.
+* Queue. The buffers in halves held at most two tiles a level, and the
+  queue had eight entries for six. A ring can hold short last tiles of two
+  frames, so the queue has sixteen entries at 13 taps. An assertion holds
+  the queue to sixteen.
+* Idle. Between frames the write places stand anywhere in the rings, so the
+  tile buffers are idle when the three open-tile counts and the three
+  reservation counts are zero.
+
+With the output always ready, the ring's free count is never below the
+halves' count, so an issue moves only where release 1.2 waited. Each
+level's pairs, tile boundaries and ``m_axis_tlast`` are unchanged, and
+tiles of different levels still leave in completion order. Assertions in
+``dnp_tiles`` hold the free count within 0 to 256, fail a write to a place
+that the drain has not read, a read of a tile that is not complete and a
+read out of ring order, and each is seen to fail on a planted fault
+(``make -f mk/tb.mk ring-probes``).
+
+The 9-tap grade keeps the buffers in halves. It meets 3,000 cycles per
+kilopixel at every format of the long regression with its 6-cycle period,
+where the drain has time to return places, so the ring would gain it
+nothing, and with ``RING`` off its synthesized netlist is byte-identical to
+release 1.2's, so its layout and views stand. The ring's registers sit in
+generate blocks, because synthesis keeps every register, and the assertion
+counters are left out of synthesis.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
