@@ -32,7 +32,8 @@ ci: grade
 	  else failed=$$((failed + 1)); echo "$$level: CI FAIL"; fi; \
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-ci-level: signoff-ci rate place equivalence early check-floorplan $(if $(LEVEL_FILTER_TAPS),,sim-all-13 flow-tests)
+ci-level: signoff-ci rate place equivalence early check-floorplan \
+  $(if $(LEVEL_FILTER_TAPS),,sim-all-13 flow-tests model sim-ring ring-probes)
 
 signoff-ci: grade $(LEVEL_FILE_LIST)
 	signoff run $(LEVEL_CONFIG) --only $(SIGNOFF_CHECKS_CI) --out build/signoff/$(LEVEL).ci

@@ -159,7 +159,10 @@ bench, coverage and mutant checks, the rate runs, synthesis and the flow through
 placement, the equivalence of the placed netlist with the RTL, the
 constraint checks before routing (`signoff run --early`) and the floorplan
 and scan check; for the 9-tap level also the eleven bench runs at 13 taps
-against the schedule model and the checks' own fault cases. `make
+against the schedule model, the checks' own fault cases, the schedule
+model's check, the tile ring cases at both tap counts (`make -f mk/tb.mk
+sim-ring`) and the ring assertions against their planted faults (`make -f
+mk/tb.mk ring-probes`). `make
 power-banks` splits a layout's power by unit, class and register bank. `make sim-all`
 runs the testbench, `make rate` the rate runs, `make regression` the long
 regression (about 35 minutes), `make views` the hand-off views, and
