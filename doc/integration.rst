@@ -951,9 +951,9 @@ Differences from the 9-tap block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The outline was derived once from the first 13-tap netlist by the plan's rule (53% utilization
-at 1.4:1) and is fixed in the flow's settings. Apart from the taps, three layout settings and
-the drain's skid depth changed for this grade alone, each after a miss of the 13-tap grade.
-None of them moves the 9-tap layout.
+at 1.4:1) and is fixed in the flow's settings. Apart from the taps, three layout settings, the
+drain's skid depth and the tile rings changed for this grade alone, each after a miss of the
+13-tap grade. None of them moves the 9-tap layout.
 
 - The seed table is mirrored (MY) so that its pins face east. The larger filter fills more of the
   west half, and the placer had put the seed table's read registers east of the macro.
@@ -966,6 +966,12 @@ None of them moves the 9-tap layout.
 - The drain has three output skid entries instead of two, so it reads a tile at one pair a
   cycle. With two, the next frame's first pair could wait 57 cycles behind a level-1 tile at
   112 x 20.
+- From release 1.3 the tile buffers are rings. A tile starts where the previous tile of its
+  level ended, so a frame's partial last tile holds only the places of its pairs, and the drain
+  queues up to sixteen completed tiles. The output order rules are unchanged (interface
+  specification, section Output order): each level's pairs, tile boundaries and
+  ``m_axis_tlast`` are those of release 1.2, and tiles of different levels leave in completion
+  order, which can differ from release 1.2's where a frame change no longer waits.
 
 .. list-table::
    :header-rows: 1
@@ -1008,10 +1014,11 @@ None of them moves the 9-tap layout.
      - 60.7%
      - 60.7%
 
-One rate limit remains open. A frame narrower than 192 pixels whose last level-0 tile is
-partial loses one period at each frame change, and 144 x 12 frames run at 2,502.9 cycles per
-kilopixel against the limit of 2,500 (interface specification, section Rate). It stays on
-sign-off's pending list.
+Up to release 1.2 a frame narrower than 192 pixels whose last level-0 tile was partial lost one
+period at each frame change, and 144 x 12 frames ran at 2,502.9 cycles per kilopixel against
+the limit of 2,500. With the tile rings of release 1.3 every format of the long regression
+reads 2,500 or less at 13 taps (worst 2,500.0), and the item has left sign-off's pending list
+(interface specification, section Rate).
 
 Pin positions
 ~~~~~~~~~~~~~

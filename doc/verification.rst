@@ -1542,6 +1542,130 @@ so slot 2 belongs to level-1 and deferred level-2 normals alone.
   ``backpressure``. A copy of the RTL before the drain's third skid entry
   gave the same verdicts and read 2,499.
 
+Tile ring
+---------
+
+The 13-tap grade's tile buffers became rings in release 1.3 (plan, section
+Tile ring). The 9-tap RTL is unchanged in synthesis, and its bench runs give
+release 1.2's cycles.
+
+Ring cases
+~~~~~~~~~~
+
+The cases in ``tests/cases/ring`` end frames on partial tiles at every level,
+at lengths that legal formats give, and run at both tap counts in
+``make -f mk/tb.mk sim-ring`` and in the long regression. The generator
+checks each last-tile length and each wrap in the model before it writes a
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - case
+     - what it reaches
+   * - ``ring/wrap``
+     - four 112 x 20 frames back to back. Each frame moves the level-0 ring
+       by 192 places, so frame 2's first tile runs from place 192 over 255 to
+       63, and 17 tiles wrap in all
+   * - ``ring/level1``
+     - three 176 x 12 and three 80 x 12 frames, level-1 last tiles of 16 and
+       112 pairs
+   * - ``ring/level2``
+     - three 112 x 36 and two 176 x 12 frames, level-2 last tiles of 124 and
+       4 pairs
+   * - ``ring/config``
+     - three configuration packets, each right behind a frame with partial
+       tiles at every level, each followed by a frame whose every pair is
+       listed and shows the packet at every level. A deadlock ends on the
+       bench's watchdog
+   * - ``ring/resets``
+     - 112 x 20 frames with ``rst_core_n`` alone, ``rst_in_n`` alone, an SOF
+       abort and a header abort in mid-frame, each after a frame has moved
+       the level-0 ring to place 192, each followed by a frame that must
+       match the model
+   * - ``ring/compact``
+     - three 176 x 12 frames with a stop in a 16-pair level-1 tile, a
+       level-0 wrap and a weights packet behind the second frame
+
+Each case but ``compact`` also runs as ``_stalls``, with the output stopped
+inside the partial or wrapping tile and random stalls around it. Each was
+seen failing on one corrupted expected line in a partial or wrapping tile, or
+in the frame after a packet or reset. ``compact`` is not a sign-off bench
+run, because the eleven runs already take 33.8 s of the 40 s at 13 taps.
+
+Every bench run and ring case passed at both tap counts, on release 1.2 and
+on the ring RTL, with the same pairs per level. Cycle counts are equal or
+lower at 13 taps, and equal at 9 (run record "13-tap grade: tile ring").
+
+Assertions and planted faults
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dnp_tiles`` and ``dnp_drain`` assert that the ring's free count stays
+within 0 to 256, that no place is written while 256 are unread, that the
+drain reads only places of complete tiles, counted apart from the writer,
+that a ring is read in the order it was written, and that the drain's queue
+holds at most sixteen tiles. ``make -f mk/tb.mk ring-probes`` builds five
+13-tap benches, each with one planted fault, and passes only when each
+fault fails the assertion planted for it in ``backpressure`` or
+``partial/112x20_3``. The counters behind these assertions are left out of
+synthesis.
+
+Model and rates
+~~~~~~~~~~~~~~~
+
+The schedule model runs cycle by cycle with the tile places, the queue in
+completion order, the drain's read rule and the output (``model/tiles.py``).
+``make model`` holds it, at the halves rule, to release 1.2's extra cycles on
+the 20 partial-tile formats at both tap counts and to the workload's 2,461
+and 2,997, and with the ring to 2,500 or less at 13 taps. It fails when the
+halves are held to 2,500. ``make regression`` compares each measured rate
+with the model of the level's own rule within 0.1%.
+
+Mutants
+~~~~~~~
+
+The 13-tap draw of sign-off's mutant check on the ring RTL caught 26 of 30
+and 19 of 20. One survivor lies in the ring's new text: bit 1 of the index in
+``in_flight[0]`` inverted in the tile buffers' idle, so idle reads level 2's
+reservations twice and level 0's never. No port can show it by our
+reasoning, which was not proved: a level-0 pair is reserved at its issue and
+counted until its write, and in that time it is in the filter, whose idle
+waits a fixed count after the last issue, or in the normals, whose idle needs
+every stage and the output pair empty, so the block is never idle while
+``in_flight[0]`` is above zero. The other four survivors are those of the
+release 1.2 draw.
+
+Four more draws at 13 taps (``signoff run --only mutants --seed N``, for
+review) were taken to reach the ring's pointers and counts. They drew eight
+mutants in ``dnp_tiles`` and ``dnp_drain``, and three in the ring's new text.
+None of the draws reached the read places or the queue's new entries.
+
+==== ================ ================ ===================================================
+seed all              control          tile and drain mutants
+==== ================ ================ ===================================================
+2    pass             pass             ``in_flight`` bit 3 and a skid condition caught;
+                                       ``write_hit`` caught; ``in_flight`` reset stuck
+                                       (control) survived
+3    22 of 30 (FAIL)  pass             ``release_count`` level, the occupancy term and
+                                       ``write_hit`` caught
+4    pass             pass             ``tile_finished`` and the open-tile count's
+                                       ``frame_end`` caught; ``in_flight`` update stuck at
+                                       0 (control) survived
+5    pass             pass             a credit bit and two ``current_index`` mutants caught
+==== ================ ================ ===================================================
+
+The two surviving ``in_flight`` mutants are of the same kind as survivor 12:
+``in_flight`` feeds only the tile buffers' idle, and by the reasoning above
+no port shows it. The draw of seed 3 caught 22 of 30 over all modules, under
+the bar of 26. None of its eight survivors is in the ring's new text: gate enables held
+open (``u_down.write2``, ``u_window.u_row0.read_q``, a clock gate's test
+pin), two reset values of configuration registers (``beyond_q``, bit 8 of
+``cfg_ws``), the FIFO's clear state, the schedule's ``period_q[0]`` stuck at
+1, and bit 8 of level 2's last row in the tile writers, which legal heights
+leave at 0. They have not been
+answered, and are listed under `Open points`_.
+
 Open points
 -----------
 
@@ -1554,10 +1678,18 @@ Open points
   regression, for the same reason. In the bench runs the gaps run covers 64,
   80, 96, 112, 128 and 208.
 * At 13 taps every frame narrower than 192 pixels runs at exactly 2,500, the
-  limit, so any lost issue slot in such a frame is a miss. Four of the 20
-  formats with a partial last level-0 tile in the long regression read 2,500.8
-  to 2,502.9 (open item ``rate_partial_tiles`` in ``signoff/pending``). The
-  sweep and long cases, whose frames end on whole level-0 tiles, lost none.
+  limit, so any lost issue slot in such a frame is a miss. With the tile
+  rings none of the 84 rates of the long regression reads above 2,500, but
+  the margin at those widths is zero.
+* The schedule model assumes an output that is always ready, so rates under
+  back-pressure are not modelled. Its tile queue has no size limit, and the
+  drain's sixteen entries are held by an assertion in the runs, not proved.
+* The ring's idle term for level-0 reservations, and ``in_flight`` as a
+  whole, is left to reasoning (see `Tile ring`_).
+* A review draw of mutants at 13 taps with seed 3 caught 22 of 30, under the
+  sign-off bar of 26, and its eight survivors are not answered yet (see
+  `Tile ring`_). The sign-off draw and the draws of seeds 2, 4 and 5 meet
+  the bars.
 * The bench holds each reset for 15.088 ns, the minimum of the Resets
   section at the nominal clocks (16 ``clk_core`` cycles), and never longer in
   the minimum-length cases.
