@@ -98,3 +98,16 @@ grade, and ``gating_flow_2`` moved the macros' read registers to their pins. ``g
 is built from the RTL whose normals delay lines are packed arrays, and the record run signs it
 off. ``release_1_2`` is the clean-checkout run that declared release 1.2, with layouts
 byte-identical to the record run's.
+
+Release 1.3: tile ring at 13 taps
+---------------------------------
+
+The same conditions, from the RTL with ring-addressed tile buffers at 13 taps. The 9-tap
+synthesized netlist and final DEF are byte-identical to release 1.2's, so its rows repeat
+release 1.2's figures. ``ring_flow_13`` is the first layout of the ring RTL, and the record
+run signed it off unchanged.
+
+=================== ================ ========= ======== ========= ========= ===== ============ =========================
+Run                 Stage reached    WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC   Area (um2)   Record
+=================== ================ ========= ======== ========= ========= ===== ============ =========================
+ring_flow_13        final, 13 taps   +19.8     0.0      +9.5      0         0     n/a          ``taps13_ring.rst``

@@ -27,8 +27,16 @@ taps, 131 at 13) with every output and cycle count of release 1.1 unchanged.
 The commits after `0ecd7b4` change documents and run records, add the
 four-state check of every clock gate's output (run on the release netlists of
 both levels, passing) and the power-by-bank make rule, and add tool notes;
-none changes what `make signoff` builds. `signoff/pending` holds one open
-item of our own, described below.
+none changes what `make signoff` builds.
+
+Main holds the release 1.3 candidate, which is not yet signed off as a
+release: the 13-tap grade's tile buffers are rings (plan, section Tile ring),
+so a frame's partial last tile no longer holds the next frame's first pair.
+Every rate of the 13-tap long regression now reads 2,500 cycles per kilopixel
+or less (84 of 84, worst 2,500.0, against 2,502.9 before; run
+`ring_regression`, `runs/taps13_ring.rst`), and `signoff/pending` is empty.
+The 9-tap netlist and layout are byte-identical to release 1.2's. The table
+below gives release 1.2's figures until release 1.3 is declared.
 
 | target | limit | `keila_dnp` | `keila_dnp_13taps` | source |
 |---|---|---|---|---|
