@@ -24,16 +24,16 @@ keila_dnp_13taps,bench_idle_end_ns,122271
 keila_dnp_13taps,bench_idle_start_ns,117271
 keila_dnp_13taps,bench_load_end_ns,114940
 keila_dnp_13taps,bench_load_start_ns,38885
-keila_dnp_13taps,cell_area_um2,18216.7
+keila_dnp_13taps,cell_area_um2,18532.6
 keila_dnp_13taps,core_area_um2,44054.1
 keila_dnp_13taps,die_area_um2,45911.9
 keila_dnp_13taps,excepted_endpoints,332
 keila_dnp_13taps,exceptions,7
-keila_dnp_13taps,hold_slack_ns,0.008659
+keila_dnp_13taps,hold_slack_ns,0.009208
 keila_dnp_13taps,max_delays_ns,10.943
 keila_dnp_13taps,period_ns,0.943
-keila_dnp_13taps,power_mw,95.4444
-keila_dnp_13taps,setup_slack_ns,0.035105
-keila_dnp_13taps,synth_cells,77431
-keila_dnp_13taps,timed_endpoints,86678
-keila_dnp_13taps,wire_length_um,556782
+keila_dnp_13taps,power_mw,95.7454
+keila_dnp_13taps,setup_slack_ns,0.023721
+keila_dnp_13taps,synth_cells,78407
+keila_dnp_13taps,timed_endpoints,86924
+keila_dnp_13taps,wire_length_um,581591
