@@ -62,6 +62,35 @@ release 1.1, and it differs between the grades. The scan chains keep their ports
 eight chains with chain 7 on ``clk_in``, and every bank gate is open in shift through SE on
 ``scan_en``. The hand-off views of both levels were written and read back in the record run.
 
+Release 1.3
+-----------
+
+Release 1.3 changes the 13-tap grade alone: its tile buffers are rings (`13-tap speed
+grade`_). The 9-tap block's netlist and layout are byte-identical to release 1.2's, and so are
+its figures and views. The 13-tap grade keeps its pins, outline, port budgets, resets and scan
+ports. Its record run (``release_1_3_record``) changes these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``keila_dnp_13taps``
+   * - mean clock arrival at the ``clk_core`` port registers, SS / TT / FF (ps)
+     - 390.7 / 279.4 / 218.8 (was 410.6 / 293.3 / 229.6)
+   * - mean clock arrival at the ``clk_in`` port registers, SS (ps)
+     - 200.1 (was 205.1)
+   * - port register skew, worst over corners (ps)
+     - 28.0 (limit 47.2)
+   * - sign-off workload power, total (mW, estimate)
+     - 95.7 (was 95.4)
+   * - static drop, ``VDD`` / ``VSS`` (estimate)
+     - 1.72% / 1.59%
+   * - drop left to the chip's grid, ``VDD`` / ``VSS``
+     - 0.78% / 0.91%
+
+A top that balanced its clock to release 1.2's 13-tap views must take the new arrivals from the
+release 1.3 views, which were written and read back in the record run.
+
 Pins
 ----
 
