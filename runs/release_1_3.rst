@@ -55,6 +55,9 @@ full load, standard cells, gate level (mW)      46.36            46.67
 idle, standard cells (mW)                       2.85             2.90
 cells, synthesized                              77,431           78,407
 registers, synthesized                          21,181           21,253
+cells, final netlist                            125,814          132,197
+of them placement buffers                       17,544           22,270
+of them hold buffers                            18,585           20,813
 cell area, final (um2)                          18,216.7         18,532.6
 wire length (um)                                556,782          581,591
 mutants caught, all / control                   27 of 30 / 19    26 of 30 / 19
@@ -71,6 +74,11 @@ mean at the top of the list), because the layout moved with the new netlist. The
 are the drain's queue entries and read places, less the charge logic, and about 700 cells of
 timing-driven synthesis elsewhere. The mutant survivor that the draw adds is the idle term
 answered in the verification notes, section Tile ring.
+
+The final netlist holds 6,383 more cells than release 1.2's, 4,726 of them placement buffers
+and 2,228 hold buffers, counted by the names that the repairs give them, for 1.7% more cell
+area. The ring's paths keep over 50 ps at SS after routing, so the buffers serve other paths
+of the moved layout. Where they sit has not been analysed.
 
 What was not run
 ----------------
