@@ -44,12 +44,18 @@ Format       release 1.2 RTL     model, halves   model, ring    ring RTL
 176 x 36     2,500.8             2,500.8         2,500.0        2,500.0
 ============ =================== =============== ============== ===================
 
-The long regression of the ring RTL (run ``ring_regression``, 168 runs) passed every run at 13
-taps, and every one of its 84 rates equals the ring model's extra cycles. The worst read
+The long regression of the ring RTL (run ``ring_regression``, commit ``2e406ed``) passed every
+run at 13 taps, and every one of its 84 rates equals the ring model's extra cycles. The worst read
 2,500.0 (29 formats), so the item ``rate_partial_tiles`` left ``signoff/pending``::
 
     13 taps: 168 runs, 84 rates, 0 failed
     RATES PASS
+
+Run by run against release 1.2's long regression (``FIGURE cycles`` of the 168 sweep, long and
+partial runs), all 168 are equal at 9 taps. At 13 taps 164 are equal and four are 10 cycles
+lower, the three-frame runs of 112 x 20, 144 x 12, 144 x 44 and 176 x 36, one period at each of
+their two frame changes. None is higher. The same regression also ran the eleven ring cases at
+both tap counts, and all passed (179 runs a level).
 
 Function
 --------
