@@ -400,9 +400,9 @@ Other formats are measured the same way, from the cycles that two more
 back-to-back frames of that format add to a run. At 13 taps the schedule gives
 2,500 to a frame narrower than 192 pixels and less to a wider one. A frame
 change adds nothing unless the next frame's first pair finds the level-0 tile
-buffer full. With the output always ready this was measured on no format in
-either grade, and every format of the long regression reads at most 3,000 at
-9 taps and 2,500 at 13 taps.
+buffer full. With the output always ready no such wait occurs in the
+partial-tile formats or the workload in either grade, and every format of the
+long regression reads at most 3,000 at 9 taps and 2,500 at 13 taps.
 
 The workload run also names two windows for power: full load, from the last
 level-0 pair of the first frame to the last level-0 pair of the third, and
