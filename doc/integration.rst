@@ -10,9 +10,10 @@ and the workload measures 2,997 cycles per kilopixel, about 354 Mpixel/s at 1.06
 ``keila_dnp_13taps`` is the speed grade with 13 taps, described in `13-tap speed grade`_ at the
 end of these notes. Everything before that section is true of the 9-tap block.
 
-Both grades are signed off as release 1.2 (run ``release_1_2``, ``make signoff`` from a clean
-checkout of commit ``0ecd7b4``, SIGNOFF PASS for both levels with every own check and view
-readback). `Release 1.2`_ gives what changed against release 1.1. The release 1.1 run (``release_1_1``, ``make signoff``
+Both grades are signed off as release 1.3 (run ``release_1_3``, ``make signoff`` from a clean
+checkout of commit ``41bc2de``, SIGNOFF PASS for both levels with every own check and view
+readback). `Release 1.3`_ gives what changed against release 1.2, which changed the 13-tap
+grade alone, and `Release 1.2`_ what changed against release 1.1. The release 1.1 run (``release_1_1``, ``make signoff``
 from a clean checkout of commit ``50e3913``) gave SIGNOFF PASS for both levels, and every one of
 our own checks and every view readback passed. The 9-tap layout of that run is byte-identical to
 that of run ``final_7`` (release 1.0), and every figure below that comes from a layout is that of
@@ -970,8 +971,9 @@ taps instead of 9. It runs the workload at about 431 Mpixel/s at 1.06 GHz. The c
 port budgets, resets, clock gating, macros, pin sides, abstract rules and grade are those of the
 9-tap block, and the hand-off views carry the level's name (see `Hand-off views`_).
 
-Figures that come from a layout are those of the release run ``release_1_1``, built by ``make
-signoff`` from a clean checkout of commit ``50e3913``. Sign-off gave SIGNOFF PASS on this level,
+Figures that come from a layout are those of the release run ``release_1_1`` (``make signoff``
+from a clean checkout of commit ``50e3913``), unless `Release 1.2`_ or `Release 1.3`_ gives them
+anew. In that run sign-off gave SIGNOFF PASS on this level,
 with a worst setup slack of +16.9 ps and a worst hold slack of +13.7 ps
 over every mode and corner. Figures that rest on the SRAM macros' typical-only models are
 marked as estimates.

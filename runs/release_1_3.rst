@@ -37,6 +37,22 @@ Every own check of each level passed (scan shift through all eight chains, four-
 and clock gate outputs, SLVT share, idle power, utilization and clocks), and so did every view
 readback.
 
+Release run
+-----------
+
+Release 1.3 was declared on run ``release_1_3``: ``make signoff`` without ``--record`` in a
+fresh clone of commit ``41bc2de`` beside the lock, with ``build/`` empty. It rebuilt both levels
+from synthesis to GDS, and its synthesized netlists and final DEFs are byte-identical to the
+record run's. The record check compared every recorded figure with ``runs/signoff.csv``::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS keila_dnp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS keila_dnp_13taps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check and view readback of both levels passed in it, with the figures of the record
+run below. The whole run took 148 minutes.
+
 Release 1.2 against release 1.3
 -------------------------------
 

@@ -113,8 +113,11 @@ Run                 Stage reached    WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC 
 ring_flow_13        final, 13 taps   +19.8     0.0      +9.5      0         0     n/a          ``taps13_ring.rst``
 release_1_3_record  sign-off         +17.6     0.0      +9.2      0         0     25,101       ``release_1_3.rst``
 release_1_3_rec_13  sign-off, 13     +23.7     0.0      +9.2      0         0     27,321       ``release_1_3.rst``
+release_1_3         sign-off         +17.6     0.0      +9.2      0         0     25,101       ``release_1_3.rst``
+release_1_3_13      sign-off, 13     +23.7     0.0      +9.2      0         0     27,321       ``release_1_3.rst``
 =================== ================ ========= ======== ========= ========= ===== ============ =========================
 
 ``release_1_3_record`` ran the 9-tap level at commit ``2e406ed``, and ``release_1_3_rec_13`` the
 13-tap level at ``3f38417`` after a full disk had stopped the first attempt. Both commits hold
-the same RTL, flow and bench.
+the same RTL, flow and bench. ``release_1_3`` is the clean-checkout run of ``41bc2de`` that
+declared release 1.3, with layouts byte-identical to the record run's.

@@ -14,45 +14,37 @@ RTL: `keila_dnp`, the released block with 9 filter taps a cycle, and
 
 ## Status
 
-**Release 1.2** is commit `0ecd7b4`. `make signoff`, started from a clean
+**Release 1.3** is commit `41bc2de`. `make signoff`, started from a clean
 checkout of that commit with `build/` empty, ended **SIGNOFF PASS** for both
 levels with the record check comparing every recorded figure (21 of 21 items
 at each level), and every own check and view readback passed (run
-`release_1_2`, record in `runs/release_1_2.rst`). Its layouts are
-byte-identical to those of the record run `release_1_2_record`
+`release_1_3`, record in `runs/release_1_3.rst`). Its layouts are
+byte-identical to those of the record run `release_1_3_record`
 (`make signoff SIGNOFF_FLAGS=--record`), whose figures are committed in
-`runs/signoff.csv` and given below. Release 1.2 gates the clocks of register
-banks that hold their value (132 bank gates below the five root gates at 9
-taps, 131 at 13) with every output and cycle count of release 1.1 unchanged.
-The commits after `0ecd7b4` change documents and run records, add the
-four-state check of every clock gate's output (run on the release netlists of
-both levels, passing) and the power-by-bank make rule, and add tool notes;
-none changes what `make signoff` builds.
-
-Main holds the release 1.3 candidate, which is not yet signed off as a
-release: the 13-tap grade's tile buffers are rings (plan, section Tile ring),
-so a frame's partial last tile no longer holds the next frame's first pair.
-Every rate of the 13-tap long regression now reads 2,500 cycles per kilopixel
-or less (84 of 84, worst 2,500.0, against 2,502.9 before; run
-`ring_regression`, `runs/taps13_ring.rst`), and `signoff/pending` is empty.
-The 9-tap netlist and layout are byte-identical to release 1.2's. The table
-below gives release 1.2's figures until release 1.3 is declared.
+`runs/signoff.csv` and given below. Release 1.3 gives the 13-tap grade
+ring-addressed tile buffers (plan, section Tile ring), so a frame's partial
+last tile no longer holds the next frame's first pair, and every rate of the
+13-tap long regression reads 2,500 cycles per kilopixel or less. The 9-tap
+grade keeps its tile buffers, and its netlist, layout and figures are
+byte-identical to release 1.2's. `signoff/pending` is empty. The commits
+after `41bc2de` change documents and run records only.
 
 | target | limit | `keila_dnp` | `keila_dnp_13taps` | source |
 |---|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV and 3% aging, func and shift | >= 0 | +17.6 ps | +35.1 ps | sign-off slack |
-| hold, SS and FF, 3% more late derate on FF clocks | >= 0 | +9.2 ps | +8.7 ps | sign-off slack (FF, with aging) |
-| max transition, data / clock at TT | 90 / 60 ps | met / 44.8 ps | met / 31.1 ps | sign-off electrical and clocks |
-| clock slew at every tree pin, gates included, SS, TT and FF | 60 ps | 57.5 ps at SS (49.4 TT, 46.6 FF) | 49.8 ps at SS (39.2 TT, 38.1 FF) | own check |
-| clock trunks on M6 and M7 only | all | 565 trunks, 0 off-layer | 743 trunks, 0 off-layer | own check |
-| SLVT share | 35% | 1.2% | 1.4% | own check |
-| idle over full-load standard-cell power | 15% | 7.0% (gate-level activity), 5.8% (RTL) | 6.2% (gate-level activity), 5.1% (RTL) | own check |
-| static IR drop per rail | 2.5% | 1.67% VDD, 1.75% VSS (estimate) | 1.71% VDD, 1.58% VSS (estimate) | sign-off ir |
+| setup, SS 0.63 V 100 C, 5% OCV and 3% aging, func and shift | >= 0 | +17.6 ps | +23.7 ps | sign-off slack |
+| hold, SS and FF, 3% more late derate on FF clocks | >= 0 | +9.2 ps | +9.2 ps | sign-off slack (FF, with aging) |
+| max transition, data / clock at TT | 90 / 60 ps | met / 44.8 ps | met / 30.2 ps | sign-off electrical and clocks |
+| clock slew at every tree pin, gates included, SS, TT and FF | 60 ps | 57.5 ps at SS (49.4 TT, 46.6 FF) | 50.8 ps at SS (42.6 TT, 39.9 FF) | own check |
+| clock trunks on M6 and M7 only | all | 565 trunks, 0 off-layer | 629 trunks, 0 off-layer | own check |
+| SLVT share | 35% | 1.2% | 1.8% | own check |
+| idle over full-load standard-cell power | 15% | 7.0% (gate-level activity), 5.8% (RTL) | 6.2% (gate-level activity), 5.2% (RTL) | own check |
+| static IR drop per rail | 2.5% | 1.67% VDD, 1.75% VSS (estimate) | 1.72% VDD, 1.59% VSS (estimate) | sign-off ir |
 | DRC, LVS, router markers | none | pass, pass, 0 | pass, pass, 0 | sign-off |
 | cycles per kilopixel (workload) | 3,000 / 2,500 | 2,997 | 2,461 | sign-off goals |
+| cycles per kilopixel, worst rate of the long regression, release 1.2 / 1.3 | 3,000 / 2,500 | 3,000.0 / 3,000.0 | 2,502.9 (144 x 12) / 2,500.0 | `make regression`, runs of release 1.2 and `ring_regression` |
 | die area | 43,215 / 46,700 um2 | 43,214.6 um2 (245.106 x 176.310 um) | 45,911.9 um2 (252.666 x 181.710 um) | sign-off goals |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 18 | 27 / 19 | sign-off mutants |
-| cells | about 50,000 (estimate) | 69,035 synthesized, 112,020 placed | 77,431 synthesized, 125,814 placed | sign-off size |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 18 | 26 / 19 | sign-off mutants |
+| cells | about 50,000 (estimate) | 69,035 synthesized, 112,020 placed | 78,407 synthesized, 132,197 placed | sign-off size |
 
 Power of releases 1.1 (run `release_1_1`) and 1.2 (run `release_1_2_record`), standard cells at TT
 with gate-level activity of the workload on each final netlist (own check;
@@ -65,9 +57,12 @@ with gate-level activity of the workload on each final netlist (own check;
 | idle, standard cells | 4.20 mW | 2.50 mW | 4.43 mW | 2.85 mW |
 | sign-off workload power, total (estimate) | 102.9 mW | 85.0 mW | 110.7 mW | 95.4 mW |
 
-The aim of the release was full-load standard-cell power at least 15% below
-release 1.1's in each grade with idle power no higher, and both grades meet
-it. Figures that depend on the SRAM macros rest on their typical-only models
+Release 1.3 (run `release_1_3_record`) leaves the 9-tap figures unchanged
+and gives the 13-tap grade 46.67 mW at full load (10.38 mW of it clock),
+2.90 mW idle and 95.7 mW of sign-off workload power (estimate), 0.7% more
+than release 1.2. The aim of release 1.2 was full-load standard-cell power
+at least 15% below release 1.1's in each grade with idle power no higher,
+and both grades meet it. Figures that depend on the SRAM macros rest on their typical-only models
 and are estimates: macro timing, macro power, the IR drop and the power
 totals. The cell counts stay off the specification's estimate of about
 50,000; they are reported, not padded or cut. The routed 13-tap layout is in
@@ -95,6 +90,16 @@ committed.
 
 ## Closed and open
 
+Closed in release 1.3: the 13-tap rate at frames with a partial last tile.
+The 13-tap tile buffers are rings, every one of the long regression's 84
+rates at 13 taps reads 2,500 or less (worst 2,500.0 against 2,502.9) and
+equals the schedule model, which now runs with tile places, the drain and
+the output and reproduces release 1.2's rates at its old rule; eleven ring
+cases at both tap counts with and without output stalls; RTL assertions on
+the ring, each seen failing on a planted fault; the 9-tap netlist and
+layout unchanged (`runs/taps13_ring.rst`, `runs/release_1_3.rst`,
+`doc/verification.rst`, section Tile ring).
+
 Closed in release 1.2: register clock gating in both grades,
 with every bench run, the rate runs and the long regression giving release
 1.1's pairs and cycles (`doc/verification.rst`, section Register clock
@@ -111,29 +116,32 @@ runs, `config_change` and `reset_min` (`runs/power_banks.rst`,
 
 Open, and written down where it belongs:
 
-- At 13 taps, frames narrower than 192 pixels whose last level-0 tile is
-  partial lose one period at each frame change: 144 x 12 runs at 2,502.9
-  cycles per kilopixel and 112 x 20 at 2,502.2, against 2,500
-  (`signoff/pending`, `runs/taps13_rate.rst`, interface specification,
-  section Rate). The gated RTL gives the same figures.
 - The hold buffers more than doubled with the bank gates (7,881 to 17,057 at
   9 taps, 8,131 to 18,585 at 13): scan hops between banks and delay-line
   hops between stage gates have no logic and their clocks part at the
   gates. Stitching the chains bank by bank was not tried
-  (`runs/register_gating.rst`).
+  (`runs/register_gating.rst`). The 13-tap layout of release 1.3 holds
+  20,813 hold and 22,270 placement buffers (132,197 cells, 5.1% more than
+  release 1.2's), and where the extra buffers sit has not been analysed
+  (`runs/release_1_3.rst`).
 - The 9-tap clock slew reads 57.5 ps at SS against the 60 ps limit, with
   less margin than release 1.1's 50.7 ps.
 - No port test shows that the minimum reset length is needed: a root enable
   cleared in reset, and resets of 1 and 3 ns, passed every run tried
   (`doc/verification.rst`, section Table changes and minimum resets).
-- The cell counts are 1.4 (9 taps) and 1.55 (13 taps) times the estimate at
-  synthesis, and 2.2 and 2.5 times with scan, clock, repair and hold cells
-  after placement.
+- The cell counts are 1.4 (9 taps) and 1.57 (13 taps) times the estimate at
+  synthesis, and 2.2 and 2.6 times with scan, clock, repair and hold cells
+  in the final netlist.
 - The SRAM macros have typical-only models, so every figure that rests on
   them is an estimate.
 - Drawn mutants survive with written reasons: three over all modules and two
-  in control logic at 9 taps, three and one at 13 taps
-  (`doc/verification.rst`).
+  in control logic at 9 taps, four and one at 13 taps. The new 13-tap
+  survivor, and two `in_flight` survivors of review draws, are answered by
+  reasoning that was not proved. A review draw with seed 3 caught 22 of 30
+  at 13 taps, under the bar of 26, and its eight survivors are not answered
+  (`doc/verification.rst`, section Tile ring).
+- At 13 taps every frame narrower than 192 pixels runs at exactly 2,500
+  cycles per kilopixel, the limit, so the rate has no margin there.
 - The timing models leave out the crossing bounds inside the block, and the
   top must apply the grade's derates to the block instance
   (`doc/integration.rst`).
