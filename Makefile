@@ -3,6 +3,7 @@ include mk/flow.mk
 include mk/tb.mk
 include tools/sim.mk
 include mk/signoff.mk
+include mk/recovery.mk
 include mk/views.mk
 include mk/own.mk
 include mk/regression.mk
