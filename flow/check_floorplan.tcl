@@ -2,7 +2,7 @@
 # Holds the placed DEF and the flow's settings to the floorplan and scan targets. Every fault is
 # listed, and the run ends with FLOORPLAN PASS or FLOORPLAN FAIL.
 source flow/settings.tcl
-source flow/clock_nets.tcl
+source flow/clock.tcl
 if {[info exists ::env(FLOW_SETTINGS_CASE)]} {
     source $::env(FLOW_SETTINGS_CASE)
 }
@@ -278,6 +278,43 @@ foreach name $root_gates {
 }
 puts "clock gates: [llength $root_found] root gates, $bank_count bank gates"
 
+# NORMALS REGIONS
+# A normals stage gate or copy stands in the region of its flops' centroid, with a row of slack
+# for legalization, and no stage has two gates in one region.
+set region_slack [expr {round(2.0 * $dbu)}]
+set stage_regions [dict create]
+set region_gates 0
+foreach gate [clock_gates] {
+    if {![is_normals_stage_gate $gate]} {
+        continue
+    }
+    set flops [clock_gate_flops $gate]
+    if {[llength $flops] == 0} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $flops {
+        lassign [cell_centre $flop] flop_x flop_y
+        set sum_x [expr {$sum_x + $flop_x}]
+        set sum_y [expr {$sum_y + $flop_y}]
+    }
+    set region [normals_region [expr {round($sum_x / [llength $flops])}] [expr {round($sum_y / [llength $flops])}]]
+    lassign [normals_region_box {*}$region] x_low y_low x_high y_high
+    lassign [cell_centre $gate] x y
+    if {$x < $x_low - $region_slack || $x > $x_high + $region_slack
+        || $y < $y_low - $region_slack || $y > $y_high + $region_slack} {
+        fault [format "normals gate %s lies outside region %s of its %d flops" [$gate getName] $region [llength $flops]]
+    }
+    set stage [normals_stage $gate]
+    if {[dict exists $stage_regions "$stage $region"]} {
+        fault "normals stage $stage has two gates in region $region"
+    }
+    dict set stage_regions "$stage $region" 1
+    incr region_gates
+}
+puts "normals regions: $region_gates stage gates and copies"
+
 # SCAN CHAINS
 # Each chain is followed from its scan_in port through SI and QN to its scan_out port.
 proc clock_root {iterm} {
@@ -304,28 +341,47 @@ proc clock_root {iterm} {
     return ""
 }
 
-# Loads of a net, followed through buffers and inverters that repair may have put on the chain.
-proc chain_loads {net} {
+# Loads of a net, followed through buffers and inverters that repair may have put on the chain
+# and through lockup latches. Each load comes with the latches passed on the way.
+proc chain_loads {net {latches {}}} {
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
         }
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        set through [regexp {^(BUF|INV|HB)} $master]
+        if {[regexp {^DLL} $master] && [[$iterm getMTerm] getName] eq "D"} {
+            set through 1
+            set passed [concat $latches [list $inst]]
+        } else {
+            set passed $latches
+        }
+        if {$through} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend loads {*}[chain_loads [$output getNet]]
+                    lappend loads {*}[chain_loads [$output getNet] $passed]
                 }
             }
         } else {
-            lappend loads $iterm
+            lappend loads [list $iterm $passed]
         }
     }
     foreach bterm [$net getBTerms] {
-        lappend loads $bterm
+        lappend loads [list $bterm $latches]
     }
     return $loads
+}
+
+# Clock of a flop or latch at placement: the gate or port that drives its clock pin.
+proc clock_source {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        return [[$driver getInst] getName]
+    }
+    return [$net getName]
 }
 
 # A first synchronizer stage takes its D pin, through buffers and inverters, from an input port
@@ -367,15 +423,20 @@ for {set chain 0} {$chain <= $scan_core_chains} {incr chain} {
     set foreign 0
     set end ""
     set reaches_out 0
+    set launch ""
+    set latch_count 0
+    set changes 0
     while 1 {
         set next ""
-        foreach load [chain_loads $net] {
+        foreach item [chain_loads $net] {
+            lassign $item load latches
             if {[string match *BTerm* $load]} {
                 if {[$load getName] eq "scan_out\[$chain\]"} {
                     set reaches_out 1
                 }
             } elseif {[[$load getMTerm] getName] eq "SI"} {
                 set next [$load getInst]
+                set passed $latches
             }
         }
         if {$next eq ""} {
@@ -390,6 +451,28 @@ for {set chain 0} {$chain <= $scan_core_chains} {incr chain} {
         if {$root ne $want && [incr foreign] == 1} {
             fault "chain $chain holds [$next getName], clocked by '$root', not $want"
         }
+
+        # A hop to another gate or to the free clock takes one lockup latch on the launching
+        # flop's clock net, and a hop within a gate none.
+        incr latch_count [llength $passed]
+        if {$launch ne ""} {
+            set changed [expr {[clock_source $launch] ne [clock_source $next]}]
+            incr changes $changed
+            if {$changed && [llength $passed] != 1} {
+                fault "chain $chain passes from [$launch getName] to [$next getName] on another clock\
+                    through [llength $passed] lockup latches, not one"
+            } elseif {!$changed && [llength $passed] > 0} {
+                fault "chain $chain has a lockup latch between [$launch getName] and [$next getName] on one clock"
+            }
+            foreach latch $passed {
+                if {[[$latch findITerm CLK] getNet] ne [[$launch findITerm CLK] getNet]} {
+                    fault "lockup latch [$latch getName] is not on the clock of its launching flop [$launch getName]"
+                }
+            }
+        } elseif {[llength $passed] > 0} {
+            fault "chain $chain has a lockup latch before its first flop"
+        }
+        set launch $next
         incr length
         set net [[$next findITerm QN] getNet]
         set end [$next getName]
@@ -402,7 +485,7 @@ for {set chain 0} {$chain <= $scan_core_chains} {incr chain} {
     } elseif {!$reaches_out} {
         fault "chain $chain does not end on scan_out\[$chain\]"
     }
-    puts "chain $chain: $length flops on $want, ending at $end"
+    puts "chain $chain: $length flops on $want, $changes gate changes, $latch_count lockup latches, ending at $end"
 }
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {

@@ -64,13 +64,113 @@ proc place_root_gates {} {
     puts "clock: [llength $gates] root gates locked north of clk_core, $bank_gates bank gates left to the placer"
 }
 
+# NORMALS REGIONS
+# Each normals stage bank spans the whole normals area, so one grid of regions over the core
+# serves every stage. Returns the region {column row} of a point in database units.
+proc normals_region {x y} {
+    global normals_region_size
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set columns [expr {int(ceil(double([$core dx]) / ($normals_region_size * $dbu)))}]
+    set rows [expr {int(ceil(double([$core dy]) / ($normals_region_size * $dbu)))}]
+    set column [expr {min($columns - 1, max(0, int(($x - [$core xMin]) * $columns / double([$core dx]))))}]
+    set row [expr {min($rows - 1, max(0, int(($y - [$core yMin]) * $rows / double([$core dy]))))}]
+    return [list $column $row]
+}
+
+proc normals_region_box {column row} {
+    global normals_region_size
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set columns [expr {int(ceil(double([$core dx]) / ($normals_region_size * $dbu)))}]
+    set rows [expr {int(ceil(double([$core dy]) / ($normals_region_size * $dbu)))}]
+    list [expr {[$core xMin] + $column * [$core dx] / $columns}] [expr {[$core yMin] + $row * [$core dy] / $rows}] \
+        [expr {[$core xMin] + ($column + 1) * [$core dx] / $columns}] [expr {[$core yMin] + ($row + 1) * [$core dy] / $rows}]
+}
+
+# Stage of a normals stage gate or copy, or -1 for any other cell. Copies are named without
+# brackets, since the timer reads a bracket in a net or cell name as a bus index.
+proc normals_stage {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_normals\.g_stage\[([0-9]+)\]\.u_cg_stage\.g_cell\.u_icg$} $name -> stage]
+        || [regexp {^u_normals\.stage_([0-9]+)_region_[0-9]+_[0-9]+_gate$} $name -> stage]} {
+        return $stage
+    }
+    return -1
+}
+
+proc is_normals_stage_gate {inst} {
+    expr {[normals_stage $inst] >= 0}
+}
+
+# A stage gate keeps the flops of the region that holds most of them, and every other region
+# that holds its flops gets a copy on the same clock, enable and test pin.
+proc copy_normals_gates {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set copies 0
+    set stages 0
+    foreach gate [clock_gates] {
+        if {![is_normals_stage_gate $gate]} {
+            continue
+        }
+        set by_region [dict create]
+        foreach flop [clock_gate_flops $gate] {
+            set box [$flop getBBox]
+            set region [normals_region [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            dict lappend by_region $region $flop
+        }
+        if {[dict size $by_region] < 2} {
+            continue
+        }
+        set kept ""
+        dict for {region flops} $by_region {
+            if {$kept eq "" || [llength $flops] > [llength [dict get $by_region $kept]]} {
+                set kept $region
+            }
+        }
+        incr stages
+        dict for {region flops} $by_region {
+            if {$region eq $kept} {
+                continue
+            }
+            lassign $region column row
+            set size [llength $flops]
+            set drive [expr {$size <= 8 ? 2 : $size <= 12 ? 3 : 4}]
+            set name "u_normals.stage_[normals_stage $gate]_region_${column}_${row}"
+            set copy [odb::dbInst_create $block [$db findMaster ICGx${drive}_ASAP7_75t_R] ${name}_gate]
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set clock [odb::dbNet_create $block ${name}_clock]
+            $clock setSigType CLOCK
+            [$copy findITerm GCLK] connect $clock
+            foreach flop $flops {
+                set pin [$flop findITerm CLK]
+                $pin disconnect
+                $pin connect $clock
+            }
+            set box [[lindex $flops 0] getBBox]
+            $copy setLocation [$box xMin] [$box yMin]
+            $copy setPlacementStatus PLACED
+            incr copies
+        }
+    }
+    puts "clock: $copies normals gate copies for $stages stage gates over several regions"
+}
+
 # BANK CLOCK GATES
 # The placer leaves a bank gate beside the logic of its enable, since the gate's clock nets are
 # not pulled on before the tree: the first placement put two bank gates of the normals unit 66
 # and 71 um from their banks. Each bank gate is moved to the centroid of the flops that it
-# clocks, and a detailed placement must follow.
+# clocks, and a detailed placement must follow. The normals stage gates and copies of one region
+# stand side by side at the centroid of all their flops, in stage order, so that the tree can
+# feed them from one buffer.
 proc place_bank_gates {} {
     set moved 0
+    set regions [dict create]
     foreach gate [clock_gates] {
         if {[is_root_gate $gate] || [$gate getPlacementStatus] in {LOCKED FIRM}} {
             continue
@@ -86,13 +186,49 @@ proc place_bank_gates {} {
             set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
             set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
         }
+        set count [llength $flops]
+        if {[is_normals_stage_gate $gate]} {
+            set region [normals_region [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+            dict lappend regions $region [list $gate $sum_x $sum_y $count]
+            continue
+        }
         set master [$gate getMaster]
-        $gate setLocation [expr {round($sum_x / [llength $flops] - [$master getWidth] / 2.0)}] \
-            [expr {round($sum_y / [llength $flops] - [$master getHeight] / 2.0)}]
+        $gate setLocation [expr {round($sum_x / $count - [$master getWidth] / 2.0)}] \
+            [expr {round($sum_y / $count - [$master getHeight] / 2.0)}]
         $gate setPlacementStatus PLACED
         incr moved
     }
-    puts "clock: $moved bank gates moved to their banks"
+
+    # Stage gates of a region in rows of four, centred on their flops.
+    dict for {region gates} $regions {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach item $gates {
+            lassign $item gate x y flops
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count $flops
+        }
+        set gates [lsort -integer -index 0 [lmap item $gates {list [normals_stage [lindex $item 0]] [lindex $item 0]}]]
+        set master [[lindex $gates 0 1] getMaster]
+        set pitch_x [expr {[$master getWidth] + [$master getHeight]}]
+        set pitch_y [$master getHeight]
+        set per_row 4
+        set rows [expr {([llength $gates] + $per_row - 1) / $per_row}]
+        set origin_x [expr {round($sum_x / $count - $per_row * $pitch_x / 2.0)}]
+        set origin_y [expr {round($sum_y / $count - $rows * $pitch_y / 2.0)}]
+        set index 0
+        foreach item $gates {
+            set gate [lindex $item 1]
+            $gate setLocation [expr {$origin_x + ($index % $per_row) * $pitch_x}] \
+                [expr {$origin_y + ($index / $per_row) * $pitch_y}]
+            $gate setPlacementStatus PLACED
+            incr index
+            incr moved
+        }
+    }
+    puts "clock: $moved bank gates moved to their banks, normals stage gates in [dict size $regions] regions"
 }
 
 proc root_gate_slot {inst row x site gap} {
@@ -147,3 +283,4 @@ proc place_core_reset_sync {} {
     }
     puts "clock: core reset synchronizer locked below the seed macro"
 }
+

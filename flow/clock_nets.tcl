@@ -143,7 +143,13 @@ proc size_clock_drivers {nets aim {estimate placement}} {
                 continue
             }
             set step [lsearch -exact $steps $size]
-            if {$step < 0 || $step == [llength $steps] - 1} {
+            if {$step < 0} {
+                continue
+            }
+            if {$step == [llength $steps] - 1} {
+                if {$estimate eq "placement"} {
+                    incr grown [split_clock_net $net $inst]
+                }
                 continue
             }
             set cell [get_cells [$inst getName]]
@@ -162,6 +168,56 @@ proc size_clock_drivers {nets aim {estimate placement}} {
         }
     }
     return $resized
+}
+
+# On placement estimates, a tree net whose driver is already the largest buffer and still over
+# aim is split in two by location, and the second half gets a buffer of the same cell on the driver's input net. In the
+# 9-tap layout of release 1.3 a BUFx24 trunk driver with eight leaf buffers (three of them BUFx24,
+# grown by this sizing) read 57.5 ps at SS. Returns 1 where the net was split.
+proc split_clock_net {net driver} {
+    set block [ord::get_db_block]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    if {[llength $loads] < 2} {
+        return 0
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [lrange $loads [expr {[llength $loads] / 2}] end]
+
+    set name "[$driver getName]_split"
+    set index 0
+    while {[$block findInst ${name}_$index] ne "NULL"} {
+        incr index
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_$index]
+    set output [odb::dbNet_create $block ${name}_${index}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    foreach load $half {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $output
+    }
+
+    # Beside the driver, so that the input net stays as short as it was: placed at the centroid of
+    # its loads, the new buffer put a long wire on the net above and the window's flops 40 ps later.
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    if {[$driver isDoNotTouch]} {
+        set_dont_touch [get_cells [$buffer getName]]
+    }
+    puts "clock sizing: [$net getName] split, [llength $half] of [llength $loads] loads below [$buffer getName]"
+    return 1
 }
 
 # GATES OFF MIXED NETS

@@ -93,6 +93,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
 set before_hold [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
 set_fast_clock_aging 1
+set hold_missed [sta::endpoint_violation_count min]
 repair_timing -hold -hold_margin $hold_margin
 set_fast_clock_aging 0
 detailed_placement
@@ -131,6 +132,7 @@ report_clock_pin_slew $out_dir/4_cts_clock_slew.txt [concat $trunks $leaves] $cl
 report_clock_gates $out_dir/4_cts_gates.txt
 set channel [open $out_dir/4_cts_timing.txt a]
 puts $channel "hold buffers at macro inputs $macro_hold_buffers"
+puts $channel "hold endpoints failing before repair $hold_missed"
 puts $channel "cells added by hold repair [expr {[llength [$block getInsts]] - [llength $before_hold]}]"
 close $channel
 report_check_types -max_slew -max_capacitance -violators > $out_dir/4_cts_electrical.txt

@@ -7,19 +7,24 @@ source flow/checks.tcl
 source flow/scan.tcl
 source flow/clock.tcl
 source flow/netlist.tcl
+source tools/route_hooks.tcl
 
 read_db $out_dir/2_floorplan.odb
 read_constraints_strictly
 set_routing_layers -signal [join $signal_layers -]
 
 # GLOBAL PLACEMENT
-# The chains are stitched by location once the first placement stands, and the placement is then
-# refined with the scan nets in place. Timing still weights the nets, but the buffers that the
-# timed passes plan are dropped again, because they split off loads of paths that meet with room
-# to spare. Slew, load and fanout limits are repaired below.
+# Once the first placement stands, the normals stage gates are copied into the regions that hold
+# their flops, and the placement is refined with the copies in place. The chains are stitched
+# gate by gate on that placement and add no pull of their own: stitched before the second pass,
+# their jumps between gates drew a configuration register away from its loads (-81.8 ps). Timing
+# still weights the nets, but the buffers that the timed passes plan are dropped again, because
+# they split off loads of paths that meet with room to spare. Slew, load and fanout limits are
+# repaired below.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize
-scan_stitch
+copy_normals_gates
 global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow $place_keep_resize
+scan_stitch
 
 # READ REGISTERS AT THE MACROS
 # A macro's read data goes straight into a register in front of its pin edge. Once the read
@@ -71,10 +76,10 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 
-# Setup repair adds buffers along every path that it touches, so it runs only where the placement
-# misses the clock (the 13-tap grade, by 60.6 ps without it).
+# Setup repair runs only where the placement misses the clock, and only on the failing paths.
+# The tree stage repairs what is left once the clocks are built.
 if {[sta::worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0
+    repair_failing_paths
 }
 detailed_placement
 check_placement -verbose

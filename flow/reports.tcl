@@ -93,12 +93,19 @@ proc report_clock_gates {path} {
     set channel [open $path w]
     puts $channel [format "%-26s %-18s %6s %8s %8s %7s %7s %7s %8s" gate cell flops "setup" "hold" \
         "CLK" "GCLK" "lead" "to free"]
+    # Hold is read for every gate under one setting of the clock aging, because each change of it
+    # times the design again.
+    set_fast_clock_aging 1
+    set hold_of [dict create]
+    foreach gate [clock_gates] {
+        dict set hold_of [$gate getName] [get_property [sta::db_to_sta_pin [$gate findITerm ENA]] slack_min]
+    }
+    set_fast_clock_aging 0
+    set root_arrival [dict create]
     foreach gate [clock_gates] {
         set enable [sta::db_to_sta_pin [$gate findITerm ENA]]
         set setup [get_property $enable slack_max]
-        set_fast_clock_aging 1
-        set hold [get_property $enable slack_min]
-        set_fast_clock_aging 0
+        set hold [dict get $hold_of [$gate getName]]
         set clock_pin [sta::db_to_sta_pin [$gate findITerm CLK]]
         set flops [clock_gate_flops $gate]
         set lead [expr {[mean_arrival $flops] - [get_property $clock_pin arrival_max_rise]}]
@@ -116,7 +123,10 @@ proc report_clock_gates {path} {
                 set net [[$driver findITerm A] getNet]
             }
             if {$root ne "NULL"} {
-                set to_free [format %.1f [expr {[mean_arrival $flops] - [mean_arrival [clock_gate_flops $root]]}]]
+                if {![dict exists $root_arrival [$root getName]]} {
+                    dict set root_arrival [$root getName] [mean_arrival [clock_gate_flops $root]]
+                }
+                set to_free [format %.1f [expr {[mean_arrival $flops] - [dict get $root_arrival [$root getName]]}]]
             }
         }
         puts $channel [format "%-26s %-18s %6d %8.1f %8.1f %7.1f %7.1f %7.1f %8s" [clock_gate_instance $gate] \

@@ -94,21 +94,122 @@ proc scan_first_stage {inst domain_of} {
     return 0
 }
 
-# Orders flops as a U through their box: up the west half, down the east half, so that both
-# ends of the chain lie near the south edge and its scan pins.
-proc scan_order {flops} {
-    set xs [lmap item $flops {lindex $item 1}]
-    set middle [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-    set west {}
-    set east {}
-    foreach item $flops {
-        if {[lindex $item 1] < $middle} {
-            lappend west $item
-        } else {
-            lappend east $item
+# ORDER
+# Serpentine through a group's flops in upright strips, from the corner nearest to the point
+# where the chain stands. Items are {inst x y ...}. Returns the ordered items.
+proc scan_serpentine {items from_x from_y} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set x_low [tcl::mathfunc::min {*}$xs]
+    set x_high [tcl::mathfunc::max {*}$xs]
+    set y_low [tcl::mathfunc::min {*}$ys]
+    set y_high [tcl::mathfunc::max {*}$ys]
+    set area [expr {max(1.0, ($x_high - $x_low) * ($y_high - $y_low))}]
+    set strip [expr {min(30.0, max(1.0, sqrt(2.0 * $area / [llength $items])))}]
+    set strips [expr {int(($x_high - $x_low) / $strip) + 1}]
+
+    set best {}
+    set best_distance Inf
+    foreach east {0 1} {
+        foreach up {0 1} {
+            set keyed {}
+            foreach item $items {
+                set index [expr {int(([lindex $item 1] - $x_low) / $strip)}]
+                if {$east} {
+                    set index [expr {$strips - 1 - $index}]
+                }
+                set rising [expr {($index % 2 == 0) == $up}]
+                set key [expr {$rising ? [lindex $item 2] : -[lindex $item 2]}]
+                lappend keyed [list $index $key $item]
+            }
+            set order [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
+            set first [lindex $order 0]
+            set distance [expr {abs([lindex $first 1] - $from_x) + abs([lindex $first 2] - $from_y)}]
+            if {$distance < $best_distance} {
+                set best $order
+                set best_distance $distance
+            }
         }
     }
-    return [concat [lsort -real -index 2 $west] [lsort -real -decreasing -index 2 $east]]
+    return $best
+}
+
+# Groups in a serpentine over the core, by columns of the normals region grid. A group is anchored
+# at the centroid of its flops, and the normals stage gates and copies at their region's centre
+# in stage order, so that a chain covers one region at a time.
+proc scan_group_order {groups} {
+    global normals_region_size
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set keyed {}
+    dict for {gate items} $groups {
+        set count [llength $items]
+        set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / $count}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / $count}]
+        lassign [normals_region [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]] column row
+        set rank 0
+        set inst [[ord::get_db_block] findInst $gate]
+        if {$inst ne "NULL" && [is_normals_stage_gate $inst]} {
+            set y [expr {[$core yMin] / double($dbu) + ($row + 0.5) * $normals_region_size}]
+            set rank [normals_stage $inst]
+        }
+        set key [expr {$column % 2 == 0 ? $y : -$y}]
+        lappend keyed [list $column $key $rank $gate]
+    }
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -real -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    return [lmap entry $keyed {lindex $entry 3}]
+}
+
+# Clock of a flop before the tree: the gate or port that drives its clock pin.
+proc scan_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        return [[$driver getInst] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    error "scan: the clock of [$inst getName] has no driver"
+}
+
+# Chain order of one clock root: the flops of each gate together, gates in location order.
+proc scan_domain_order {flops} {
+    set groups [dict create]
+    foreach item $flops {
+        dict lappend groups [scan_gate [lindex $item 0]] $item
+    }
+    set order {}
+    set x 0.0
+    set y 0.0
+    foreach gate [scan_group_order $groups] {
+        set part [scan_serpentine [dict get $groups $gate] $x $y]
+        lappend order {*}$part
+        set x [lindex $part end 1]
+        set y [lindex $part end 2]
+    }
+    return $order
+}
+
+# LOCKUP LATCHES
+# Where a chain passes to a flop on another gate or on the free clock, the two clocks part at or
+# above a gate, some 40 to 60 ps above the flops at FF, which hold repair would pay for with
+# several buffers. A latch open while the launching flop's clock is low takes the bit half a
+# cycle later instead. Hops within one gate keep plain wires.
+proc scan_lockup {block chain index launch} {
+    global scan_lockup_master
+    set name "scan_lockup_${chain}_$index"
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster $scan_lockup_master] $name]
+    [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+    [$latch findITerm D] connect [[$launch findITerm QN] getNet]
+    set output [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm Q] connect $output
+    $latch setLocation {*}[$launch getLocation]
+    $latch setPlacementStatus PLACED
+    return $output
 }
 
 proc scan_stitch {} {
@@ -136,15 +237,15 @@ proc scan_stitch {} {
     }
 
     # CHAINS
-    set core_flops [lsort -real -index 1 [lsearch -all -inline -index 3 $flops clk_core]]
+    set core_flops [scan_domain_order [lsearch -all -inline -index 3 $flops clk_core]]
     set chains {}
     set count [llength $core_flops]
     for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
         set first [expr {$chain * $count / $scan_core_chains}]
         set last [expr {($chain + 1) * $count / $scan_core_chains - 1}]
-        dict set chains $chain [scan_order [lrange $core_flops $first $last]]
+        dict set chains $chain [lrange $core_flops $first $last]
     }
-    dict set chains 7 [scan_order [lsearch -all -inline -index 3 $flops clk_in]]
+    dict set chains 7 [scan_domain_order [lsearch -all -inline -index 3 $flops clk_in]]
 
     # STITCH
     set report {}
@@ -166,13 +267,26 @@ proc scan_stitch {} {
         if {[$in_port getNet] eq "NULL"} {
             $in_port connect $previous
         }
+        set launch ""
+        set latches 0
+        set wire 0.0
         foreach inst $order {
+            if {$launch ne "" && [scan_gate $launch] ne [scan_gate $inst]} {
+                set previous [scan_lockup $block $chain $latches $launch]
+                incr latches
+            }
             [$inst findITerm SI] connect $previous
+            if {$launch ne ""} {
+                lassign [$launch getLocation] x0 y0
+                lassign [$inst getLocation] x1 y1
+                set wire [expr {$wire + double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+            }
             set previous [[$inst findITerm QN] getNet]
             if {$previous eq "NULL"} {
                 set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
                 [$inst findITerm QN] connect $previous
             }
+            set launch $inst
         }
 
         # The RTL ties each scan output low through a buffer, which goes with the new driver.
@@ -194,8 +308,9 @@ proc scan_stitch {} {
                 odb::dbNet_destroy $tie_net
             }
         }
-        lappend report [format "chain %d: %5d flops, %s, head %s, tail %s" $chain [llength $order] \
-            [dict get $domain_of [[lindex $order 0] getName]] [[lindex $order 0] getName] [[lindex $order end] getName]]
+        lappend report [format "chain %d: %5d flops, %s, %d gate changes with a lockup latch each, %.0f um flop to flop, head %s, tail %s" \
+            $chain [llength $order] [dict get $domain_of [[lindex $order 0] getName]] $latches $wire \
+            [[lindex $order 0] getName] [[lindex $order end] getName]]
     }
     puts "scan: [join $report "\nscan: "]"
     return $report

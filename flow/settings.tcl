@@ -56,6 +56,7 @@ set sram_tap_levels 3                       ;# tree stages by which an SRAM's cl
 set sram_tap_buffer BUFx10_ASAP7_75t_R      ;# the family that the tree builder keeps to
 set sram_tap_reach 50                       ;# um between buffers on the way to an SRAM
 set hold_margin 10                          ;# ps, at FF after the tree
+set normals_region_size 30                  ;# um, no wider than a leaf cluster
 set port_buffer BUFx4_ASAP7_75t_R
 
 # ROUTING
@@ -66,6 +67,7 @@ set supply_pin_layer M9
 
 # SCAN
 set scan_core_chains 7                      ;# chains 0 to 6 on clk_core, chain 7 on clk_in
+set scan_lockup_master DLLx1_ASAP7_75t_R    ;# open while the launching clock is low
 
 # FILL
 set fill_masters [concat {*}[lmap flavour {R L SL} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]

@@ -24,7 +24,8 @@ STAMP_synth := $(FLOW_FILE_LIST) $(LEVEL_RTL) tools/synth.tcl \
 	$(CONSTRAINTS) $(GRADE_DIR)/grade.tcl flow/cell_count.tcl
 STAMP_floorplan := $(SYNTH_DIR)/keila_dnp.v $(FLOW_SCRIPTS) flow/floorplan.tcl flow/power_grid.tcl \
 	flow/clock.tcl flow/clock_nets.tcl $(CONSTRAINTS) $(GRADE_DIR)/grade.tcl
-STAMP_place := $(FLOW_DIR)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/clock.tcl flow/unit_timing.tcl \
+STAMP_place := $(FLOW_DIR)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/clock.tcl flow/clock_nets.tcl \
+	tools/route_hooks.tcl flow/unit_timing.tcl \
 	$(CONSTRAINTS)
 STAMP_picture := $(FLOW_DIR)/3_place.def flow/picture.tcl
 STAMP_equivalence := $(FLOW_DIR)/3_place.v $(FLOW_FILE_LIST) $(LEVEL_RTL) \
@@ -126,4 +127,10 @@ flow-tests: $(FLOW_DIR)/3_place.odb
 	  elif ! grep -qE "^fault: (bank|root) gate .* lies" $(FLOW_DIR)/check_floorplan_gate.log; \
 	  then echo "check-floorplan failed, but not on the moved clock gate"; exit 1; \
 	  else grep -E "^fault: (bank|root) gate" $(FLOW_DIR)/check_floorplan_gate.log; fi
+	@if FLOW_DEF=$(FLOW_DIR)/latch_left_out.def FLOW_FLOORPLAN_DEF=$(FLOW_DIR)/2_floorplan.def \
+	  $(call open_layout_script,flow/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan_latch.log); \
+	  then echo "check-floorplan accepted a chain without its lockup latch"; exit 1; \
+	  elif ! grep -qE "^fault: chain 3 passes from .* through 0 lockup latches" $(FLOW_DIR)/check_floorplan_latch.log; \
+	  then echo "check-floorplan failed, but not on the missing lockup latch"; exit 1; \
+	  else grep -E "^fault: chain 3 passes" $(FLOW_DIR)/check_floorplan_latch.log; fi
 	@echo "flow-tests: every check failed on its wrong input"

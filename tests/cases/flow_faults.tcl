@@ -68,6 +68,28 @@ puts "planted [clock_gate_instance $gate] moved [expr {3 * $bank_gate_reach}] um
 $gate setLocation $x $y
 $gate setPlacementStatus $status
 
+# A lockup latch left out of a chain, its capturing flop taken straight from the launching one,
+# in a DEF for the floorplan check.
+set latch [$block findInst scan_lockup_3_0]
+if {$latch eq "NULL"} {
+    puts "MISSED lockup_latch_left_out: no lockup latch scan_lockup_3_0 to take out"
+    incr missed
+} else {
+    set launch_net [[$latch findITerm D] getNet]
+    set capture_net [[$latch findITerm Q] getNet]
+    set captures [lmap iterm [$capture_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm $captures {
+        $iterm disconnect
+        $iterm connect $launch_net
+    }
+    write_def $out_dir/latch_left_out.def
+    puts "planted scan_lockup_3_0 left out of chain 3"
+    foreach iterm $captures {
+        $iterm disconnect
+        $iterm connect $capture_net
+    }
+}
+
 if {$missed > 0} {
     puts "FLOW FAULTS: $missed fault(s) passed unnoticed"
     exit 1
