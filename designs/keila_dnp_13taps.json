@@ -73,7 +73,8 @@
       "+test=reset_in",
       "+test=reset_both",
       "+test=config_change",
-      "+test=reset_min"
+      "+test=reset_min",
+      "+test=reset_config"
     ]
   },
   "spec": "doc/interface.rst",

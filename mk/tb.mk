@@ -8,7 +8,8 @@ TB_SEED ?= 1
 TIME ?= /usr/bin/time
 
 TB_DIR ?= $(LEVEL_DIR)/tb
-TB_RUNS := workload basic borders backpressure gaps inframe reset_core reset_in reset_both config_change reset_min
+TB_RUNS := workload basic borders backpressure gaps inframe reset_core reset_in reset_both config_change reset_min \
+  reset_config
 TB_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TB_BINARY := $(TB_DIR)/obj/Vkeila_dnp_tb
 RUN ?= basic

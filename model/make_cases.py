@@ -559,6 +559,70 @@ def reset_min():
     return run
 
 
+# REGISTER RESET VALUES, A PACKET PAST WORD 255 AND AN INPUT RESET IN A SHORT ROW
+
+def reset_config():
+    run = Run("reset_config")
+    config = default_config(64, 8)
+    run.configure(config)
+    run.generated(64, 8, SCENE, 0xC1)
+
+    # Core reset, then every table but the weights. The weights read zero, so every
+    # weight sum is zero and every depth invalid, and any weight bit left set by the
+    # reset would show at every level.
+    run.wait()
+    run.beat(config["weights"][0], PAYLOAD, True)
+    run.idle(120)
+    run.reset(CORE, delay_ps=750)
+    run.beat(weights_word([255] * 6, 0), PAYLOAD, True)
+    for name in ("format", "range", "intrinsics"):
+        run.packet(name, config[name])
+    run.frame(64, 8, SCENE, 0xC2)
+
+    depth = generated_depth(64, 8, SCENE, 0xC2)
+    cleared = dict(config, weights=[0])
+    for bit in range(48):
+        require_change(run.name, f"weight bit {bit}", depth, cleared, seed_words(),
+                       dict(config, weights=[1 << bit]), seed_words())
+
+    # the same with the range kernel left at its reset value
+    run.wait()
+    run.beat(config["weights"][0], PAYLOAD, True)
+    run.idle(120)
+    run.reset(CORE, delay_ps=1000)
+    run.beat(weights_word([255] * 6, 0), PAYLOAD, True)
+    for name in ("format", "weights", "intrinsics"):
+        run.packet(name, config[name])
+    run.frame(64, 8, NOISE, 0xC3)
+    require_change(run.name, "range kernel", generated_depth(64, 8, NOISE, 0xC3),
+                   dict(config, range=[0] * 4), seed_words(), config, seed_words())
+
+    # A weights packet of 257 payload beats. Beat 256 would be word 0 again to an
+    # 8-bit word count that wraps, and the frame must show the first beat's weights.
+    run.packet("range", config["range"])
+    first = weights_word([40, 28, 20, 12, 8, 2], 4)
+    wrapped = weights_word([8, 16, 24, 32, 40, 48], 1)
+    run.packet("weights", [first] + [weights_word([255] * 6, 15)] * 255 + [wrapped])
+    run.frame(64, 8, SCENE, 0xC4)
+    require_change(run.name, "word 256", generated_depth(64, 8, SCENE, 0xC4),
+                   dict(config, weights=[first]), seed_words(),
+                   dict(config, weights=[wrapped]), seed_words())
+
+    # Input reset in row 4 of a 256 x 8 frame, whose pairs of centre row 2 issue every
+    # four cycles at 13 taps. The input pauses for 160 clk_in cycles first, which lets
+    # the window take every beat in the FIFO at either period, so the ended frame is
+    # exact, with beat 40 of row 4 and the rows below it invalid.
+    wide = default_config(256, 8)
+    run.packet("format", wide["format"])
+    run.packet("intrinsics", wide["intrinsics"])
+    depth = generated_depth(256, 8, SCENE, 0xC5)
+    run.frame_beats(depth, stop=64 * 4 + 40)
+    run.idle(160)
+    run.reset(INPUT, delay_ps=500)
+    run.frame_beats(depth, start=64 * 4 + 40, stop=64 * 5)
+    return run
+
+
 # PARTIAL TILES IN THE RING
 # From the ring-addressed tile buffers on, a tile takes the places after the
 # previous tile of its level, modulo 256, so partial last tiles move every later
@@ -812,7 +876,7 @@ def ring_runs():
 
 
 RUNS = [workload, basic, borders, backpressure, gaps, inframe, reset_core, reset_in, reset_both,
-        config_change, reset_min] + list(ring_runs())
+        config_change, reset_min, reset_config] + list(ring_runs())
 
 
 def write(path, words, width, header=HEADER_LINE):
