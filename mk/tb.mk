@@ -20,7 +20,8 @@ TB_SOURCES := $(TB_RTL) $(wildcard tb/models/*.v) tb/keila_dnp_tb.sv
 TAPS13_DIR := build/keila_dnp_13taps/tb
 TAPS13_RATE_TOLERANCE_PCT := 1
 
-.PHONY: model cases sim sim-all sim-13 sim-all-13 sim-ring ring-runs ring-probes tb-clean
+.PHONY: model cases sim sim-all sim-13 sim-all-13 sim-ring ring-runs ring-probes bank-quiet \
+  bank-quiet-level bank-quiet-probes tb-clean
 
 # MODEL
 model:
@@ -127,9 +128,48 @@ ring-runs:
 # Each planted fault of the 13-tap tile ring must make an assertion fail in a bench run.
 ring-probes:
 	@$(MAKE) $(TAPS13) $(TAPS13_DIR)/obj/Vkeila_dnp_tb
-	$(PYTHON) scripts/ring_probes.py --probes tests/cases/ring_probes.json \
+	$(PYTHON) scripts/fault_probes.py --probes tests/cases/ring_probes.json \
 	  --file-list build/keila_dnp_13taps/rtl/files.f --out $(TAPS13_DIR)/probes --verilator $(VERILATOR) \
 	  $(wildcard tb/models/*.v) $(TB_CELLS) tb/keila_dnp_tb.sv
+
+# BANK CLOCK GATES
+# The bench is built again with the bank quiet check bound into the design, and every run of
+# the sign-off bench must pass with it at both tap counts. The check reaches inside the design,
+# which the sign-off bench may not, so it runs here. Each planted fault holds one gate open and
+# must fail the check's rule for that gate in basic. The probes build two benches at a time.
+QUIET_CHECK := tests/bench/bank_quiet.sv
+QUIET_DIR := $(LEVEL_DIR)/quiet
+QUIET_BINARY := $(QUIET_DIR)/obj/Vkeila_dnp_tb
+QUIET_PROBE_JOBS ?= 2
+
+$(QUIET_BINARY): $(TB_SOURCES) $(QUIET_CHECK) $(LEVEL_FILE_LIST)
+	@mkdir -p $(QUIET_DIR)
+	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(TB_JOBS) \
+	  --top-module keila_dnp_tb -Mdir $(QUIET_DIR)/obj $(TB_RTL) \
+	  $(wildcard tb/models/*.v) $(TB_CELLS) tb/keila_dnp_tb.sv $(QUIET_CHECK) > $(QUIET_DIR)/build.log 2>&1 \
+	  || (tail -40 $(QUIET_DIR)/build.log; exit 1)
+
+bank-quiet-level: $(QUIET_BINARY)
+	@printf '%s\n' $(TB_RUNS) | xargs -P $(TB_JOBS) -I {} sh -c \
+	  '$(QUIET_BINARY) +test={} +seed=$(TB_SEED) +period_ns=$(TB_PERIOD_NS) > $(QUIET_DIR)/{}.log 2>&1; true'
+	@status=0; for run in $(TB_RUNS); do \
+	  log=$(QUIET_DIR)/$$run.log; \
+	  if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ] \
+	    && ! grep -q -e "%Error" -e "BENCH FAIL" $$log; then echo "$(LEVEL) $$run: pass"; \
+	  else echo "$(LEVEL) $$run: FAIL"; grep -m3 -E "^(ERROR|.*%Error)" $$log; status=1; fi; \
+	done; exit $$status
+
+bank-quiet:
+	@status=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory -f mk/tb.mk LEVEL=$$level bank-quiet-level || status=1; \
+	done; if [ $$status -eq 0 ]; then echo "BANK QUIET PASS"; else echo "BANK QUIET FAIL"; fi; exit $$status
+
+bank-quiet-probes:
+	@$(MAKE) $(TAPS13) level-rtl
+	$(PYTHON) scripts/fault_probes.py --probes tests/cases/bank_quiet_probes.json \
+	  --file-list build/keila_dnp_13taps/rtl/files.f --out $(TAPS13_DIR)/quiet_probes \
+	  --verilator $(VERILATOR) --jobs $(QUIET_PROBE_JOBS) \
+	  $(wildcard tb/models/*.v) $(TB_CELLS) tb/keila_dnp_tb.sv $(QUIET_CHECK) --tests basic
 
 tb-clean:
 	rm -rf $(TB_DIR)

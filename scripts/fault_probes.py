@@ -51,7 +51,12 @@ def run(probe, args):
             match = re.search(r"(\w+\.sv):(\d+): Assertion failed", failed[0])
             if not match:
                 return f"{probe['name']}: {test}: unread assertion line: {failed[0].strip()}", False
-            source = open(os.path.join(args.out, probe["name"], "rtl", match.group(1))).read().splitlines()
+            copies = {os.path.basename(path): path for path in args.bench}
+            copies.update({name: os.path.join(args.out, probe["name"], "rtl", name)
+                           for name in os.listdir(os.path.join(args.out, probe["name"], "rtl"))})
+            if match.group(1) not in copies:
+                return f"{probe['name']}: {test}: assertion in an unknown file: {failed[0].strip()}", False
+            source = open(copies[match.group(1)]).read().splitlines()
             number = int(match.group(2))
             text = " ".join(source[number - 1:number + 1])
             caught = probe["assertion"] in text
@@ -61,7 +66,7 @@ def run(probe, args):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="tile ring assertions against planted design faults")
+    parser = argparse.ArgumentParser(description="assertions and checks against planted design faults")
     parser.add_argument("--probes", required=True)
     parser.add_argument("--file-list", required=True)
     parser.add_argument("--out", required=True)
@@ -78,7 +83,7 @@ def main():
     for message, caught in results:
         print(("caught  " if caught else "MISSED  ") + message)
     missed = [message for message, caught in results if not caught]
-    print("RING PROBES PASS" if not missed else "RING PROBES FAIL")
+    print("PROBES PASS" if not missed else "PROBES FAIL")
     sys.exit(1 if missed else 0)
 
 
