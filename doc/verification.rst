@@ -253,6 +253,15 @@ Runs
        the load that the reset needs and a frame; exact where a reset decides
        the output
      - Resets, Input beats, register clock gating
+   * - ``reset_config``
+     - a core reset followed by every table but the weights, and one
+       followed by every table but the range kernel, each with a 64 x 8
+       frame whose depths must all be invalid; a weights packet of 257
+       payload beats whose beat 256 must be ignored; an input reset at beat
+       40 of row 4 of a 256 x 8 frame, after a pause of 160 ``clk_in``
+       cycles; exact
+     - Configuration (reset values, words past a target's size), Resets,
+       Rate (4-cycle rows)
 
 The slot assertion of findings 5 and 7 sits in the RTL. Any run in which two
 shared-unit requests meet fails through it when assertions are compiled in.
@@ -509,6 +518,100 @@ equivalent in release 1.1. The normals' delay lines had become memories with
 one write clock a stage, which the check's prover cannot model, so it tried
 no survivor. With the delay lines as packed arrays the proof runs again and
 replaces that mutant.
+
+Bank quiet check
+~~~~~~~~~~~~~~~~
+
+The idle power figure rests on every gated clock staying quiet while its
+bank holds, and a gate held open changes no output, so the port checks of
+the bench cannot see it. ``tests/bench/bank_quiet.sv`` is bound into the
+design (into the top and into every ``dnp_clock_gate``) and counts the edges
+of each gated clock. It fails the run with ``$error`` at the first edge that
+one of three rules forbids. The conditions are read in the cycle before the
+edge, from the RTL's own idle terms and from the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - gates
+     - no clock edge when, in the cycles before it
+     - reason for the scope
+   * - every gate, root gates included
+     - between frames: no reset, ``dp_idle`` high, no beat at the FIFO head,
+       no configuration packet open and ``m_axis_tvalid`` low, for 12
+       cycles
+     - a root gate passes its last edge 8 cycles after the datapath reports
+       idle, so 12 cycles leave a margin
+   * - bank gates below a root gate, except the filter's configuration
+       copies
+     - the datapath has been idle (``dp_idle``) and out of reset for two
+       cycles
+     - banks load only on their unit's valid items, so none has work then
+   * - the filter's configuration copies (``u_filter.u_cg_config``)
+     - the filter was working (its ``idle`` low, no reset)
+     - they reload in every cycle in which the filter is idle and its clock
+       runs, by design, so that they take new tables in the warm-up before a
+       frame
+
+Three groups of gates do pass edges while the datapath is idle and are held
+only by the first rule. We found them with a scratch copy of the check that
+applied the second rule to every gate and listed the gates instead of
+failing. In all twelve runs at 13 taps only these gates passed edges in such
+cycles, each for a reason of the design:
+
+* the five root gates, whose enables stay on for the seven-cycle tail after
+  the datapath reports idle,
+* the ingress banks on the free clock (the decoder's group and seed
+  registers and the configuration registers), which load on configuration
+  writes and on the first group of a frame, while the datapath is idle,
+* the read registers of the three tile memories, on the free clock, which
+  load behind the drain's reads after the last pair is written.
+
+``make -f mk/tb.mk bank-quiet`` builds the bench with the check at each tap
+count and runs the twelve sign-off runs. All 24 pass on the current RTL. At
+the end of each run the check prints how many cycles it judged. Over the 24
+runs these are 437 to 3,915 cycles with the datapath idle and 496 to 7,418
+between frames (the most in the workload's idle window).
+
+``make -f mk/tb.mk bank-quiet-probes`` builds seven 13-tap benches, each with
+one gate held open, and passes when each fails the rule named for it in
+``basic``. All seven fail as planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted fault
+     - gate that failed
+     - rule
+   * - ``read_q`` of the 256 x 64 memories stuck at 1
+     - ``u_window.u_row0`` read register
+     - datapath idle
+   * - ``read_q`` of the 128 x 64 memory stuck at 1
+     - ``u_down.u_lvl1_row`` read register
+     - datapath idle
+   * - level-2 row memory enabled in every cycle (``level2_ce``)
+     - ``u_down.u_lvl2_row`` read register
+     - datapath idle
+   * - ``level1_valid`` held in the level-1 lane enables
+     - ``u_down.g_level1_lane[0]``
+     - datapath idle
+   * - test pin of the copies' gate inverted
+     - ``u_filter.u_cg_config``
+     - filter working
+   * - root enable of the tile writers held on
+     - ``u_cg_tiles``
+     - between frames
+   * - intrinsics bank enabled in every cycle
+     - ``u_ingress.u_config.u_cg_focal``
+     - between frames
+
+The check is not part of the sign-off bench. With it among the bench files
+of ``design.json`` the sign-off design check fails ("bench/inside: 2 places
+where the bench reaches inside the design", at its two ``bind`` statements),
+and the mutant check simulates the design flattened, where the idle terms
+that the check reads have no names. It therefore counts for none of the
+sign-off mutant figures below. CI runs it with the 9-tap level.
 
 Rate
 ----
@@ -1360,6 +1463,41 @@ The run times are the simulator's wall times, at load averages of 7 to 20 on
 the machine, so they move by a factor of two between runs. The total stays
 over the 40 s guideline, as it often was with nine runs.
 
+``reset_config`` adds 14,408 cycles at 13 taps and 16,841 at 9, about 4% of
+each level's total, and leaves every other run's cycles and pairs as they
+were. We measured the 13-tap sign-off ``bench`` check without and with it,
+twice each, the second pair one straight after the other at load averages
+of 5 to 11. The eleven runs alone read 26.4 s in that pair, and 29.6 s in an
+earlier run. The 9-tap check with twelve runs read 33.8 s, with
+``reset_config`` at 2.2 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 13-tap sign-off ``bench``
+     - runs
+     - all runs (s)
+     - ``reset_config`` (s)
+     - ``workload`` (s)
+   * - before (``bench13_pair_before``)
+     - 11
+     - 26.4
+     -
+     - 10.7
+   * - after (``bench13_pair_after``)
+     - 12
+     - 31.7
+     - 1.2
+     - 14.2
+   * - after (``bench13``)
+     - 12
+     - 31.8
+     - 1.1
+     - 12.8
+
+The workload alone moved by 3.5 s between the two runs of the pair, more
+than ``reset_config`` takes, so the difference of the totals is mostly load.
+
 Mutants
 -------
 
@@ -1406,6 +1544,10 @@ Its draw is release 1.0's, with the same three survivors (the level-1 slot
 count, the ``clk_in`` reset synchronizer's first stage and ``!switching`` in
 ``launch``), although commits be0d4e0 and 2c0d474 changed the shared RTL for
 the 13-tap grade.
+
+These figures are from before the gated and ring RTL. The latest draws of
+both levels, with the ``reset_config`` run, are in `Seed 3`_ under Tile
+ring: 27 of 30 and 18 of 20 at 9 taps, 26 of 30 and 19 of 20 at 13 taps.
 
 9 taps
 ~~~~~~
@@ -1657,14 +1799,142 @@ seed all              control          tile and drain mutants
 
 The two surviving ``in_flight`` mutants are of the same kind as survivor 12:
 ``in_flight`` feeds only the tile buffers' idle, and by the reasoning above
-no port shows it. The draw of seed 3 caught 22 of 30 over all modules, under
-the bar of 26. None of its eight survivors is in the ring's new text: gate enables held
-open (``u_down.write2``, ``u_window.u_row0.read_q``, a clock gate's test
-pin), two reset values of configuration registers (``beyond_q``, bit 8 of
-``cfg_ws``), the FIFO's clear state, the schedule's ``period_q[0]`` stuck at
-1, and bit 8 of level 2's last row in the tile writers, which legal heights
-leave at 0. They have not been
-answered, and are listed under `Open points`_.
+no port shows it.
+
+Seed 3
+~~~~~~
+
+The draw of seed 3 (``mut3``, on commit 337af58) caught 22 of 30 over all
+modules, under the bar of 26, and 18 of 20 in control logic. None of its
+eight survivors is in the ring's new text. Three are now caught by the
+``reset_config`` run, three are caught by the bank quiet check outside
+sign-off, and two are left to reasoning. The mutant numbers are those of the
+draw, and each was also run on the sign-off check's own mutant build with
+``+signoff_mutant``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - mutant
+     - change
+     - answer
+   * - 4
+     - the reset branch of ``beyond_q`` always taken
+       (``rtl/dnp_decoder.sv`` line 257), so a packet's word count wraps
+       after word 255
+     - Caught by ``reset_config``. Beat 256 of its long weights packet
+       becomes word 0 again, and the frame behind it fails at level 0 entry
+       1,040 (u 10, v 0).
+   * - 6
+     - ``period_q[0]`` stuck at 1 in the schedule (``rtl/dnp_schedule.sv``
+       line 96)
+     - The 4-cycle period reads as 5, so each pair of a row that wants 4
+       cycles waits for the switch pause of 50 cycles. The pairs stay right
+       and only the rate suffers, which no bench run limits. Caught by
+       ``reset_config``, whose input reset after a pause of 160 ``clk_in``
+       cycles now finds beats of row 4 still in the FIFO and discards them.
+       It fails at level 0 entry 2,186 (u 132, v 2).
+   * - 12
+     - bit 8 of ``cfg_ws`` reset to 1 (``rtl/dnp_config.sv`` line 140),
+       so ``ws[1]`` is 1 after a core reset
+     - Caught by ``reset_config``. The frame sent after a core reset
+       without a weights packet must be all invalid, and it fails at level 0
+       entry 14 (u 9, v 0).
+   * - 0
+     - ``write2`` stuck at 1 in the level-2 row memory's enable
+       (``rtl/dnp_downsample.sv`` line 685)
+     - The memory reads in every cycle without a write, and its read
+       register's gate opens behind each read. The fetch takes the read
+       register exactly two cycles after its own read, which the mutant does
+       not change, and a write still returns the old word. No port shows it.
+       The bank quiet check fails on the same change (probe
+       ``level2_enable_held``).
+   * - 14
+     - test pin of the filter's configuration-copy gate inverted
+       (``rtl/dnp_clock_gate.sv`` line 35)
+     - The copies are clocked in every window cycle and take the values
+       that they already hold, because configuration writes wait for an idle
+       datapath. No port shows it. The bank quiet check fails on the same
+       change (probe ``copies_test_pin``).
+   * - 15
+     - ``u_window.u_row0.read_q`` stuck at 1 (``rtl/dnp_sram_256x64.sv``
+       line 29)
+     - The read register loads in every window cycle. The window takes it
+       exactly two cycles after its read, as before. No port shows it. The
+       bank quiet check fails on the same change (probe ``row_read_held``).
+   * - 9
+     - the FIFO's ``CLEAR_HOLD`` state never matched
+       (``rtl/dnp_async_fifo.sv`` line 78), so the write side goes from the
+       hold straight to done
+     - The write side skips its two hold cycles and its wait for the
+       acknowledge to fall, and raises ``s_axis_tready`` earlier. Both
+       pointers have been cleared when it does, because the hold is entered
+       only on the read side's acknowledge, and the read side stays blocked
+       until its own end of the handshake. In the mutant build the first
+       beat after each reset was taken 7.5 to 9.2 ns after the release,
+       against 15.9 to 17.5 ns, in ``reset_in``, ``reset_core`` and
+       ``reset_min``, and all three passed. The interface specification
+       bounds this time only from below (section Resets), so a test would
+       need an exact latency that it does not give. Not observable, by
+       reasoning, not proved.
+   * - 21
+     - bit 8 of level 2's last row stuck at 0 in the tile writers
+       (``rtl/dnp_tiles.sv`` line 55)
+     - A legal height is at most 1,024, so ``last_row[2]`` is at most 255
+       and its bit 8 is 0. The bit is 1 only while ``cfg_height`` is 0, that
+       is before a format is loaded or after a core reset, when no frame can
+       start and no level-2 pair is written. Not observable, by reasoning,
+       not proved.
+
+Two control mutants of the draw also survive, although that draw meets its
+bar. ``level1_valid`` stuck at 1 in the level-1 lane enables (95) only holds
+a gate open, and the bank quiet check fails on the same change (probe
+``level1_lane_held``). ``row_active`` inverted in the schedule (109) passed
+``reset_config`` too and is not answered.
+
+The sign-off draws with ``reset_config`` (``signoff run ... --only mutants``,
+commit b8a3128) catch what they caught before. Their draws and survivors are
+unchanged, and the level-1 read register held open (``u_lvl1_row.read_q``),
+a survivor of both, now fails the bank quiet check (probe
+``level1_read_held``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - run
+     - all modules
+     - control logic
+     - survivors
+   * - 13 taps, sign-off
+     - ``mutants13_signoff``
+     - 26 of 30
+     - 19 of 20
+     - slot count, ``in_flight[0]`` index, ``u_lvl1_row.read_q``,
+       ``u_rst_in.stage1_q``; numerator flags' reset (control)
+   * - 9 taps, sign-off
+     - ``mutants9_signoff``
+     - 27 of 30
+     - 18 of 20
+     - slot count, ``u_lvl1_row.read_q``, ``u_rst_in.stage1_q``;
+       ``!switching``, numerator flags' reset (control)
+   * - 13 taps, seed 3
+     - ``mut3_after``
+     - 25 of 30
+     - 18 of 20
+     - mutants 0, 9, 14, 15 and 21; 95 and 109 (control)
+   * - needed
+     -
+     - 26
+     - 14
+     -
+
+The draw again with ``reset_config`` (``mut3_after``, commit b8a3128) caught
+25 of 30 and 18 of 20: mutants 4, 6 and 12 in ``reset_config``, and the
+other five survivors as above. It stays under the bar of 26, because three
+survivors can only be seen inside the design and the bank quiet check cannot
+count in the sign-off check.
 
 Open points
 -----------
@@ -1686,10 +1956,14 @@ Open points
   drain's sixteen entries are held by an assertion in the runs, not proved.
 * The ring's idle term for level-0 reservations, and ``in_flight`` as a
   whole, is left to reasoning (see `Tile ring`_).
-* A review draw of mutants at 13 taps with seed 3 caught 22 of 30, under the
-  sign-off bar of 26, and its eight survivors are not answered yet (see
-  `Tile ring`_). The sign-off draw and the draws of seeds 2, 4 and 5 meet
-  the bars.
+* The review draw of mutants at 13 taps with seed 3 catches 25 of 30 with
+  ``reset_config``, still under the sign-off bar of 26 (see `Seed 3`_).
+  Three of its survivors are seen only by the bank quiet check, which the
+  sign-off bench may not hold. The FIFO's clear state and bit 8 of level 2's
+  last row are left to reasoning, not proved. ``row_active`` inverted, a
+  survivor of that draw's control logic, is not answered.
+* The bank quiet check runs beside the sign-off bench, in CI, and not in the
+  gate-level runs.
 * The bench holds each reset for 15.088 ns, the minimum of the Resets
   section at the nominal clocks (16 ``clk_core`` cycles), and never longer in
   the minimum-length cases.
