@@ -279,9 +279,10 @@ foreach name $root_gates {
 puts "clock gates: [llength $root_found] root gates, $bank_count bank gates"
 
 # NORMALS REGIONS
-# A normals stage gate or copy stands in the region of its flops' centroid, with a row of slack
-# for legalization, and no stage has two gates in one region.
-set region_slack [expr {round(2.0 * $dbu)}]
+# A normals stage gate or copy serves the region that holds most of its flops, no stage has two
+# gates in one region, and the gate stands within its region or a few rows of it, since the
+# gates of a region stand side by side at the centroid of their flops.
+set region_slack [expr {round(5.0 * $dbu)}]
 set stage_regions [dict create]
 set region_gates 0
 foreach gate [clock_gates] {
@@ -292,14 +293,16 @@ foreach gate [clock_gates] {
     if {[llength $flops] == 0} {
         continue
     }
-    set sum_x 0.0
-    set sum_y 0.0
+    set count_of [dict create]
     foreach flop $flops {
-        lassign [cell_centre $flop] flop_x flop_y
-        set sum_x [expr {$sum_x + $flop_x}]
-        set sum_y [expr {$sum_y + $flop_y}]
+        dict incr count_of [normals_region {*}[cell_centre $flop]]
     }
-    set region [normals_region [expr {round($sum_x / [llength $flops])}] [expr {round($sum_y / [llength $flops])}]]
+    set region ""
+    dict for {candidate count} $count_of {
+        if {$region eq "" || $count > [dict get $count_of $region]} {
+            set region $candidate
+        }
+    }
     lassign [normals_region_box {*}$region] x_low y_low x_high y_high
     lassign [cell_centre $gate] x y
     if {$x < $x_low - $region_slack || $x > $x_high + $region_slack
@@ -311,6 +314,10 @@ foreach gate [clock_gates] {
         fault "normals stage $stage has two gates in region $region"
     }
     dict set stage_regions "$stage $region" 1
+    set outside [expr {[llength $flops] - [dict get $count_of $region]}]
+    if {$outside > 0} {
+        puts "normals gate [$gate getName]: $outside of [llength $flops] flops outside region $region"
+    }
     incr region_gates
 }
 puts "normals regions: $region_gates stage gates and copies"

@@ -120,12 +120,18 @@ proc clock_net_slew {net} {
     return $worst
 }
 
-# Makes the driver of every tree net whose slowest pin is over aim one buffer size larger, and
-# repeats on fresh estimates (placement or global_routing) until no net is over or no driver can
-# grow. The tree's cells are kept from timing repair, so the hold is lifted for the swap alone.
-# Returns the count.
+# Makes the driver of every tree net whose slowest pin is over aim one size larger in its own
+# family, and repeats on fresh estimates (placement or global_routing) until no net is over or no
+# driver can grow. The tree builder drives some nets with inverters, which this pass once left
+# alone: a CKINVDCx16 with 153 um of trunk read 55.1 ps at SS in a 13-tap layout. The tree's
+# cells are kept from timing repair, so the hold is lifted for the swap alone. Returns the count.
 proc size_clock_drivers {nets aim {estimate placement}} {
-    set steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    set families {
+        {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+        {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+        {CKINVDCx5p33 CKINVDCx6p67 CKINVDCx8 CKINVDCx9p33 CKINVDCx10 CKINVDCx11 CKINVDCx12 CKINVDCx14
+            CKINVDCx16 CKINVDCx20}
+    }
     set resized 0
     for {set pass 0} {$pass < 6} {incr pass} {
         estimate_parasitics -$estimate
@@ -139,8 +145,14 @@ proc size_clock_drivers {nets aim {estimate placement}} {
                 continue
             }
             set inst [$driver getInst]
-            if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavour]} {
+            if {![regexp {^((?:BUF|INV|CKINVDC)x[0-9a-z]+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavour]} {
                 continue
+            }
+            set steps {}
+            foreach family $families {
+                if {$size in $family} {
+                    set steps $family
+                }
             }
             set step [lsearch -exact $steps $size]
             if {$step < 0} {
@@ -176,6 +188,14 @@ proc size_clock_drivers {nets aim {estimate placement}} {
 # grown by this sizing) read 57.5 ps at SS. Returns 1 where the net was split.
 proc split_clock_net {net driver} {
     set block [ord::get_db_block]
+
+    # A split doubles the load on the net above, so the net above must have a buffer or inverter
+    # that sizing can grow. Below a clock gate a split of the gate's buffer put two BUFx24 inputs
+    # on the gate's output, which read 64.0 ps at SS.
+    set above [[[$driver findITerm A] getNet] getFirstOutput]
+    if {$above eq "NULL" || ![regexp {^(BUF|INV|CKINVDC)x} [[[$above getInst] getMaster] getName]]} {
+        return 0
+    }
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {

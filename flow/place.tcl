@@ -14,16 +14,16 @@ read_constraints_strictly
 set_routing_layers -signal [join $signal_layers -]
 
 # GLOBAL PLACEMENT
-# Once the first placement stands, the normals stage gates are copied into the regions that hold
-# their flops, and the placement is refined with the copies in place. The chains are stitched
-# gate by gate on that placement and add no pull of their own: stitched before the second pass,
-# their jumps between gates drew a configuration register away from its loads (-81.8 ps). Timing
-# still weights the nets, but the buffers that the timed passes plan are dropped again, because
-# they split off loads of paths that meet with room to spare. Slew, load and fanout limits are
-# repaired below.
+# Once the placement stands, the normals stage gates are copied into the regions that hold their
+# flops and the chains are stitched gate by gate. Neither moves a cell before legalization: the
+# scan nets, placed again with the rest, drew a configuration register away from its loads at
+# the chains' jumps between gates (-81.8 ps), and flops placed again after the copies drifted out
+# of their copy's region. Timing still weights the nets, but the buffers that the timed passes
+# plan are dropped again, because they split off loads of paths that meet with room to spare.
+# Slew, load and fanout limits are repaired below.
 global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize
-copy_normals_gates
 global_placement -timing_driven -incremental -density $place_density -keep_resize_below_overflow $place_keep_resize
+copy_normals_gates
 scan_stitch
 
 # READ REGISTERS AT THE MACROS
