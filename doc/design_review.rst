@@ -638,3 +638,94 @@ the ring RTL.
      - The plan's RTL freeze section lists the three 13-tap changes and the
        reason for each.
      - the plan, sections RTL freeze and Tile ring
+
+Review of the hold and clock-tree recovery
+------------------------------------------
+
+This review read the plan's recovery section, the run records of register
+gating and release 1.3, the normals RTL, the clock gate wrapper, the scan,
+placement and tree scripts, the constraints and the floorplan check, and
+worked cases through them with the kit's FF figures for the gate and buffer
+cells, without a run. Each finding was then covered by a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 56
+     - A delay-line hop from stage k to stage k+1 hangs on two gates with
+       different enables, so a split by location leaves the gate, the buffer
+       below it and the leaf between the parting and the flops, and the hop
+       gains 1 to 3 ps.
+     - high
+     - The hold aim rests on the scan hops. The split is chosen for clock
+       wire and latency. A gate that drives a small copy with no buffer
+       below, and one gate for two stages on the OR of their enables, were
+       tried on one stage pair of release 1.3's placement first.
+     - ``delay_line_trial`` (stages 4 and 5 at 9 taps, hold slack of the
+       pair's 53 hops before and after) and the hold endpoints split by kind
+       in both grades (``make recovery-report``), run record "Hold and
+       clock-tree recovery"
+   * - 57
+     - Equal-size groups per bank do not line up across stages: the
+       delay-line flops of two stages, side by side, would hang on copies at
+       different centroids.
+     - medium
+     - One region grid for every normals stage, 30 um or less, with a
+       region's gates side by side.
+     - the floorplan and scan check (each normals gate and its flops within
+       their region, one gate of a stage a region) and the tree report of
+       the recovery flows
+   * - 58
+     - A chain stitched bank by bank would cross the normals area once for
+       every stage and group, on the QN pins of the densest unit.
+     - medium
+     - In the normals a chain covers one region at a time, gate by gate
+       within it, and scan wire is reported for each chain.
+     - ``make recovery-report`` (scan wire and gate changes per chain,
+       before and after) and setup at SS of the normals' paths in the same
+       report
+   * - 59
+     - The trigger for copying an enable's source took the slack of enables
+       in other units, and a normals enable is the stage's load condition
+       ORed with its reset.
+     - low
+     - The trigger is each normals enable's own slack, and a copied source
+       takes the reset leg with it.
+     - the tree stage's gate report (enable setup and hold to every copy,
+       against release 1.3); the copy itself was not made, see the plan's
+       recovery section
+   * - 60
+     - The 9-tap slew aim of 54 ps had no mechanism behind it, and a largest
+       latency 40 ps lower would leave 24 ps of spread against a 40 ps skew
+       bound.
+     - low
+     - The 57.5 ps is traced to its pin and fixed at its cause, to 55 ps or
+       less, and the latency aim is 25 ps.
+     - the own clock slew check at SS, TT and FF, and the tree builder's and
+       the extracted latency in ``make recovery-report``, in both grades
+   * - 61
+     - Cell area was given with the macros in one record and without them
+       in another.
+     - low
+     - Standard-cell area without the macros is the measure.
+     - ``make recovery-report`` (``cell_area_um2``)
+   * - 62
+     - Hold endpoints split by kind counted pins and counted buffers twice.
+     - low
+     - Buffers are counted as cells and endpoints as endpoints.
+     - ``make recovery-report``
+   * - 63
+     - Lockup latches would fall outside the hold-buffer count, and the
+       floorplan and scan check followed a chain only through buffers and
+       inverters.
+     - low
+     - Latches are counted with the hold buffers, and the check follows a
+       chain through them.
+     - ``make recovery-report`` (``lockup_latches``) and the planted missing
+       latch of ``make flow-tests``

@@ -534,6 +534,78 @@ instance names and stay beside the ``clk_core`` pin. Bank gates are placed
 beside the flops that they clock, and the floorplan check holds them there.
 The clock slew limit of 60 ps applies at every pin of every gate.
 
+Hold and clock-tree recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank gates of release 1.2 more than doubled the hold buffers and the
+clock tree wire. Most of the repair served scan hops: the chains were stitched
+by location, so neighbouring flops mostly sat below different gates, and a
+hop between two gates has no logic while its clocks part 40 to 60 ps above
+the flops. The normals' stage banks each spanned the whole normals area, so
+their subtrees lay over one another. From release 1.4 the layout flow
+rearranges scan and the normals' gates, and no load moves, so every output
+and cycle count stays as in release 1.3. The hold report of the register
+gating run record is the reason for this change after freeze, and the RTL is
+unchanged.
+
+* Scan by gate. After both placement passes, each clock root's flops are
+  grouped by the gate (or port) that drives their clock pin. Within a group
+  the chain runs a serpentine in upright strips, from the corner nearest to
+  where the chain stands, and the groups follow a serpentine over the core
+  by columns of the region grid below. The clk_core order is then cut into
+  seven chains of equal flop count, and chain 7 keeps the ``clk_in`` flops.
+  Placement does not run again with the scan nets: their jumps between gates
+  once drew a configuration register away from its loads (-81.8 ps).
+* Lockup latches. Wherever a chain passes to a flop on another gate or on
+  the free clock, a ``DLLx1`` latch, open while its clock is low, is put on
+  the launching flop's clock net, beside that flop. It hands the bit on half
+  a cycle later, so the hop never needs a hold buffer. The rule is a latch at
+  every change, because such a hop's clocks part at or above a gate and took
+  1.4 hold buffers on average in release 1.3, while a latch has the area of
+  three BUFx2. Hops within one gate keep plain wires, because
+  their clocks part below the gate. Hold buffers in place of latches were not
+  tried. The latches are listed as allowed latches for sign-off.
+* Normals regions. One grid of regions over the core, 30 um or less on a
+  side (9 columns by 6 rows), serves every normals stage. After placement a
+  stage gate keeps the flops of the region that holds most of them, and each
+  other region that holds its flops gets a copy of the gate on the same
+  clock, enable and test pin, sized by the package rule for its flop count.
+  A region's gates stand side by side, four to a row, at the centroid of
+  their flops, so that the tree can feed them from one buffer. The
+  equivalence check of the placed netlist proves the copies against the RTL,
+  with registers allowed to hang on copies of their clock gate.
+  A 20 um grid was tried and gave no less wire and a later tree (see the run
+  record).
+* Delay-line hops. A hop from stage k to stage k+1 still crosses two gates.
+  A trial on one stage pair of release 1.3's placement (stages 4 and 5, 9
+  taps) tried a gate that drives a small copy with no buffer below it, and
+  one gate for both stages on the OR of their load conditions. Both took the
+  pair's hops out of repair. Across the whole normals the first gave no fewer
+  hold buffers and, with up to 16 flops on one gate output, a clock slew of
+  107 ps after routing, and the second needs an RTL change that adds clock
+  power. Neither went into the flow, and these hops stay in repair.
+* Tree drivers. The tree stage sizes every tree driver, buffers and the tree
+  builder's inverters alike, until each net is under 45 ps on placement
+  estimates. A net whose driver is already the largest cell of its family is
+  split into two by location, the new driver beside the old one, and the
+  driver of the net above is grown to take the second load. Where that net
+  cannot be brought under aim, because a clock gate or a largest cell drives
+  it, the split is taken back.
+* Enables. Every normals enable now drives its gate's copies across the
+  normals area and is timed to each of them in both modes. Some stage
+  enables lose more than half of their release 1.3 slack (see the run
+  record). The plan's cure, a copy of the enable's source flop per group of
+  copies, would put registers into the final netlist that the synthesized
+  netlist does not hold, which sign-off's equivalence check compares register
+  by register, and it was not made.
+
+The hold margin stays 10 ps, and the derates, uncertainties, period and
+outline are unchanged. The floorplan and scan check follows each chain
+through its latches and faults a change of gate without exactly one latch on
+the launching flop's clock, and holds every normals gate and its flops within
+their region. The trunk, clock slew and four-state checks find the copies and
+latches by their cells.
+
 Floorplan
 ---------
 

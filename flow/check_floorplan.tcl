@@ -227,7 +227,7 @@ foreach net [$block getNets] {
 
 # CLOCK GATES
 # Root gates stand beside the clk_core pin. A bank gate stands within bank_gate_reach of the
-# centroid of the flops that its tree reaches.
+# centroid of the flops that its tree reaches, and a normals stage gate within its region.
 proc cell_centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -250,6 +250,9 @@ foreach gate [clock_gates] {
         continue
     }
     incr bank_count
+    if {[is_normals_stage_gate $gate]} {
+        continue
+    }
     set flops [clock_gate_flops $gate]
     if {[llength $flops] == 0} {
         fault "bank gate $name clocks no flop"
@@ -279,12 +282,17 @@ foreach name $root_gates {
 puts "clock gates: [llength $root_found] root gates, $bank_count bank gates"
 
 # NORMALS REGIONS
-# A normals stage gate or copy serves the region that holds most of its flops, no stage has two
-# gates in one region, and the gate stands within its region or a few rows of it, since the
-# gates of a region stand side by side at the centroid of their flops.
-set region_slack [expr {round(5.0 * $dbu)}]
+# A normals stage gate or copy serves one region, no stage has two gates in one region, and the
+# gate and its flops lie within 10 um of that region, since setup repair and legalization move
+# flops across a region's edge and the gates of a region stand side by side at their flops'
+# centroid.
+set region_slack [expr {round(10.0 * $dbu)}]
 set stage_regions [dict create]
 set region_gates 0
+proc outside_region {box x y slack} {
+    lassign $box x_low y_low x_high y_high
+    expr {$x < $x_low - $slack || $x > $x_high + $slack || $y < $y_low - $slack || $y > $y_high + $slack}
+}
 foreach gate [clock_gates] {
     if {![is_normals_stage_gate $gate]} {
         continue
@@ -293,31 +301,20 @@ foreach gate [clock_gates] {
     if {[llength $flops] == 0} {
         continue
     }
-    set count_of [dict create]
-    foreach flop $flops {
-        dict incr count_of [normals_region {*}[cell_centre $flop]]
+    set region [normals_gate_region $gate]
+    set box [normals_region_box {*}$region]
+    if {[outside_region $box {*}[cell_centre $gate] $region_slack]} {
+        fault "normals gate [$gate getName] lies outside region $region"
     }
-    set region ""
-    dict for {candidate count} $count_of {
-        if {$region eq "" || $count > [dict get $count_of $region]} {
-            set region $candidate
-        }
-    }
-    lassign [normals_region_box {*}$region] x_low y_low x_high y_high
-    lassign [cell_centre $gate] x y
-    if {$x < $x_low - $region_slack || $x > $x_high + $region_slack
-        || $y < $y_low - $region_slack || $y > $y_high + $region_slack} {
-        fault [format "normals gate %s lies outside region %s of its %d flops" [$gate getName] $region [llength $flops]]
+    set strays [llength [lmap flop $flops {expr {[outside_region $box {*}[cell_centre $flop] $region_slack] ? $flop : [continue]}}]]
+    if {$strays > 0} {
+        fault "$strays of the [llength $flops] flops of normals gate [$gate getName] lie outside region $region"
     }
     set stage [normals_stage $gate]
     if {[dict exists $stage_regions "$stage $region"]} {
         fault "normals stage $stage has two gates in region $region"
     }
     dict set stage_regions "$stage $region" 1
-    set outside [expr {[llength $flops] - [dict get $count_of $region]}]
-    if {$outside > 0} {
-        puts "normals gate [$gate getName]: $outside of [llength $flops] flops outside region $region"
-    }
     incr region_gates
 }
 puts "normals regions: $region_gates stage gates and copies"

@@ -105,6 +105,26 @@ proc is_normals_stage_gate {inst} {
     expr {[normals_stage $inst] >= 0}
 }
 
+# Region that a normals stage gate serves: a copy's from its name, and the original's where
+# most of its flops lie.
+proc normals_gate_region {gate} {
+    if {[regexp {_region_([0-9]+)_([0-9]+)_gate$} [$gate getName] -> column row]} {
+        return [list $column $row]
+    }
+    set count_of [dict create]
+    foreach flop [clock_gate_flops $gate] {
+        set box [$flop getBBox]
+        dict incr count_of [normals_region [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set region ""
+    dict for {candidate count} $count_of {
+        if {$region eq "" || $count > [dict get $count_of $region]} {
+            set region $candidate
+        }
+    }
+    return $region
+}
+
 # A stage gate keeps the flops of the region that holds most of them, and every other region
 # that holds its flops gets a copy on the same clock, enable and test pin.
 proc copy_normals_gates {} {
@@ -188,8 +208,7 @@ proc place_bank_gates {} {
         }
         set count [llength $flops]
         if {[is_normals_stage_gate $gate]} {
-            set region [normals_region [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
-            dict lappend regions $region [list $gate $sum_x $sum_y $count]
+            dict lappend regions [normals_gate_region $gate] [list $gate $sum_x $sum_y $count]
             continue
         }
         set master [$gate getMaster]

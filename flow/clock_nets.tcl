@@ -150,7 +150,7 @@ proc size_clock_drivers {nets aim {estimate placement}} {
             }
             set steps {}
             foreach family $families {
-                if {$size in $family} {
+                if {$steps eq "" && $size in $family} {
                     set steps $family
                 }
             }
@@ -160,7 +160,7 @@ proc size_clock_drivers {nets aim {estimate placement}} {
             }
             if {$step == [llength $steps] - 1} {
                 if {$estimate eq "placement"} {
-                    incr grown [split_clock_net $net $inst]
+                    incr grown [split_clock_net $net $inst $aim $families]
                 }
                 continue
             }
@@ -182,20 +182,24 @@ proc size_clock_drivers {nets aim {estimate placement}} {
     return $resized
 }
 
-# On placement estimates, a tree net whose driver is already the largest buffer and still over
-# aim is split in two by location, and the second half gets a buffer of the same cell on the driver's input net. In the
-# 9-tap layout of release 1.3 a BUFx24 trunk driver with eight leaf buffers (three of them BUFx24,
-# grown by this sizing) read 57.5 ps at SS. Returns 1 where the net was split.
-proc split_clock_net {net driver} {
+# On placement estimates, a tree net whose driver is already the largest cell of its family and
+# still over aim is split in two by location, and the second half gets a driver of the same cell
+# on the first one's input net, beside it. In the 9-tap layout of release 1.3 a BUFx24 trunk
+# driver with eight leaf buffers (three of them BUFx24, grown by this sizing) read 57.5 ps at SS.
+# The split puts a second load on the net above, whose driver is then grown until that net is
+# under aim too. Where it cannot be, because a clock gate or a largest cell drives it, the split
+# is taken back: a split below a gate read 64.0 ps at the gate's output, and one below a
+# CKINVDCx20 72.0 ps. Returns 1 where the net was split.
+proc split_clock_net {net driver aim families} {
     set block [ord::get_db_block]
-
-    # A split doubles the load on the net above, so the net above must have a buffer or inverter
-    # that sizing can grow. Below a clock gate a split of the gate's buffer put two BUFx24 inputs
-    # on the gate's output, which read 64.0 ps at SS.
-    set above [[[$driver findITerm A] getNet] getFirstOutput]
+    set input [[$driver findITerm A] getNet]
+    set above [$input getFirstOutput]
     if {$above eq "NULL" || ![regexp {^(BUF|INV|CKINVDC)x} [[[$above getInst] getMaster] getName]]} {
         return 0
     }
+    set above [$above getInst]
+    set above_master [[$above getMaster] getName]
+
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -211,7 +215,7 @@ proc split_clock_net {net driver} {
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
         >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
     set loads [lsort -integer -index $axis $loads]
-    set half [lrange $loads [expr {[llength $loads] / 2}] end]
+    set half [lmap load [lrange $loads [expr {[llength $loads] / 2}] end] {lindex $load 0}]
 
     set name "[$driver getName]_split"
     set index 0
@@ -221,10 +225,9 @@ proc split_clock_net {net driver} {
     set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_$index]
     set output [odb::dbNet_create $block ${name}_${index}_net]
     $output setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
-    foreach load $half {
-        set iterm [lindex $load 0]
+    foreach iterm $half {
         $iterm disconnect
         $iterm connect $output
     }
@@ -233,6 +236,42 @@ proc split_clock_net {net driver} {
     # its loads, the new buffer put a long wire on the net above and the window's flops 40 ps later.
     $buffer setLocation {*}[$driver getLocation]
     $buffer setPlacementStatus PLACED
+
+    # The net above, grown to aim or given back.
+    regexp {^((?:BUF|INV|CKINVDC)x[0-9a-z]+)_ASAP7_75t_(\w+)$} $above_master -> size flavour
+    set steps {}
+    foreach family $families {
+        if {$steps eq "" && $size in $family} {
+            set steps $family
+        }
+    }
+    set step [lsearch -exact $steps $size]
+    set cell [get_cells [$above getName]]
+    set kept [$above isDoNotTouch]
+    unset_dont_touch $cell
+    estimate_parasitics -placement
+    while {[clock_net_slew $input] > $aim && $step >= 0 && $step < [llength $steps] - 1} {
+        incr step
+        replace_cell $cell [lindex $steps $step]_ASAP7_75t_$flavour
+        estimate_parasitics -placement
+    }
+    if {[clock_net_slew $input] > $aim} {
+        replace_cell $cell $above_master
+        foreach iterm $half {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        if {$kept} {
+            set_dont_touch $cell
+        }
+        puts "clock sizing: [$net getName] left whole, the net above cannot take a second driver"
+        return 0
+    }
+    if {$kept} {
+        set_dont_touch $cell
+    }
     if {[$driver isDoNotTouch]} {
         set_dont_touch [get_cells [$buffer getName]]
     }

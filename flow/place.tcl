@@ -7,7 +7,6 @@ source flow/checks.tcl
 source flow/scan.tcl
 source flow/clock.tcl
 source flow/netlist.tcl
-source tools/route_hooks.tcl
 
 read_db $out_dir/2_floorplan.odb
 read_constraints_strictly
@@ -76,10 +75,11 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 
-# Setup repair runs only where the placement misses the clock, and only on the failing paths.
-# The tree stage repairs what is left once the clocks are built.
+# Setup repair adds buffers along every path that it touches, so it runs only where the placement
+# misses the clock. Kept to the failing paths, it left the placer's slew buffers on u_tile1's
+# write data behind that macro, against its pin edge.
 if {[sta::worst_slack -max] < 0} {
-    repair_failing_paths
+    repair_timing -setup -setup_margin 0
 }
 detailed_placement
 check_placement -verbose

@@ -25,7 +25,7 @@ STAMP_synth := $(FLOW_FILE_LIST) $(LEVEL_RTL) tools/synth.tcl \
 STAMP_floorplan := $(SYNTH_DIR)/keila_dnp.v $(FLOW_SCRIPTS) flow/floorplan.tcl flow/power_grid.tcl \
 	flow/clock.tcl flow/clock_nets.tcl $(CONSTRAINTS) $(GRADE_DIR)/grade.tcl
 STAMP_place := $(FLOW_DIR)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/clock.tcl flow/clock_nets.tcl \
-	tools/route_hooks.tcl flow/unit_timing.tcl \
+	flow/unit_timing.tcl \
 	$(CONSTRAINTS)
 STAMP_picture := $(FLOW_DIR)/3_place.def flow/picture.tcl
 STAMP_equivalence := $(FLOW_DIR)/3_place.v $(FLOW_FILE_LIST) $(LEVEL_RTL) \

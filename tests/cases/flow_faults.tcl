@@ -5,7 +5,7 @@ set sdc_mode func
 source flow/settings.tcl
 source flow/setup.tcl
 source flow/checks.tcl
-source flow/clock_nets.tcl
+source flow/clock.tcl
 read_db $out_dir/3_place.odb
 set missed 0
 
@@ -53,7 +53,7 @@ expect_failure unconnected_supply {check_supplies $out_dir}
 # floorplan check.
 set gate ""
 foreach inst [clock_gates] {
-    if {$gate eq "" || [string first . [clock_gate_instance $inst]] >= 0} {
+    if {$gate eq "" || ([string first . [clock_gate_instance $inst]] >= 0 && ![is_normals_stage_gate $inst])} {
         set gate $inst
     }
 }
