@@ -22,11 +22,6 @@ puts $channel "clock: \['clk_core', 'clk_in'\]"
 puts $channel "control_rule: off"
 puts $channel "constants: {scan_en: 0}"
 
-# The placement copies each normals stage gate into the regions that hold its flops, on the same
-# clock, enable and test pin. Without cloned_gates: allow the registers below a copy find no
-# partner (12,040 unpaired at 9 taps) and the search ends without an answer.
-puts $channel "cloned_gates: allow"
-
 # SEARCH
 puts $channel "hints: \['in/stages'\]"
 puts $channel "threads: $threads"

@@ -23,7 +23,8 @@ open_layout_script = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -exit $(
 
 # EQUIVALENCE
 # The reference is the RTL with the scan outputs removed, the candidate a copy of the placed
-# netlist without them, and scan_en is held at 0. With two clocks the glitch and crossing
+# netlist without them and with the normals gate copies folded into their stage gates, and
+# scan_en is held at 0. With two clocks the glitch and crossing
 # guards are off, so those stay with the crossing check.
 EQUIV_LIBS = $(foreach flavour,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavour)_SS_nldm_*.lib*)) \
 	$(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeram_256x128,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib)
@@ -39,7 +40,8 @@ define prove_equivalent
 	  --findings $(4)/in/findings.txt $(shell cat $(1)) > $(4)/ref.log 2>&1 || (tail -20 $(4)/ref.log; exit 1)
 	@if grep -E "^(undriven|z) " $(4)/in/findings.txt; then \
 	  echo "equivalence: the reference has undriven nets or z"; exit 1; fi
-	tclsh tools/drop_port.tcl $(2) scan_out $(4)/in/net.v
+	tclsh tools/drop_port.tcl $(2) scan_out $(4)/in/net_ports.v
+	tclsh tools/merge_gate_copies.tcl $(4)/in/net_ports.v $(4)/in/net.v
 	cp -r $(3) $(4)/in/stages
 	tclsh tools/equiv_job.tcl $(4)/job.yaml $(FLOW_THREADS) $(EQUIV_LIBS_USED)
 	cd $$(realpath $(4)) && $(EQUIV_TOOL) --config job.yaml > eqcheck.log 2>&1; \
@@ -51,3 +53,4 @@ endef
 eqcheck: equivalence
 
 endif
+
