@@ -816,13 +816,17 @@ if {$part ne "layout"} {
     if {$slew <= 0.0} {
         fail "no clock slew found at $part"
     }
+    # The driver is a buffer or inverter (A) or a clock gate (CLK).
     set driver [[$net getFirstOutput] getInst]
-    set driver_input [[$driver findITerm A] getNet]
+    set driver_pin [$driver findITerm A]
+    if {$driver_pin eq "NULL"} {
+        set driver_pin [$driver findITerm CLK]
+    }
     figure clock_slew_$part [format %.2f $slew]
     figure clock_slew_pin_$part [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]
     figure clock_slew_driver_$part [[$driver getMaster] getName]
-    if {$driver_input ne "NULL"} {
-        figure clock_slew_driver_input_$part [format %.2f [get_property [sta_pin [$driver findITerm A]] slew_max]]
+    if {$driver_pin ne "NULL" && [$driver_pin getNet] ne "NULL"} {
+        figure clock_slew_driver_input_$part [format %.2f [get_property [sta_pin $driver_pin] slew_max]]
     }
 
     # SLACK

@@ -29,7 +29,7 @@ STAMP_place := $(FLOW_DIR)/2_floorplan.odb $(FLOW_SCRIPTS) flow/place.tcl flow/c
 	$(CONSTRAINTS)
 STAMP_picture := $(FLOW_DIR)/3_place.def flow/picture.tcl
 STAMP_equivalence := $(FLOW_DIR)/3_place.v $(FLOW_FILE_LIST) $(LEVEL_RTL) \
-	$(SYNTH_DIR)/keila_dnp.v tools/tools.mk tools/drop_port.tcl tools/equiv_job.tcl
+	$(SYNTH_DIR)/keila_dnp.v tools/tools.mk tools/drop_port.tcl tools/merge_gate_copies.tcl tools/equiv_job.tcl
 
 $(GRADE_STAMP_DIR)/grade.sha: $(STAMP_grade)
 $(foreach stage,synth floorplan place picture equivalence,$(eval $(STAMP_DIR)/$(stage).sha: $(STAMP_$(stage))))
@@ -133,4 +133,10 @@ flow-tests: $(FLOW_DIR)/3_place.odb
 	  elif ! grep -qE "^fault: chain 3 passes from .* through 0 lockup latches" $(FLOW_DIR)/check_floorplan_latch.log; \
 	  then echo "check-floorplan failed, but not on the missing lockup latch"; exit 1; \
 	  else grep -E "^fault: chain 3 passes" $(FLOW_DIR)/check_floorplan_latch.log; fi
+	@mkdir -p $(EQUIV_DIR)/tests
+	@sed -E '0,/(_region_[0-9]+_[0-9]+_gate +\(\.ENA\()[^)]*\)/s//\1scan_en)/' $(FLOW_DIR)/3_place.v \
+	  > $(EQUIV_DIR)/tests/copy_enable.v
+	@if tclsh tools/merge_gate_copies.tcl $(EQUIV_DIR)/tests/copy_enable.v $(EQUIV_DIR)/tests/merged.v \
+	  > $(EQUIV_DIR)/tests/merge.log 2>&1; then echo "gate copy fold accepted a copy on another enable"; exit 1; \
+	  else cat $(EQUIV_DIR)/tests/merge.log; fi
 	@echo "flow-tests: every check failed on its wrong input"
