@@ -92,6 +92,45 @@ ports. Its record run (``release_1_3_record``) changes these figures:
 A top that balanced its clock to release 1.2's 13-tap views must take the new arrivals from the
 release 1.3 views, which were written and read back in the record run.
 
+Release 1.4
+-----------
+
+Release 1.4 changes the layout flow of both grades and leaves the RTL, pins, outlines, port
+budgets and resets as they were. The scan chains are stitched gate by gate with lockup latches
+(`Scan`_), the normals stage gates are copied into regions (`Clock gating`_), and the clock tree
+is rebuilt on that arrangement. Its record run (``release_1_4_record``) changes these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``keila_dnp``
+     - ``keila_dnp_13taps``
+   * - mean clock arrival at the ``clk_core`` port registers, SS / TT / FF (ps)
+     - 366.9 / 263.5 / 207.4 (was 370.7 / 264.6 / 206.9)
+     - 367.4 / 261.9 / 204.9 (was 390.7 / 279.4 / 218.8)
+   * - mean clock arrival at the ``clk_in`` port registers, SS (ps)
+     - 196.4 (was 203.4)
+     - 217.7 (was 200.1)
+   * - port register skew, worst over corners (ps)
+     - 23.1 (limit 47.2)
+     - 20.1 (limit 47.2)
+   * - sign-off workload power, total (mW, estimate)
+     - 85.5 (was 85.0)
+     - 95.5 (was 95.7)
+   * - static drop, ``VDD`` / ``VSS`` (estimate)
+     - 1.66% / 1.75%
+     - 1.73% / 1.59%
+   * - lockup latches on the scan chains
+     - 448
+     - 429
+   * - clock gates (root, bank and normals copies)
+     - 448 (was 137)
+     - 429 (was 136)
+
+A top that balanced its clock to release 1.3's views must take the new arrivals from the
+release 1.4 views, which were written and read back in the record run.
+
 Pins
 ----
 
@@ -319,9 +358,13 @@ rise from the first ``clk_core`` edge after ``rst_core_n`` ends.
 Scan
 ----
 
-Full scan uses eight chains, stitched by location after the first global placement. Each chain
-stays on one clock. ``scan_en`` is 0 in functional operation and 1 for shift, where both clocks
-run at 100 MHz. The chain lengths are those of the stitch record of ``final_7``.
+Full scan uses eight chains, stitched after global placement. Each chain stays on one clock.
+``scan_en`` is 0 in functional operation and 1 for shift, where both clocks run at 100 MHz.
+From release 1.4 a chain visits the flops of one clock gate after another, and wherever it
+passes to another gate's flops or to the free clock a lockup latch (``DLLx1``, open while its
+clock is low, named ``scan_lockup_CHAIN_N``) on the launching flop's clock hands the bit on half
+a cycle later. A latch adds no shift cycle, so the lengths below are flop counts. The lengths
+are those of the stitch record and have not changed since ``final_7``.
 
 .. list-table::
    :header-rows: 1
@@ -374,6 +417,11 @@ read registers are gated below the free clock. The port registers (FIFO storage,
 entries, the input and output registers) stay ungated. Every bank enable is forced on while
 its unit's synchronous reset is asserted, and every gate's SE pin takes ``scan_en``. The top
 sees no difference at the pins, and the minimum reset length is unchanged.
+
+From release 1.4 each normals stage gate is copied into every region of a 30 um grid that holds
+its flops (311 copies at 9 taps, 293 at 13), on the same clock, enable and test pin, so 448 and
+429 clock gates stand in the final netlists. The copies are named
+``u_normals.stage_STAGE_region_COLUMN_ROW_gate``, without brackets, and fall under the same rules.
 
 Supply and IR drop
 ------------------
@@ -1202,9 +1250,8 @@ The top applies the following reference arrivals to the 13-tap timing models (se
 Scan chains
 ~~~~~~~~~~~
 
-The eight chains are stitched and used as in the 9-tap block. At 13 taps every ``clk_core``
-chain has an odd length, so all seven return their pattern inverted. The lengths are those of
-the stitch record of the placement.
+The eight chains are stitched and used as in the 9-tap block, with 429 lockup latches. The
+lengths are those of the stitch record of the release 1.4 placement.
 
 .. list-table::
    :header-rows: 1
@@ -1214,11 +1261,16 @@ the stitch record of the placement.
      - clock
      - flops
      - returns the pattern
-   * - 0 to 6
-     - 0 to 6
+   * - 0, 1, 2, 4, 5
+     - 0, 1, 2, 4, 5
      - ``clk_core``
-     - 2,945 each
+     - 2,955 each
      - inverted
+   * - 3, 6
+     - 3, 6
+     - ``clk_core``
+     - 2,956 each
+     - as shifted in
    * - 7
      - 7
      - ``clk_in``

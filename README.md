@@ -14,20 +14,23 @@ RTL: `keila_dnp`, the released block with 9 filter taps a cycle, and
 
 ## Status
 
-**Release 1.3** is commit `41bc2de`. `make signoff`, started from a clean
-checkout of that commit with `build/` empty, ended **SIGNOFF PASS** for both
-levels with the record check comparing every recorded figure (21 of 21 items
-at each level), and every own check and view readback passed (run
-`release_1_3`, record in `runs/release_1_3.rst`). Its layouts are
-byte-identical to those of the record run `release_1_3_record`
-(`make signoff SIGNOFF_FLAGS=--record`), whose figures are committed in
-`runs/signoff.csv` and given below. Release 1.3 gives the 13-tap grade
-ring-addressed tile buffers (plan, section Tile ring), so a frame's partial
-last tile no longer holds the next frame's first pair, and every rate of the
-13-tap long regression reads 2,500 cycles per kilopixel or less. The 9-tap
-grade keeps its tile buffers, and its netlist, layout and figures are
-byte-identical to release 1.2's. `signoff/pending` is empty. The commits
-after `41bc2de` change documents and run records only.
+**Release 1.3** is the signed-off release: commit `41bc2de`, declared on
+`make signoff` from a clean checkout of that commit with `build/` empty, which
+ended **SIGNOFF PASS** for both levels with every own check and view readback
+passing (run `release_1_3`, record in `runs/release_1_3.rst`).
+
+Main holds the release 1.4 candidate: the hold and clock-tree recovery of
+both grades (plan, section Hold and clock-tree recovery; run record
+`runs/hold_recovery.rst`). The RTL is unchanged. The scan chains are stitched
+gate by gate with a lockup latch at each change of gate, the normals stage
+gates are copied into a 30 um region grid, and the tree stage sizes and
+splits the tree's drivers. Its record run `release_1_4_record`
+(`make LEVEL=... SIGNOFF_FLAGS=--record signoff-level` for both levels side by
+side at commit `f0e5349`) ended **SIGNOFF PASS** for both levels, with the
+figures in `runs/signoff.csv` and below. Release 1.4 is not declared until a
+`make signoff` from a clean checkout without `--record` passes; until then the
+release is 1.3. `signoff/pending` lists the recovery aims that three flows
+missed.
 
 | target | limit | `keila_dnp` | `keila_dnp_13taps` | source |
 |---|---|---|---|---|
