@@ -46,7 +46,8 @@ tree builder's figures, and routed only once those were met.
 
 ``recovery_flow_1``
   Chains stitched gate by gate with a lockup latch at every change of gate, normals stage gates
-  copied into a 30 um region grid, and the placement's scan nets taken out of its second pass.
+  copied into a 30 um region grid between the two placement passes, and the scan nets taken out
+  of the second pass.
   Stitched before that pass, the chains' jumps between gates drew ``u_ingress.u_config.width_q``
   away from its loads (-81.8 ps before repair). The tree stage inserted 2,329 hold buffers at 9
   taps and 3,367 at 13.
@@ -68,10 +69,61 @@ tree builder's figures, and routed only once those were met.
   tree wire 38,733 and 38,774 um, and more normals enables that lost over half of their slack.
   The grid stayed at 30 um.
 ``recovery_flow_4``
-  Gates copied after both placement passes, so that no flop drifts out of its copy's region;
+  The flow of the record run. Gates copied after both placement passes, so that no flop drifts out of its copy's region;
   the tree's inverters sized like its buffers (a CKINVDCx16 on 153 um of trunk had set the
   13-tap slew at 55.1 ps); no split below a gate or below a largest driver (two BUFx24 inputs on
   a gate's output read 64.0 ps, two INVx13 inputs below a CKINVDCx20 72.0 ps). A setup repair
   at placement kept to the failing paths left fewer hold buffers but left the placer's slew
   buffers on ``u_tile1``'s write data behind that macro, against the floorplan check, so the
   placement keeps release 1.3's repair.
+  Its first routed layouts read a clock slew of 55.4 ps at SS at 9 taps and 72.0 ps at 13,
+  both at splits, which led to the rule that a split grows the driver above or is taken back.
+  The placed netlists' equivalence with the RTL, proved in release 1.3 with the same job, ended
+  without an answer: the prover found no partner for 12,040 registers below the gate copies,
+  with or without its option for cloned gates. With the copies folded back into their stage
+  gates after a check that each copy's clock, enable and test pin reach the gate's own through
+  buffers and inverter pairs, both grades prove equivalent. Sign-off's own equivalence and RTL
+  checks compare the final netlists with the copies and pass.
+
+Results
+-------
+
+The record run ``release_1_4_record`` signed off ``recovery_flow_4`` in both grades. The reports
+of its layouts are ``runs/recovery/release_1_4_keila_dnp.txt`` and
+``runs/recovery/release_1_4_keila_dnp_13taps.txt``. The 9-tap report reads the own clock slew
+check's extraction, as the release 1.3 reports do, and the 13-tap report sign-off's, which was
+newer than its layout when it ran. The table is written by ``scripts/recovery_table.py`` from
+the four reports and ``runs/recovery/extra.csv`` (tree stage logs and sign-off figures).
+
+.. include:: recovery/table.rst
+
+* Hold buffers and lockup latches together fell from 17,057 to 7,378 at 9 taps (-56.7%, aim at
+  most 10,234) and from 20,813 to 8,636 at 13 (-58.5%, aim at most 12,488). Scan hops between
+  gates left the repair entirely, and the 36 and 26 scan hops within a gate that remain are
+  hops whose flops sit under different leaf buffers.
+* The data hops stayed at 3,639 and 4,050. The normals' delay-line hops are most of them, as
+  the review expected, and the window's and downsampler's rose where the tree changed.
+* Final cells fell by 7.4% and 9.6%, and standard-cell area by 4.0% and 5.1%.
+* The 9-tap clock slew fell to 54.39 ps at SS (aim 55). The 13-tap slew rose to 54.65 ps (aim
+  50.8), on a net below the shared unit's root gate.
+* The clk_core wire fell by 17.0% and 20.1% routed, and the tree builder's latency by 13.9 and
+  11.8 ps at the top, against aims of 25% and 25 ps. On extracted parasitics at SS the largest
+  latency fell by 16.6 and 30.9 ps.
+* Scan wire fell by 24% and 27%, with seven clk_core chains of equal flop count in each grade.
+* At global routing M6 carries 13.75% of its capacity at 9 taps (15.91% in release 1.3) and
+  14.12% at 13 (17.02%), M7 7.16% and 7.30% (6.96% and 7.40%), with no overflow on either. The
+  trunk check counts 788 and 1,090 trunks, 212 and 330 of them into the 448 and 429 gates, all
+  on M6 and M7.
+
+What was not run
+----------------
+
+* The delay-line trial was run on one stage pair at 9 taps and measured hold slack only. Its
+  bank power was not simulated: one gate for both stages on the OR of their enables would clock
+  each delay-line flop in two cycles of each item at the normals' busy fraction of 0.44, by
+  the bank figures of the power record.
+* Release 1.2's 13-tap layout was not rebuilt, so its placement buffers were not compared with
+  release 1.3's by location.
+* The enable source copies of the plan were not made (plan, section Hold and clock-tree
+  recovery).
+* The vias at the gates were not counted.

@@ -121,3 +121,32 @@ release_1_3_13      sign-off, 13     +23.7     0.0      +9.2      0         0   
 13-tap level at ``3f38417`` after a full disk had stopped the first attempt. Both commits hold
 the same RTL, flow and bench. ``release_1_3`` is the clean-checkout run of ``41bc2de`` that
 declared release 1.3, with layouts byte-identical to the record run's.
+
+Release 1.4: hold and clock-tree recovery
+-----------------------------------------
+
+The same conditions, on both levels, with the RTL of release 1.3 and the recovery flow. WNS and
+hold of the flows are those of the ECO round's extraction, and the tree-stage rows give the tree
+stage's placement estimates. Area counts the standard cells and the macros of the final
+netlist. ``recovery_before`` is release 1.3 rebuilt from ``41bc2de``, whose final DEFs equal the
+release's.
+
+=================== ================ ========= ======== ========= ========= ===== ============ =========================
+Run                 Stage reached    WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC   Area (um2)   Record
+=================== ================ ========= ======== ========= ========= ===== ============ =========================
+recovery_before     final            +17.6     0.0      +9.2      0         0     25,101       ``hold_recovery.rst``
+recovery_before_13  final, 13 taps   +23.7     0.0      +9.2      0         0     27,321       ``hold_recovery.rst``
+recovery_flow_1     final            +38.8     0.0      +13.7     0         0     n/a          ``hold_recovery.rst``
+recovery_flow_1_13  final, 13 taps   +55.9     0.0      +14.9     0         0     n/a          ``hold_recovery.rst``
+recovery_flow_2     clock tree       +17.1     0.0      +10.0     n/a       n/a   n/a          ``hold_recovery.rst``
+delay_line_trial    clock tree       n/a       n/a      n/a       n/a       n/a   n/a          ``hold_recovery.rst``
+recovery_flow_3     final            +22.6     0.0      +13.3     0         0     n/a          ``hold_recovery.rst``
+recovery_flow_3_13  final, 13 taps   +16.0     0.0      +13.8     0         0     n/a          ``hold_recovery.rst``
+recovery_flow_4     final            +19.0     0.0      +14.0     0         0     24,449       ``hold_recovery.rst``
+recovery_flow_4_13  final, 13 taps   +20.9     0.0      +14.0     0         0     26,381       ``hold_recovery.rst``
+release_1_4_record  sign-off         +23.3     0.0      +12.4     0         0     24,449       ``hold_recovery.rst``
+release_1_4_rec_13  sign-off, 13     +24.7     0.0      +13.3     0         0     26,381       ``hold_recovery.rst``
+=================== ================ ========= ======== ========= ========= ===== ============ =========================
+
+``release_1_4_record`` ran both levels side by side at commit ``f0e5349`` on the
+``recovery_flow_4`` layouts. The recovery_before hold and WNS are release 1.3's sign-off figures.
