@@ -572,8 +572,11 @@ unchanged.
   clock, enable and test pin, sized by the package rule for its flop count.
   A region's gates stand side by side, four to a row, at the centroid of
   their flops, so that the tree can feed them from one buffer. The
-  equivalence check of the placed netlist proves the copies against the RTL,
-  with registers allowed to hang on copies of their clock gate.
+  equivalence check of the placed netlist first folds each copy back into
+  its stage gate, after checking that the copy's clock, enable and test pin
+  reach the gate's own through buffers and inverter pairs, because the
+  prover finds no partner for the registers below a copy. Sign-off's
+  equivalence and RTL checks compare the final netlist with the copies.
   A 20 um grid was tried and gave no less wire and a later tree (see the run
   record).
 * Delay-line hops. A hop from stage k to stage k+1 still crosses two gates.
