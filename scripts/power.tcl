@@ -168,6 +168,11 @@ if {$activity_source eq "gate"} {
     set gated_pins 0
     foreach gate $gates {
         set key [regsub {\.g_cell\.u_icg$} [string map {\\ {}} [$gate getName]] {}].gated_clock
+
+        # A normals gate copy is not in the RTL, and gates its clock exactly as its stage gate.
+        if {[regexp {^u_normals\.stage_([0-9]+)_region_[0-9]+_[0-9]+_gate\.gated_clock$} $key -> stage]} {
+            set key "u_normals.g_stage\[$stage\].u_cg_stage.gated_clock"
+        }
         if {![dict exists $activity_of $key]} {
             puts "ERROR: no activity for the clock gate output $key"
             exit 1
