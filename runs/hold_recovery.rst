@@ -109,6 +109,12 @@ the four reports and ``runs/recovery/extra.csv`` (tree stage logs and sign-off f
 * The clk_core wire fell by 17.0% and 20.1% routed, and the tree builder's latency by 13.9 and
   11.8 ps at the top, against aims of 25% and 25 ps. On extracted parasitics at SS the largest
   latency fell by 16.6 and 30.9 ps.
+* Standard-cell power rose at 9 taps (36.25 against 35.70 mW at full load, 2.62 against 2.50
+  mW idle) and fell at full load at 13 (46.50 against 46.67 mW, idle 2.95 against 2.90). The
+  clock network drew more in both (9.25 against 8.04 mW, 11.21 against 10.38), though its wire
+  fell: the gate copies, the latches' clock pins and the tree buffers added by sizing and splits
+  clock in every cycle of an open root gate. The power aims are missed and were not attacked
+  again.
 * Scan wire fell by 24% and 27%, with seven clk_core chains of equal flop count in each grade.
 * At global routing M6 carries 13.75% of its capacity at 9 taps (15.91% in release 1.3) and
   14.12% at 13 (17.02%), M7 7.16% and 7.30% (6.96% and 7.40%), with no overflow on either. The

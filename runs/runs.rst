@@ -146,7 +146,11 @@ recovery_flow_4     final            +19.0     0.0      +14.0     0         0   
 recovery_flow_4_13  final, 13 taps   +20.9     0.0      +14.0     0         0     26,381       ``hold_recovery.rst``
 release_1_4_record  sign-off         +23.3     0.0      +12.4     0         0     24,449       ``hold_recovery.rst``
 release_1_4_rec_13  sign-off, 13     +24.7     0.0      +13.3     0         0     26,381       ``hold_recovery.rst``
+release_1_4         sign-off         +23.3     0.0      +12.4     0         0     24,449       ``release_1_4.rst``
+release_1_4_13      sign-off, 13     +24.7     0.0      +13.3     0         0     26,381       ``release_1_4.rst``
 =================== ================ ========= ======== ========= ========= ===== ============ =========================
 
 ``release_1_4_record`` ran both levels side by side at commit ``f0e5349`` on the
 ``recovery_flow_4`` layouts. The recovery_before hold and WNS are release 1.3's sign-off figures.
+``release_1_4`` is the clean-checkout run of ``77d4c45``, whose sign-off command passed in both
+levels and whose own checks were stopped (``release_1_4.rst``).

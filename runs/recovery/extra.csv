@@ -6,3 +6,6 @@ hold endpoints under the 10 ps margin in the tree stage,"8,926","2,245","10,362"
 "setup slack at SS, sign-off (ps)",+17.6,+23.3,+23.7,+24.7
 "hold slack at FF, sign-off (ps)",+9.2,+12.4,+9.2,+13.3
 sign-off workload power (mW; estimate),85.0,85.5,95.7,95.5
+full-load standard-cell power at TT (mW),35.70,36.25,46.67,46.50
+of it clock network (mW),8.04,9.25,10.38,11.21
+idle standard-cell power at TT (mW),2.50,2.62,2.90,2.95

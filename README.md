@@ -27,48 +27,58 @@ gates are copied into a 30 um region grid, and the tree stage sizes and
 splits the tree's drivers. Its record run `release_1_4_record`
 (`make LEVEL=... SIGNOFF_FLAGS=--record signoff-level` for both levels side by
 side at commit `f0e5349`) ended **SIGNOFF PASS** for both levels, with the
-figures in `runs/signoff.csv` and below. Release 1.4 is not declared until a
-`make signoff` from a clean checkout without `--record` passes; until then the
-release is 1.3. `signoff/pending` lists the recovery aims that three flows
-missed.
+figures in `runs/signoff.csv` and below, and every own check and view
+readback passed once the power script took the gate copies (`runs/release_1_4.rst`).
+A clean checkout of `77d4c45` then passed the sign-off command in both levels
+with the record check at 21 of 21 items and byte-identical layouts, but its
+own checks were stopped, because that commit's power script stops on the gate
+copies. **Release 1.4 is not declared**: it needs `make signoff` from a clean
+checkout of a commit with the fixed script, with every own check passing.
+Several recovery aims are missed and listed in `signoff/pending`: clock
+wire, latency, the 13-tap slew and standard-cell power.
+
+Figures of the record run `release_1_4_record` (release 1.3's in brackets
+where they changed):
 
 | target | limit | `keila_dnp` | `keila_dnp_13taps` | source |
 |---|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV and 3% aging, func and shift | >= 0 | +17.6 ps | +23.7 ps | sign-off slack |
-| hold, SS and FF, 3% more late derate on FF clocks | >= 0 | +9.2 ps | +9.2 ps | sign-off slack (FF, with aging) |
-| max transition, data / clock at TT | 90 / 60 ps | met / 44.8 ps | met / 30.2 ps | sign-off electrical and clocks |
-| clock slew at every tree pin, gates included, SS, TT and FF | 60 ps | 57.5 ps at SS (49.4 TT, 46.6 FF) | 50.8 ps at SS (42.6 TT, 39.9 FF) | own check |
-| clock trunks on M6 and M7 only | all | 565 trunks, 0 off-layer | 629 trunks, 0 off-layer | own check |
-| SLVT share | 35% | 1.2% | 1.8% | own check |
-| idle over full-load standard-cell power | 15% | 7.0% (gate-level activity), 5.8% (RTL) | 6.2% (gate-level activity), 5.2% (RTL) | own check |
-| static IR drop per rail | 2.5% | 1.67% VDD, 1.75% VSS (estimate) | 1.72% VDD, 1.59% VSS (estimate) | sign-off ir |
+| setup, SS 0.63 V 100 C, 5% OCV and 3% aging, func and shift | >= 0 | +23.3 ps (+17.6) | +24.7 ps (+23.7) | sign-off slack |
+| hold, SS and FF, 3% more late derate on FF clocks | >= 0 | +12.4 ps (+9.2) | +13.3 ps (+9.2) | sign-off slack (FF, with aging) |
+| max transition, data / clock at TT | 90 / 60 ps | met / 32.7 ps | met / 32.1 ps | sign-off electrical and clocks |
+| clock slew at every tree pin, gates and latches included, SS, TT and FF | 60 ps | 54.4 ps at SS (57.5), 48.2 TT, 47.9 FF | 54.6 ps at SS (50.8), 46.7 TT, 46.4 FF | own check |
+| clock trunks on M6 and M7 only | all | 788 trunks, 0 off-layer | 1,090 trunks, 0 off-layer | own check |
+| SLVT share | 35% | 1.5% | 1.9% | own check |
+| idle over full-load standard-cell power | 15% | 7.2% (gate-level activity), 6.0% (RTL) | 6.3% (gate-level activity), 5.3% (RTL) | own check |
+| static IR drop per rail | 2.5% | 1.66% VDD, 1.75% VSS (estimate) | 1.73% VDD, 1.59% VSS (estimate) | sign-off ir |
 | DRC, LVS, router markers | none | pass, pass, 0 | pass, pass, 0 | sign-off |
 | cycles per kilopixel (workload) | 3,000 / 2,500 | 2,997 | 2,461 | sign-off goals |
-| cycles per kilopixel, worst rate of the long regression, release 1.2 / 1.3 | 3,000 / 2,500 | 3,000.0 / 3,000.0 | 2,502.9 (144 x 12) / 2,500.0 | `make regression`, runs of release 1.2 and `ring_regression` |
+| cycles per kilopixel, worst rate of the long regression | 3,000 / 2,500 | 3,000.0 | 2,500.0 | `make regression` (`ring_regression`, RTL unchanged since) |
 | die area | 43,215 / 46,700 um2 | 43,214.6 um2 (245.106 x 176.310 um) | 45,911.9 um2 (252.666 x 181.710 um) | sign-off goals |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 18 | 26 / 19 | sign-off mutants |
-| cells | about 50,000 (estimate) | 69,035 synthesized, 112,020 placed | 78,407 synthesized, 132,197 placed | sign-off size |
+| cells | about 50,000 (estimate) | 69,035 synthesized, 103,785 final (112,020) | 78,407 synthesized, 119,551 final (132,197) | sign-off size, `make recovery-report` |
 
-Power of releases 1.1 (run `release_1_1`) and 1.2 (run `release_1_2_record`), standard cells at TT
-with gate-level activity of the workload on each final netlist (own check;
-`runs/release_1_2.rst` has the split by unit and class):
+Recovery against release 1.3, on layouts of the same RTL (`make
+recovery-report` on the rebuilt release 1.3 layouts and on the record run's;
+the full table is in `runs/hold_recovery.rst`):
 
-| figure | `keila_dnp` 1.1 | `keila_dnp` 1.2 | `keila_dnp_13taps` 1.1 | `keila_dnp_13taps` 1.2 |
-|---|---|---|---|---|
-| full load, standard cells | 54.15 mW | 35.70 mW (-34.1%) | 62.10 mW | 46.36 mW (-25.3%) |
-| of it, clock network | 10.77 mW | 8.04 mW | 11.79 mW | 10.45 mW |
-| idle, standard cells | 4.20 mW | 2.50 mW | 4.43 mW | 2.85 mW |
-| sign-off workload power, total (estimate) | 102.9 mW | 85.0 mW | 110.7 mW | 95.4 mW |
+| figure | aim | `keila_dnp` 1.3 / 1.4 | `keila_dnp_13taps` 1.3 / 1.4 |
+|---|---|---|---|
+| hold buffers and lockup latches | at most 10,234 / 12,488 | 17,057 / 6,930 + 448 = 7,378 | 20,813 / 8,207 + 429 = 8,636 |
+| hold endpoints served, of them scan hops | | 11,422 / 4,155, 7,746 / 397 | 12,441 / 4,641, 8,281 / 472 |
+| clk_core clock wire, routed (um) | 25% less | 48,790 / 40,478 (-17.0%), missed | 51,488 / 41,121 (-20.1%), missed |
+| largest clk_core latency, tree builder (ps) | 25 ps lower | 411.9 / 398.0 (-13.9), missed | 419.4 / 407.6 (-11.8), missed |
+| largest clk_core latency, extracted at SS (ps) | | 400.8 / 384.2 (-16.6) | 424.7 / 393.8 (-30.9) |
+| clock slew at SS (ps) | at most 55 / 50.8 | 57.55 / 54.39 | 50.76 / 54.65, missed |
+| full-load standard-cell power (mW) | no higher | 35.70 / 36.25, missed | 46.67 / 46.50 |
+| idle standard-cell power (mW) | no higher | 2.50 / 2.62, missed | 2.90 / 2.95, missed |
+| final cells | lower | 112,020 / 103,785 | 132,197 / 119,551 |
+| standard-cell area without macros (um2) | lower | 16,313.4 / 15,660.6 | 18,532.6 / 17,593.2 |
+| scan wire (um) | | 154,074 / 117,243 | 186,528 / 136,989 |
 
-Release 1.3 (run `release_1_3_record`) leaves the 9-tap figures unchanged
-and gives the 13-tap grade 46.67 mW at full load (10.38 mW of it clock),
-2.90 mW idle and 95.7 mW of sign-off workload power (estimate), 0.7% more
-than release 1.2. The aim of release 1.2 was full-load standard-cell power
-at least 15% below release 1.1's in each grade with idle power no higher,
-and both grades meet it. Figures that depend on the SRAM macros rest on their typical-only models
-and are estimates: macro timing, macro power, the IR drop and the power
-totals. The cell counts stay off the specification's estimate of about
-50,000; they are reported, not padded or cut. The routed 13-tap layout is in
+Figures that depend on the SRAM macros rest on their typical-only models and
+are estimates: macro timing, macro power, the IR drop and the power totals.
+The cell counts stay off the specification's estimate of about 50,000; they
+are reported, not padded or cut. The routed 13-tap layout is in
 `doc/images/routed_13taps.png`.
 
 ## Hand-off
@@ -93,56 +103,47 @@ committed.
 
 ## Closed and open
 
-Closed in release 1.3: the 13-tap rate at frames with a partial last tile.
-The 13-tap tile buffers are rings, every one of the long regression's 84
-rates at 13 taps reads 2,500 or less (worst 2,500.0 against 2,502.9) and
-equals the schedule model, which now runs with tile places, the drain and
-the output and reproduces release 1.2's rates at its old rule; eleven ring
-cases at both tap counts with and without output stalls; RTL assertions on
-the ring, each seen failing on a planted fault; the 9-tap netlist and
-layout unchanged (`runs/taps13_ring.rst`, `runs/release_1_3.rst`,
-`doc/verification.rst`, section Tile ring).
+In the release 1.4 candidate (`runs/hold_recovery.rst`): hold buffers and
+lockup latches 57% fewer at 9 taps and 59% at 13, with no scan hop between
+gates left in repair; the 9-tap clock slew at 54.4 ps at SS with its cause,
+a largest trunk driver on 200 um of wire, fixed by splitting such nets; final
+cells and standard-cell area lower in both grades; the floorplan and scan
+check follows the chains through the latches and holds the gate copies in
+their regions, each seen failing on a planted fault; the placed netlists
+prove equivalent to the RTL with the gate copies folded back; the seed-3
+mutant survivors answered by a new bench run (`reset_config`), a bank quiet
+check outside sign-off and written reasons (`doc/verification.rst`).
 
-Closed in release 1.2: register clock gating in both grades,
-with every bench run, the rate runs and the long regression giving release
-1.1's pairs and cycles (`doc/verification.rst`, section Register clock
-gating); full-load standard-cell power 34.1% lower at 9 taps and 25.3% at 13,
-idle power 40% and 36% lower; root gates found by name and bank gates placed
-beside their flops, held by the floorplan check; a trunk check that counts
-every net into a gate as a trunk and fails a net that mixes gate and flop
-loads; the clock slew check at every gate pin; the four-state check of
-every clock gate's output after reset; decap cells in the fill and
-netlists without physical-only cells; placement without the buffers of its
-timed passes (29,798 to 15,137 placement buffers at 9 taps); two new bench
-runs, `config_change` and `reset_min` (`runs/power_banks.rst`,
-`runs/register_gating.rst`, `runs/release_1_2.rst`).
+Closed in release 1.3: the 13-tap rate at frames with a partial last tile
+(`runs/taps13_ring.rst`, `runs/release_1_3.rst`). Closed in release 1.2:
+register clock gating in both grades (`runs/register_gating.rst`,
+`runs/release_1_2.rst`).
 
-Open, and written down where it belongs:
+Open, and written down where it belongs (`signoff/pending` lists the first
+five):
 
-- The hold buffers more than doubled with the bank gates (7,881 to 17,057 at
-  9 taps, 8,131 to 18,585 at 13): scan hops between banks and delay-line
-  hops between stage gates have no logic and their clocks part at the
-  gates. Stitching the chains bank by bank was not tried
-  (`runs/register_gating.rst`). The 13-tap layout of release 1.3 holds
-  20,813 hold and 22,270 placement buffers (132,197 cells, 5.1% more than
-  release 1.2's), and where the extra buffers sit has not been analysed
-  (`runs/release_1_3.rst`).
-- The 9-tap clock slew reads 57.5 ps at SS against the 60 ps limit, with
-  less margin than release 1.1's 50.7 ps.
-- No port test shows that the minimum reset length is needed: a root enable
-  cleared in reset, and resets of 1 and 3 ns, passed every run tried
+- Clock tree wire 17.0% and 20.1% lower, against an aim of 25%, and the
+  largest tree latency 13.9 and 11.8 ps lower, against 25 ps. The region
+  grid shortened the normals' subtrees, but every gated flop keeps a gate
+  and a buffer below it, and the window's tree was not split.
+- The 13-tap clock slew reads 54.65 ps at SS against the aim of 50.8 ps
+  (limit 60), below the shared unit's root gate, which cannot grow.
+- The normals enables that lose more than half of their slack to the gate
+  copies keep a single source flop (worst setup still above 59 ps).
+- A review draw of mutants at 13 taps with seed 3 catches 25 of 30, under
+  the bar of 26; the bank quiet check that catches three more cannot be
+  part of sign-off's bench.
+- The delay-line hops of the normals stay in hold repair: both cures took
+  one stage pair out of repair in a trial, and neither paid across the unit.
+- No port test shows that the minimum reset length is needed
   (`doc/verification.rst`, section Table changes and minimum resets).
 - The cell counts are 1.4 (9 taps) and 1.57 (13 taps) times the estimate at
-  synthesis, and 2.2 and 2.6 times with scan, clock, repair and hold cells
+  synthesis, and 2.1 and 2.4 times with scan, clock, repair and hold cells
   in the final netlist.
 - The SRAM macros have typical-only models, so every figure that rests on
   them is an estimate.
 - Drawn mutants survive with written reasons: three over all modules and two
-  in control logic at 9 taps, four and one at 13 taps. The new 13-tap
-  survivor, and two `in_flight` survivors of review draws, are answered by
-  reasoning that was not proved. A review draw with seed 3 caught 22 of 30
-  at 13 taps, under the bar of 26, and its eight survivors are not answered
-  (`doc/verification.rst`, section Tile ring).
+  in control logic at 9 taps, four and one at 13 taps.
 - At 13 taps every frame narrower than 192 pixels runs at exactly 2,500
   cycles per kilopixel, the limit, so the rate has no margin there.
 - The timing models leave out the crossing bounds inside the block, and the
@@ -180,8 +181,11 @@ constraint checks before routing (`signoff run --early`) and the floorplan
 and scan check; for the 9-tap level also the eleven bench runs at 13 taps
 against the schedule model, the checks' own fault cases, the schedule
 model's check, the tile ring cases at both tap counts (`make -f mk/tb.mk
-sim-ring`) and the ring assertions against their planted faults (`make -f
-mk/tb.mk ring-probes`). `make
+sim-ring`) the ring assertions against their planted faults (`make -f
+mk/tb.mk ring-probes`) and the bank quiet check with its planted faults
+(`make -f mk/tb.mk bank-quiet`). `make recovery-report` counts a layout's
+hold buffers, latches, hold endpoints by kind, clock wire, latency and
+slew, scan wire and cells. `make
 power-banks` splits a layout's power by unit, class and register bank. `make sim-all`
 runs the testbench, `make rate` the rate runs, `make regression` the long
 regression (about 35 minutes), `make views` the hand-off views, and
