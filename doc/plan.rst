@@ -556,20 +556,30 @@ unchanged.
   seven chains of equal flop count, and chain 7 keeps the ``clk_in`` flops.
   Placement does not run again with the scan nets: their jumps between gates
   once drew a configuration register away from its loads (-81.8 ps).
-* Lockup latches. Wherever a chain passes to a flop on another gate or on
-  the free clock, a ``DLLx1`` latch, open while its clock is low, is put on
-  the launching flop's clock net, beside that flop. It hands the bit on half
-  a cycle later, so the hop never needs a hold buffer. The rule is a latch at
-  every change, because such a hop's clocks part at or above a gate and took
-  1.4 hold buffers on average in release 1.3, while a latch has the area of
-  three BUFx2. Hops within one gate keep plain wires, because
-  their clocks part below the gate. Hold buffers in place of latches were not
-  tried. The latches are listed as allowed latches for sign-off.
+* Hops between gates. Wherever a chain passes to a flop on another gate or
+  on the free clock, hold repair serves the hop, and no lockup latch is put
+  in. The first recovery flows put a ``DLLx1`` latch on the launching flop's
+  clock net at every change of gate, because such a hop's clocks part at or
+  above a gate and took 1.4 hold buffers on average in release 1.3. Once
+  the chains ran gate by gate and a region's gates stood side by side, a
+  layout trial without the latches (9 taps) needed 72 more hold buffers in
+  all for the 448 latches it left out, and the latches' clock pins had drawn
+  290 more tree buffers and 0.17 mW of clock power: a latch pays nowhere, so
+  the rule is a hold buffer from repair at every change. The stitch keeps
+  the latch as a setting (``scan_lockup_latches``), and the floorplan and
+  scan check holds each hop to the setting's count of latches. Hops within
+  one gate keep plain wires.
 * Normals regions. One grid of regions over the core, 30 um or less on a
   side (9 columns by 6 rows), serves every normals stage. After placement a
   stage gate keeps the flops of the region that holds most of them, and each
-  other region that holds its flops gets a copy of the gate on the same
-  clock, enable and test pin, sized by the package rule for its flop count.
+  other region that holds at least eight of its flops gets a copy of the
+  gate on the same clock, enable and test pin, sized by the package rule for
+  its flop count. The flops of a region with fewer join the gate of the
+  nearest region that has one, counted in regions across and up, because a
+  copy's clock pin and the tree above it toggle in every cycle of the root
+  gate: in the layout trial, copies for every region took 0.15 mW more
+  clock power at 9 taps than copies for regions of eight flops or more, with
+  no more hold buffers.
   A region's gates stand side by side, four to a row, at the centroid of
   their flops, so that the tree can feed them from one buffer. The
   equivalence check of the placed netlist first folds each copy back into
@@ -587,6 +597,10 @@ unchanged.
   hold buffers and, with up to 16 flops on one gate output, a clock slew of
   107 ps after routing, and the second needs an RTL change that adds clock
   power. Neither went into the flow, and these hops stay in repair.
+* Power recovery. After the tree stage's setup repair, paths with slack to
+  spare give it up for smaller cells and slower thresholds, keeping 15 ps of
+  setup slack in hand at SS for the routed wires; the tree cells stay as
+  built.
 * Tree drivers. The tree stage sizes every tree driver, buffers and the tree
   builder's inverters alike, until each net is under 45 ps on placement
   estimates. A net whose driver is already the largest cell of its family is
@@ -604,9 +618,10 @@ unchanged.
 
 The hold margin stays 10 ps, and the derates, uncertainties, period and
 outline are unchanged. The floorplan and scan check follows each chain
-through its latches and faults a change of gate without exactly one latch on
-the launching flop's clock, and holds every normals gate and its flops within
-their region. The trunk, clock slew and four-state checks find the copies and
+through any latches and faults a change of gate whose latch count differs
+from the stitch's setting (none in the released flow), and holds every
+normals gate and its flops within their region, with the flops of a region
+that has no gate of their stage, fewer than eight, on another gate. The trunk, clock slew and four-state checks find the copies and
 latches by their cells.
 
 Floorplan

@@ -285,10 +285,15 @@ puts "clock gates: [llength $root_found] root gates, $bank_count bank gates"
 # A normals stage gate or copy serves one region, no stage has two gates in one region, and the
 # gate and its flops lie within 10 um of that region, since setup repair and legalization move
 # flops across a region's edge and the gates of a region stand side by side at their flops'
-# centroid.
+# centroid. A region that held fewer than normals_copy_min_flops of a stage's flops got no copy,
+# and those flops joined the nearest gate of the stage: a flop may lie outside its gate's region
+# only within 10 um of a region where its stage has no gate, and fewer than that many such flops
+# of one stage may lie in one region.
 set region_slack [expr {round(10.0 * $dbu)}]
 set stage_regions [dict create]
 set region_gates 0
+set joined [dict create]
+set strays {}
 proc outside_region {box x y slack} {
     lassign $box x_low y_low x_high y_high
     expr {$x < $x_low - $slack || $x > $x_high + $slack || $y < $y_low - $slack || $y > $y_high + $slack}
@@ -306,18 +311,50 @@ foreach gate [clock_gates] {
     if {[outside_region $box {*}[cell_centre $gate] $region_slack]} {
         fault "normals gate [$gate getName] lies outside region $region"
     }
-    set strays [llength [lmap flop $flops {expr {[outside_region $box {*}[cell_centre $flop] $region_slack] ? $flop : [continue]}}]]
-    if {$strays > 0} {
-        fault "$strays of the [llength $flops] flops of normals gate [$gate getName] lie outside region $region"
-    }
     set stage [normals_stage $gate]
+    foreach flop $flops {
+        if {[outside_region $box {*}[cell_centre $flop] $region_slack]} {
+            lappend strays [list $stage $flop $gate]
+        }
+    }
     if {[dict exists $stage_regions "$stage $region"]} {
         fault "normals stage $stage has two gates in region $region"
     }
     dict set stage_regions "$stage $region" 1
     incr region_gates
 }
-puts "normals regions: $region_gates stage gates and copies"
+foreach item $strays {
+    lassign $item stage flop gate
+    set centre [cell_centre $flop]
+    lassign [normals_region {*}$centre] column row
+    set home ""
+    foreach step {{0 0} {-1 0} {1 0} {0 -1} {0 1} {-1 -1} {-1 1} {1 -1} {1 1}} {
+        set candidate [list [expr {$column + [lindex $step 0]}] [expr {$row + [lindex $step 1]}]]
+        if {![dict exists $stage_regions "$stage $candidate"]
+            && ![outside_region [normals_region_box {*}$candidate] {*}$centre $region_slack]} {
+            set home $candidate
+            break
+        }
+    }
+    if {$home eq ""} {
+        set home [list $column $row]
+    }
+    dict lappend joined "$stage $home" [list [$flop getName] [$gate getName]]
+}
+set joined_flops 0
+dict for {key flops} $joined {
+    lassign $key stage column row
+    incr joined_flops [llength $flops]
+    if {[dict exists $stage_regions "$stage [list $column $row]"]} {
+        fault "[llength $flops] flops of normals stage $stage lie in region $column $row, which has a gate\
+            of their stage, on another gate (first [lindex $flops 0 0] on [lindex $flops 0 1])"
+    } elseif {[llength $flops] >= $normals_copy_min_flops} {
+        fault "[llength $flops] flops of normals stage $stage lie in region $column $row without a gate of\
+            their stage, at least $normals_copy_min_flops"
+    }
+}
+puts "normals regions: $region_gates stage gates and copies, $joined_flops flops joined to a gate of a\
+    neighbouring region"
 
 # SCAN CHAINS
 # Each chain is followed from its scan_in port through SI and QN to its scan_out port.
@@ -457,14 +494,15 @@ for {set chain 0} {$chain <= $scan_core_chains} {incr chain} {
         }
 
         # A hop to another gate or to the free clock takes one lockup latch on the launching
-        # flop's clock net, and a hop within a gate none.
+        # flop's clock net where the flow puts latches (scan_lockup_latches), and none where hold
+        # repair serves it. A hop within a gate takes none.
         incr latch_count [llength $passed]
         if {$launch ne ""} {
             set changed [expr {[clock_source $launch] ne [clock_source $next]}]
             incr changes $changed
-            if {$changed && [llength $passed] != 1} {
+            if {$changed && [llength $passed] != $scan_lockup_latches} {
                 fault "chain $chain passes from [$launch getName] to [$next getName] on another clock\
-                    through [llength $passed] lockup latches, not one"
+                    through [llength $passed] lockup latches, not $scan_lockup_latches"
             } elseif {!$changed && [llength $passed] > 0} {
                 fault "chain $chain has a lockup latch between [$launch getName] and [$next getName] on one clock"
             }

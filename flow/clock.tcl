@@ -126,8 +126,13 @@ proc normals_gate_region {gate} {
 }
 
 # A stage gate keeps the flops of the region that holds most of them, and every other region
-# that holds its flops gets a copy on the same clock, enable and test pin.
+# that holds at least normals_copy_min_flops of them gets a copy on the same clock, enable and
+# test pin. The flops of a region with fewer join the gate of the nearest region that keeps one,
+# counted in regions across and up: a copy's clock pin toggles in every cycle of the root gate,
+# and its own tree's wire with it, so a copy for a few flops cost more clock power than the
+# longer gated leaf wire that it saves.
 proc copy_normals_gates {} {
+    global normals_copy_min_flops
     set block [ord::get_db_block]
     set db [ord::get_db]
     set copies 0
@@ -150,6 +155,36 @@ proc copy_normals_gates {} {
             if {$kept eq "" || [llength $flops] > [llength [dict get $by_region $kept]]} {
                 set kept $region
             }
+        }
+        set served {}
+        dict for {region flops} $by_region {
+            if {$region eq $kept || [llength $flops] >= $normals_copy_min_flops} {
+                lappend served $region
+            }
+        }
+        set groups [dict create]
+        foreach region $served {
+            dict set groups $region [dict get $by_region $region]
+        }
+        dict for {region flops} $by_region {
+            if {$region in $served} {
+                continue
+            }
+            lassign $region column row
+            set nearest ""
+            foreach candidate $served {
+                lassign $candidate other_column other_row
+                set distance [expr {abs($other_column - $column) + abs($other_row - $row)}]
+                if {$nearest eq "" || $distance < $nearest_distance} {
+                    set nearest $candidate
+                    set nearest_distance $distance
+                }
+            }
+            dict lappend groups $nearest {*}$flops
+        }
+        set by_region $groups
+        if {[dict size $by_region] < 2} {
+            continue
         }
         incr stages
         dict for {region flops} $by_region {

@@ -91,6 +91,13 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
+
+# POWER RECOVERY
+# Paths with slack to spare give it up for smaller cells and slower thresholds, keeping
+# power_recovery_margin in hand at SS for the routed wires. In the layout trial this took 0.24 mW
+# of the 9-tap full-load estimate, all in the data logic. The tree cells are kept as built.
+repair_timing -recover_power 100 -setup_margin $power_recovery_margin
+puts "power recovery: worst setup slack [format %.1f [sta::worst_slack -max]] ps"
 set before_hold [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
 set_fast_clock_aging 1
 set hold_missed [sta::endpoint_violation_count min]

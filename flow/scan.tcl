@@ -196,9 +196,11 @@ proc scan_domain_order {flops} {
 
 # LOCKUP LATCHES
 # Where a chain passes to a flop on another gate or on the free clock, the two clocks part at or
-# above a gate, some 40 to 60 ps above the flops at FF, which hold repair would pay for with
-# several buffers. A latch open while the launching flop's clock is low takes the bit half a
-# cycle later instead. Hops within one gate keep plain wires.
+# above a gate. With scan_lockup_latches set, a latch open while the launching flop's clock is
+# low takes the bit half a cycle later there. It is not set, because in the layout trial the
+# 448 latches of the 9-tap grade saved 72 hold buffers in all, while their clock pins drew 290
+# more tree buffers: hops between gates that stand side by side mostly meet hold unaided, and
+# hold repair serves the rest. Hops within one gate keep plain wires in either case.
 proc scan_lockup {block chain index launch} {
     global scan_lockup_master
     set name "scan_lockup_${chain}_$index"
@@ -213,7 +215,7 @@ proc scan_lockup {block chain index launch} {
 }
 
 proc scan_stitch {} {
-    global scan_core_chains
+    global scan_core_chains scan_lockup_latches
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
@@ -269,11 +271,15 @@ proc scan_stitch {} {
         }
         set launch ""
         set latches 0
+        set changes 0
         set wire 0.0
         foreach inst $order {
             if {$launch ne "" && [scan_gate $launch] ne [scan_gate $inst]} {
-                set previous [scan_lockup $block $chain $latches $launch]
-                incr latches
+                incr changes
+                if {$scan_lockup_latches} {
+                    set previous [scan_lockup $block $chain $latches $launch]
+                    incr latches
+                }
             }
             [$inst findITerm SI] connect $previous
             if {$launch ne ""} {
@@ -308,8 +314,8 @@ proc scan_stitch {} {
                 odb::dbNet_destroy $tie_net
             }
         }
-        lappend report [format "chain %d: %5d flops, %s, %d gate changes with a lockup latch each, %.0f um flop to flop, head %s, tail %s" \
-            $chain [llength $order] [dict get $domain_of [[lindex $order 0] getName]] $latches $wire \
+        lappend report [format "chain %d: %5d flops, %s, %d gate changes, %d lockup latches, %.0f um flop to flop, head %s, tail %s" \
+            $chain [llength $order] [dict get $domain_of [[lindex $order 0] getName]] $changes $latches $wire \
             [[lindex $order 0] getName] [[lindex $order end] getName]]
     }
     puts "scan: [join $report "\nscan: "]"

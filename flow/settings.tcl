@@ -49,6 +49,7 @@ set root_gate_reach 10                      ;# um from the clk_core pin, the fiv
 set bank_gate_reach 30                      ;# um, equal to clock_cluster_diameter
 set clock_max_skew 40                       ;# ps, the whole tree with its routing reserve
 set clock_max_slew 50                       ;# ps aim of the tree builder at SS
+set power_recovery_margin 15                ;# ps of setup slack kept at SS by power recovery after the tree
 set clock_size_aim 45                       ;# ps at SS on estimates after the SRAM taps, for 55 ps extracted
 set clock_cluster_diameter 30               ;# um, so that no leaf net reaches around a macro
 set clock_cluster_size 32                   ;# sinks a leaf, so that its driver can still grow
@@ -57,6 +58,7 @@ set sram_tap_buffer BUFx10_ASAP7_75t_R      ;# the family that the tree builder 
 set sram_tap_reach 50                       ;# um between buffers on the way to an SRAM
 set hold_margin 10                          ;# ps, at FF after the tree
 set normals_region_size 30                  ;# um, no wider than a leaf cluster
+set normals_copy_min_flops 8               ;# fewer of a stage's flops in a region join the nearest copy
 set port_buffer BUFx4_ASAP7_75t_R
 
 # ROUTING
@@ -68,6 +70,7 @@ set supply_pin_layer M9
 # SCAN
 set scan_core_chains 7                      ;# chains 0 to 6 on clk_core, chain 7 on clk_in
 set scan_lockup_master DLLx1_ASAP7_75t_R    ;# open while the launching clock is low
+set scan_lockup_latches 0                   ;# 1: a lockup latch at each change of gate; 0: hold repair serves it
 
 # FILL
 set fill_masters [concat {*}[lmap flavour {R L SL} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]

@@ -127,12 +127,18 @@ flow-tests: $(FLOW_DIR)/3_place.odb
 	  elif ! grep -qE "^fault: (bank|root) gate .* lies" $(FLOW_DIR)/check_floorplan_gate.log; \
 	  then echo "check-floorplan failed, but not on the moved clock gate"; exit 1; \
 	  else grep -E "^fault: (bank|root) gate" $(FLOW_DIR)/check_floorplan_gate.log; fi
-	@if FLOW_DEF=$(FLOW_DIR)/latch_left_out.def FLOW_FLOORPLAN_DEF=$(FLOW_DIR)/2_floorplan.def \
+	@if FLOW_DEF=$(FLOW_DIR)/normals_flop_moved.def FLOW_FLOORPLAN_DEF=$(FLOW_DIR)/2_floorplan.def \
+	  $(call open_layout_script,flow/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan_region.log); \
+	  then echo "check-floorplan accepted a normals flop beside another gate of its stage"; exit 1; \
+	  elif ! grep -qE "^fault: [0-9]+ flops of normals stage .* which has a gate" $(FLOW_DIR)/check_floorplan_region.log; \
+	  then echo "check-floorplan failed, but not on the moved normals flop"; exit 1; \
+	  else grep -E "^fault: [0-9]+ flops of normals stage" $(FLOW_DIR)/check_floorplan_region.log; fi
+	@if FLOW_DEF=$(FLOW_DIR)/latch_wrong.def FLOW_FLOORPLAN_DEF=$(FLOW_DIR)/2_floorplan.def \
 	  $(call open_layout_script,flow/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan_latch.log); \
-	  then echo "check-floorplan accepted a chain without its lockup latch"; exit 1; \
-	  elif ! grep -qE "^fault: chain 3 passes from .* through 0 lockup latches" $(FLOW_DIR)/check_floorplan_latch.log; \
-	  then echo "check-floorplan failed, but not on the missing lockup latch"; exit 1; \
-	  else grep -E "^fault: chain 3 passes" $(FLOW_DIR)/check_floorplan_latch.log; fi
+	  then echo "check-floorplan accepted a chain hop with the wrong lockup latches"; exit 1; \
+	  elif ! grep -qE "^fault: chain [0-9]+ passes from .* through [0-9]+ lockup latches, not" $(FLOW_DIR)/check_floorplan_latch.log; \
+	  then echo "check-floorplan failed, but not on the planted chain hop"; exit 1; \
+	  else grep -E "^fault: chain [0-9]+ passes" $(FLOW_DIR)/check_floorplan_latch.log; fi
 	@mkdir -p $(EQUIV_DIR)/tests
 	@sed -E '0,/(_region_[0-9]+_[0-9]+_gate +\(\.ENA\()[^)]*\)/s//\1scan_en)/' $(FLOW_DIR)/3_place.v \
 	  > $(EQUIV_DIR)/tests/copy_enable.v

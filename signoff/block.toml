@@ -76,11 +76,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches on the scan chains, one where a chain passes to another clock gate's flops, open while the launching flop's clock is low"
-
 [power]
 workload = "test=workload"
 from_ns = "load_start_ns"

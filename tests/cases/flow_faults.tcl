@@ -68,25 +68,100 @@ puts "planted [clock_gate_instance $gate] moved [expr {3 * $bank_gate_reach}] um
 $gate setLocation $x $y
 $gate setPlacementStatus $status
 
-# A lockup latch left out of a chain, its capturing flop taken straight from the launching one,
-# in a DEF for the floorplan check.
-set latch [$block findInst scan_lockup_3_0]
-if {$latch eq "NULL"} {
-    puts "MISSED lockup_latch_left_out: no lockup latch scan_lockup_3_0 to take out"
+# A flop of a normals gate moved to the middle of the region of another gate of its stage, in a
+# DEF for the floorplan check.
+set moved_flop ""
+foreach gate [clock_gates] {
+    if {![is_normals_stage_gate $gate] || $moved_flop ne ""} {
+        continue
+    }
+    foreach other [clock_gates] {
+        if {$other ne $gate && [normals_stage $other] == [normals_stage $gate]
+            && [normals_gate_region $other] ne [normals_gate_region $gate]} {
+            set moved_flop [lindex [clock_gate_flops $gate] 0]
+            set target $other
+            break
+        }
+    }
+}
+if {$moved_flop eq ""} {
+    puts "MISSED normals_flop_moved: no normals stage with gates in two regions"
     incr missed
 } else {
-    set launch_net [[$latch findITerm D] getNet]
-    set capture_net [[$latch findITerm Q] getNet]
-    set captures [lmap iterm [$capture_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    foreach iterm $captures {
-        $iterm disconnect
-        $iterm connect $launch_net
+    lassign [$moved_flop getLocation] x y
+    set status [$moved_flop getPlacementStatus]
+    $moved_flop setPlacementStatus PLACED
+    lassign [normals_region_box {*}[normals_gate_region $target]] x_low y_low x_high y_high
+    $moved_flop setLocation [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]
+    write_def $out_dir/normals_flop_moved.def
+    puts "planted [$moved_flop getName] moved into the region of [$target getName]"
+    $moved_flop setLocation $x $y
+    $moved_flop setPlacementStatus $status
+}
+
+# A chain hop to another gate with the wrong number of lockup latches, in a DEF for the floorplan
+# check: where the flow puts latches, one is left out and its capturing flop takes the launching
+# one straight; where hold repair serves the hops, a latch is put into the first direct hop
+# between two gates.
+if {$scan_lockup_latches} {
+    set latch [$block findInst scan_lockup_3_0]
+    if {$latch eq "NULL"} {
+        puts "MISSED lockup_latch_wrong: no lockup latch scan_lockup_3_0 to take out"
+        incr missed
+    } else {
+        set launch_net [[$latch findITerm D] getNet]
+        set capture_net [[$latch findITerm Q] getNet]
+        set captures [lmap iterm [$capture_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        foreach iterm $captures {
+            $iterm disconnect
+            $iterm connect $launch_net
+        }
+        write_def $out_dir/latch_wrong.def
+        puts "planted scan_lockup_3_0 left out of chain 3"
+        foreach iterm $captures {
+            $iterm disconnect
+            $iterm connect $capture_net
+        }
     }
-    write_def $out_dir/latch_left_out.def
-    puts "planted scan_lockup_3_0 left out of chain 3"
-    foreach iterm $captures {
-        $iterm disconnect
-        $iterm connect $capture_net
+} else {
+    set hop ""
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm SI] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match SDFH* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set launch [$driver getInst]
+        if {[[$launch findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+            set hop [list $launch $inst]
+            break
+        }
+    }
+    if {$hop eq ""} {
+        puts "MISSED lockup_latch_wrong: no direct chain hop between two gates"
+        incr missed
+    } else {
+        lassign $hop launch capture
+        set latch [odb::dbInst_create $block [[ord::get_db] findMaster $scan_lockup_master] scan_lockup_planted]
+        [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+        [$latch findITerm D] connect [[$launch findITerm QN] getNet]
+        set latch_net [odb::dbNet_create $block scan_lockup_planted_q]
+        [$latch findITerm Q] connect $latch_net
+        set si [$capture findITerm SI]
+        set old_net [$si getNet]
+        $si disconnect
+        $si connect $latch_net
+        $latch setLocation {*}[$launch getLocation]
+        $latch setPlacementStatus PLACED
+        write_def $out_dir/latch_wrong.def
+        puts "planted a lockup latch between [$launch getName] and [$capture getName]"
+        $si disconnect
+        $si connect $old_net
+        odb::dbInst_destroy $latch
+        odb::dbNet_destroy $latch_net
     }
 }
 
