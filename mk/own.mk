@@ -12,7 +12,7 @@ OWN_CELLS := $(OWN_DIR)/cells/asap7.v
 OWN_MACRO_MODELS := $(wildcard tb/models/*.v)
 OWN_IDLE_POWER_MAX_PCT ?= 15
 
-.PHONY: own-checks scan-shift xcheck slvt-share idle-power utilization-clocks own-tests power-banks
+.PHONY: own-checks scan-shift xcheck slvt-share idle-power utilization-clocks own-tests power-banks power-split
 .DELETE_ON_ERROR:
 
 own-checks: scan-shift xcheck slvt-share idle-power utilization-clocks
@@ -159,6 +159,20 @@ $(OWN_BANKS): $(OWN_GATE_RUN)_load.saif $(OWN_POWER_DIR)/load.saif $(OWN_DEF) sc
 	  $(call layout_report,scripts/power_banks.tcl,$(@:.txt=.log))
 
 power-banks: $(OWN_BANKS)
+
+# POWER BY KIND OF CELL
+# Standard-cell power of both windows on the RTL run's activity, split into flops, clock gates,
+# normals gate copies, lockup latches, tree cells, hold buffers and other logic. OWN_DEF may be
+# any layout of the level, a trial's too, and OWN_SPEF empty reads it with placement estimates.
+OWN_SPLIT_NAME ?= $(basename $(notdir $(OWN_DEF)))
+OWN_SPLIT := $(OWN_POWER_DIR)/$(OWN_SPLIT_NAME)_split
+
+$(OWN_SPLIT)_%.txt: $(OWN_POWER_DIR)/%.saif $(OWN_DEF) scripts/power.tcl scripts/power_split.tcl
+	OWN_DEF=$(OWN_DEF) OWN_SPEF=$(OWN_SPEF) OWN_SAIF=$< OWN_WINDOW=$* OWN_ACTIVITY=rtl \
+	  OWN_OUT=$(@:.txt=_total.txt) OWN_SPLIT_OUT=$@ $(call layout_report,scripts/power_split.tcl,$(@:.txt=.log))
+
+power-split: $(OWN_SPLIT)_load.txt $(OWN_SPLIT)_idle.txt
+	@cat $^
 
 # UTILIZATION AND CLOCKS
 utilization-clocks: $(OWN_DEF)
