@@ -110,4 +110,46 @@ if {$step eq "model"} {
     set channel [open $library_file w]
     puts -nonewline $channel $text
     close $channel
+
+    # STREAM INPUT CHECKS
+    # write_timing_model wrote setup checks on the 13-tap layout's s_axis inputs 6 to 22 ps above
+    # those that this session times from the same ports (release 1.4), more at the slower
+    # corners, while the other port groups agreed within 8 ps. The session therefore times each
+    # stream input and m_axis_tready to the registers that it reaches, with the port's delay at
+    # zero on its clock and no uncertainty: the setup check is the period less the worst setup
+    # slack, and the hold check the worst hold slack negated, for a rising and a falling input.
+    # flow/views_arcs.py moves each of the port's tables so that its entry at zero slews, the
+    # slews of this session, equals that check; the readback holds the result to sign-off.
+    set arc_ports {
+        clk_in {s_axis_tdata* s_axis_tuser* s_axis_tlast s_axis_tvalid}
+        clk_core {m_axis_tready}
+    }
+    set_clock_uncertainty -setup 0 [all_clocks]
+    set_clock_uncertainty -hold 0 [all_clocks]
+    set endpoints [all_registers -data_pins]
+    set channel [open $work_dir/arcs_$corner.txt w]
+    dict for {clock patterns} $arc_ports {
+        set period [get_property [get_clocks $clock] period]
+        foreach port [get_ports $patterns] {
+            unset_input_delay [get_ports [get_full_name $port]]
+            set_input_delay 0 -clock [get_clocks $clock] [get_ports [get_full_name $port]]
+        }
+        foreach port [get_ports $patterns] {
+            set name [get_full_name $port]
+            foreach edge {rise fall} {
+                set checks {}
+                foreach {delay check} {max setup min hold} {
+                    set paths [find_timing_paths -${edge}_from $port -to $endpoints -path_delay $delay \
+                        -group_path_count 1]
+                    if {[llength $paths] == 0} {
+                        error "views: no $delay path from a $edge at $name to a register"
+                    }
+                    set slack [get_property [lindex $paths 0] slack]
+                    set value [expr {$check eq "setup" ? $period - $slack : -$slack}]
+                    puts $channel [format "%s %s %s %s %.3f" $name $clock $check $edge $value]
+                }
+            }
+        }
+    }
+    close $channel
 }

@@ -48,9 +48,12 @@ $(VIEWS_BASE)_%.sdc: $(VIEWS_INPUTS) $(CONSTRAINTS) flow/checks.tcl flow/views_t
 	  $(call place_and_route,flow/views_timing.tcl,$(VIEWS_DIR),$(VIEWS_LOG_DIR)/sdc_$*.log)
 
 $(VIEWS_BASE)_%.lib: $(VIEWS_INPUTS) $(CONSTRAINTS) flow/checks.tcl flow/views_timing.tcl flow/views_cell.tcl \
-	$(VIEWS_BASE)_%.spef
+	flow/views_arcs.py $(VIEWS_BASE)_%.spef
 	$(views_session) VIEWS_STEP=model VIEWS_CORNER=$* \
 	  $(call place_and_route,flow/views_timing.tcl,$(VIEWS_DIR),$(VIEWS_LOG_DIR)/model_$*.log)
+	$(VIEWS_PYTHON) flow/views_arcs.py $@ $(VIEWS_DIR)/work/arcs_$*.txt > $(VIEWS_LOG_DIR)/arcs_$*.log \
+	  || (cat $(VIEWS_LOG_DIR)/arcs_$*.log; rm -f $@; exit 1)
+	@cat $(VIEWS_LOG_DIR)/arcs_$*.log
 
 # SIGN-OFF REFERENCE
 # The readback holds the parasitics and the port slack of the views to sign-off's own run on the
