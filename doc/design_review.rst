@@ -727,5 +727,7 @@ cells, without a run. Each finding was then covered by a run.
      - low
      - Latches are counted with the hold buffers, and the check follows a
        chain through them.
-     - ``make recovery-report`` (``lockup_latches``) and the planted missing
-       latch of ``make flow-tests``
+     - ``make recovery-report`` (``lockup_latches``) and the planted wrong
+       latch count of ``make flow-tests`` (a latch put into a direct hop
+       between gates, since the flow of release 1.4 puts none; the missing
+       latch of the earlier rule was planted while it stood)

@@ -96,9 +96,10 @@ Release 1.4
 -----------
 
 Release 1.4 changes the layout flow of both grades and leaves the RTL, pins, outlines, port
-budgets and resets as they were. The scan chains are stitched gate by gate with lockup latches
-(`Scan`_), the normals stage gates are copied into regions (`Clock gating`_), and the clock tree
-is rebuilt on that arrangement. Its record run (``release_1_4_record``) changes these figures:
+budgets and resets as they were. The scan chains are stitched gate by gate (`Scan`_), the
+normals stage gates are copied into regions (`Clock gating`_), the clock tree is rebuilt on that
+arrangement, and paths with spare slack give it up for power after the tree. Its record run
+(``release_1_4_record_2``) changes these figures:
 
 .. list-table::
    :header-rows: 1
@@ -107,29 +108,33 @@ is rebuilt on that arrangement. Its record run (``release_1_4_record``) changes 
      - ``keila_dnp``
      - ``keila_dnp_13taps``
    * - mean clock arrival at the ``clk_core`` port registers, SS / TT / FF (ps)
-     - 366.9 / 263.5 / 207.4 (was 370.7 / 264.6 / 206.9)
-     - 367.4 / 261.9 / 204.9 (was 390.7 / 279.4 / 218.8)
+     - 359.0 / 257.8 / 202.8 (was 370.7 / 264.6 / 206.9)
+     - 387.0 / 279.9 / 221.4 (was 390.7 / 279.4 / 218.8)
    * - mean clock arrival at the ``clk_in`` port registers, SS (ps)
-     - 196.4 (was 203.4)
-     - 217.7 (was 200.1)
+     - 196.6 (was 203.4)
+     - 225.4 (was 200.1)
    * - port register skew, worst over corners (ps)
-     - 23.1 (limit 47.2)
-     - 20.1 (limit 47.2)
+     - 22.2 (limit 47.2)
+     - 22.6 (limit 47.2)
    * - sign-off workload power, total (mW, estimate)
-     - 85.5 (was 85.0)
-     - 95.5 (was 95.7)
+     - 84.5 (was 85.0)
+     - 94.4 (was 95.7)
+   * - standard-cell power at TT, full load / idle, gate-level activity (mW)
+     - 35.22 / 2.58 (was 35.70 / 2.50)
+     - 45.33 / 2.96 (was 46.67 / 2.90)
    * - static drop, ``VDD`` / ``VSS`` (estimate)
-     - 1.66% / 1.75%
-     - 1.73% / 1.59%
+     - 1.66% / 1.74%
+     - 1.72% / 1.59%
    * - lockup latches on the scan chains
-     - 448
-     - 429
+     - none
+     - none
    * - clock gates (root, bank and normals copies)
-     - 448 (was 137)
-     - 429 (was 136)
+     - 343 (was 137)
+     - 303 (was 136)
 
 A top that balanced its clock to release 1.3's views must take the new arrivals from the
-release 1.4 views, which were written and read back in the record run.
+release 1.4 views, which were written and read back on the record run's layouts (at 13 taps
+once the input checks were moved onto the timed ones, see `Timing model`_).
 
 Pins
 ----
@@ -360,11 +365,11 @@ Scan
 
 Full scan uses eight chains, stitched after global placement. Each chain stays on one clock.
 ``scan_en`` is 0 in functional operation and 1 for shift, where both clocks run at 100 MHz.
-From release 1.4 a chain visits the flops of one clock gate after another, and wherever it
-passes to another gate's flops or to the free clock a lockup latch (``DLLx1``, open while its
-clock is low, named ``scan_lockup_CHAIN_N``) on the launching flop's clock hands the bit on half
-a cycle later. A latch adds no shift cycle, so the lengths below are flop counts. The lengths
-are those of the stitch record and have not changed since ``final_7``.
+From release 1.4 a chain visits the flops of one clock gate after another. Where it passes to
+another gate's flops or to the free clock, hold repair buffers the hop as needed; the chains hold
+no lockup latch, so the shift path is flops, buffers and inverters only, and the lengths below
+are flop counts. The lengths are those of the stitch record and have not changed since
+``final_7``.
 
 .. list-table::
    :header-rows: 1
@@ -419,8 +424,9 @@ its unit's synchronous reset is asserted, and every gate's SE pin takes ``scan_e
 sees no difference at the pins, and the minimum reset length is unchanged.
 
 From release 1.4 each normals stage gate is copied into every region of a 30 um grid that holds
-its flops (311 copies at 9 taps, 293 at 13), on the same clock, enable and test pin, so 448 and
-429 clock gates stand in the final netlists. The copies are named
+at least eight of its flops (206 copies at 9 taps, 167 at 13), on the same clock, enable and test
+pin, and the few flops of other regions join the nearest gate of their stage, so 343 and 303
+clock gates stand in the final netlists. The copies are named
 ``u_normals.stage_STAGE_region_COLUMN_ROW_gate``, without brackets, and fall under the same rules.
 
 Supply and IR drop
@@ -618,6 +624,14 @@ Note what the models leave out:
 - The clock arrival at the port registers, which the budgets count from (see
   `Port budgets`_). It is given in the table below.
 - Power and IR drop. These are given in this note.
+
+From release 1.4 the input check tables of the stream inputs and ``m_axis_tready`` are moved
+onto the checks that the model's own session times from each port to the registers that it
+reaches (``flow/views_arcs.py``): on the 13-tap layout the timer's model writer had put the
+``s_axis`` setup checks 8.7 to 22.9 ps above them, the more at the slower corners, while the
+other groups agreed. Each table keeps its shape and moves by one amount, so that its entry at
+zero slews, the slews of that session, equals the timed check. The readback holds the result
+to sign-off's port slack.
 
 The FF model's hold checks carry the fast corner's clock aging (a late clock cell derate of
 1.11). Its clock-to-output arcs take the top's single late derate instead, which reads the
@@ -1250,7 +1264,7 @@ The top applies the following reference arrivals to the 13-tap timing models (se
 Scan chains
 ~~~~~~~~~~~
 
-The eight chains are stitched and used as in the 9-tap block, with 429 lockup latches. The
+The eight chains are stitched and used as in the 9-tap block, without lockup latches. The
 lengths are those of the stitch record of the release 1.4 placement.
 
 .. list-table::

@@ -563,9 +563,9 @@ unchanged.
   above a gate and took 1.4 hold buffers on average in release 1.3. Once
   the chains ran gate by gate and a region's gates stood side by side, a
   layout trial without the latches (9 taps) needed 72 more hold buffers in
-  all for the 448 latches it left out, and the latches' clock pins had drawn
-  290 more tree buffers and 0.17 mW of clock power: a latch pays nowhere, so
-  the rule is a hold buffer from repair at every change. The stitch keeps
+  all for the 448 latches it left out, while the latches drew 0.17 mW and
+  their clock pins 290 more tree cells: a latch pays nowhere, so the rule is
+  a hold buffer from repair at every change. The stitch keeps
   the latch as a setting (``scan_lockup_latches``), and the floorplan and
   scan check holds each hop to the setting's count of latches. Hops within
   one gate keep plain wires.
@@ -577,9 +577,10 @@ unchanged.
   its flop count. The flops of a region with fewer join the gate of the
   nearest region that has one, counted in regions across and up, because a
   copy's clock pin and the tree above it toggle in every cycle of the root
-  gate: in the layout trial, copies for every region took 0.15 mW more
-  clock power at 9 taps than copies for regions of eight flops or more, with
-  no more hold buffers.
+  gate: in a layout trial at 9 taps, copies for every region drew 0.53 mW
+  more in the copies and the tree than copies for regions of eight flops or
+  more, which needed no more hold buffers (run record, section Power
+  attack).
   A region's gates stand side by side, four to a row, at the centroid of
   their flops, so that the tree can feed them from one buffer. The
   equivalence check of the placed netlist first folds each copy back into

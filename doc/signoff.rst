@@ -65,10 +65,11 @@ shifts with chains 0 to 6 on ``clk_core``. A random pattern enters every
 its chain's length, for at least 96 bits past the longest chain. SDFH has only
 QN, so a chain of odd length returns the pattern inverted. The lengths are
 taken from the stitch record in the placement log, not from the netlist, so a
-lost, shortened or cut chain shows as a miss. From release 1.4 the chains
-pass through lockup latches wherever they change clock gate. A latch adds no
-cycle, so the lengths stay the flop counts, and the shift shows that each
-latch passes its bit on.
+lost, shortened or cut chain shows as a miss. The chains of release 1.4 run
+gate by gate with no lockup latch, so a hop between gates is a plain wire
+that hold repair buffers where it must. Where the stitch puts latches (its
+``scan_lockup_latches`` setting), a latch adds no cycle, so the lengths stay
+the flop counts, and the shift shows that each latch passes its bit on.
 
 The kit's RVT cell models are copied at run time into ``build/LEVEL/own/cells`` once
 per threshold flavour, with 10 ps from clock to output on every flop and
@@ -323,7 +324,7 @@ Not checked
 
 - The gate-level power figures leave out glitches, and the macros have
   typical-only Liberty. The placed layout has no gate-level power figure.
-- The scan test does not cover capture, lockup or shift timing, which the
-  timing check of the shift mode covers.
+- The scan test does not cover capture or shift timing, which the timing
+  check of the shift mode covers.
 - The clock report reads placement-estimated parasitics until a SPEF is
   given.

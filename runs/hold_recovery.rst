@@ -69,7 +69,7 @@ tree builder's figures, and routed only once those were met.
   tree wire 38,733 and 38,774 um, and more normals enables that lost over half of their slack.
   The grid stayed at 30 um.
 ``recovery_flow_4``
-  The flow of the record run. Gates copied after both placement passes, so that no flop drifts out of its copy's region;
+  The flow of the first record run. Gates copied after both placement passes, so that no flop drifts out of its copy's region;
   the tree's inverters sized like its buffers (a CKINVDCx16 on 153 um of trunk had set the
   13-tap slew at 55.1 ps); no split below a gate or below a largest driver (two BUFx24 inputs on
   a gate's output read 64.0 ps, two INVx13 inputs below a CKINVDCx20 72.0 ps). A setup repair
@@ -85,41 +85,102 @@ tree builder's figures, and routed only once those were met.
   buffers and inverter pairs, both grades prove equivalent. Sign-off's own equivalence and RTL
   checks compare the final netlists with the copies and pass.
 
+``recovery_flow_5``
+  The flow of release 1.4, after the power attack below: no lockup latches, gate copies only
+  for regions with at least eight of a stage's flops, and power recovery after the tree stage's
+  setup repair.
+
+Power attack
+------------
+
+The record run of ``recovery_flow_4`` (``release_1_4_record``) missed the power aims at 9 taps
+and the idle aim at 13. Each trial below changed one thing in ``recovery_flow_4`` at 9 taps and
+ran to the final layout, from the same floorplan. ``make power-split`` (``scripts/power_split.tcl``)
+split the standard-cell power of each final DEF by kind of cell, on the RTL run's activity of the
+workload at TT and on placement estimates, so that layouts without a sign-off extraction compare
+on one footing. Its totals read about 16% above the sign-off record's gate-level figures (41.53
+against 35.70 mW for release 1.3, 42.22 against 36.25 for ``recovery_flow_4``), with the same
+ratio on both layouts; the gate-level figures of the chosen flow are those of its record run.
+
+================================= ====== ===== ====== ===== ====== ======= ===== ===== ======
+run (9 taps), mW                  load   idle  flops  gates copies latches tree  hold  logic
+================================= ====== ===== ====== ===== ====== ======= ===== ===== ======
+``recovery_before`` (release 1.3) 41.53  2.32  17.55  0.17  -      -       6.18  1.26  16.37
+``recovery_flow_4``               42.22  2.41  17.60  0.18  0.55   0.17    6.96  0.56  16.21
+``power_trial_latches``           42.31  2.49  17.60  0.17  0.55   -       6.91  0.59  16.50
+``power_trial_copies``            41.99  2.46  17.61  0.19  0.40   0.12    6.57  0.54  16.56
+``power_trial_recovery``          41.99  2.40  17.60  0.18  0.55   0.17    6.96  0.57  15.97
+``power_trial_copies_recovery``   41.58  2.42  17.60  0.19  0.40   0.12    6.58  0.54  16.16
+``recovery_flow_5``               41.17  2.40  17.59  0.19  0.41   -       6.37  0.51  16.11
+================================= ====== ===== ====== ===== ====== ======= ===== ===== ======
+
+The trials are ``recovery_flow_4`` with ``scan_lockup_latches`` at 0 (``power_trial_latches``),
+with ``normals_copy_min_flops`` at 8 (``power_trial_copies``), with the power recovery step
+(``power_trial_recovery``), with the last two together, and with all three, which is
+``recovery_flow_5``. ``recovery_flow_4`` itself is the flow with ``scan_lockup_latches`` at 1,
+``normals_copy_min_flops`` at 1 and without the power recovery step.
+
+The columns after idle split the load figure. The cause of the rise was the clock network: the
+gate copies' clock pins and the tree above them toggle in every cycle of an open root gate, the
+latches' clock pins in every cycle of theirs, and the tree had 1,895 cells against 1,582.
+
+* ``power_trial_latches``. The hops between gates needed 72 more hold buffers in all (7,002 against 6,930
+  and 448 latches), so the latches had not paid. Without their clock pins the tree had 1,605
+  cells, but this layout's repair left more logic power (16.50 mW), and its total rose.
+* ``power_trial_copies``. 206 copies in place of 311, with 6,881 hold buffers and 343
+  latches: the copies and the tree drew 0.53 mW less, and this layout's logic 0.35 mW more.
+* ``power_trial_recovery``. After the tree stage's setup repair, ``repair_timing -recover_power`` kept
+  15 ps of setup slack at SS and took 0.24 mW from the logic; the tree cells are excluded.
+* ``recovery_flow_5``, all three: the latches' share and the copies' fell together, the tree had 1,443 cells, hold
+  buffers fell to 6,215 with no latch, and the load figure fell below release 1.3's by 0.36 mW.
+  At 13 taps the same flow read 52.89 mW against 54.17 for release 1.3 and 54.28 for
+  ``recovery_flow_4``, with 7,965 hold buffers.
+
+Idle power did not come back in any trial (2.40 against 2.32 mW at 9 taps, 2.76 against 2.67 at
+13). In the idle window only the free clock runs: its 1,349 flops at 9 taps and its root gates
+are the same in every layout, and the difference is in the free tree, whose buffers draw 0.87
+mW against 0.78 in release 1.3 (``tree`` in the idle split). The tree stage sizes each tree
+driver up until its net is under 45 ps on placement estimates, for the 55 ps clock slew aim at
+9 taps, which 53.1 ps now meets with little room; a smaller free tree would need weaker drivers
+there. The idle aims are listed in ``signoff/pending``.
+
 Results
 -------
 
-The record run ``release_1_4_record`` signed off ``recovery_flow_4`` in both grades. The reports
-of its layouts are ``runs/recovery/release_1_4_keila_dnp.txt`` and
-``runs/recovery/release_1_4_keila_dnp_13taps.txt``. The 9-tap report reads the own clock slew
-check's extraction, as the release 1.3 reports do, and the 13-tap report sign-off's, which was
-newer than its layout when it ran. The table is written by ``scripts/recovery_table.py`` from
-the four reports and ``runs/recovery/extra.csv`` (tree stage logs and sign-off figures).
+The first record run, ``release_1_4_record``, signed off ``recovery_flow_4`` in both grades
+(``runs/release_1_4.rst``); its reports are ``runs/recovery/recovery_flow_4_keila_dnp.txt`` and
+``runs/recovery/recovery_flow_4_keila_dnp_13taps.txt``. The record run of release 1.4,
+``release_1_4_record_2``, signed off ``recovery_flow_5`` in both grades. The reports of its
+layouts are ``runs/recovery/release_1_4_keila_dnp.txt`` and
+``runs/recovery/release_1_4_keila_dnp_13taps.txt``, on sign-off's extraction of each layout.
+The table is written by ``scripts/recovery_table.py`` from the four reports and
+``runs/recovery/extra.csv`` (tree stage logs and sign-off figures; power from the own idle power
+check, gate-level activity).
 
 .. include:: recovery/table.rst
 
-* Hold buffers and lockup latches together fell from 17,057 to 7,378 at 9 taps (-56.7%, aim at
-  most 10,234) and from 20,813 to 8,636 at 13 (-58.5%, aim at most 12,488). Scan hops between
-  gates left the repair entirely, and the 36 and 26 scan hops within a gate that remain are
-  hops whose flops sit under different leaf buffers.
-* The data hops stayed at 3,639 and 4,050. The normals' delay-line hops are most of them, as
-  the review expected, and the window's and downsampler's rose where the tree changed.
-* Final cells fell by 7.4% and 9.6%, and standard-cell area by 4.0% and 5.1%.
-* The 9-tap clock slew fell to 54.39 ps at SS (aim 55). The 13-tap slew rose to 54.65 ps (aim
-  50.8), on a net below the shared unit's root gate.
-* The clk_core wire fell by 17.0% and 20.1% routed, and the tree builder's latency by 13.9 and
-  11.8 ps at the top, against aims of 25% and 25 ps. On extracted parasitics at SS the largest
-  latency fell by 16.6 and 30.9 ps.
-* Standard-cell power rose at 9 taps (36.25 against 35.70 mW at full load, 2.62 against 2.50
-  mW idle) and fell at full load at 13 (46.50 against 46.67 mW, idle 2.95 against 2.90). The
-  clock network drew more in both (9.25 against 8.04 mW, 11.21 against 10.38), though its wire
-  fell: the gate copies, the latches' clock pins and the tree buffers added by sizing and splits
-  clock in every cycle of an open root gate. The power aims are missed and were not attacked
-  again.
-* Scan wire fell by 24% and 27%, with seven clk_core chains of equal flop count in each grade.
-* At global routing M6 carries 13.75% of its capacity at 9 taps (15.91% in release 1.3) and
-  14.12% at 13 (17.02%), M7 7.16% and 7.30% (6.96% and 7.40%), with no overflow on either. The
-  trunk check counts 788 and 1,090 trunks, 212 and 330 of them into the 448 and 429 gates, all
-  on M6 and M7.
+* Hold buffers fell from 17,057 to 6,215 at 9 taps (-63.6%, aim at most 10,234) and from 20,813
+  to 7,965 at 13 (-61.7%, aim at most 12,488), with no lockup latch. Hold repair now serves 201
+  and 192 scan hops between gates, against 6,257 and 6,409 in release 1.3, and 32 and 27 hops
+  within a gate whose flops sit under different leaf buffers.
+* The data hops fell to 3,197 and 3,819. The normals' delay-line hops are most of them, as the
+  review expected, and the window's and downsampler's rose where the tree changed.
+* Final cells fell by 9.2% and 10.3%, and standard-cell area by 5.3% and 5.6%.
+* The 9-tap clock slew fell to 53.10 ps at SS (aim 55), at a normals flop's clock pin.
+  The 13-tap slew is 50.67 ps (aim 50.8).
+* The clk_core wire fell by 22.0% and 20.9% routed (22.6% and 21.7% in the tree builder's
+  figure), against an aim of 25%. The tree builder's largest latency fell by 17.9 ps at 9 taps
+  and rose by 3.1 ps at 13, against an aim of 25 ps lower; on extracted parasitics at SS the
+  largest latency fell by 15.1 and 8.6 ps.
+* Full-load standard-cell power fell to 35.22 mW at 9 taps (35.70 in release 1.3) and 45.33 mW
+  at 13 (46.67), with the clock network at 8.42 and 10.21 mW. Idle power stayed above release
+  1.3's, at 2.58 against 2.50 mW and 2.96 against 2.90 (section Power attack).
+* Scan wire fell by 23% and 28%, with seven clk_core chains of equal flop count in each grade.
+* The trunk check counts 650 and 709 trunks, 165 and 146 of them into the 343 and 303 gates,
+  all on M6 and M7. M6 and M7 congestion at global routing was read for ``recovery_flow_4``
+  (M6 13.75% of capacity at 9 taps against 15.91% in release 1.3, 14.12% at 13 against 17.02%,
+  M7 7.16% and 7.30% against 6.96% and 7.40%, no overflow); ``recovery_flow_5`` has fewer
+  copies and trunks, and its congestion was not read again.
 
 What was not run
 ----------------
@@ -132,4 +193,6 @@ What was not run
   release 1.3's by location.
 * The enable source copies of the plan were not made (plan, section Hold and clock-tree
   recovery).
+* The power trials ran at 9 taps only; ``recovery_flow_5`` alone was also built at 13 taps.
+  Weaker drivers in the free tree, which the idle figure points to, were not tried.
 * The vias at the gates were not counted.
