@@ -10,10 +10,11 @@ and the workload measures 2,997 cycles per kilopixel, about 354 Mpixel/s at 1.06
 ``keila_dnp_13taps`` is the speed grade with 13 taps, described in `13-tap speed grade`_ at the
 end of these notes. Everything before that section is true of the 9-tap block.
 
-Both grades are signed off as release 1.3 (run ``release_1_3``, ``make signoff`` from a clean
-checkout of commit ``41bc2de``, SIGNOFF PASS for both levels with every own check and view
-readback). `Release 1.3`_ gives what changed against release 1.2, which changed the 13-tap
-grade alone, and `Release 1.2`_ what changed against release 1.1. The release 1.1 run (``release_1_1``, ``make signoff``
+Both grades are signed off as release 1.4 (run ``release_1_4``, ``make signoff`` from a clean
+checkout of commit ``2eb7b7c``, SIGNOFF PASS for both levels with every own check and view
+readback). `Release 1.4`_ gives what changed against release 1.3, `Release 1.3`_ what changed
+against release 1.2, which changed the 13-tap grade alone, and `Release 1.2`_ what changed
+against release 1.1. The release 1.1 run (``release_1_1``, ``make signoff``
 from a clean checkout of commit ``50e3913``) gave SIGNOFF PASS for both levels, and every one of
 our own checks and every view readback passed. The 9-tap layout of that run is byte-identical to
 that of run ``final_7`` (release 1.0), and every figure below that comes from a layout is that of

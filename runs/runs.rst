@@ -131,26 +131,44 @@ stage's placement estimates. Area counts the standard cells and the macros of th
 netlist. ``recovery_before`` is release 1.3 rebuilt from ``41bc2de``, whose final DEFs equal the
 release's.
 
-=================== ================ ========= ======== ========= ========= ===== ============ =========================
-Run                 Stage reached    WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC   Area (um2)   Record
-=================== ================ ========= ======== ========= ========= ===== ============ =========================
-recovery_before     final            +17.6     0.0      +9.2      0         0     25,101       ``hold_recovery.rst``
-recovery_before_13  final, 13 taps   +23.7     0.0      +9.2      0         0     27,321       ``hold_recovery.rst``
-recovery_flow_1     final            +38.8     0.0      +13.7     0         0     n/a          ``hold_recovery.rst``
-recovery_flow_1_13  final, 13 taps   +55.9     0.0      +14.9     0         0     n/a          ``hold_recovery.rst``
-recovery_flow_2     clock tree       +17.1     0.0      +10.0     n/a       n/a   n/a          ``hold_recovery.rst``
-delay_line_trial    clock tree       n/a       n/a      n/a       n/a       n/a   n/a          ``hold_recovery.rst``
-recovery_flow_3     final            +22.6     0.0      +13.3     0         0     n/a          ``hold_recovery.rst``
-recovery_flow_3_13  final, 13 taps   +16.0     0.0      +13.8     0         0     n/a          ``hold_recovery.rst``
-recovery_flow_4     final            +19.0     0.0      +14.0     0         0     24,449       ``hold_recovery.rst``
-recovery_flow_4_13  final, 13 taps   +20.9     0.0      +14.0     0         0     26,381       ``hold_recovery.rst``
-release_1_4_record  sign-off         +23.3     0.0      +12.4     0         0     24,449       ``hold_recovery.rst``
-release_1_4_rec_13  sign-off, 13     +24.7     0.0      +13.3     0         0     26,381       ``hold_recovery.rst``
-release_1_4         sign-off         +23.3     0.0      +12.4     0         0     24,449       ``release_1_4.rst``
-release_1_4_13      sign-off, 13     +24.7     0.0      +13.3     0         0     26,381       ``release_1_4.rst``
-=================== ================ ========= ======== ========= ========= ===== ============ =========================
+============================ ================ ========= ======== ========= ========= ===== ============ =========================
+Run                          Stage reached    WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC   Area (um2)   Record
+============================ ================ ========= ======== ========= ========= ===== ============ =========================
+recovery_before              final            +17.6     0.0      +9.2      0         0     25,101       ``hold_recovery.rst``
+recovery_before_13           final, 13 taps   +23.7     0.0      +9.2      0         0     27,321       ``hold_recovery.rst``
+recovery_flow_1              final            +38.8     0.0      +13.7     0         0     n/a          ``hold_recovery.rst``
+recovery_flow_1_13           final, 13 taps   +55.9     0.0      +14.9     0         0     n/a          ``hold_recovery.rst``
+recovery_flow_2              clock tree       +17.1     0.0      +10.0     n/a       n/a   n/a          ``hold_recovery.rst``
+delay_line_trial             clock tree       n/a       n/a      n/a       n/a       n/a   n/a          ``hold_recovery.rst``
+recovery_flow_3              final            +22.6     0.0      +13.3     0         0     n/a          ``hold_recovery.rst``
+recovery_flow_3_13           final, 13 taps   +16.0     0.0      +13.8     0         0     n/a          ``hold_recovery.rst``
+recovery_flow_4              final            +19.0     0.0      +14.0     0         0     24,449       ``hold_recovery.rst``
+recovery_flow_4_13           final, 13 taps   +20.9     0.0      +14.0     0         0     26,381       ``hold_recovery.rst``
+release_1_4_record           sign-off         +23.3     0.0      +12.4     0         0     24,449       ``hold_recovery.rst``
+release_1_4_rec_13           sign-off, 13     +24.7     0.0      +13.3     0         0     26,381       ``hold_recovery.rst``
+release_1_4_try_1            sign-off         +23.3     0.0      +12.4     0         0     24,449       ``release_1_4.rst``
+release_1_4_try_1_13         sign-off, 13     +24.7     0.0      +13.3     0         0     26,381       ``release_1_4.rst``
+release_1_4_try_2            sign-off         +23.3     0.0      +12.4     0         0     24,449       ``release_1_4.rst``
+release_1_4_try_2_13         sign-off, 13     +24.7     0.0      +13.3     0         0     26,381       ``release_1_4.rst``
+power_trial_latches          final            +24.6     0.0      +13.6     0         0     n/a          ``hold_recovery.rst``
+power_trial_copies           final            +56.7     0.0      +14.0     0         0     n/a          ``hold_recovery.rst``
+power_trial_recovery         final            +14.3     0.0      +13.5     0         0     n/a          ``hold_recovery.rst``
+power_trial_copies_recovery  final            +9.7      0.0      +12.2     0         0     n/a          ``hold_recovery.rst``
+recovery_flow_5              final            +19.5     0.0      +13.6     0         0     24,241       ``hold_recovery.rst``
+recovery_flow_5_13           final, 13 taps   +16.8     0.0      +14.0     0         0     26,281       ``hold_recovery.rst``
+release_1_4_record_2         sign-off         +24.4     0.0      +11.4     0         0     24,241       ``release_1_4.rst``
+release_1_4_rec_2_13         sign-off, 13     +20.7     0.0      +13.8     0         0     26,281       ``release_1_4.rst``
+release_1_4                  sign-off         +24.4     0.0      +11.4     0         0     24,241       ``release_1_4.rst``
+release_1_4_13               sign-off, 13     +20.7     0.0      +13.8     0         0     26,281       ``release_1_4.rst``
+============================ ================ ========= ======== ========= ========= ===== ============ =========================
 
 ``release_1_4_record`` ran both levels side by side at commit ``f0e5349`` on the
 ``recovery_flow_4`` layouts. The recovery_before hold and WNS are release 1.3's sign-off figures.
-``release_1_4`` is the clean-checkout run of ``77d4c45``, whose sign-off command passed in both
-levels and whose own checks were stopped (``release_1_4.rst``).
+``release_1_4_try_1`` is the clean-checkout run of ``77d4c45``, whose sign-off command passed in
+both levels and whose own checks were stopped, and ``release_1_4_try_2`` the clean-checkout run
+of ``2973407`` on the same layouts, stopped in its own checks once ``recovery_flow_5`` was taken
+(``release_1_4.rst``). The power trials and ``recovery_flow_5`` are described in
+``hold_recovery.rst``, section Power attack; their WNS and hold are the ECO stage's.
+``release_1_4_record_2`` ran both levels side by side at commit ``5ef3289`` on the
+``recovery_flow_5`` layouts.
+``release_1_4`` is the clean-checkout run of ``2eb7b7c`` on which release 1.4 is declared.

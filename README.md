@@ -14,48 +14,45 @@ RTL: `keila_dnp`, the released block with 9 filter taps a cycle, and
 
 ## Status
 
-**Release 1.3** is the signed-off release: commit `41bc2de`, declared on
-`make signoff` from a clean checkout of that commit with `build/` empty, which
-ended **SIGNOFF PASS** for both levels with every own check and view readback
-passing (run `release_1_3`, record in `runs/release_1_3.rst`).
+**Release 1.4** is the signed-off release: commit `2eb7b7c`, declared on
+`make signoff` (both levels' `signoff-level` runs side by side) from a clean
+checkout of that commit with `build/` empty, which ended **SIGNOFF PASS** for
+both levels with every own check and view readback passing (run
+`release_1_4`, record in `runs/release_1_4.rst`). Release 1.3 (`41bc2de`)
+was the one before.
 
-Main holds the release 1.4 candidate: the hold and clock-tree recovery of
-both grades (plan, section Hold and clock-tree recovery; run record
-`runs/hold_recovery.rst`). The RTL is unchanged. The scan chains are stitched
-gate by gate with a lockup latch at each change of gate, the normals stage
-gates are copied into a 30 um region grid, and the tree stage sizes and
-splits the tree's drivers. Its record run `release_1_4_record`
-(`make LEVEL=... SIGNOFF_FLAGS=--record signoff-level` for both levels side by
-side at commit `f0e5349`) ended **SIGNOFF PASS** for both levels, with the
-figures in `runs/signoff.csv` and below, and every own check and view
-readback passed once the power script took the gate copies (`runs/release_1_4.rst`).
-A clean checkout of `77d4c45` then passed the sign-off command in both levels
-with the record check at 21 of 21 items and byte-identical layouts, but its
-own checks were stopped, because that commit's power script stops on the gate
-copies. **Release 1.4 is not declared**: it needs `make signoff` from a clean
-checkout of a commit with the fixed script, with every own check passing.
-Several recovery aims are missed and listed in `signoff/pending`: clock
-wire, latency, the 13-tap slew and standard-cell power.
+Release 1.4 recovers the hold buffers and clock tree that the bank gates of
+release 1.2 had doubled, in both grades (plan, section Hold and clock-tree
+recovery; run record `runs/hold_recovery.rst`). The RTL is unchanged. The
+scan chains are stitched gate by gate with no lockup latch, the normals stage
+gates are copied into a 30 um region grid where a region holds eight or more
+of a stage's flops, paths with spare slack give it up for power after the
+tree, and the tree stage sizes and splits the tree's drivers. Its record run
+`release_1_4_record_2` (`make LEVEL=... SIGNOFF_FLAGS=--record
+signoff-level` for both levels side by side at commit `5ef3289`) ended
+**SIGNOFF PASS** for both levels, with the figures in `runs/signoff.csv` and
+below. Several recovery aims are missed and listed in `signoff/pending`:
+clock wire, latency and idle power.
 
-Figures of the record run `release_1_4_record` (release 1.3's in brackets
+Figures of the record run `release_1_4_record_2` (release 1.3's in brackets
 where they changed):
 
 | target | limit | `keila_dnp` | `keila_dnp_13taps` | source |
 |---|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV and 3% aging, func and shift | >= 0 | +23.3 ps (+17.6) | +24.7 ps (+23.7) | sign-off slack |
-| hold, SS and FF, 3% more late derate on FF clocks | >= 0 | +12.4 ps (+9.2) | +13.3 ps (+9.2) | sign-off slack (FF, with aging) |
-| max transition, data / clock at TT | 90 / 60 ps | met / 32.7 ps | met / 32.1 ps | sign-off electrical and clocks |
-| clock slew at every tree pin, gates and latches included, SS, TT and FF | 60 ps | 54.4 ps at SS (57.5), 48.2 TT, 47.9 FF | 54.6 ps at SS (50.8), 46.7 TT, 46.4 FF | own check |
-| clock trunks on M6 and M7 only | all | 788 trunks, 0 off-layer | 1,090 trunks, 0 off-layer | own check |
-| SLVT share | 35% | 1.5% | 1.9% | own check |
-| idle over full-load standard-cell power | 15% | 7.2% (gate-level activity), 6.0% (RTL) | 6.3% (gate-level activity), 5.3% (RTL) | own check |
-| static IR drop per rail | 2.5% | 1.66% VDD, 1.75% VSS (estimate) | 1.73% VDD, 1.59% VSS (estimate) | sign-off ir |
+| setup, SS 0.63 V 100 C, 5% OCV and 3% aging, func and shift | >= 0 | +24.4 ps (+17.6) | +20.7 ps (+23.7) | sign-off slack |
+| hold, SS and FF, 3% more late derate on FF clocks | >= 0 | +11.4 ps (+9.2) | +13.8 ps (+9.2) | sign-off slack (FF, with aging) |
+| max transition, data / clock at TT | 90 / 60 ps | met / 46.6 ps | met / 31.7 ps | sign-off electrical and clocks |
+| clock slew at every tree pin, gates included, SS, TT and FF | 60 ps | 53.1 ps at SS (57.5), 46.6 TT, 43.9 FF | 50.7 ps at SS (50.8), 43.0 TT, 41.9 FF | own check |
+| clock trunks on M6 and M7 only | all | 650 trunks, 0 off-layer | 709 trunks, 0 off-layer | own check |
+| SLVT share | 35% | 1.3% | 1.2% | own check |
+| idle over full-load standard-cell power | 15% | 7.3% (gate-level activity), 6.1% (RTL) | 6.5% (gate-level activity), 5.5% (RTL) | own check |
+| static IR drop per rail | 2.5% | 1.66% VDD, 1.74% VSS (estimate) | 1.72% VDD, 1.59% VSS (estimate) | sign-off ir |
 | DRC, LVS, router markers | none | pass, pass, 0 | pass, pass, 0 | sign-off |
 | cycles per kilopixel (workload) | 3,000 / 2,500 | 2,997 | 2,461 | sign-off goals |
 | cycles per kilopixel, worst rate of the long regression | 3,000 / 2,500 | 3,000.0 | 2,500.0 | `make regression` (`ring_regression`, RTL unchanged since) |
 | die area | 43,215 / 46,700 um2 | 43,214.6 um2 (245.106 x 176.310 um) | 45,911.9 um2 (252.666 x 181.710 um) | sign-off goals |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 18 | 26 / 19 | sign-off mutants |
-| cells | about 50,000 (estimate) | 69,035 synthesized, 103,785 final (112,020) | 78,407 synthesized, 119,551 final (132,197) | sign-off size, `make recovery-report` |
+| cells | about 50,000 (estimate) | 69,035 synthesized, 101,703 final (112,020) | 78,407 synthesized, 118,564 final (132,197) | sign-off size, `make recovery-report` |
 
 Recovery against release 1.3, on layouts of the same RTL (`make
 recovery-report` on the rebuilt release 1.3 layouts and on the record run's;
@@ -63,17 +60,17 @@ the full table is in `runs/hold_recovery.rst`):
 
 | figure | aim | `keila_dnp` 1.3 / 1.4 | `keila_dnp_13taps` 1.3 / 1.4 |
 |---|---|---|---|
-| hold buffers and lockup latches | at most 10,234 / 12,488 | 17,057 / 6,930 + 448 = 7,378 | 20,813 / 8,207 + 429 = 8,636 |
-| hold endpoints served, of them scan hops | | 11,422 / 4,155, 7,746 / 397 | 12,441 / 4,641, 8,281 / 472 |
-| clk_core clock wire, routed (um) | 25% less | 48,790 / 40,478 (-17.0%), missed | 51,488 / 41,121 (-20.1%), missed |
-| largest clk_core latency, tree builder (ps) | 25 ps lower | 411.9 / 398.0 (-13.9), missed | 419.4 / 407.6 (-11.8), missed |
-| largest clk_core latency, extracted at SS (ps) | | 400.8 / 384.2 (-16.6) | 424.7 / 393.8 (-30.9) |
-| clock slew at SS (ps) | at most 55 / 50.8 | 57.55 / 54.39 | 50.76 / 54.65, missed |
-| full-load standard-cell power (mW) | no higher | 35.70 / 36.25, missed | 46.67 / 46.50 |
-| idle standard-cell power (mW) | no higher | 2.50 / 2.62, missed | 2.90 / 2.95, missed |
-| final cells | lower | 112,020 / 103,785 | 132,197 / 119,551 |
-| standard-cell area without macros (um2) | lower | 16,313.4 / 15,660.6 | 18,532.6 / 17,593.2 |
-| scan wire (um) | | 154,074 / 117,243 | 186,528 / 136,989 |
+| hold buffers and lockup latches | at most 10,234 / 12,488 | 17,057 / 6,215 + 0 | 20,813 / 7,965 + 0 |
+| hold endpoints served, of them scan hops | | 11,422 / 3,851, 7,746 / 524 | 12,441 / 4,578, 8,281 / 627 |
+| clk_core clock wire, routed (um) | 25% less | 48,790 / 38,046 (-22.0%), missed | 51,488 / 40,716 (-20.9%), missed |
+| largest clk_core latency, tree builder (ps) | 25 ps lower | 411.9 / 394.0 (-17.9), missed | 419.4 / 422.5 (+3.1), missed |
+| largest clk_core latency, extracted at SS (ps) | | 400.8 / 385.7 (-15.1) | 424.7 / 416.1 (-8.6) |
+| clock slew at SS (ps) | at most 55 / 50.8 | 57.55 / 53.10 | 50.76 / 50.67 |
+| full-load standard-cell power (mW) | no higher | 35.70 / 35.22 | 46.67 / 45.33 |
+| idle standard-cell power (mW) | no higher | 2.50 / 2.58, missed | 2.90 / 2.96, missed |
+| final cells | lower | 112,020 / 101,703 | 132,197 / 118,564 |
+| standard-cell area without macros (um2) | lower | 16,313.4 / 15,453.2 | 18,532.6 / 17,493.2 |
+| scan wire (um) | | 154,074 / 118,577 | 186,528 / 134,309 |
 
 Figures that depend on the SRAM macros rest on their typical-only models and
 are estimates: macro timing, macro power, the IR drop and the power totals.
@@ -103,14 +100,20 @@ committed.
 
 ## Closed and open
 
-In the release 1.4 candidate (`runs/hold_recovery.rst`): hold buffers and
-lockup latches 57% fewer at 9 taps and 59% at 13, with no scan hop between
-gates left in repair; the 9-tap clock slew at 54.4 ps at SS with its cause,
-a largest trunk driver on 200 um of wire, fixed by splitting such nets; final
+Closed in release 1.4 (`runs/hold_recovery.rst`, `runs/release_1_4.rst`):
+hold buffers 64% fewer at 9 taps and 62% at 13, with no lockup latch, after a
+layout trial showed that the latches saved 72 hold buffers in all while their
+clock pins drew 290 more tree cells; the 9-tap clock slew at 53.1 ps at SS
+with its cause, a largest trunk driver on 200 um of wire, fixed by splitting
+such nets, and the 13-tap slew at 50.7 ps; full-load standard-cell power
+below release 1.3's in both grades, from fewer gate copies, no latches and
+power recovery after the tree (section Power attack of the run record); final
 cells and standard-cell area lower in both grades; the floorplan and scan
-check follows the chains through the latches and holds the gate copies in
-their regions, each seen failing on a planted fault; the placed netlists
-prove equivalent to the RTL with the gate copies folded back; the seed-3
+check holds each chain hop to the stitch's latch setting and the gate copies
+to their regions, each seen failing on a planted fault; the placed netlists
+prove equivalent to the RTL with the gate copies folded back; the 13-tap
+timing models' stream input checks moved onto the checks that their session
+times, after the model writer had put them up to 22.9 ps above; the seed-3
 mutant survivors answered by a new bench run (`reset_config`), a bank quiet
 check outside sign-off and written reasons (`doc/verification.rst`).
 
@@ -120,16 +123,19 @@ register clock gating in both grades (`runs/register_gating.rst`,
 `runs/release_1_2.rst`).
 
 Open, and written down where it belongs (`signoff/pending` lists the first
-five):
+four, in five rows):
 
-- Clock tree wire 17.0% and 20.1% lower, against an aim of 25%, and the
-  largest tree latency 13.9 and 11.8 ps lower, against 25 ps. The region
-  grid shortened the normals' subtrees, but every gated flop keeps a gate
-  and a buffer below it, and the window's tree was not split.
-- The 13-tap clock slew reads 54.65 ps at SS against the aim of 50.8 ps
-  (limit 60), below the shared unit's root gate, which cannot grow.
+- Clock tree wire 22.0% and 20.9% lower, against an aim of 25%, and the
+  largest tree latency 17.9 ps lower at 9 taps and 3.1 ps higher at 13,
+  against 25 ps lower. The region grid shortened the normals' subtrees, but
+  every gated flop keeps a gate and a buffer below it, and the window's tree
+  was not split.
+- Idle standard-cell power 2.58 and 2.96 mW against release 1.3's 2.50 and
+  2.90. The difference lies in the free clock tree, whose drivers the tree
+  stage sizes for the clock slew aims; weaker drivers were not tried.
 - The normals enables that lose more than half of their slack to the gate
-  copies keep a single source flop (worst setup still above 59 ps).
+  copies keep a single source flop (13 taps: stage 10; worst enable setup
+  123.5 ps).
 - A review draw of mutants at 13 taps with seed 3 catches 25 of 30, under
   the bar of 26; the bank quiet check that catches three more cannot be
   part of sign-off's bench.
@@ -138,7 +144,7 @@ five):
 - No port test shows that the minimum reset length is needed
   (`doc/verification.rst`, section Table changes and minimum resets).
 - The cell counts are 1.4 (9 taps) and 1.57 (13 taps) times the estimate at
-  synthesis, and 2.1 and 2.4 times with scan, clock, repair and hold cells
+  synthesis, and 2.0 and 2.4 times with scan, clock, repair and hold cells
   in the final netlist.
 - The SRAM macros have typical-only models, so every figure that rests on
   them is an estimate.
@@ -186,7 +192,8 @@ mk/tb.mk ring-probes`) and the bank quiet check with its planted faults
 (`make -f mk/tb.mk bank-quiet`). `make recovery-report` counts a layout's
 hold buffers, latches, hold endpoints by kind, clock wire, latency and
 slew, scan wire and cells. `make
-power-banks` splits a layout's power by unit, class and register bank. `make sim-all`
+power-banks` splits a layout's power by unit, class and register bank, and `make
+power-split` any layout's by kind of cell. `make sim-all`
 runs the testbench, `make rate` the rate runs, `make regression` the long
 regression (about 35 minutes), `make views` the hand-off views, and
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off, the
