@@ -12,7 +12,7 @@ ifeq ($(RECOVERY_FLOW),$(FLOW_DIR))
 RECOVERY_SIGNOFF_SPEF := $(SIGNOFF_DIR)/parasitics
 endif
 
-.PHONY: recovery-report recovery-report-tests
+.PHONY: recovery-report recovery-report-tests gate-vias gate-vias-tests
 
 $(RECOVERY_DIR)/report.txt: $(RECOVERY_STAGES) flow/recovery_report.tcl $(LAYOUT_SCRIPTS)
 	@mkdir -p $(RECOVERY_DIR)
@@ -46,3 +46,21 @@ recovery-report-tests: $(RECOVERY_FLOW)/2_floorplan.odb $(RECOVERY_FLOW)/final.o
 	  then echo "recovery report accepted a layout without scan chains"; exit 1; \
 	  else grep "^RECOVERY FAIL: scan chain" $(RECOVERY_DIR)/tests/no_chains.log; fi
 	@echo "recovery-report-tests: the report failed on both wrong inputs"
+
+# VIAS AT THE CLOCK GATES
+# From the routing database, which keeps the global router's guides: the via stack planned and
+# routed at each gate's clock pin and the cut density around each gate (flow/gate_vias.tcl).
+$(RECOVERY_DIR)/gate_vias.txt: $(RECOVERY_FLOW)/5_route.odb flow/gate_vias.tcl
+	@mkdir -p $(RECOVERY_DIR)
+	GATE_VIAS_DB=$< GATE_VIAS_OUT=$@.tmp $(call place_and_route,flow/gate_vias.tcl,$(RECOVERY_DIR),$(RECOVERY_DIR)/gate_vias.log)
+	@mv $@.tmp $@ && sed -n '2,6p' $@
+
+gate-vias: $(RECOVERY_DIR)/gate_vias.txt
+
+# The report must stop on a database without guides (the tree stage's).
+gate-vias-tests: $(RECOVERY_FLOW)/4_cts.odb
+	@mkdir -p $(RECOVERY_DIR)/tests
+	@if GATE_VIAS_DB=$< GATE_VIAS_OUT=$(RECOVERY_DIR)/tests/no_guides.txt \
+	  $(call place_and_route,flow/gate_vias.tcl,$(RECOVERY_DIR)/tests,$(RECOVERY_DIR)/tests/no_guides.log) > /dev/null; \
+	  then echo "gate vias report accepted a database without guides"; exit 1; \
+	  else grep "^GATE VIAS FAIL" $(RECOVERY_DIR)/tests/no_guides.log; fi

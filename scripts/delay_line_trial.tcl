@@ -3,8 +3,10 @@
 #   base      the placement as it is
 #   direct    a copy of each stage gate for the pair's flops of one region, driving them with no
 #             buffer below it
-#   shared    one gate for the pair's delay-line flops of that region, on the OR of both enables
-# Writes the hold slack at FF of every hop of the pair, and of the hops within the region.
+#   shared    one gate for the pair's delay-line flops of that region, on the OR of both enables,
+#             driving them with no buffer below it
+# Writes the hold slack at FF of every hop of the pair, and of the hops within the region, and
+# the layout after the tree (TRIAL_DEF) for the bank power of scripts/delay_line_power.tcl.
 set out_dir $::env(FLOW_OUT_DIR)
 set sdc_mode func
 source flow/settings.tcl
@@ -129,7 +131,7 @@ clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew \
     -sink_clustering_max_diameter $clock_cluster_diameter -sink_clustering_size $clock_cluster_size
 sram_clock_attach $detached $sram_tap_buffer $sram_tap_levels $sram_tap_reach
 
-# A direct copy drives its flops itself: every buffer that the tree put below it goes.
+# A trial gate drives its flops itself: every buffer that the tree put below it goes.
 set removed 0
 foreach net $trial_nets {
     set front [list $net]
@@ -160,7 +162,7 @@ foreach net $trial_nets {
         $iterm connect $net
     }
 }
-puts "trial: $removed tree buffers removed below the direct copies"
+puts "trial: $removed tree buffers removed below the trial gates"
 detailed_placement
 
 set ::clock_tree_built 1
@@ -186,3 +188,6 @@ foreach hop $local {
 }
 set_fast_clock_aging 0
 close $channel
+
+# LAYOUT FOR THE BANK POWER
+write_def $::env(TRIAL_DEF)
