@@ -182,8 +182,8 @@ puts $channel "clock gates $count"
 puts $channel "guides: top layer of the planned stack at the clock pin, gates: [lsort -stride 2 -index 0 $stack_layers]"
 puts $channel "guides: gate clock nets planning a stack in one routing cell, gates: [lsort -stride 2 -integer -index 0 $crowd_counts]"
 puts $channel "routed: cuts of the gate clock nets within $cut_reach um of the pin, by lower layer: [lsort -stride 2 -index 0 $cut_layers]"
-puts $channel [format "routed: cuts of all nets in a %.0f um box at a gate over the core's mean (%.1f): median %.2f, largest %.2f" \
-    $via_box $mean_cuts [lindex $ratios [expr {$count / 2}]] [lindex $ratios end]]
+puts $channel [format "routed: cuts of all nets in a %.0f um box at a gate over the core's mean (%d cuts in %d boxes, %.1f a box): median %.2f, largest %.2f" \
+    $via_box $cuts_total [expr {$columns * $rows}] $mean_cuts [lindex $ratios [expr {$count / 2}]] [lindex $ratios end]]
 puts $channel ""
 puts $channel [format "%-58s %-6s %2s  %-26s %5s  %5s" gate stack nets "cuts near the pin" "box" "/mean"]
 puts $channel [join $lines \n]
