@@ -27,6 +27,7 @@ detailed_placement
 # TREES
 set detached [sram_clock_detach]
 clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_max_slew \
+    -buf_list $clock_tree_cells -root_buf $clock_root_cell \
     -sink_clustering_max_diameter $clock_cluster_diameter -sink_clustering_size $clock_cluster_size
 sram_clock_attach $detached $sram_tap_buffer $sram_tap_levels $sram_tap_reach
 lassign [clock_tree_nets {clk_core clk_in}] trunks leaves mixed

@@ -54,7 +54,14 @@ set clock_size_aim 45                       ;# ps at SS on estimates after the S
 set clock_cluster_diameter 30               ;# um, so that no leaf net reaches around a macro
 set clock_cluster_size 32                   ;# sinks a leaf, so that its driver can still grow
 set sram_tap_levels 3                       ;# tree stages by which an SRAM's clock leads its registers
-set sram_tap_buffer BUFx10_ASAP7_75t_R      ;# the family that the tree builder keeps to
+set sram_tap_buffer BUFx10_ASAP7_75t_L      ;# of the tree's family
+# The tree is built of LVT buffers. Left to pick, the tree builder took RVT ones. In the layout
+# trials an LVT tree was 60 to 80 ps faster, needed fewer delay buffers in the free tree, whose
+# cells toggle while the block is idle, and added about 0.02 mW of leakage at TT.
+set clock_tree_cells [lmap size {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
+    string cat $size _ASAP7_75t_L
+}]
+set clock_root_cell BUFx24_ASAP7_75t_L
 set sram_tap_reach 50                       ;# um between buffers on the way to an SRAM
 set hold_margin 10                          ;# ps, at FF after the tree
 set normals_region_size 30                  ;# um, no wider than a leaf cluster
