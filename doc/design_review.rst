@@ -667,10 +667,11 @@ cells, without a run. Each finding was then covered by a run.
        wire and latency. A gate that drives a small copy with no buffer
        below, and one gate for two stages on the OR of their enables, were
        tried on one stage pair of release 1.3's placement first.
-     - ``delay_line_trial`` (stages 4 and 5 at 9 taps, hold slack of the
-       pair's 53 hops before and after) and the hold endpoints split by kind
-       in both grades (``make recovery-report``), run record "Hold and
-       clock-tree recovery"
+     - ``delay_line_trial`` and ``delay_line_trial_2`` (``make
+       delay-line-trial``: stages 4 and 5 at 9 taps, hold slack of the
+       pair's 53 hops and the clock power of the pair's banks in each
+       arrangement) and the hold endpoints split by kind in both grades
+       (``make recovery-report``), run record "Hold and clock-tree recovery"
    * - 57
      - Equal-size groups per bank do not line up across stages: the
        delay-line flops of two stages, side by side, would hang on copies at

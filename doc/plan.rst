@@ -594,14 +594,25 @@ unchanged.
   A trial on one stage pair of release 1.3's placement (stages 4 and 5, 9
   taps) tried a gate that drives a small copy with no buffer below it, and
   one gate for both stages on the OR of their load conditions. Both took the
-  pair's hops out of repair. Across the whole normals the first gave no fewer
+  region's hops out of repair. Across the whole normals the first gave no fewer
   hold buffers and, with up to 16 flops on one gate output, a clock slew of
-  107 ps after routing, and the second needs an RTL change that adds clock
-  power. Neither went into the flow, and these hops stay in repair.
+  107 ps after routing, and its bank clock power was 0.5% above the pair's
+  own; the second needs an RTL change and clocks the region's flops at up to
+  0.603 pulses a cycle against 0.437, for up to 11% more bank clock power.
+  Neither went into the flow, and these hops stay in repair.
 * Power recovery. After the tree stage's setup repair, paths with slack to
   spare give it up for smaller cells and slower thresholds, keeping 15 ps of
   setup slack in hand at SS for the routed wires; the tree cells stay as
   built.
+* Tree cells. From release 1.4.1 the tree is built of LVT buffers, its root
+  and the SRAM taps included. The tree builder balances the free flops and
+  root gates against the branches behind two gates, and with the RVT buffers
+  that it had picked, the free branches took chains of single-load buffers
+  that toggle while the block is idle. In the layout trials the LVT tree was
+  60 to 80 ps faster, the free tree drew 14 to 21% less in the idle window,
+  and the tree's leakage rose by about 0.02 mW at TT. Building the tree
+  without that balance gave 445 ps of skew and was dropped (run record,
+  section Tree attack).
 * Tree drivers. The tree stage sizes every tree driver, buffers and the tree
   builder's inverters alike, until each net is under 45 ps on placement
   estimates. A net whose driver is already the largest cell of its family is

@@ -57,13 +57,36 @@ tree builder's figures, and routed only once those were met.
   old driver the tree reached 420.5 ps at the same placement.
 ``delay_line_trial``
   Stages 4 and 5 of release 1.3's 9-tap placement, through the tree stage up to hold repair
-  (``scripts/delay_line_trial.tcl``). Of the pair's 53 hops, 26 were under the 10 ps margin.
-  With a copy of each gate for the 20 hops of one region, driving its flops with no buffer
-  below, none was (worst 12.7 ps). With one gate for both stages on the OR of their enables,
-  none was (worst 11.1 ps, 25.8 ps in the region). The first, made for every normals gate of 16
-  flops or fewer, left 2,480 hold buffers in the tree stage against 2,329 without it, and a
-  routed slew of 107.4 ps at a normals flop. The second needs an RTL change and clocks each
-  delay-line flop in two cycles of each item. Neither went into the flow.
+  (``scripts/delay_line_trial.tcl``), with the recovery flow of its day. Of the pair's 53 hops,
+  26 were under the 10 ps margin. With a copy of each gate for the 20 hops of one region,
+  driving its flops with no buffer below, none was (worst 12.7 ps). With one gate for both
+  stages on the OR of their enables, none was (worst 11.1 ps, 25.8 ps in the region). The
+  first, made for every normals gate of 16 flops or fewer, left 2,480 hold buffers in the tree
+  stage against 2,329 without it, and a routed slew of 107.4 ps at a normals flop. The second
+  needs an RTL change and clocks each delay-line flop in two cycles of each item. Neither went
+  into the flow. The bank power was not simulated in this run.
+``delay_line_trial_2``
+  The same trial rerun by ``make delay-line-trial`` at ``6e5bd25`` (tree stage of
+  ``recovery_flow_5``), which adds the clock power of the pair's banks on the full-load window of
+  the RTL run at TT on placement estimates (``scripts/delay_line_power.tcl``): the two stage
+  gates and any trial gates, the tree cells below them and the pair's 108 flops, data toggles
+  left out since no arrangement moves data. Report: ``runs/recovery/delay_line_trial.txt``.
+
+  ============ ===================== ======================= ==========================
+  arrangement  pair's 53 hops        region's 20 hops        bank clock power (mW)
+  ============ ===================== ======================= ==========================
+  base         45 under, worst -1.4  14 under, worst 5.5     0.1008 (2 gates, 14 tree)
+  direct       33 under, worst -6.7  none under, worst 15.5  0.1013 (4 gates, 19 tree)
+  shared       33 under, worst 1.3   none under, worst 25.8  at most 0.1123
+  ============ ===================== ======================= ==========================
+
+  Either cure takes the region's hops out of repair. The direct copies cost 0.5% more bank power
+  (0.0146 mW in four gates against 0.0034 in two, and 0.0106 mW less in the tree) and leave the
+  other regions' hops worse, since the stage gates' trees were rebuilt without the region. The
+  shared gate clocks the region's 40 flops at up to 0.603 pulses a cycle against 0.437: stage
+  5's enable is stage 4's one cycle later, so the OR is high for each item and one cycle more
+  at the end of each run of items (16,365 runs in the window), an upper bound because runs one
+  cycle apart merge. The bank then draws up to 11% more. The flow keeps neither.
 ``recovery_flow_3``
   A 20 um region grid. Tree latency 376.8 to 406.5 ps at 9 taps and 380.4 to 408.6 ps at 13,
   tree wire 38,733 and 38,774 um, and more normals enables that lost over half of their slack.
@@ -89,6 +112,9 @@ tree builder's figures, and routed only once those were met.
   The flow of release 1.4, after the power attack below: no lockup latches, gate copies only
   for regions with at least eight of a stage's flops, and power recovery after the tree stage's
   setup repair.
+``recovery_flow_6``
+  The flow of release 1.4.1: ``recovery_flow_5`` with the clock tree built of LVT buffers,
+  after the tree attack below.
 
 Power attack
 ------------
@@ -139,10 +165,41 @@ latches' clock pins in every cycle of theirs, and the tree had 1,895 cells again
 Idle power did not come back in any trial (2.40 against 2.32 mW at 9 taps, 2.76 against 2.67 at
 13). In the idle window only the free clock runs: its 1,349 flops at 9 taps and its root gates
 are the same in every layout, and the difference is in the free tree, whose buffers draw 0.87
-mW against 0.78 in release 1.3 (``tree`` in the idle split). The tree stage sizes each tree
-driver up until its net is under 45 ps on placement estimates, for the 55 ps clock slew aim at
-9 taps, which 53.1 ps now meets with little room; a smaller free tree would need weaker drivers
-there. The idle aims are listed in ``signoff/pending``.
+mW against 0.78 in release 1.3 (``tree`` in the idle split). The section Tree attack below
+finds the cause and the cure.
+
+Tree attack
+-----------
+
+Release 1.4 missed the idle aims and the latency aims. Both lead to the free clock's tree. The
+split below reads the final DEFs on placement estimates with the RTL run's activity of the idle
+window (the same RTL in every layout), and counts the tree cells that toggle there, which are
+those above the free flops and the root gates.
+
+* Cause. At 9 taps release 1.4's toggling tree had 132 cells drawing 0.866 mW against 108
+  cells and 0.778 mW in release 1.3. Its 75 leaf buffers drew 0.580 mW against 0.562, and the
+  tree builder's upper levels 0.228 against 0.159 mW: the free branches ran down to level 8
+  against level 6, with 40 buffers at levels 4 and below against 20, most of them driving a
+  single buffer. The builder balances every branch against those behind the gates
+  (``-balance_levels`` is always on), and a gated flop's path passes a root gate and a bank gate,
+  so the free flops and root gates get their delay from chains of buffers. At 13 taps the
+  toggling tree had 113 cells and 0.972 mW against 100 and 0.873.
+* ``power_trial_free_tree`` (9 taps, to the tree stage). The tree built without balancing
+  across the gates (``-no_insertion_delay``): latency 232.9 to 677.5 ps, setup -122.5 ps at
+  SS after the tree stage's repair and 16,742 cells from hold repair. Its toggling tree had 92
+  cells but drew 0.920 mW, since the builder drove the early branches harder. Rejected at the
+  tree stage.
+* ``lvt_tree`` (both grades, routed). The tree built of LVT buffers, root and SRAM taps
+  included; the builder had picked RVT ones. The tree builder's latency fell to 308.4 to 332.2
+  ps at 9 taps and 310.7 to 342.6 ps at 13, the toggling tree to 129 cells and 0.746 mW at 9
+  taps and 97 cells and 0.770 mW at 13, and the idle estimate to 2.30 mW (release 1.3 2.32,
+  release 1.4 2.40) and 2.56 mW (2.67, 2.76). The full-load estimate at 9 taps stayed at 41.18
+  mW (41.17), and the tree's leakage at TT rose by about 0.02 mW. Hold buffers fell to 5,953
+  and 6,291 and the routed clk_core wire was 38,480 and 38,762 um. This is
+  ``recovery_flow_6``.
+* ``cluster_40`` (both grades, routed). The LVT tree with leaf clusters of up to 40 sinks in
+  place of 32, since an LVT leaf driver is stronger: 5,612 hold buffers and 37,849 um of wire at
+  9 taps, but 6,488 and 39,059 um at 13, where the wire rose. Not taken.
 
 Results
 -------

@@ -160,6 +160,12 @@ release_1_4_record_2         sign-off         +24.4     0.0      +11.4     0    
 release_1_4_rec_2_13         sign-off, 13     +20.7     0.0      +13.8     0         0     26,281       ``release_1_4.rst``
 release_1_4                  sign-off         +24.4     0.0      +11.4     0         0     24,241       ``release_1_4.rst``
 release_1_4_13               sign-off, 13     +20.7     0.0      +13.8     0         0     26,281       ``release_1_4.rst``
+delay_line_trial_2           clock tree       n/a       n/a      n/a       n/a       n/a   n/a          ``hold_recovery.rst``
+power_trial_free_tree        clock tree       -122.0    -25390.3 +6.3      n/a       n/a   n/a          ``hold_recovery.rst``
+lvt_tree                     final            +14.1     0.0      +13.7     0         0     24,239       ``hold_recovery.rst``
+lvt_tree_13                  final, 13 taps   +18.5     0.0      +14.0     0         0     26,068       ``hold_recovery.rst``
+cluster_40                   final            +29.2     0.0      +14.9     0         0     24,248       ``hold_recovery.rst``
+cluster_40_13                final, 13 taps   +20.7     0.0      +13.9     0         0     26,077       ``hold_recovery.rst``
 ============================ ================ ========= ======== ========= ========= ===== ============ =========================
 
 ``release_1_4_record`` ran both levels side by side at commit ``f0e5349`` on the
@@ -172,3 +178,7 @@ of ``2973407`` on the same layouts, stopped in its own checks once ``recovery_fl
 ``release_1_4_record_2`` ran both levels side by side at commit ``5ef3289`` on the
 ``recovery_flow_5`` layouts.
 ``release_1_4`` is the clean-checkout run of ``2eb7b7c`` on which release 1.4 is declared.
+``delay_line_trial_2`` reran the delay-line trial with the bank power at ``6e5bd25``. The tree
+trials (``hold_recovery.rst``, section Tree attack) started from release 1.4's placements:
+``power_trial_free_tree`` stopped after the tree stage, whose WNS, TNS and hold it gives, and the
+others ran to the ECO stage, whose figures they give. ``lvt_tree`` is ``recovery_flow_6``.
