@@ -137,6 +137,49 @@ A top that balanced its clock to release 1.3's views must take the new arrivals 
 release 1.4 views, which were written and read back on the record run's layouts (at 13 taps
 once the input checks were moved onto the timed ones, see `Timing model`_).
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 builds the clock tree of both grades of LVT buffers, its root and the SRAM taps
+included (`Clock gating`_), and changes nothing else: RTL, pins, outlines, port budgets, resets,
+scan chains and clock gates are those of release 1.4. The tree is 60 to 80 ps faster. Its record
+run (``release_1_4_1_record``) changes these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``keila_dnp``
+     - ``keila_dnp_13taps``
+   * - mean clock arrival at the ``clk_core`` port registers, SS / TT / FF (ps)
+     - 304.9 / 227.5 / 186.1 (was 359.0 / 257.8 / 202.8)
+     - 311.5 / 231.3 / 188.6 (was 387.0 / 279.9 / 221.4)
+   * - mean clock arrival at the ``clk_in`` port registers, SS (ps)
+     - 131.6 (was 196.6)
+     - 129.6 (was 225.4)
+   * - port register skew, worst over corners (ps)
+     - 19.5 (limit 47.2)
+     - 13.1 (limit 47.2)
+   * - insertion delay at SS without derates, earliest / latest sink (ps)
+     - ``clk_core`` 253.2 / 364.3 (was 285.5 / 452.4), ``clk_in`` 123.7 / 135.3
+     - ``clk_core`` 263.7 / 360.2 (was 295.0 / 478.7), ``clk_in`` 122.2 / 133.5
+   * - largest ``clk_core`` register latency, extracted at SS (ps)
+     - 324.0 (was 385.7)
+     - 339.5 (was 416.1)
+   * - sign-off workload power, total (mW, estimate)
+     - 84.4 (was 84.5)
+     - 93.5 (was 94.4)
+   * - standard-cell power at TT, full load / idle, gate-level activity (mW)
+     - 35.09 / 2.48 (was 35.22 / 2.58)
+     - 44.36 / 2.75 (was 45.33 / 2.96)
+   * - static drop, ``VDD`` / ``VSS`` (estimate)
+     - 1.66% / 1.75%
+     - 1.72% / 1.59%
+
+The latest ``clk_core`` sinks are SRAM clock pins, which have taps of their own. A top that
+balanced its clock to release 1.4's views must take the new arrivals from the release 1.4.1
+views, which were written and read back on the record run's layouts.
+
 Pins
 ----
 
@@ -429,6 +472,11 @@ at least eight of its flops (206 copies at 9 taps, 167 at 13), on the same clock
 pin, and the few flops of other regions join the nearest gate of their stage, so 343 and 303
 clock gates stand in the final netlists. The copies are named
 ``u_normals.stage_STAGE_region_COLUMN_ROW_gate``, without brackets, and fall under the same rules.
+
+From release 1.4.1 the clock tree's buffers are LVT cells (``BUFx2`` to ``BUFx24``, ``_L``
+suffix), the root and the SRAM taps included; the clock gates, flops and data cells keep the
+flavours of release 1.4. A top that counts threshold flavours or leakage by cell kind finds the
+tree there.
 
 Supply and IR drop
 ------------------

@@ -207,49 +207,60 @@ Results
 The first record run, ``release_1_4_record``, signed off ``recovery_flow_4`` in both grades
 (``runs/release_1_4.rst``); its reports are ``runs/recovery/recovery_flow_4_keila_dnp.txt`` and
 ``runs/recovery/recovery_flow_4_keila_dnp_13taps.txt``. The record run of release 1.4,
-``release_1_4_record_2``, signed off ``recovery_flow_5`` in both grades. The reports of its
-layouts are ``runs/recovery/release_1_4_keila_dnp.txt`` and
-``runs/recovery/release_1_4_keila_dnp_13taps.txt``, on sign-off's extraction of each layout.
-The table is written by ``scripts/recovery_table.py`` from the four reports and
-``runs/recovery/extra.csv`` (tree stage logs and sign-off figures; power from the own idle power
-check, gate-level activity).
+``release_1_4_record_2``, signed off ``recovery_flow_5`` in both grades, and the record run of
+release 1.4.1, ``release_1_4_1_record``, signed off ``recovery_flow_6`` (``runs/release_1_4_1.rst``).
+The reports of their layouts are ``runs/recovery/release_1_4_LEVEL.txt`` and
+``runs/recovery/release_1_4_1_LEVEL.txt``, on sign-off's extraction of each layout. The table is
+written by ``scripts/recovery_table.py`` from the six reports and ``runs/recovery/extra.csv``
+(tree stage logs and sign-off figures; power from the own idle power check, gate-level activity).
 
 .. include:: recovery/table.rst
 
-* Hold buffers fell from 17,057 to 6,215 at 9 taps (-63.6%, aim at most 10,234) and from 20,813
-  to 7,965 at 13 (-61.7%, aim at most 12,488), with no lockup latch. Hold repair now serves 201
-  and 192 scan hops between gates, against 6,257 and 6,409 in release 1.3, and 32 and 27 hops
-  within a gate whose flops sit under different leaf buffers.
-* The data hops fell to 3,197 and 3,819. The normals' delay-line hops are most of them, as the
-  review expected, and the window's and downsampler's rose where the tree changed.
-* Final cells fell by 9.2% and 10.3%, and standard-cell area by 5.3% and 5.6%.
-* The 9-tap clock slew fell to 53.10 ps at SS (aim 55), at a normals flop's clock pin.
-  The 13-tap slew is 50.67 ps (aim 50.8).
-* The clk_core wire fell by 22.0% and 20.9% routed (22.6% and 21.7% in the tree builder's
-  figure), against an aim of 25%. The tree builder's largest latency fell by 17.9 ps at 9 taps
-  and rose by 3.1 ps at 13, against an aim of 25 ps lower; on extracted parasitics at SS the
-  largest latency fell by 15.1 and 8.6 ps.
-* Full-load standard-cell power fell to 35.22 mW at 9 taps (35.70 in release 1.3) and 45.33 mW
-  at 13 (46.67), with the clock network at 8.42 and 10.21 mW. Idle power stayed above release
-  1.3's, at 2.58 against 2.50 mW and 2.96 against 2.90 (section Power attack).
-* Scan wire fell by 23% and 28%, with seven clk_core chains of equal flop count in each grade.
-* The trunk check counts 650 and 709 trunks, 165 and 146 of them into the 343 and 303 gates,
-  all on M6 and M7. M6 and M7 congestion at global routing was read for ``recovery_flow_4``
-  (M6 13.75% of capacity at 9 taps against 15.91% in release 1.3, 14.12% at 13 against 17.02%,
-  M7 7.16% and 7.30% against 6.96% and 7.40%, no overflow); ``recovery_flow_5`` has fewer
-  copies and trunks, and its congestion was not read again.
+Against release 1.3, release 1.4.1 gives:
+
+* Hold buffers 5,953 at 9 taps (-65.1%, aim at most 10,234) and 6,291 at 13 (-69.8%, aim at
+  most 12,488), with no lockup latch. Hold repair serves 194 and 180 scan hops between gates,
+  against 6,257 and 6,409 in release 1.3, and 9 and 21 hops within a gate whose flops sit under
+  different leaf buffers. Release 1.4 had 6,215 and 7,965.
+* Data hops 3,075 and 3,348. The normals' delay-line hops are most of them, as the review
+  expected.
+* Final cells 8.9% and 12.1% fewer, and standard-cell area 5.3% and 6.8% smaller.
+* Clock slew at SS 50.29 ps at 9 taps (aim 55; 57.55 in release 1.3) and 48.31 ps at 13 (aim
+  50.8), both at a pin that a clock gate drives.
+* Largest clk_core latency on extracted parasitics at SS 324.0 ps against 400.8 (-76.8 ps) and
+  339.5 against 424.7 (-85.2 ps); in the tree builder's figure 332.2 against 411.9 and 342.6
+  against 419.4 (aim 25 ps lower, met). Release 1.4 had moved it by -15.1 and -8.6 ps.
+* Routed clk_core wire 38,480 um against 48,790 (-21.1%) and 38,762 against 51,488 (-24.7%),
+  against an aim of 25% less (missed; 22.3% and 24.5% in the tree builder's figure). The LVT
+  tree left the wire where release 1.4 had it.
+* Full-load standard-cell power 35.09 mW at 9 taps (35.70 in release 1.3) and 44.36 mW at 13
+  (46.67), with the clock network at 8.34 and 9.53 mW; idle 2.48 mW against 2.50 and 2.75
+  against 2.90 (aims met; release 1.4 had 2.58 and 2.96).
+* Scan wire 119,396 um and 137,881 um, 23% and 26% less, with seven clk_core chains of equal
+  flop count in each grade.
+* The trunk check counts 680 and 676 trunks, 174 and 205 of them into the 343 and 303 gates,
+  all on M6 and M7. At global routing M6 carries 13.26% of its capacity at 9 taps and 13.87%
+  at 13 (release 1.3: 15.91% and 17.02%; release 1.4: 13.34% and 14.57%) and M7 6.65% and
+  6.77% (6.96% and 7.40%; 6.77% and 7.15%), with no overflow on any layer.
+* Vias at the gates (``make gate-vias``, ``runs/recovery/gate_vias_*.txt``). At each gate's clock
+  pin the global router planned the stack from the trunk down: to M7 at 220 of the 343 gates at
+  9 taps, to M6 at 106, and within M3 or M5 at 17, where the trunk's last guide reaches the pin
+  from beside it. 28 routing cells hold the stacks of two gate clock nets and none of three at
+  9 taps; at 13 taps 19 hold two and one holds three (release 1.3: 5 and 6 cells with two).
+  Routed, the gate clock nets have 3,038 cuts within 1 um of their pins at 9 taps. Around a
+  gate, a 4 um box holds a median of 1.67 times the core's mean cut count (largest 4.45) at 9
+  taps and 1.62 times (4.49) at 13, against 1.74 (3.88) and 1.67 (4.10) in release 1.3; the
+  mean takes in the boxes over the macros, which hold few cuts. The routers left no marker.
 
 What was not run
 ----------------
 
-* The delay-line trial was run on one stage pair at 9 taps and measured hold slack only. Its
-  bank power was not simulated: one gate for both stages on the OR of their enables would clock
-  each delay-line flop in two cycles of each item at the normals' busy fraction of 0.44, by
-  the bank figures of the power record.
+* The delay-line trial ran on one stage pair at 9 taps, and its bank power is a clock power on
+  placement estimates, with the shared gate's clock pulses an upper bound.
 * Release 1.2's 13-tap layout was not rebuilt, so its placement buffers were not compared with
   release 1.3's by location.
 * The enable source copies of the plan were not made (plan, section Hold and clock-tree
   recovery).
-* The power trials ran at 9 taps only; ``recovery_flow_5`` alone was also built at 13 taps.
-  Weaker drivers in the free tree, which the idle figure points to, were not tried.
-* The vias at the gates were not counted.
+* The power trials ran at 9 taps only; ``recovery_flow_5`` alone was also built at 13 taps, and
+  the tree trials ran at both.
+* LVT clock gates were not tried: the gates are cells of the RTL.
