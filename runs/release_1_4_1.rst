@@ -66,4 +66,5 @@ area 15,451.0 um2 (15,453.2) and 17,280.0 um2 (17,493.2), static drop 1.66% / 1.
 Release run
 -----------
 
-RELEASE_RUN
+The release run ``release_1_4_1``, from a clean checkout of commit ``11ad36a``, had not ended when
+this record was written.
