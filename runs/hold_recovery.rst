@@ -185,7 +185,7 @@ those above the free flops and the root gates.
   so the free flops and root gates get their delay from chains of buffers. At 13 taps the
   toggling tree had 113 cells and 0.972 mW against 100 and 0.873.
 * ``power_trial_free_tree`` (9 taps, to the tree stage). The tree built without balancing
-  across the gates (``-no_insertion_delay``): latency 232.9 to 677.5 ps, setup -122.5 ps at
+  across the gates (``-no_insertion_delay``): latency 232.9 to 677.5 ps, setup -122.0 ps at
   SS after the tree stage's repair and 16,742 cells from hold repair. Its toggling tree had 92
   cells but drew 0.920 mW, since the builder drove the early branches harder. Rejected at the
   tree stage.
