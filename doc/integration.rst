@@ -10,9 +10,10 @@ and the workload measures 2,997 cycles per kilopixel, about 354 Mpixel/s at 1.06
 ``keila_dnp_13taps`` is the speed grade with 13 taps, described in `13-tap speed grade`_ at the
 end of these notes. Everything before that section is true of the 9-tap block.
 
-Both grades are signed off as release 1.4 (run ``release_1_4``, ``make signoff`` from a clean
-checkout of commit ``2eb7b7c``, SIGNOFF PASS for both levels with every own check and view
-readback). `Release 1.4`_ gives what changed against release 1.3, `Release 1.3`_ what changed
+Both grades are signed off as release 1.4.1 (run ``release_1_4_1``, ``make signoff`` from a clean
+checkout of commit ``11ad36a``, SIGNOFF PASS for both levels with every own check and view
+readback). `Release 1.4.1`_ gives what changed against release 1.4, `Release 1.4`_ what changed
+against release 1.3 (signed off on run ``release_1_4`` of commit ``2eb7b7c``), `Release 1.3`_ what changed
 against release 1.2, which changed the 13-tap grade alone, and `Release 1.2`_ what changed
 against release 1.1. The release 1.1 run (``release_1_1``, ``make signoff``
 from a clean checkout of commit ``50e3913``) gave SIGNOFF PASS for both levels, and every one of

@@ -168,6 +168,8 @@ cluster_40                   final            +29.2     0.0      +14.9     0    
 cluster_40_13                final, 13 taps   +20.7     0.0      +13.9     0         0     26,077       ``hold_recovery.rst``
 release_1_4_1_record         sign-off         +32.1     0.0      +13.4     0         0     24,239       ``release_1_4_1.rst``
 release_1_4_1_rec_13         sign-off, 13     +20.6     0.0      +13.2     0         0     26,068       ``release_1_4_1.rst``
+release_1_4_1                sign-off         +32.1     0.0      +13.4     0         0     24,239       ``release_1_4_1.rst``
+release_1_4_1_13             sign-off, 13     +20.6     0.0      +13.2     0         0     26,068       ``release_1_4_1.rst``
 ============================ ================ ========= ======== ========= ========= ===== ============ =========================
 
 ``release_1_4_record`` ran both levels side by side at commit ``f0e5349`` on the
@@ -186,3 +188,4 @@ trials (``hold_recovery.rst``, section Tree attack) started from release 1.4's p
 others ran to the ECO stage, whose figures they give. ``lvt_tree`` is ``recovery_flow_6``.
 ``release_1_4_1_record`` ran both levels side by side at commit ``117d74a`` on the
 ``recovery_flow_6`` layouts, which are byte-identical to the ``lvt_tree`` trials'.
+``release_1_4_1`` is the clean-checkout run of ``11ad36a`` on which release 1.4.1 is declared.

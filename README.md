@@ -14,63 +14,65 @@ RTL: `keila_dnp`, the released block with 9 filter taps a cycle, and
 
 ## Status
 
-**Release 1.4** is the signed-off release: commit `2eb7b7c`, declared on
+**Release 1.4.1** is the signed-off release: commit `11ad36a`, declared on
 `make signoff` (both levels' `signoff-level` runs side by side) from a clean
 checkout of that commit with `build/` empty, which ended **SIGNOFF PASS** for
 both levels with every own check and view readback passing (run
-`release_1_4`, record in `runs/release_1_4.rst`). Release 1.3 (`41bc2de`)
+`release_1_4_1`, record in `runs/release_1_4_1.rst`). Release 1.4 (`2eb7b7c`)
 was the one before.
 
-Release 1.4 recovers the hold buffers and clock tree that the bank gates of
+Release 1.4 recovered the hold buffers and clock tree that the bank gates of
 release 1.2 had doubled, in both grades (plan, section Hold and clock-tree
 recovery; run record `runs/hold_recovery.rst`). The RTL is unchanged. The
 scan chains are stitched gate by gate with no lockup latch, the normals stage
 gates are copied into a 30 um region grid where a region holds eight or more
 of a stage's flops, paths with spare slack give it up for power after the
-tree, and the tree stage sizes and splits the tree's drivers. Its record run
-`release_1_4_record_2` (`make LEVEL=... SIGNOFF_FLAGS=--record
-signoff-level` for both levels side by side at commit `5ef3289`) ended
-**SIGNOFF PASS** for both levels, with the figures in `runs/signoff.csv` and
-below. Several recovery aims are missed and listed in `signoff/pending`:
-clock wire, latency and idle power.
+tree, and the tree stage sizes and splits the tree's drivers. Release 1.4.1
+builds the clock tree of LVT buffers, which met the latency and idle power
+aims that release 1.4 had missed. Its record run `release_1_4_1_record`
+(`make LEVEL=... SIGNOFF_FLAGS=--record signoff-level` for both levels side
+by side at commit `117d74a`) ended **SIGNOFF PASS** for both levels, with the
+figures in `runs/signoff.csv` and below. The clock wire aim is missed and
+listed in `signoff/pending`.
 
-Figures of the record run `release_1_4_record_2` (release 1.3's in brackets
+Figures of the record run `release_1_4_1_record` (release 1.4's in brackets
 where they changed):
 
 | target | limit | `keila_dnp` | `keila_dnp_13taps` | source |
 |---|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV and 3% aging, func and shift | >= 0 | +24.4 ps (+17.6) | +20.7 ps (+23.7) | sign-off slack |
-| hold, SS and FF, 3% more late derate on FF clocks | >= 0 | +11.4 ps (+9.2) | +13.8 ps (+9.2) | sign-off slack (FF, with aging) |
-| max transition, data / clock at TT | 90 / 60 ps | met / 46.6 ps | met / 31.7 ps | sign-off electrical and clocks |
-| clock slew at every tree pin, gates included, SS, TT and FF | 60 ps | 53.1 ps at SS (57.5), 46.6 TT, 43.9 FF | 50.7 ps at SS (50.8), 43.0 TT, 41.9 FF | own check |
-| clock trunks on M6 and M7 only | all | 650 trunks, 0 off-layer | 709 trunks, 0 off-layer | own check |
-| SLVT share | 35% | 1.3% | 1.2% | own check |
-| idle over full-load standard-cell power | 15% | 7.3% (gate-level activity), 6.1% (RTL) | 6.5% (gate-level activity), 5.5% (RTL) | own check |
-| static IR drop per rail | 2.5% | 1.66% VDD, 1.74% VSS (estimate) | 1.72% VDD, 1.59% VSS (estimate) | sign-off ir |
+| setup, SS 0.63 V 100 C, 5% OCV and 3% aging, func and shift | >= 0 | +32.1 ps (+24.4) | +20.6 ps (+20.7) | sign-off slack |
+| hold, SS and FF, 3% more late derate on FF clocks | >= 0 | +13.4 ps (+11.4) | +13.2 ps (+13.8) | sign-off slack (FF, with aging) |
+| max transition, data / clock at TT | 90 / 60 ps | met / 44.8 ps (46.6) | met / 31.6 ps (31.7) | sign-off electrical and clocks |
+| clock slew at every tree pin, gates included, SS, TT and FF | 60 ps | 50.3 ps at SS (53.1), 46.1 TT, 46.0 FF | 48.3 ps at SS (50.7), 45.7 TT, 45.5 FF | own check |
+| clock trunks on M6 and M7 only | all | 680 trunks, 0 off-layer | 676 trunks, 0 off-layer | own check |
+| SLVT share | 35% | 2.2% | 1.1% | own check |
+| idle over full-load standard-cell power | 15% | 7.1% (gate-level activity), 5.9% (RTL) | 6.2% (gate-level activity), 5.2% (RTL) | own check |
+| static IR drop per rail | 2.5% | 1.66% VDD, 1.75% VSS (estimate) | 1.72% VDD, 1.59% VSS (estimate) | sign-off ir |
 | DRC, LVS, router markers | none | pass, pass, 0 | pass, pass, 0 | sign-off |
 | cycles per kilopixel (workload) | 3,000 / 2,500 | 2,997 | 2,461 | sign-off goals |
 | cycles per kilopixel, worst rate of the long regression | 3,000 / 2,500 | 3,000.0 | 2,500.0 | `make regression` (`ring_regression`, RTL unchanged since) |
 | die area | 43,215 / 46,700 um2 | 43,214.6 um2 (245.106 x 176.310 um) | 45,911.9 um2 (252.666 x 181.710 um) | sign-off goals |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 18 | 26 / 19 | sign-off mutants |
-| cells | about 50,000 (estimate) | 69,035 synthesized, 101,703 final (112,020) | 78,407 synthesized, 118,564 final (132,197) | sign-off size, `make recovery-report` |
+| cells | about 50,000 (estimate) | 69,035 synthesized, 102,048 final (101,703) | 78,407 synthesized, 116,165 final (118,564) | sign-off size, `make recovery-report` |
 
 Recovery against release 1.3, on layouts of the same RTL (`make
-recovery-report` on the rebuilt release 1.3 layouts and on the record run's;
-the full table is in `runs/hold_recovery.rst`):
+recovery-report` on the rebuilt release 1.3 layouts and on the record runs'
+layouts; the full table, with release 1.4's column too, is in
+`runs/hold_recovery.rst`):
 
-| figure | aim | `keila_dnp` 1.3 / 1.4 | `keila_dnp_13taps` 1.3 / 1.4 |
+| figure | aim | `keila_dnp` 1.3 / 1.4 / 1.4.1 | `keila_dnp_13taps` 1.3 / 1.4 / 1.4.1 |
 |---|---|---|---|
-| hold buffers and lockup latches | at most 10,234 / 12,488 | 17,057 / 6,215 + 0 | 20,813 / 7,965 + 0 |
-| hold endpoints served, of them scan hops | | 11,422 / 3,851, 7,746 / 524 | 12,441 / 4,578, 8,281 / 627 |
-| clk_core clock wire, routed (um) | 25% less | 48,790 / 38,046 (-22.0%), missed | 51,488 / 40,716 (-20.9%), missed |
-| largest clk_core latency, tree builder (ps) | 25 ps lower | 411.9 / 394.0 (-17.9), missed | 419.4 / 422.5 (+3.1), missed |
-| largest clk_core latency, extracted at SS (ps) | | 400.8 / 385.7 (-15.1) | 424.7 / 416.1 (-8.6) |
-| clock slew at SS (ps) | at most 55 / 50.8 | 57.55 / 53.10 | 50.76 / 50.67 |
-| full-load standard-cell power (mW) | no higher | 35.70 / 35.22 | 46.67 / 45.33 |
-| idle standard-cell power (mW) | no higher | 2.50 / 2.58, missed | 2.90 / 2.96, missed |
-| final cells | lower | 112,020 / 101,703 | 132,197 / 118,564 |
-| standard-cell area without macros (um2) | lower | 16,313.4 / 15,453.2 | 18,532.6 / 17,493.2 |
-| scan wire (um) | | 154,074 / 118,577 | 186,528 / 134,309 |
+| hold buffers and lockup latches | at most 10,234 / 12,488 | 17,057 / 6,215 / 5,953 + 0 | 20,813 / 7,965 / 6,291 + 0 |
+| hold endpoints served, of them scan hops | | 11,422 / 3,851 / 3,750, 7,746 / 524 / 544 | 12,441 / 4,578 / 4,061, 8,281 / 627 / 608 |
+| clk_core clock wire, routed (um) | 25% less | 48,790 / 38,046 / 38,480 (-21.1%), missed | 51,488 / 40,716 / 38,762 (-24.7%), missed |
+| largest clk_core latency, tree builder (ps) | 25 ps lower | 411.9 / 394.0 / 332.2 (-79.7) | 419.4 / 422.5 / 342.6 (-76.8) |
+| largest clk_core latency, extracted at SS (ps) | | 400.8 / 385.7 / 324.0 (-76.8) | 424.7 / 416.1 / 339.5 (-85.2) |
+| clock slew at SS (ps) | at most 55 / 50.8 | 57.55 / 53.10 / 50.29 | 50.76 / 50.67 / 48.31 |
+| full-load standard-cell power (mW) | no higher | 35.70 / 35.22 / 35.09 | 46.67 / 45.33 / 44.36 |
+| idle standard-cell power (mW) | no higher | 2.50 / 2.58 / 2.48 | 2.90 / 2.96 / 2.75 |
+| final cells | lower | 112,020 / 101,703 / 102,048 | 132,197 / 118,564 / 116,165 |
+| standard-cell area without macros (um2) | lower | 16,313.4 / 15,453.2 / 15,451.0 | 18,532.6 / 17,493.2 / 17,280.0 |
+| scan wire (um) | | 154,074 / 118,577 / 119,396 | 186,528 / 134,309 / 137,881 |
 
 Figures that depend on the SRAM macros rest on their typical-only models and
 are estimates: macro timing, macro power, the IR drop and the power totals.
@@ -100,6 +102,20 @@ committed.
 
 ## Closed and open
 
+Closed in release 1.4.1 (`runs/hold_recovery.rst`, section Tree attack;
+`runs/release_1_4_1.rst`): the largest clk_core latency 76.8 and 85.2 ps
+lower than release 1.3's on extracted parasitics, and idle standard-cell
+power below release 1.3's in both grades (2.48 against 2.50 mW, 2.75 against
+2.90). The cause was the free clock's tree: the tree builder balances the
+free flops and root gates against the branches behind two gates, and with
+the RVT buffers that it had picked, the free branches took chains of
+single-load buffers that toggle while the block is idle. An LVT tree is 60
+to 80 ps faster and needs fewer of them; a tree without that balance was
+tried and dropped (445 ps of skew). The vias at the gates and the M6 and M7
+congestion were read at global routing (`make gate-vias`), and the
+delay-line trial now gives the bank clock power of each arrangement (`make
+delay-line-trial`).
+
 Closed in release 1.4 (`runs/hold_recovery.rst`, `runs/release_1_4.rst`):
 hold buffers 64% fewer at 9 taps and 62% at 13, with no lockup latch, after a
 layout trial showed that the latches saved 72 hold buffers in all while their
@@ -123,28 +139,24 @@ register clock gating in both grades (`runs/register_gating.rst`,
 `runs/release_1_2.rst`).
 
 Open, and written down where it belongs (`signoff/pending` lists the first
-four, in five rows):
+three, in three rows):
 
-- Clock tree wire 22.0% and 20.9% lower, against an aim of 25%, and the
-  largest tree latency 17.9 ps lower at 9 taps and 3.1 ps higher at 13,
-  against 25 ps lower. The region grid shortened the normals' subtrees, but
-  every gated flop keeps a gate and a buffer below it, and the window's tree
-  was not split.
-- Idle standard-cell power 2.58 and 2.96 mW against release 1.3's 2.50 and
-  2.90. The difference lies in the free clock tree, whose drivers the tree
-  stage sizes for the clock slew aims; weaker drivers were not tried.
+- Clock tree wire 21.1% and 24.7% lower than release 1.3's, against an aim
+  of 25%, after six flows. Every gated flop keeps a gate and a leaf net
+  below it, and the window's tree was not split.
 - The normals enables that lose more than half of their slack to the gate
-  copies keep a single source flop (13 taps: stage 10; worst enable setup
-  123.5 ps).
+  copies keep a single source flop (13 taps: stages 14 and 15; worst enable
+  setup 127.6 ps).
 - A review draw of mutants at 13 taps with seed 3 catches 25 of 30, under
   the bar of 26; the bank quiet check that catches three more cannot be
   part of sign-off's bench.
 - The delay-line hops of the normals stay in hold repair: both cures took
-  one stage pair out of repair in a trial, and neither paid across the unit.
+  one region's hops out of repair in a trial, neither paid across the unit,
+  and the shared gate would draw up to 11% more bank clock power.
 - No port test shows that the minimum reset length is needed
   (`doc/verification.rst`, section Table changes and minimum resets).
 - The cell counts are 1.4 (9 taps) and 1.57 (13 taps) times the estimate at
-  synthesis, and 2.0 and 2.4 times with scan, clock, repair and hold cells
+  synthesis, and 2.0 and 2.3 times with scan, clock, repair and hold cells
   in the final netlist.
 - The SRAM macros have typical-only models, so every figure that rests on
   them is an estimate.
@@ -191,7 +203,8 @@ sim-ring`) the ring assertions against their planted faults (`make -f
 mk/tb.mk ring-probes`) and the bank quiet check with its planted faults
 (`make -f mk/tb.mk bank-quiet`). `make recovery-report` counts a layout's
 hold buffers, latches, hold endpoints by kind, clock wire, latency and
-slew, scan wire and cells. `make
+slew, scan wire and cells, `make gate-vias` the via stacks at the clock
+gates, and `make delay-line-trial` the delay-line hop trial. `make
 power-banks` splits a layout's power by unit, class and register bank, and `make
 power-split` any layout's by kind of cell. `make sim-all`
 runs the testbench, `make rate` the rate runs, `make regression` the long
