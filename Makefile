@@ -18,7 +18,7 @@ SIGNOFF_CHECKS_CI := lock,design,bench,coverage,mutants
 # its rate runs, the flow through global placement, the placed netlist against its RTL, the
 # constraints before routing and the floorplan targets. The two levels run side by side, each with its own log, and
 # the 9-tap level also runs the bench runs at 13 taps against the schedule model, the bank quiet
-# check at both tap counts and the flow's own fault cases.
+# check and the core reset bench at both tap counts, and the flow's own fault cases.
 CI_DIR := build/ci
 
 ci: grade
@@ -34,7 +34,8 @@ ci: grade
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 ci-level: signoff-ci rate place equivalence early check-floorplan \
-  $(if $(LEVEL_FILTER_TAPS),,sim-all-13 flow-tests model sim-ring ring-probes bank-quiet)
+  $(if $(LEVEL_FILTER_TAPS),,sim-all-13 flow-tests model sim-ring ring-probes bank-quiet reset-tready \
+  reset-tready-probes)
 
 signoff-ci: grade $(LEVEL_FILE_LIST)
 	signoff run $(LEVEL_CONFIG) --only $(SIGNOFF_CHECKS_CI) --out build/signoff/$(LEVEL).ci

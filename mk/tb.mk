@@ -21,7 +21,7 @@ TAPS13_DIR := build/keila_dnp_13taps/tb
 TAPS13_RATE_TOLERANCE_PCT := 1
 
 .PHONY: model cases sim sim-all sim-13 sim-all-13 sim-ring ring-runs ring-probes bank-quiet \
-  bank-quiet-level bank-quiet-probes tb-clean
+  bank-quiet-level bank-quiet-probes reset-tready reset-tready-level reset-tready-probes tb-clean
 
 # MODEL
 model:
@@ -170,6 +170,40 @@ bank-quiet-probes:
 	  --file-list build/keila_dnp_13taps/rtl/files.f --out $(TAPS13_DIR)/quiet_probes \
 	  --verilator $(VERILATOR) --jobs $(QUIET_PROBE_JOBS) \
 	  $(wildcard tb/models/*.v) $(TB_CELLS) tb/keila_dnp_tb.sv $(QUIET_CHECK) --tests basic
+
+# CORE RESET ALONE
+# rst_core_n is asserted alone at twelve phases of clk_in with beats always offered, and no beat
+# may be taken while it is low.
+RESET_TREADY_BENCH := tests/bench/reset_tready_tb.sv
+RESET_TREADY_DIR := $(LEVEL_DIR)/reset_tready
+RESET_TREADY_BINARY := $(RESET_TREADY_DIR)/obj/Vreset_tready_tb
+
+$(RESET_TREADY_BINARY): $(TB_RTL) $(wildcard tb/models/*.v) $(RESET_TREADY_BENCH) $(LEVEL_FILE_LIST)
+	@mkdir -p $(RESET_TREADY_DIR)
+	$(VERILATOR) --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j $(TB_JOBS) \
+	  --top-module reset_tready_tb -Mdir $(RESET_TREADY_DIR)/obj $(TB_RTL) \
+	  $(wildcard tb/models/*.v) $(TB_CELLS) $(RESET_TREADY_BENCH) > $(RESET_TREADY_DIR)/build.log 2>&1 \
+	  || (tail -40 $(RESET_TREADY_DIR)/build.log; exit 1)
+
+reset-tready-level: $(RESET_TREADY_BINARY)
+	@log=$(RESET_TREADY_DIR)/run.log; \
+	  $(RESET_TREADY_BINARY) +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  grep -m8 -E "^(ERROR|%Error)" $$log; grep -E "^(phase|FIGURE)" $$log; \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); \
+	  echo "$(LEVEL) reset_tready: $${verdict:-no verdict}"; \
+	  test "$$verdict" = "BENCH PASS" && ! grep -q -e "%Error" -e "BENCH FAIL" $$log
+
+reset-tready:
+	@status=0; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory -f mk/tb.mk LEVEL=$$level reset-tready-level || status=1; \
+	done; if [ $$status -eq 0 ]; then echo "RESET TREADY PASS"; else echo "RESET TREADY FAIL"; fi; exit $$status
+
+# Each planted fault must fail the bench on its own check at 9 taps.
+reset-tready-probes: $(LEVEL_FILE_LIST)
+	$(PYTHON) scripts/fault_probes.py --probes tests/cases/reset_tready_probes.json \
+	  --file-list $(LEVEL_FILE_LIST) --out $(RESET_TREADY_DIR)/probes --verilator $(VERILATOR) \
+	  --jobs $(QUIET_PROBE_JOBS) --top reset_tready_tb \
+	  $(wildcard tb/models/*.v) $(TB_CELLS) $(RESET_TREADY_BENCH) --tests reset_tready
 
 tb-clean:
 	rm -rf $(TB_DIR)

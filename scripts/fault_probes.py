@@ -23,7 +23,7 @@ def build(probe, args):
         return f"{probe['name']}: the edited text occurs {text.count(probe['old'])} times in {probe['file']}"
     open(target, "w").write(text.replace(probe["old"], probe["new"]))
     command = [args.verilator, "--binary", "--timing", "--assert", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-j", "2", "--top-module", "keila_dnp_tb", "-Mdir",
+               "-Wno-style", "-j", "2", "--top-module", args.top, "-Mdir",
                os.path.join(folder, "obj")] + sources + args.bench
     with open(os.path.join(folder, "build.log"), "w") as log:
         if subprocess.call(command, stdout=log, stderr=subprocess.STDOUT) != 0:
@@ -35,7 +35,7 @@ def run(probe, args):
     problem = build(probe, args)
     if problem:
         return problem, False
-    binary = os.path.join(args.out, probe["name"], "obj", "Vkeila_dnp_tb")
+    binary = os.path.join(args.out, probe["name"], "obj", "V" + args.top)
     for test in args.tests:
         log_path = os.path.join(args.out, probe["name"], test.replace("/", "_") + ".log")
         with open(log_path, "w") as log:
@@ -45,6 +45,17 @@ def run(probe, args):
             except subprocess.TimeoutExpired:
                 pass
         lines = open(log_path).read().splitlines()
+        if "error" in probe:
+            # a bench check, which reports an ERROR line and ends on BENCH FAIL
+            errors = [line for line in lines if line.startswith("ERROR")]
+            verdicts = [line for line in lines if line.startswith("BENCH ")]
+            if not verdicts or not verdicts[-1].startswith("BENCH FAIL"):
+                continue
+            if not errors:
+                return f"{probe['name']}: {test}: BENCH FAIL with no ERROR line", False
+            matching = [line for line in errors if probe["error"] in line]
+            verdict = probe["catches"] if matching else f"another check than '{probe['error']}'"
+            return f"{probe['name']}: {test}: {(matching or errors)[0].strip()} ({verdict})", bool(matching)
         failed = [line for line in lines if "Assertion failed" in line]
         if failed:
             # the assertion that failed first must be the one the fault is planted for
@@ -62,7 +73,7 @@ def run(probe, args):
             caught = probe["assertion"] in text
             verdict = probe["catches"] if caught else f"another assertion than {probe['assertion']}"
             return f"{probe['name']}: {test}: {failed[0].strip()} ({verdict})", caught
-    return f"{probe['name']}: no assertion failed in {', '.join(args.tests)}", False
+    return f"{probe['name']}: nothing failed in {', '.join(args.tests)}", False
 
 
 def main():
@@ -74,6 +85,7 @@ def main():
     parser.add_argument("--period-ns", default="0.943")
     parser.add_argument("--tests", nargs="+", default=["backpressure", "partial/112x20_3"])
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--top", default="keila_dnp_tb")
     parser.add_argument("bench", nargs="+", help="bench and model files")
     args = parser.parse_args()
 
