@@ -101,9 +101,10 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk_core] 
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_in]
 
 # RESETS
-# Both resets are asynchronous pins that reach only the clear pins of reset synchronizers. The
-# bound keeps assertion within one core period of every synchronizer, and hold is dropped
-# because release is retimed by the synchronizers themselves.
+# Both resets are asynchronous pins that reach only synchronizers. rst_core_n clears a reset
+# synchronizer in each domain, and rst_in_n clears its clk_in reset synchronizer and feeds a plain
+# synchronizer into clk_core. The bound keeps assertion within one core period of every
+# synchronizer, and hold is dropped because release is retimed by the synchronizers themselves.
 set reset_ports [get_ports {rst_core_n rst_in_n}]
 set_max_delay -ignore_clock_latency $crossing_bound -from $reset_ports
 set_false_path -hold -from $reset_ports

@@ -156,11 +156,16 @@ Second review
        logic inside their setup window; ``rst_core_n`` likewise drops
        ``s_axis_tready`` in mid-cycle at a running front end.
      - high
-     - A reset enters the other domain through a plain two-flop synchronizer
-       (synchronous assertion), and the FIFO is cleared by a request and
-       acknowledge handshake, so neither side sees a pointer jump.
+     - ``rst_in_n`` enters ``clk_core`` through a plain two-flop synchronizer
+       (synchronous assertion). ``rst_core_n`` enters ``clk_in`` through a
+       reset synchronizer, because no beat may be taken during it, so it drops
+       ``s_axis_tready`` in mid-cycle as ``rst_in_n`` does. The FIFO is cleared
+       by a request and acknowledge handshake, so neither side sees a pointer
+       jump.
      - ``test=reset_in`` (assertion swept over the phases of a FIFO transfer,
-       configuration intact); sign-off crossing check
+       configuration intact); ``make reset-tready`` (``rst_core_n`` asserted
+       at 12 phases of the ``clk_in`` cycle with ``s_axis_tvalid`` high);
+       sign-off crossing check
    * - 16
      - After power-up the first intrinsics packet is discarded, because the
        decoder drops configuration beats up to the next TLAST.

@@ -394,16 +394,18 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_in_n`` are active low and may be asserted at any time, without regard
-to either clock. Inside, each goes to a reset synchronizer in its own domain (asynchronous
-assertion, two-flop release) and through a plain two-flop synchronizer into the other domain.
-Both clocks must run while a reset is asserted.
+to either clock. Inside, ``rst_core_n`` goes to a reset synchronizer (asynchronous assertion,
+two-flop release) in each domain, so ``s_axis_tready`` falls as soon as it is asserted.
+``rst_in_n`` goes to a reset synchronizer in ``clk_in`` and through a plain two-flop synchronizer
+into ``clk_core``. Both clocks must run while a reset is asserted.
 
 The minimum length is the interface specification's (section Resets): 16 ``clk_core`` cycles or
 8 ``clk_in`` cycles, whichever is longer, for each reset. At the nominal clocks that is 15.1 ns.
 ``rst_core_n`` alone clears the whole core and empties the FIFO. ``rst_in_n`` alone clears the
-input side and keeps the configuration and the output. ``s_axis_tready`` rises again only after
-both resets have ended and the FIFO has been cleared on both sides, and ``m_axis_tvalid`` can
-rise from the first ``clk_core`` edge after ``rst_core_n`` ends.
+input side and keeps the configuration and the output. No beat is taken while either reset is
+asserted. ``s_axis_tready`` rises again only after both resets have ended and the FIFO has been
+cleared on both sides, within the time that the specification gives, and ``m_axis_tvalid``
+can rise from the first ``clk_core`` edge after ``rst_core_n`` ends.
 
 Scan
 ----
@@ -413,8 +415,7 @@ Full scan uses eight chains, stitched after global placement. Each chain stays o
 From release 1.4 a chain visits the flops of one clock gate after another. Where it passes to
 another gate's flops or to the free clock, hold repair buffers the hop as needed; the chains hold
 no lockup latch, so the shift path is flops, buffers and inverters only, and the lengths below
-are flop counts. The lengths are those of the stitch record and have not changed since
-``final_7``.
+are flop counts. The lengths are those of the stitch record.
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +438,7 @@ are flop counts. The lengths are those of the stitch record and have not changed
    * - 7
      - 7
      - ``clk_in``
-     - 560
+     - 558
      - as shifted in
 
 The scan flops (SDFH) have only an inverted output, so a chain of odd length returns its
@@ -1338,7 +1339,7 @@ lengths are those of the stitch record of the release 1.4 placement.
    * - 7
      - 7
      - ``clk_in``
-     - 560
+     - 558
      - as shifted in
 
 Idle and full-load power

@@ -428,10 +428,9 @@ gates below them. Both clocks must run during a reset.
      - Clears the whole core: configuration registers and format-valid flag,
        frame state, every pipeline, the tile buffers' state (pairs not yet
        sent are lost) and the output stream (``m_axis_tvalid`` falls at
-       once). Empties the FIFO. ``s_axis_tready`` falls within three
-       ``clk_in`` cycles of the assertion and stays low until the core is out
-       of reset and the FIFO has been emptied. Beats offered meanwhile are not
-       taken.
+       once). Empties the FIFO. ``s_axis_tready`` falls at once and stays
+       low until the core is out of reset and the FIFO has been emptied.
+       Beats offered meanwhile are not taken.
    * - ``rst_in_n`` alone
      - Clears the write side of the FIFO (``s_axis_tready`` falls at once) and,
        within four ``clk_core`` cycles, the read side and the decoder's packet
@@ -447,9 +446,11 @@ that was cut by a reset keeps the words it had already written; its remaining
 beats are discarded.
 
 ``s_axis_tready`` rises again no earlier than the first ``clk_in`` edge after
-both resets have ended and the FIFO has been cleared on both sides; the beat
-offered at that edge is the first that can be taken. ``m_axis_tvalid`` can
-rise from the first ``clk_core`` edge after ``rst_core_n`` ends.
+both resets have ended and the FIFO has been cleared on both sides, and it
+rises within 10 ``clk_in`` cycles plus 4 ``clk_core`` cycles of the later
+release. The beat offered at the next ``clk_in`` edge is the first that can
+be taken. ``m_axis_tvalid`` can rise from the first ``clk_core`` edge after
+``rst_core_n`` ends.
 
 Where requests meet
 -------------------

@@ -370,10 +370,15 @@ Clocks, resets and modes
 
 Each reset is asserted asynchronously into its own domain by a reset
 synchronizer (asynchronous assertion, two-flop synchronous release), whose
-output drives synchronous resets. Into the other domain, which may keep
-running, a reset passes through a plain two-flop synchronizer, so it asserts
-and releases on that domain's clock edges and never lands inside a setup
-window.
+output drives synchronous resets. ``rst_core_n`` has a second reset
+synchronizer in ``clk_in``. Its output and that of ``rst_in_n`` both clear the
+``s_axis_tready`` register asynchronously and hold the write side of the FIFO
+in its clear, so no beat is taken from either assertion on. The assertion can
+land inside a setup window of the write side. That does no harm, because the
+write side is then being cleared and its pointer is cleared again by the
+handshake before the read side uses it. ``rst_in_n`` passes into ``clk_core``
+through a plain two-flop synchronizer, so it asserts and releases on
+``clk_core`` edges and never lands inside a setup window of the running core.
 
 The FIFO is cleared by a handshake, so that neither side ever sees the other's
 pointer jump. On either reset the write side stops and raises a clear request.
@@ -383,14 +388,26 @@ pointer has crossed, and drops the request. The read side drops its
 acknowledge, and the write side raises ``s_axis_tready`` once the acknowledge
 is low and neither reset is in effect.
 
+Release time. The acknowledge is already high when the later reset ends. After
+the release the ``clk_in`` synchronizer lets go within three edges (two, and
+one more for metastability), the write side clears its pointer at the next
+edge, holds for two and drops the request, so the request falls within six
+``clk_in`` cycles. The read side sees it within three ``clk_core`` edges and
+drops the acknowledge at the next. Its own reset ends within three
+``clk_core`` edges of the release, so where that comes later the acknowledge
+still falls within four ``clk_core`` cycles. The acknowledge reaches the write
+side within three ``clk_in`` edges and ``s_axis_tready`` rises at the next,
+which is within 10 ``clk_in`` cycles plus 4 ``clk_core`` cycles of the later
+release.
+
 Minimum reset length. ``rst_core_n`` must reach every gated unit: the enable
 logic forces every root-gate enable on while the reset is asserted, the enable
 flop beside the gate takes one edge, the gate's latch opens in the low phase,
 and two gated edges then apply the synchronous resets, which is four
 ``clk_core`` cycles after the asynchronous assertion of the reset synchronizer.
-The plain synchronizer into ``clk_in`` needs at least two ``clk_in`` edges
-while the input is stable plus one for metastability, which is three cycles.
-``rst_in_n`` needs three ``clk_in`` cycles for its own synchronizer and three
+The reset synchronizer of ``rst_core_n`` in ``clk_in`` asserts at once and
+holds the write side for two more ``clk_in`` edges after the release, so it
+needs no length of its own. ``rst_in_n`` needs three ``clk_in`` cycles for its own synchronizer and three
 ``clk_core`` cycles for the crossing. A bank gate adds no cycle to this. Its
 enable is ORed with the synchronizer's output, and its latch is transparent
 while its root-gated clock is low, so it is open before the first root-gated

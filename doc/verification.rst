@@ -613,6 +613,60 @@ and the mutant check simulates the design flattened, where the idle terms
 that the check reads have no names. It therefore counts for none of the
 sign-off mutant figures below. CI runs it with the 9-tap level.
 
+Core reset bench
+----------------
+
+The Resets section forbids any transfer while ``rst_core_n`` is low. The
+sign-off bench only fails ``s_axis_tready`` from the fourth ``clk_in`` edge
+after the assertion, so ``tests/bench/reset_tready_tb.sv`` checks the rule
+itself, beside it. It streams configuration beats that the decoder takes at
+once (payload beats with no packet open, a packet of unknown target 0 and an
+empty packet of target 15), with ``s_axis_tvalid`` high at every ``clk_in``
+edge, and asserts ``rst_core_n`` alone 48 times. The assertion falls 5 ps
+plus *k*/12 of a ``clk_in`` period after an edge, for each *k* from 0 to 11,
+and each phase is held for the minimum length plus 0, 250, 500 and 750 ps.
+Twelve beats must be taken in a row before each assertion, so the FIFO has
+room. A run fails on
+
+* a beat taken at a ``clk_in`` edge while ``rst_core_n`` is low,
+* ``s_axis_tready`` not low 1 ns after the assertion, or unknown at any time,
+* a first beat after the release later than 11 ``clk_in`` cycles plus 4
+  ``clk_core`` cycles (the rise time of the Resets section, plus the edge at
+  which the beat is taken), or none within 40 ``clk_in`` edges,
+* fewer than 48 trials judged.
+
+``make reset-tready`` runs it at both tap counts, and CI runs it with the
+9-tap level. On the RTL of release 1.4.1 both levels failed. In every trial
+``s_axis_tready`` was still high 1 ns after the assertion and three beats were
+taken during the reset, 144 in all. On the current RTL both levels pass with
+no beat taken. ``s_axis_tready`` is back at the tenth edge after each
+release, and the latest first beat comes 16.644 ns after it, against 22.098 ns
+allowed.
+
+``make reset-tready-probes`` builds the 9-tap bench with one planted fault
+each, and passes when each fails on the check named for it. All three fail as
+planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted fault
+     - check that failed
+   * - ``s_axis_tready`` cleared by the input reset alone
+     - beat taken while ``rst_core_n`` is low
+   * - ``rst_core_n`` into ``clk_in`` through a plain synchronizer, as in
+       release 1.4.1
+     - beat taken while ``rst_core_n`` is low
+   * - three reset synchronizers in a row, four edges late
+     - first beat 23.225 ns after the release
+
+The bench cannot show metastability, because its synchronizers resolve the
+same way every time, and it sweeps the phase only against ``clk_in``. It runs
+no pixel traffic, no full FIFO and no waiting header, and it needs
+``clk_core`` to drain faster than ``clk_in`` fills (at ``clk_in`` 1.0 ns
+against ``clk_core`` 2.0 ns its flow check fails). It has not been run on a
+netlist.
+
 Rate
 ----
 
@@ -1272,6 +1326,11 @@ Running
    * - ``python3 model/make_regression.py``
      - writes ``tests/cases/sweep``, ``tests/cases/long`` and
        ``tests/cases/partial`` again
+   * - ``make reset-tready``
+     - the core reset bench at both tap counts, logs in each level's
+       ``reset_tready/run.log``
+   * - ``make reset-tready-probes``
+     - the core reset bench against its planted faults
    * - ``make sim-four-state RUN=name``
      - the same run in four states (``FOUR_STATE_START=random`` for a random
        start); the target lives with the other tool files in ``tools/``
@@ -1962,8 +2021,10 @@ Open points
   sign-off bench may not hold. The FIFO's clear state and bit 8 of level 2's
   last row are left to reasoning, not proved. ``row_active`` inverted, a
   survivor of that draw's control logic, is not answered.
-* The bank quiet check runs beside the sign-off bench, in CI, and not in the
-  gate-level runs.
+* The bank quiet check and the core reset bench run beside the sign-off
+  bench, in CI, and not in the gate-level runs. The sign-off bench's own
+  ``rst_core_n`` check allows ``s_axis_tready`` high for three ``clk_in``
+  edges after the assertion and cannot be changed.
 * The bench holds each reset for 15.088 ns, the minimum of the Resets
   section at the nominal clocks (16 ``clk_core`` cycles), and never longer in
   the minimum-length cases.

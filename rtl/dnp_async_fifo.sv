@@ -3,7 +3,7 @@ module dnp_async_fifo (
   // WRITE SIDE
   input  logic        clk_in,
   input  logic        in_rst,             // clk_in reset, asynchronous assertion
-  input  logic        core_rst_in,        // core reset seen in clk_in
+  input  logic        core_rst_in,        // core reset in clk_in, asynchronous assertion
   input  logic [63:0] s_axis_tdata,
   input  logic [1:0]  s_axis_tuser,
   input  logic        s_axis_tlast,
@@ -125,10 +125,14 @@ module dnp_async_fifo (
   assign used_next = write_bin_next - from_gray(read_gray_in);
   assign full_next = used_next == 4'd8;
 
-  // Port register cleared asynchronously by the input reset synchronizer.
+  // Port register cleared asynchronously by either reset synchronizer.
+  logic tready_clear;
+
+  assign tready_clear = in_rst | core_rst_in;
+
   /* verilator lint_off SYNCASYNCNET */
-  always_ff @(posedge clk_in or posedge in_rst) begin
-    if (in_rst) begin
+  always_ff @(posedge clk_in or posedge tready_clear) begin
+    if (tready_clear) begin
       tready_q <= 1'b0;
     end else begin
       tready_q <= (clear_state_next == CLEAR_DONE) && !full_next;

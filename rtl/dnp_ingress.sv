@@ -3,7 +3,7 @@ module dnp_ingress (
   input  logic         clk_in,
   input  logic         clk_core,
   input  logic         in_rst,              // clk_in reset synchronizer output
-  input  logic         core_rst_in,         // rst_core_n synchronized into clk_in
+  input  logic         core_rst_in,         // clk_in reset synchronizer of rst_core_n
   input  logic         rst,
   input  logic         in_rst_core,         // rst_in_n synchronized into clk_core
   input  logic         scan_en,

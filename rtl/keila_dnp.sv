@@ -49,11 +49,12 @@ module keila_dnp #(
     .rst   (in_rst)
   );
 
-  dnp_sync u_sync_core_rst_in (
-    .clk (clk_in),
-    .rst (1'b0),
-    .d   (!rst_core_n),
-    .q   (core_rst_in)
+  // The core reset also enters clk_in through a reset synchronizer, so that
+  // s_axis_tready falls at the assertion and no beat is taken during it.
+  dnp_reset_sync u_rst_core_in (
+    .clk   (clk_in),
+    .rst_n (rst_core_n),
+    .rst   (core_rst_in)
   );
 
   dnp_sync u_sync_in_rst_core (

@@ -58,7 +58,7 @@ model = ["tb/models/fakeram_256x128.v"]
 scheme = "reset"
 from = ["rst_core_n", "rst_in_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each taken by a reset synchronizer in its own domain and a plain synchronizer in the other"
+reason = "asynchronous reset pins, rst_core_n taken by a reset synchronizer in each domain and rst_in_n by a reset synchronizer in clk_in and a plain synchronizer in clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
