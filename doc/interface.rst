@@ -90,6 +90,9 @@ Ports
      -
      - scan chain outputs; tied low in the RTL, driven after chain stitching
 
+Each clock may run at any frequency up to its nominal one, in any ratio to the
+other.
+
 Both streams follow AXI4-Stream: a beat is transferred on a rising edge of
 its clock where TVALID and TREADY are both high, and TVALID, once high, keeps
 its beat until it is taken. The block never lowers ``m_axis_tvalid`` or changes
@@ -126,6 +129,9 @@ the packet. The words that the packet has written are kept. The pixel beat is
 then taken as usual, so an SOF starts a frame and a plain pixel beat is
 discarded, because no frame is open. The payload beats that follow are
 discarded up to the next header.
+
+A header while a packet is open ends that packet, which keeps its words, and
+starts a new one.
 
 Configuration
 -------------
@@ -182,6 +188,8 @@ their values. A packet with an unknown target is taken and discarded.
      - 256 entries of 32 bits, entry 2\ *i* in bits 31:0 and entry 2\ *i*\ +1
        in bits 63:32 of word *i*
 
+Bits of a payload word that no field uses are ignored.
+
 A frame-format word is legal when ``width`` is a multiple of 16 from 64 to
 1,024 and ``height`` is a multiple of 4 from 8 to 1,024. A frame-format packet
 whose word is illegal changes nothing. A legal one sets the format-valid flag.
@@ -189,9 +197,9 @@ While the flag is clear, every pixel beat is discarded.
 
 The configuration registers are cleared by ``rst_core_n`` (all fields zero,
 format-valid flag clear). The seed table is a memory: its contents are
-undefined at power-up, are not changed by either reset, and must be loaded
-before the first frame. The values in `Seed table`_ are the ones that the
-reference model and the testbench load.
+undefined at power-up and after scan shift, are not changed by either reset,
+and must be loaded before the first frame. The values in `Seed table`_ are
+the ones that the reference model and the testbench load.
 
 A configuration header is held at the head of the input FIFO until the
 datapath is idle (no frame open, no row or normal of the last frame still in
@@ -214,9 +222,10 @@ A frame starts with an SOF beat and has ``height`` rows of ``width`` pixels,
   ``s_axis_tlast``. It is not a beat of the row, and the frame goes on as if
   it had not been sent.
 * An SOF beat or a configuration header that arrives while a frame is open
-  ends that frame: every pixel of its remaining rows is taken as invalid
-  (zero), and the frame then completes normally, with all of its output. The
-  SOF or header is then taken as usual.
+  ends that frame. The row in progress keeps the pixels it has received and
+  is completed with invalid pixels (zero), every later row is invalid, and the
+  frame then completes normally, with all of its output. The SOF or header is
+  then taken as usual.
 
 Every pixel of a frame therefore produces exactly one output pair at level 0,
 and every level produces its full count of pairs, whatever the framing.
@@ -434,16 +443,19 @@ gates below them. Both clocks must run during a reset.
    * - ``rst_in_n`` alone
      - Clears the write side of the FIFO (``s_axis_tready`` falls at once) and,
        within four ``clk_core`` cycles, the read side and the decoder's packet
-       state. Beats in the FIFO are discarded. An open frame is ended as by an
-       SOF (remaining rows invalid, all output produced). Configuration,
+       state. Beats in the FIFO, at most the last nine taken, are discarded.
+       An open frame is ended as by an SOF (see `Frames`_). Configuration,
        format, tile contents and the output stream are kept.
    * - both
      - As ``rst_core_n``.
 
+At power-up, ``rst_core_n`` alone is a complete reset.
+
 After either reset, the decoder discards configuration payload beats up to
 the next configuration header, and pixel beats up to the next SOF. A packet
-that was cut by a reset keeps the words it had already written; its remaining
-beats are discarded.
+that was cut by a reset keeps the words it had already written, and its
+remaining beats are discarded. A seed word being written may keep one of its
+two entries alone.
 
 ``s_axis_tready`` rises again no earlier than the first ``clk_in`` edge after
 both resets have ended and the FIFO has been cleared on both sides, and it
