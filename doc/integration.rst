@@ -12,7 +12,9 @@ end of these notes. Everything before that section is true of the 9-tap block.
 
 Both grades are signed off as release 1.4.1 (run ``release_1_4_1``, ``make signoff`` from a clean
 checkout of commit ``11ad36a``, SIGNOFF PASS for both levels with every own check and view
-readback). `Release 1.4.1`_ gives what changed against release 1.4, `Release 1.4`_ what changed
+readback). `Release 1.5`_ gives what changes against release 1.4.1, on its record run
+``release_1_5_record``, whose release run is under way. `Release 1.4.1`_ gives what changed
+against release 1.4, `Release 1.4`_ what changed
 against release 1.3 (signed off on run ``release_1_4`` of commit ``2eb7b7c``), `Release 1.3`_ what changed
 against release 1.2, which changed the 13-tap grade alone, and `Release 1.2`_ what changed
 against release 1.1. The release 1.1 run (``release_1_1``, ``make signoff``
@@ -137,6 +139,49 @@ arrangement, and paths with spare slack give it up for power after the tree. Its
 A top that balanced its clock to release 1.3's views must take the new arrivals from the
 release 1.4 views, which were written and read back on the record run's layouts (at 13 taps
 once the input checks were moved onto the timed ones, see `Timing model`_).
+
+Release 1.5
+-----------
+
+Release 1.5 changes the resets alone (`Resets`_). ``rst_core_n`` enters ``clk_in`` through a reset
+synchronizer of its own, so ``s_axis_tready`` falls as soon as a core reset is asserted and no beat
+is taken during it. Pins, outlines, port budgets, clocks, clock gates and the flow are those of
+release 1.4.1. Both levels were laid out again from synthesis, and chain 7 holds two flops fewer
+(`Scan`_). The record run (``release_1_5_record``) changes these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``keila_dnp``
+     - ``keila_dnp_13taps``
+   * - mean clock arrival at the ``clk_core`` port registers, SS / TT / FF (ps)
+     - 306.1 / 228.0 / 186.1 (was 304.9 / 227.5 / 186.1)
+     - 321.3 / 238.7 / 194.5 (was 311.5 / 231.3 / 188.6)
+   * - mean clock arrival at the ``clk_in`` port registers, SS (ps)
+     - 144.1 (was 131.6)
+     - 129.1 (was 129.6)
+   * - port register skew, worst over corners (ps)
+     - 24.9 (limit 47.2)
+     - 26.1 (limit 47.2)
+   * - insertion delay at SS without derates, earliest / latest sink (ps)
+     - ``clk_core`` 256.0 / 380.6, ``clk_in`` 136.8 / 147.4
+     - ``clk_core`` 282.7 / 388.7, ``clk_in`` 121.3 / 133.5
+   * - largest ``clk_core`` register latency, extracted at SS (ps)
+     - 331.2 (was 324.0)
+     - 362.7 (was 339.5)
+   * - sign-off workload power, total (mW, estimate)
+     - 84.4
+     - 93.9 (was 93.5)
+   * - standard-cell power at TT, full load / idle, gate-level activity (mW)
+     - 35.07 / 2.47 (was 35.09 / 2.48)
+     - 44.78 / 2.82 (was 44.36 / 2.75)
+   * - static drop, ``VDD`` / ``VSS`` (estimate)
+     - 1.66% / 1.74%
+     - 1.71% / 1.58%
+
+A top that balanced its clock to the release 1.4.1 views must take the new arrivals from the
+release 1.5 views, which were written and read back on the record run's layouts.
 
 Release 1.4.1
 -------------
@@ -397,7 +442,9 @@ Resets
 to either clock. Inside, ``rst_core_n`` goes to a reset synchronizer (asynchronous assertion,
 two-flop release) in each domain, so ``s_axis_tready`` falls as soon as it is asserted.
 ``rst_in_n`` goes to a reset synchronizer in ``clk_in`` and through a plain two-flop synchronizer
-into ``clk_core``. Both clocks must run while a reset is asserted.
+into ``clk_core``. Both clocks must run while a reset is asserted. Because either reset clears
+``s_axis_tready`` at once, the front end can see it fall inside its own setup window at the edge
+of the assertion, and a beat that it counts as sent at that edge is discarded with the FIFO.
 
 The minimum length is the interface specification's (section Resets): 16 ``clk_core`` cycles or
 8 ``clk_in`` cycles, whichever is longer, for each reset. At the nominal clocks that is 15.1 ns.

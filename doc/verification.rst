@@ -1653,10 +1653,11 @@ holds the numerator flag mutant.
   early, so after an input reset alone the first beat is taken 14.3 to
   15.8 ns after the release instead of 16.0 to 17.4 ns in ``reset_in``.
   With both resets the core side sets the time and nothing changes. The
-  specification bounds this time only from below (no earlier than the first
+  specification bounds this time from below (no earlier than the first
   ``clk_in`` edge after both resets have ended and the FIFO has been
-  cleared), and both timings meet the bound. A test would need an exact
-  latency, which the specification does not give. Not observable.
+  cleared) and from above (10 ``clk_in`` plus 4 ``clk_core`` cycles of the
+  later release), and both timings meet both bounds. A test would need an
+  exact latency, which the specification does not give. Not observable.
 * ``!switching`` stuck at 1 in ``launch`` (control). At 9 taps both periods
   are 6 cycles, so from the first reset on the wanted period always equals
   the period in force and ``switching`` is 0. It differs only before the
@@ -1724,8 +1725,8 @@ so slot 2 belongs to level-1 and deferred level-2 normals alone.
   beat is taken 14.300 to 15.766 ns after the release instead of 15.966 to
   17.432 ns in ``reset_in``, one ``clk_in`` period earlier at each reset. In
   ``reset_core`` and ``reset_both`` the times are unchanged. Both timings
-  meet the interface specification's bound (section "Resets"), which is only
-  from below, so the reason given at 9 taps holds. The mutant passes all
+  meet the interface specification's bounds (section "Resets"), so the reason
+  given at 9 taps holds. The mutant passes all
   nine runs. Not observable.
 * ``!switching`` stuck at 1 in ``launch`` (control, ``rtl/dnp_schedule.sv``
   line 83), mutant 109 of the draw. A pair then issues at slot 0 of the

@@ -14,65 +14,68 @@ RTL: `keila_dnp`, the released block with 9 filter taps a cycle, and
 
 ## Status
 
-**Release 1.4.1** is the signed-off release: commit `11ad36a`, declared on
-`make signoff` (both levels' `signoff-level` runs side by side) from a clean
-checkout of that commit with `build/` empty, which ended **SIGNOFF PASS** for
-both levels with every own check and view readback passing (run
-`release_1_4_1`, record in `runs/release_1_4_1.rst`). Release 1.4 (`2eb7b7c`)
-was the one before.
+**Release 1.4.1** (commit `11ad36a`, run `release_1_4_1`) is the signed-off
+release. Release 1.5, described below, has passed its record run. Its
+release run, `make signoff` from a clean checkout of this commit with
+`build/` empty, is under way, and release 1.5 is declared only if both levels
+end SIGNOFF PASS there with every own check and view readback passing
+(`runs/release_1_5.rst`).
 
-Release 1.4 recovered the hold buffers and clock tree that the bank gates of
-release 1.2 had doubled, in both grades (plan, section Hold and clock-tree
-recovery; run record `runs/hold_recovery.rst`). The RTL is unchanged. The
-scan chains are stitched gate by gate with no lockup latch, the normals stage
-gates are copied into a 30 um region grid where a region holds eight or more
-of a stage's flops, paths with spare slack give it up for power after the
-tree, and the tree stage sizes and splits the tree's drivers. Release 1.4.1
-builds the clock tree of LVT buffers, which met the latency and idle power
-aims that release 1.4 had missed. Its record run `release_1_4_1_record`
-(`make LEVEL=... SIGNOFF_FLAGS=--record signoff-level` for both levels side
-by side at commit `117d74a`) ended **SIGNOFF PASS** for both levels, with the
-figures in `runs/signoff.csv` and below. The clock wire aim is missed and
-listed in `signoff/pending`.
+Release 1.5 changes the RTL in one place. `rst_core_n` now enters `clk_in`
+through a reset synchronizer of its own, which clears `s_axis_tready`
+asynchronously with the input reset's, so no beat is taken from the
+assertion of a core reset until the FIFO has been cleared after its release
+(interface specification, section Resets). In release 1.4.1 three beats, and
+four where the synchronizer resolves late, were taken after each assertion
+and then discarded. A bench beside the locked one (`make reset-tready`)
+failed on that RTL in all 48 trials at both tap counts and passes now. Both
+levels were laid out again from synthesis with the flow of release 1.4.1. No
+ECO or metal change was made, so no ECO script or patch is left that the new
+layouts do not need. The record run `release_1_5_record` (`make
+LEVEL=... SIGNOFF_FLAGS=--record signoff-level` for both levels side by side
+at commit `0978286`) ended **SIGNOFF PASS** for both levels, with the figures
+in `runs/signoff.csv` and below. The interface specification also states
+nine behaviours that it had left open, the design unchanged by them.
 
-Figures of the record run `release_1_4_1_record` (release 1.4's in brackets
+Figures of the record run `release_1_5_record` (release 1.4.1's in brackets
 where they changed):
 
 | target | limit | `keila_dnp` | `keila_dnp_13taps` | source |
 |---|---|---|---|---|
-| setup, SS 0.63 V 100 C, 5% OCV and 3% aging, func and shift | >= 0 | +32.1 ps (+24.4) | +20.6 ps (+20.7) | sign-off slack |
-| hold, SS and FF, 3% more late derate on FF clocks | >= 0 | +13.4 ps (+11.4) | +13.2 ps (+13.8) | sign-off slack (FF, with aging) |
-| max transition, data / clock at TT | 90 / 60 ps | met / 44.8 ps (46.6) | met / 31.6 ps (31.7) | sign-off electrical and clocks |
-| clock slew at every tree pin, gates included, SS, TT and FF | 60 ps | 50.3 ps at SS (53.1), 46.1 TT, 46.0 FF | 48.3 ps at SS (50.7), 45.7 TT, 45.5 FF | own check |
-| clock trunks on M6 and M7 only | all | 680 trunks, 0 off-layer | 676 trunks, 0 off-layer | own check |
-| SLVT share | 35% | 2.2% | 1.1% | own check |
-| idle over full-load standard-cell power | 15% | 7.1% (gate-level activity), 5.9% (RTL) | 6.2% (gate-level activity), 5.2% (RTL) | own check |
-| static IR drop per rail | 2.5% | 1.66% VDD, 1.75% VSS (estimate) | 1.72% VDD, 1.59% VSS (estimate) | sign-off ir |
+| setup, SS 0.63 V 100 C, 5% OCV and 3% aging, func and shift | >= 0 | +29.4 ps (+32.1) | +18.1 ps (+20.6) | sign-off slack |
+| hold, SS and FF, 3% more late derate on FF clocks | >= 0 | +14.0 ps (+13.4) | +11.9 ps (+13.2) | sign-off slack (FF, with aging) |
+| max transition, data / clock at TT | 90 / 60 ps | met / 33.2 ps (44.8) | met / 32.4 ps (31.6) | sign-off electrical and clocks |
+| clock slew at every tree pin, gates included, SS, TT and FF | 60 ps | 49.0 ps at SS (50.3), 46.1 TT, 45.7 FF | 48.9 ps at SS (48.3), 40.1 TT, 39.9 FF | own check |
+| clock trunks on M6 and M7 only | all | 602 trunks, 0 off-layer | 718 trunks, 0 off-layer | own check |
+| SLVT share | 35% | 1.9% (2.2%) | 1.4% (1.1%) | own check |
+| idle over full-load standard-cell power | 15% | 7.0% (gate-level activity), 5.9% (RTL) | 6.3% (gate-level activity), 5.2% (RTL) | own check |
+| static IR drop per rail | 2.5% | 1.66% VDD, 1.74% VSS (estimate) | 1.71% VDD, 1.58% VSS (estimate) | sign-off ir |
 | DRC, LVS, router markers | none | pass, pass, 0 | pass, pass, 0 | sign-off |
 | cycles per kilopixel (workload) | 3,000 / 2,500 | 2,997 | 2,461 | sign-off goals |
-| cycles per kilopixel, worst rate of the long regression | 3,000 / 2,500 | 3,000.0 | 2,500.0 | `make regression` (`ring_regression`, RTL unchanged since) |
+| cycles per kilopixel, worst rate of the long regression | 3,000 / 2,500 | 3,000.0 | 2,500.0 | `make regression` (`regression_1_5`, commit `0978286`) |
 | die area | 43,215 / 46,700 um2 | 43,214.6 um2 (245.106 x 176.310 um) | 45,911.9 um2 (252.666 x 181.710 um) | sign-off goals |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 27 / 18 | 26 / 19 | sign-off mutants |
-| cells | about 50,000 (estimate) | 69,035 synthesized, 102,048 final (101,703) | 78,407 synthesized, 116,165 final (118,564) | sign-off size, `make recovery-report` |
+| cells | about 50,000 (estimate) | 68,994 synthesized, 101,018 final (69,035, 102,048) | 77,711 synthesized, 113,309 final (78,407, 116,165) | sign-off size, `make recovery-report` |
 
-Recovery against release 1.3, on layouts of the same RTL (`make
+Recovery against release 1.3, on layouts of the same flow (`make
 recovery-report` on the rebuilt release 1.3 layouts and on the record runs'
-layouts; the full table, with release 1.4's column too, is in
-`runs/hold_recovery.rst`):
+layouts; the full table of releases 1.3 to 1.4.1, with release 1.4's column
+too, is in `runs/hold_recovery.rst`, and the reports of release 1.5 are in
+`runs/recovery/`):
 
-| figure | aim | `keila_dnp` 1.3 / 1.4 / 1.4.1 | `keila_dnp_13taps` 1.3 / 1.4 / 1.4.1 |
+| figure | aim | `keila_dnp` 1.3 / 1.4.1 / 1.5 | `keila_dnp_13taps` 1.3 / 1.4.1 / 1.5 |
 |---|---|---|---|
-| hold buffers and lockup latches | at most 10,234 / 12,488 | 17,057 / 6,215 / 5,953 + 0 | 20,813 / 7,965 / 6,291 + 0 |
-| hold endpoints served, of them scan hops | | 11,422 / 3,851 / 3,750, 7,746 / 524 / 544 | 12,441 / 4,578 / 4,061, 8,281 / 627 / 608 |
-| clk_core clock wire, routed (um) | 25% less | 48,790 / 38,046 / 38,480 (-21.1%), missed | 51,488 / 40,716 / 38,762 (-24.7%), missed |
-| largest clk_core latency, tree builder (ps) | 25 ps lower | 411.9 / 394.0 / 332.2 (-79.7) | 419.4 / 422.5 / 342.6 (-76.8) |
-| largest clk_core latency, extracted at SS (ps) | | 400.8 / 385.7 / 324.0 (-76.8) | 424.7 / 416.1 / 339.5 (-85.2) |
-| clock slew at SS (ps) | at most 55 / 50.8 | 57.55 / 53.10 / 50.29 | 50.76 / 50.67 / 48.31 |
-| full-load standard-cell power (mW) | no higher | 35.70 / 35.22 / 35.09 | 46.67 / 45.33 / 44.36 |
-| idle standard-cell power (mW) | no higher | 2.50 / 2.58 / 2.48 | 2.90 / 2.96 / 2.75 |
-| final cells | lower | 112,020 / 101,703 / 102,048 | 132,197 / 118,564 / 116,165 |
-| standard-cell area without macros (um2) | lower | 16,313.4 / 15,453.2 / 15,451.0 | 18,532.6 / 17,493.2 / 17,280.0 |
-| scan wire (um) | | 154,074 / 118,577 / 119,396 | 186,528 / 134,309 / 137,881 |
+| hold buffers and lockup latches | at most 10,234 / 12,488 | 17,057 / 5,953 / 6,532 + 0 | 20,813 / 6,291 / 7,291 + 0 |
+| hold endpoints served, of them scan hops | | 11,422 / 3,750 / 3,665, 7,746 / 544 / 513 | 12,441 / 4,061 / 3,929, 8,281 / 608 / 731 |
+| clk_core clock wire, routed (um) | 25% less | 48,790 / 38,480 / 37,541 (-23.1%), missed | 51,488 / 38,762 / 39,102 (-24.1%), missed |
+| largest clk_core latency, tree builder (ps) | 25 ps lower | 411.9 / 332.2 / 329.9 (-82.0) | 419.4 / 342.6 / 347.4 (-72.0) |
+| largest clk_core latency, extracted at SS (ps) | | 400.8 / 324.0 / 331.2 (-69.6) | 424.7 / 339.5 / 362.7 (-62.0) |
+| clock slew at SS (ps) | at most 55 / 50.8 | 57.55 / 50.29 / 49.05 | 50.76 / 48.31 / 48.93 |
+| full-load standard-cell power (mW) | no higher | 35.70 / 35.09 / 35.07 | 46.67 / 44.36 / 44.78 |
+| idle standard-cell power (mW) | no higher | 2.50 / 2.48 / 2.47 | 2.90 / 2.75 / 2.82 |
+| final cells | lower | 112,020 / 102,048 / 101,018 | 132,197 / 116,165 / 113,309 |
+| standard-cell area without macros (um2) | lower | 16,313.4 / 15,451.0 / 15,441.6 | 18,532.6 / 17,280.0 / 17,187.2 |
+| scan wire (um) | | 154,074 / 119,396 / 113,245 | 186,528 / 137,881 / 124,810 |
 
 Figures that depend on the SRAM macros rest on their typical-only models and
 are estimates: macro timing, macro power, the IR drop and the power totals.
@@ -101,6 +104,14 @@ hand-off views, with a section for the 13-tap grade. Generated views are not
 committed.
 
 ## Closed and open
+
+Closed in release 1.5 (`runs/release_1_5.rst`): no beat is taken at
+`s_axis` while `rst_core_n` is asserted alone, at any phase of `clk_in`
+(`make reset-tready`, with three planted faults that each fail it, `make
+reset-tready-probes`); the interface specification gives the latest rise of
+`s_axis_tready` after a reset (10 `clk_in` plus 4 `clk_core` cycles of the
+later release, derived in the plan) and eight other behaviours that a reader
+could not settle.
 
 Closed in release 1.4.1 (`runs/hold_recovery.rst`, section Tree attack;
 `runs/release_1_4_1.rst`): the largest clk_core latency 76.8 and 85.2 ps
@@ -139,14 +150,20 @@ register clock gating in both grades (`runs/register_gating.rst`,
 `runs/release_1_2.rst`).
 
 Open, and written down where it belongs (`signoff/pending` lists the first
-three, in three rows):
+four, in four rows):
 
-- Clock tree wire 21.1% and 24.7% lower than release 1.3's, against an aim
-  of 25%, after six flows. Every gated flop keeps a gate and a leaf net
-  below it, and the window's tree was not split.
+- The locked testbench allows `s_axis_tready` high for three `clk_in` edges
+  after `rst_core_n` falls, so it accepts the beats that the requirements
+  forbid. The core reset bench beside it checks the rule, and the locked
+  bench cannot be changed.
+- Clock tree wire 23.1% and 24.1% lower than release 1.3's on the routed
+  release 1.5 layouts (the tree builder's own figures 25.1% and 24.8%),
+  against an aim of 25%, after six flows. Every gated flop keeps a gate and
+  a leaf net below it, and the window's tree was not split.
 - The normals enables that lose more than half of their slack to the gate
   copies keep a single source flop (13 taps: stages 14 and 15; worst enable
-  setup 127.6 ps).
+  setup 127.6 ps, figures of the release 1.4.1 layouts, not read again on
+  release 1.5's).
 - A review draw of mutants at 13 taps with seed 3 catches 25 of 30, under
   the bar of 26; the bank quiet check that catches three more cannot be
   part of sign-off's bench.
@@ -155,6 +172,9 @@ three, in three rows):
   and the shared gate would draw up to 11% more bank clock power.
 - No port test shows that the minimum reset length is needed
   (`doc/verification.rst`, section Table changes and minimum resets).
+- The core reset bench cannot show a synchronizer that resolves late, runs
+  no pixel traffic or full FIFO, and has not been run on a netlist
+  (`doc/verification.rst`, section Core reset bench).
 - The cell counts are 1.4 (9 taps) and 1.57 (13 taps) times the estimate at
   synthesis, and 2.0 and 2.3 times with scan, clock, repair and hold cells
   in the final netlist.
@@ -200,8 +220,9 @@ and scan check; for the 9-tap level also the eleven bench runs at 13 taps
 against the schedule model, the checks' own fault cases, the schedule
 model's check, the tile ring cases at both tap counts (`make -f mk/tb.mk
 sim-ring`) the ring assertions against their planted faults (`make -f
-mk/tb.mk ring-probes`) and the bank quiet check with its planted faults
-(`make -f mk/tb.mk bank-quiet`). `make recovery-report` counts a layout's
+mk/tb.mk ring-probes`), the bank quiet check with its planted faults
+(`make -f mk/tb.mk bank-quiet`) and the core reset bench with its planted
+faults (`make reset-tready`, `make reset-tready-probes`). `make recovery-report` counts a layout's
 hold buffers, latches, hold endpoints by kind, clock wire, latency and
 slew, scan wire and cells, `make gate-vias` the via stacks at the clock
 gates, and `make delay-line-trial` the delay-line hop trial. `make
