@@ -18,7 +18,8 @@ SIGNOFF_CHECKS_CI := lock,design,bench,coverage,mutants
 # its rate runs, the flow through global placement, the placed netlist against its RTL, the
 # constraints before routing and the floorplan targets. The two levels run side by side, each with its own log, and
 # the 9-tap level also runs the bench runs at 13 taps against the schedule model, the bank quiet
-# check and the core reset bench at both tap counts, and the flow's own fault cases.
+# check and the core reset bench at both tap counts, and the flow's own fault cases. Each level
+# also runs the core reset bench in four states.
 CI_DIR := build/ci
 
 ci: grade
@@ -33,7 +34,7 @@ ci: grade
 	  else failed=$$((failed + 1)); echo "$$level: CI FAIL"; fi; \
 	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-ci-level: signoff-ci rate place equivalence early check-floorplan \
+ci-level: signoff-ci rate place equivalence early check-floorplan reset-tready-four-state \
   $(if $(LEVEL_FILTER_TAPS),,sim-all-13 flow-tests model sim-ring ring-probes bank-quiet reset-tready \
   reset-tready-probes)
 

@@ -636,7 +636,8 @@ room. A run fails on
 * fewer than 48 trials judged.
 
 ``make reset-tready`` runs it at both tap counts, and CI runs it with the
-9-tap level. On the RTL of release 1.4.1 both levels failed. In every trial
+9-tap level. CI also runs it in four states at each level, where it passes
+too and fails on the release 1.4.1 RTL as in Verilator. On the RTL of release 1.4.1 both levels failed. In every trial
 ``s_axis_tready`` was still high 1 ns after the assertion and three beats were
 taken during the reset, 144 in all. On the current RTL both levels pass with
 no beat taken. ``s_axis_tready`` is back at the tenth edge after each
@@ -1331,6 +1332,9 @@ Running
        ``reset_tready/run.log``
    * - ``make reset-tready-probes``
      - the core reset bench against its planted faults
+   * - ``make reset-tready-four-state``
+     - the core reset bench in four states at the level of ``LEVEL``; the
+       target lives with the other tool files in ``tools/``
    * - ``make sim-four-state RUN=name``
      - the same run in four states (``FOUR_STATE_START=random`` for a random
        start); the target lives with the other tool files in ``tools/``

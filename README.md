@@ -222,7 +222,8 @@ model's check, the tile ring cases at both tap counts (`make -f mk/tb.mk
 sim-ring`) the ring assertions against their planted faults (`make -f
 mk/tb.mk ring-probes`), the bank quiet check with its planted faults
 (`make -f mk/tb.mk bank-quiet`) and the core reset bench with its planted
-faults (`make reset-tready`, `make reset-tready-probes`). `make recovery-report` counts a layout's
+faults (`make reset-tready`, `make reset-tready-probes`), and for each level
+the core reset bench in four states (`make reset-tready-four-state`). `make recovery-report` counts a layout's
 hold buffers, latches, hold endpoints by kind, clock wire, latency and
 slew, scan wire and cells, `make gate-vias` the via stacks at the clock
 gates, and `make delay-line-trial` the delay-line hop trial. `make
