@@ -175,8 +175,8 @@ four, in four rows):
 - The core reset bench cannot show a synchronizer that resolves late, runs
   no pixel traffic or full FIFO, and has not been run on a netlist
   (`doc/verification.rst`, section Core reset bench).
-- The cell counts are 1.4 (9 taps) and 1.57 (13 taps) times the estimate at
-  synthesis, and 2.0 and 2.3 times with scan, clock, repair and hold cells
+- The cell counts are 1.38 (9 taps) and 1.55 (13 taps) times the estimate
+  at synthesis, and 2.0 and 2.3 times with scan, clock, repair and hold cells
   in the final netlist.
 - The SRAM macros have typical-only models, so every figure that rests on
   them is an estimate.
