@@ -10,13 +10,12 @@ and the workload measures 2,997 cycles per kilopixel, about 354 Mpixel/s at 1.06
 ``keila_dnp_13taps`` is the speed grade with 13 taps, described in `13-tap speed grade`_ at the
 end of these notes. Everything before that section is true of the 9-tap block.
 
-Both grades are signed off as release 1.4.1 (run ``release_1_4_1``, ``make signoff`` from a clean
-checkout of commit ``11ad36a``, SIGNOFF PASS for both levels with every own check and view
-readback). `Release 1.5`_ gives what changes against release 1.4.1, on its record run
-``release_1_5_record``, whose release run is under way. `Release 1.4.1`_ gives what changed
-against release 1.4, `Release 1.4`_ what changed
-against release 1.3 (signed off on run ``release_1_4`` of commit ``2eb7b7c``), `Release 1.3`_ what changed
-against release 1.2, which changed the 13-tap grade alone, and `Release 1.2`_ what changed
+Both grades are signed off as release 1.5 (run ``release_1_5``, ``make signoff`` from a clean
+checkout of commit ``8af6671``, SIGNOFF PASS for both levels with every own check and view
+readback). `Release 1.5`_ gives what changed against release 1.4.1 (signed off on run
+``release_1_4_1`` of commit ``11ad36a``), `Release 1.4.1`_ what changed against release 1.4,
+`Release 1.4`_ what changed against release 1.3 (signed off on run ``release_1_4`` of commit
+``2eb7b7c``), `Release 1.3`_ what changed against release 1.2, which changed the 13-tap grade alone, and `Release 1.2`_ what changed
 against release 1.1. The release 1.1 run (``release_1_1``, ``make signoff``
 from a clean checkout of commit ``50e3913``) gave SIGNOFF PASS for both levels, and every one of
 our own checks and every view readback passed. The 9-tap layout of that run is byte-identical to
@@ -147,7 +146,8 @@ Release 1.5 changes the resets alone (`Resets`_). ``rst_core_n`` enters ``clk_in
 synchronizer of its own, so ``s_axis_tready`` falls as soon as a core reset is asserted and no beat
 is taken during it. Pins, outlines, port budgets, clocks, clock gates and the flow are those of
 release 1.4.1. Both levels were laid out again from synthesis, and chain 7 holds two flops fewer
-(`Scan`_). The record run (``release_1_5_record``) changes these figures:
+(`Scan`_). The record run (``release_1_5_record``), whose layouts the release run rebuilt
+byte for byte, changes these figures:
 
 .. list-table::
    :header-rows: 1

@@ -124,3 +124,44 @@ recovery aims of release 1.4.1 hold, except the clock wire aim, which stays miss
 ``regression_1_5``: 179 runs and 84 rates each, worst rates 3,000.0 and 2,500.0), and CI
 (``.ci/run`` with an empty ``HOME``) passed on a clean clone of commit ``0978286`` in 31.5
 minutes.
+
+Release run
+-----------
+
+The release run ``release_1_5`` was ``make LEVEL=keila_dnp signoff-level`` and the same for
+``keila_dnp_13taps``, without ``--record``, side by side with ``SIGNOFF_JOBS=4``, in a fresh clone
+of commit ``8af6671`` beside the lock, with ``build/`` empty. It is what ``make signoff`` runs, one
+level after the other. It rebuilt both levels from synthesis to GDS, and the synthesized
+netlists, final netlists and final DEFs are byte-identical to the record run's. The record check
+compared every recorded figure::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS keila_dnp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS keila_dnp_13taps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Own checks and views, 9 taps and then 13 taps::
+
+    CLOCK SLEW PASS: func, 22737 clock pins within 60 ps, worst ss 49.0, tt 46.1, ff 45.7 ps, at 662 clock gate pins ss 48.9, tt 34.4, ff 33.0 ps
+    TRUNK LAYERS PASS: 602 trunks on M6 and M7 (144 into 331 clock gates), 1070 leaves on M2 to M5
+    SCAN PASS: 8 chains shifted
+    XCHECK PASS: no unknown control output or clock gate output in 400 clk_core cycles after reset
+    SLVT PASS: 1.9% of cells are SLVT (cap 35%)
+    idle over full-load standard-cell power, gate activity: 7.0% (limit 15%)
+    IDLE POWER PASS
+    ports: SS  s_axis_in  setup views   524.1 ps, sign-off   521.4 ps, difference   +2.7 ps
+    CLOCK SLEW PASS: func, 24866 clock pins within 60 ps, worst ss 48.9, tt 40.1, ff 39.9 ps, at 630 clock gate pins ss 48.7, tt 32.1, ff 25.9 ps
+    TRUNK LAYERS PASS: 718 trunks on M6 and M7 (198 into 315 clock gates), 1085 leaves on M2 to M5
+    SCAN PASS: 8 chains shifted
+    XCHECK PASS: no unknown control output or clock gate output in 400 clk_core cycles after reset
+    SLVT PASS: 1.4% of cells are SLVT (cap 35%)
+    idle over full-load standard-cell power, gate activity: 6.3% (limit 15%)
+    IDLE POWER PASS
+    ports: SS  s_axis_in  setup views   431.0 ps, sign-off   428.3 ps, difference   +2.8 ps
+
+The shift-mode clock slew check and every other view readback line passed as well (the logs of
+each level's run hold them all). Every own check and every view readback of both levels passed,
+so release 1.5 is declared on this run. The routed pictures that the run drew equal the
+committed ones. Later commits add the core reset bench's four-state run to CI
+(``make reset-tready-four-state``) and change documents only, and CI (``.ci/run`` with an empty
+``HOME``) passed on a clean clone of commit ``0a13765`` in 23.7 minutes.

@@ -172,6 +172,8 @@ release_1_4_1                sign-off         +32.1     0.0      +13.4     0    
 release_1_4_1_13             sign-off, 13     +20.6     0.0      +13.2     0         0     26,068       ``release_1_4_1.rst``
 release_1_5_record           sign-off         +29.4     0.0      +14.0     0         0     24,230       ``release_1_5.rst``
 release_1_5_rec_13           sign-off, 13     +18.1     0.0      +11.9     0         0     25,975       ``release_1_5.rst``
+release_1_5                  sign-off         +29.4     0.0      +14.0     0         0     24,230       ``release_1_5.rst``
+release_1_5_13               sign-off, 13     +18.1     0.0      +11.9     0         0     25,975       ``release_1_5.rst``
 ============================ ================ ========= ======== ========= ========= ===== ============ =========================
 
 ``release_1_4_record`` ran both levels side by side at commit ``f0e5349`` on the
@@ -193,3 +195,4 @@ others ran to the ECO stage, whose figures they give. ``lvt_tree`` is ``recovery
 ``release_1_4_1`` is the clean-checkout run of ``11ad36a`` on which release 1.4.1 is declared.
 ``release_1_5_record`` ran both levels side by side in a clone of commit ``0978286``, on layouts
 rebuilt from synthesis for the release 1.5 RTL.
+``release_1_5`` is the clean-checkout run of ``8af6671`` on which release 1.5 is declared.

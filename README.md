@@ -14,12 +14,15 @@ RTL: `keila_dnp`, the released block with 9 filter taps a cycle, and
 
 ## Status
 
-**Release 1.4.1** (commit `11ad36a`, run `release_1_4_1`) is the signed-off
-release. Release 1.5, described below, has passed its record run. Its
-release run, `make signoff` from a clean checkout of this commit with
-`build/` empty, is under way, and release 1.5 is declared only if both levels
-end SIGNOFF PASS there with every own check and view readback passing
-(`runs/release_1_5.rst`).
+**Release 1.5** is the signed-off release: commit `8af6671`, declared on
+`make signoff` (both levels' `signoff-level` runs side by side) from a clean
+checkout of that commit with `build/` empty, which ended **SIGNOFF PASS** for
+both levels with every own check and view readback passing (run
+`release_1_5`, record in `runs/release_1_5.rst`). Release 1.4.1 (`11ad36a`)
+was the one before.
+Its netlists and layouts are byte-identical to those of the record run. Later
+commits add the core reset bench's four-state run to CI and change documents
+only; CI (`.ci/run`, empty `HOME`) passed on a clean clone of `0a13765`.
 
 Release 1.5 changes the RTL in one place. `rst_core_n` now enters `clk_in`
 through a reset synchronizer of its own, which clears `s_axis_tready`
